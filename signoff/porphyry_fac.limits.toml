@@ -1,0 +1,86 @@
+kind = "block"
+kit = "asap7"
+cells = 100000                      # ceiling: twice the planned 50,000 standard cells
+
+[limits]
+ir_drop_pct = 3                     # static drop on each rail
+
+[routing]
+top_layer = "M7"                    # signal layers M1 to M7
+
+[power.macro_mw]                    # IR assumption for the SRAMs
+fakeregfile_128x64 = 2.0            # each capture bank, one port active
+fakeram_256x64 = 2.5                # trial and result SRAMs
+
+[timing]
+max_delay_ns = 1.0                  # bound on each crossing and asynchronous input
+
+# CLOCKS, FUNCTIONAL MODE
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "lane_clk"
+modes = ["func"]
+period_ns = 1.204                   # 53.125 GBd / 64
+uncertainty_ns = [0.008, 0.035]
+
+# CLOCKS, SCAN SHIFT
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "lane_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# PORTS, FUNCTIONAL MODE
+[[timing.port]]
+name = "cap_*"
+modes = ["func"]
+input_ns = [0.0, 0.480]
+
+[[timing.port]]
+name = "set_*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# PORTS, SCAN SHIFT
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# THROUGHPUT
+[[goal]]
+figure = "bench_trial_cycles"       # mean core cycles a trial over the workload's search, at P = 8
+max = 2100
