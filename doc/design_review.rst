@@ -1,0 +1,133 @@
+Porphyry-FAC design review
+==========================
+
+The plan was reviewed against the requirements before design work, by
+reading concrete cases through it: pin and area counts against the floorplan,
+timing budgets across the clock boundary and the corners, the clock and power
+plans, and the design's own hazards. Each fault below was shown with a failing
+case and fixed in the plan. The last column names the test or run in this
+repository that covers it. A second reading of the plan added rows C1 to C5.
+
+Runs of the top-level testbench are named by their plusargs (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``scan_en`` held at 1 in ``shift`` stops every gated clock in the timer,
+       so gated registers, the test enables and the ``scan_en`` tree go untimed,
+       and the 3.0 ns shift budget is never applied.
+     - high
+     - ``func`` holds ``scan_en`` at 0. ``shift`` leaves it free, timed by its
+       3.0 ns input delay, in sign-off and in the flow.
+     - Both mode files of the constraints; sign-off ``constrained`` and shift
+       hold on the first routed database.
+   * - R2
+     - A codeword is 42.5 capture words, so a one-bit start flag cannot say
+       whether the codeword starts at sample 0 or 32. Half the captures would
+       be framed 32 samples off and every codeword would be uncorrectable.
+     - high
+     - ``cap_start`` marks a word whose sample 32 starts a codeword. Codeword 0
+       covers samples 32 to 2,751.
+     - ``test=clean``: the lane's own setting gives zero errors in all six
+       codewords, against the reference model.
+   * - R3
+     - Starting each trial at codeword 0 gave the FFE the previous trial's
+       samples as history, and the last outputs of codeword 5 had no future
+       samples.
+     - high
+     - 32 spare samples lie on each side of the codewords. The replica reads one
+       slice before and one after, new taps apply from the first read, and
+       outputs outside the codewords are dropped.
+     - ``test=isi``: matching taps give zero errors in codewords 0 and 5 of every
+       trial, the second trial onward included.
+   * - R4
+     - A registered ready input either replaces an untaken word or holds a
+       word one edge too long.
+     - high
+     - Ready inputs drive the output registers' load enables directly.
+       ``cfg_in_ready`` is registered, with a two-entry skid buffer.
+     - ``test=ready`` with two seeds: random ready patterns on both output
+       streams and a scoreboard that expects every word exactly once.
+   * - R5
+     - With synchronous reset behind a two-flop synchronizer, ``cfg_in_ready``
+       and ``set_valid`` still showed 1 at the edge where the logic cleared, and
+       a word was lost.
+     - medium
+     - The handshake outputs are gated by the synchronized reset. A reset lasts
+       at least four cycles.
+     - ``test=resets``: each reset alone with every valid held high, no
+       transfer until release, and an access in the first cycle after it.
+   * - R6
+     - The hub (64%) and the north band over the east cluster (75%) were packed
+       while other regions were nearly empty, and growth from repair and the
+       tree would reach 70 to 90%.
+     - medium
+     - Regions sized at no more than 50% start density, locator moved to the
+       east end, trial table and tap staging to the west end, configuration
+       engine north of the west cluster.
+     - Per-region density after global placement, held by the floorplan check
+       in CI.
+   * - R7
+     - Ranking by margin and then total let a trial with six uncorrectable
+       codewords (total 0) beat a trial with one uncorrectable and five
+       codewords of 3 errors.
+     - medium
+     - Rank by uncorrectable count, worst, total, then lower index. With no
+       clean trial the best is still sent and ``no_clean_trial`` is set.
+     - ``test=ranking``: both trials, a search where every trial has an
+       uncorrectable codeword, and an exact tie.
+   * - R8
+     - Gating the bank clocks per pair ran all 16 write clocks during a
+       capture, against the nine-active-bank premise of the IR target.
+     - low
+     - Each bank's write clock is gated by its own write enable and its read
+       clock by its own read select.
+     - Workload power run: activity on the bank clock pins, and the IR run with
+       the stated macro powers.
+   * - C1
+     - A capture armed during a search overwrites the banks while they are
+       replayed, so later trials are scored on another lane, and the new lane
+       index can send a setting to the wrong lane.
+     - high
+     - ``CAPTURE_ARM`` is refused with BUSY during a search, ``SEARCH_START``
+       without a complete capture gets NO_CAPTURE, and the lane index is
+       latched at search start.
+     - ``test=interlocks``
+   * - C2
+     - Host accesses and search accesses collide on the single-port trial and
+       result tables, losing a write or returning the wrong entry.
+     - high
+     - The search controller arbitrates each table: search first, the host
+       waits, read data only for a granted read. A same-cycle write and read of
+       the result table return the new value.
+     - ``test=interlocks``: continuous table polling during a search.
+   * - C3
+     - An abort lowers the request for one core cycle, which the lane
+       synchronizer can miss, so the writer completes a capture of two lanes.
+     - high
+     - After any abort the request stays low for at least eight core cycles,
+       as well as until done is seen low.
+     - ``test=phases``: cancel and re-arm over a sweep of clock phases.
+   * - C4
+     - A core reset in mid-packet leaves the host holding a payload word that
+       the parser then takes as a header.
+     - medium
+     - The interface note states that a packet cut by a core reset is lost in
+       both directions and the host restarts from a header. The ports have no
+       marker bit, so the block cannot resynchronize by itself.
+     - ``test=resets``: core reset in mid-packet, then a fresh command.
+   * - C5
+     - The score of an uncorrectable codeword was undefined, and its two
+       natural readings pick different settings.
+     - medium
+     - An uncorrectable codeword counts 16 in worst and in total, in the
+       ranking, the result word and the reference model.
+     - ``test=ranking``: trial A (one uncorrectable and 5, 0, 0, 0, 0) against
+       trial B (one uncorrectable and 2, 2, 2, 2, 2); A wins on total.

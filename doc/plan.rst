@@ -1,0 +1,268 @@
+Porphyry-FAC plan
+=================
+
+Porphyry-FAC picks the receive equalizer setting for one lane of an
+eight-lane 100G PAM4 cluster. It captures 16,384 ADC samples of the lane,
+replays them through a replica of the lane's FFE and slicer for each trial
+setting, decodes the RS(544,514) syndromes of six codewords per trial, and
+sends the setting with the most margin to the 15-error limit back to the lane.
+The block is flat, in ASAP7, with one design level, ``porphyry_fac``. A
+switch of 51.2 Tb/s carries 64 of them, one per cluster.
+
+What the ports, packets and tables do is specified in the interface note.
+The units and the signals between them are in the units note. This note
+gives the architecture, the clocking, the floorplan and the budgets behind
+them.
+
+Data flow
+---------
+
+* The capture writer registers the 512-bit lane word at the south edge and
+  writes it, eight slices at a time, into one of two groups of eight banks.
+  Banks ``k`` and ``8 + k`` form pair ``k`` and share slice ``k`` of the
+  capture bus, so the bus runs north from the south edge and never along the
+  strip.
+* For each trial, the replica equalizer reads 2,042 slices of eight samples
+  through the bank crossbar, one a cycle at P = 8, and equalizes them with
+  the trial's taps. Slicer and Gray demap give 16 bits a cycle.
+* The syndrome unit packs them into ten-bit symbols and accumulates the 30
+  syndromes at two symbols a cycle. The error locator runs Berlekamp-Massey
+  and a Chien search on one codeword while the next accumulates.
+* The search controller fetches the trials, scores them, writes the result
+  table and sends the best setting on the setting output. The configuration
+  engine parses the host's packets and answers them.
+
+Throughput
+----------
+
+A codeword is 544 symbols, or 2,720 PAM4 samples, so it takes ``2720/P``
+cycles, 340 at P = 8. A trial covers six codewords (16,320 samples) plus one
+slice on each side, so 2,042 reads at P = 8. The next trial's reads start while
+the last codeword of the previous trial is still in the locator, so only a
+few cycles separate the trials. The search must average at most 2,100 cycles
+a trial at P = 8. The workload's search of 16 trials prints this figure as
+``trial_cycles``.
+
+We chose P at the first synthesis. P must divide the eight samples of a read,
+so the range 4 to 8 leaves P = 4 and P = 8. P = 4 halves the FFE but doubles
+the trial to about 4,100 cycles, which breaks the 2,100-cycle target, so we
+keep P = 8 unless the cell count forces otherwise. The counts are in runs/.
+
+Clocks and resets
+-----------------
+
+=============  =========  ====================  =======================================
+Clock          Period     Setup / hold uncert.  Reaches
+=============  =========  ====================  =======================================
+``core_clk``   1.000 ns   30 / 8 ps             all but the capture writer, bank read ports
+``lane_clk``   1.204 ns   35 / 8 ps             capture writer, bank write ports
+=============  =========  ====================  =======================================
+
+The clocks are asynchronous. They cross only through the two-clock capture
+banks and the capture handshake (request level from core to lane, done level
+back, each through a two-flop synchronizer). Every crossing is bounded by
+``set_max_delay`` of 1.0 ns. The banks are never written and read at the same
+address at once, because a capture cannot be armed during a search and a
+capture readback is refused while a capture is armed.
+
+Each domain has its own reset port, taken through a two-flop reset
+synchronizer. Flops use synchronous reset, because the kit's scan flops have
+no asynchronous reset. The handshake outputs (``cfg_in_ready``, ``set_valid``,
+``cfg_out_valid``) are gated by the synchronized reset, so no port accepts a
+transfer while the logic behind it is in reset.
+
+Modes
+~~~~~
+
+* ``func`` holds ``scan_en`` at 0 by case analysis.
+* ``shift`` is scan at 100 MHz. The tester drives both clock ports from one
+  10 ns clock, so the two clocks are timed as synchronous. ``scan_en`` is left
+  free and timed with its 3.0 ns input budget, so the shift paths, the test
+  enables of the clock gates and the ``scan_en`` tree are all timed. The flow
+  uses the same constraints, so hold is repaired on shift paths.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are ICG cells behind the ``clock_gate`` wrapper, with ``scan_en``
+on the test enable. Each bank's write clock is gated by its own write enable
+and its read clock by its own read select. At most eight write ports and one
+read port therefore run in any cycle, and the IR assumption of nine active
+banks holds. Wide register groups (capture slices, pair data registers, FFE
+taps) are gated by their load enables. The SRAM clock pins join the register
+tree of their domain, so the pair registers and the SRAM pins are balanced.
+
+Memories
+--------
+
+==================  =====  =======================  ================  ==================
+Use                 Count  Macro                    Size (um)         Clocks
+==================  =====  =======================  ================  ==================
+Capture banks       16     ``fakeregfile_128x64``   8.36 x 33.60      write lane, read core
+Trial table         1      ``fakeram_256x64``       16.72 x 42.00     core
+Result table        1      ``fakeram_256x64``       16.72 x 42.00     core
+==================  =====  =======================  ================  ==================
+
+The kit's memory views are typical only, so every SRAM timing figure here is
+an estimate, and sign-off derates them by 10%. The read access is 218 ps,
+setup and hold at the inputs 50 ps. Write masks are tied to all ones. We
+wrote our own simulation models with the pins of the abstracts, because the
+shipped ones have other pins.
+
+Floorplan
+---------
+
+The outline is a strip of about 6:1 between the lane DSP row (south) and the
+PCS (north). It is fixed at RTL freeze from 52% utilization (standard cells,
+taps and macros over the core area, after scan insertion).
+
+Area estimate:
+
+* Macros: 16 x 280.9 + 2 x 702.2 = 5,899 um2.
+* Standard cells and taps: about 6,550 um2 for 50,000 cells, with 7,000 scan
+  flops at about 0.37 um2 each and the rest at an average of 0.09 um2.
+* Core at 52%: (5,899 + 6,550) / 0.52 = 23,940 um2. A 6:1 strip of that area
+  is 379 x 63.2 um. The regions below add up to about 390 um, which we take
+  as the working width. The height of 63.2 um is 234 rows of 0.27 um.
+
+The banks stand in one row at mid-height, unrotated. The two banks of a pair
+are mirrored (bank ``k`` MY, bank ``8 + k`` R0) so that their pins face a shared
+channel of about 8 um. A pair is then 8.36 + 8 + 8.36 = 24.7 um wide. The
+channel holds the pair's write data and address registers, its read address
+and data registers, and the hold buffers at the SRAM inputs. A band of about
+14.8 um south of the bank row holds the capture input registers under each
+pair, and a band of the same height north of it holds other logic.
+
+Regions, from west to east:
+
+==============  =======  ===============================================================
+Region          Width    Contents
+==============  =======  ===============================================================
+West end        25 um    trial table (MY, pins east), tap staging registers
+West cluster    100 um   pairs 0 to 3; configuration engine in the band north of them
+Hub             115 um   crossbar output stage, read sequencing, FFE, slicer, demap
+East cluster    100 um   pairs 4 to 7; syndrome unit in the band north of them
+East end        50 um    error locator, search controller, result table (R0, pins west)
+==============  =======  ===============================================================
+
+Each region is sized from its own cell area at no more than 50% density after
+scan insertion, because repair and the clock tree add 8 to 24% later. The hub
+carries about 3,400 um2 of cells in 115 x 63.2 um, or 47%.
+
+No macro is rotated by 90 degrees, since the SRAM pins are M4 shapes on one
+edge. Macros block M1 to M4, so traffic along the strip runs on M6 over them
+and on M2 and M4 in the bands. Only the read return (64 bits from each pair),
+the demapped bits, the trial word on its way to the hub and host table
+traffic run along the strip. Signal routing uses M2 to M7.
+
+Pins
+~~~~
+
+The block has 688 pins, 585 of them on the south edge.
+
+===================  ==========================  =======  =========================
+Interface            Ports                       Edge     Place
+===================  ==========================  =======  =========================
+Capture              ``cap_*`` (514)             south    ``cap_data`` slice ``k`` under pair ``k``
+Lane clock, reset    ``lane_clk``, ``lane_rst_n``  south    under the hub
+Setting output       ``set_*`` (69)              south    east end
+Configuration        ``cfg_*`` (68)              north    over the west cluster
+Scan                 ``scan_*`` (33)             north    over the hub
+Core clock, reset    ``core_clk``, ``core_rst_n``  north    over the hub
+===================  ==========================  =======  =========================
+
+Sixty-four ``cap_data`` pins under a pair of 24.7 um leave a pitch of 0.39 um,
+so they fit on one vertical layer.
+
+Budgets
+-------
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the registers, as sign-off does.
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output carries 10 fF.
+
+==============  ===========  ============  ===============================================
+Interface       Clock        Delay         Left inside the block
+==============  ===========  ============  ===============================================
+Capture in      lane_clk     480 ps        1,204 - 480 - 35 = 689 ps to the input register
+Setting out     core_clk     450 ps        1,000 - 450 - 30 = 520 ps from the register
+Setting ready   core_clk     450 ps in     520 ps to the output register's load enable
+Config in/out   core_clk     500 ps        470 ps
+Scan (shift)    both         3.0 ns        6.97 ns
+==============  ===========  ============  ===============================================
+
+The capture input registers sit in the south band under their pair, within
+15 um of their pins. The setting registers sit in the east end by their pins.
+
+Read return
+~~~~~~~~~~~
+
+A replica read passes five registers: the request register, the address
+register at the pair, the SRAM's read, the data register at the pair and the
+crossbar output register. The limit is seven. The binding stage is the return
+from the farthest pair's data register to the output register in the hub:
+
+* clock to output of the pair register, about 60 ps with derate
+* up to 200 um of buffered wire on M6, about 150 ps
+* an 8:1 select, about 80 ps
+* setup, 30 ps, and uncertainty, 30 ps
+
+That is about 350 ps of the 1,000 ps. The SRAM stage carries 218 ps of access
+with 10% derate (240 ps) plus a few microns to the pair register, so it has
+the most room.
+
+Syndrome update
+~~~~~~~~~~~~~~~
+
+Each accumulator updates as ``S = S alpha^(2j) + r0 alpha^j + r1`` in one
+cycle. The constant multipliers are XOR networks of two or three levels, and
+the three-input add is one more level, so the update is about six XOR levels.
+
+SRAM hold
+~~~~~~~~~
+
+Every SRAM input needs 50 ps of hold, 55 ps after the 10% derate, at every
+corner. The pair registers that drive them sit in the channel with a short
+wire, so each input needs about five small delay buffers. The channels leave
+room for them: a pair has 64 + 7 + 2 write inputs and 7 + 2 read inputs a
+bank.
+
+IR drop
+~~~~~~~
+
+The static drop must stay within 3% on each rail. Sign-off adds 2.0 mW to
+each capture bank and 2.5 mW to each 256x64 table over the workload's power.
+In the worst case nine banks are active (eight writing and one reading), so
+the macros draw 2 x 2.5 + 16 x 2.0 = 37 mW as sign-off counts them, since it
+adds the figure to every instance. The grid has M1 and M2 rails, M5 and M6
+straps with macro grids over the SRAMs' M4 supply pins, and M7 and M8
+trunks. The block's supply pins are the M8 straps.
+
+Scan
+----
+
+Sixteen chains of equal length (within one flop) are stitched by location
+after the first global placement. A chain may pass from the lane domain to
+the core domain only through a lockup latch, and no chain ends on a
+synchronizer's first stage. ``scan_en`` gets a buffer tree. The RTL already has
+the scan ports, with the outputs tied low until the chains are stitched, so
+the RTL and the layout have the same ports.
+
+Threshold voltages
+------------------
+
+Cells may use LVT, RVT and SLVT, with SLVT at most 25% of cells. LVT is
+unrestricted.
+
+Risks
+-----
+
+* The 512-bit capture bus. Pairing the banks keeps it north and south only.
+* The 16:1 read return. The pair registers sit next to the SRAM pins and the
+  hub is central, so no return path exceeds about 200 um.
+* The FFE's adder trees against both buses for tracks across the strip. The
+  hub is sized for the FFE at 47%, and only 16 bits a cycle leave it.
+* Hold at the SRAM inputs, about 55 ps at every corner. The channels leave
+  room for delay cells.
