@@ -97,8 +97,9 @@ module replica_equalizer
   end
 
   // TRIAL SETTINGS
-  // Each setting switches at the edge where the trial's first block enters the
-  // stage that uses it, because the stages behind still hold the previous trial.
+  // Each setting is loaded from the current trial word as the trial's first
+  // block enters the stage that uses it, because the later stages still hold
+  // the previous trial.
   logic [2:0]  cursor;
   logic        taps_clock;
   logic [47:0] taps;
@@ -146,6 +147,12 @@ module replica_equalizer
         phase <= phase + 1'b1;
       end
     end
+  end
+
+  // At P = 4 each slice feeds two output cycles, so beats must come at least
+  // two cycles apart. The read pace guarantees it.
+  if (PHASES > 1) begin : g_beat_spacing
+    assert property (@(posedge core_clk) disable iff (!core_reset_n) beat |=> !beat);
   end
 
   // CODEWORD COUNT

@@ -26,7 +26,8 @@ module replica_read_sequencer
   localparam logic [10:0] FIRST = 11'(FIRST_SLICE);
   localparam logic [10:0] LAST = 11'(FIRST_SLICE + TRIAL_READS - 1);
 
-  logic                 staging_free;
+  logic                 staged;
+  logic                 staged_next;
   logic [63:0]          staged_word;
   logic                 reading;
   logic [10:0]          next_slice;
@@ -39,11 +40,11 @@ module replica_read_sequencer
   logic                 current_clock;
 
   // HANDSHAKE
-  assign trial_ready = staging_free;
-  assign take = trial_valid & staging_free;
+  assign take = trial_valid & trial_ready;
   assign issue = reading & (pace == '0);
   assign last_issue = issue & (next_slice == LAST);
-  assign start = ~staging_free & (~reading | last_issue);
+  assign start = staged & (~reading | last_issue);
+  assign staged_next = start ? 1'b0 : (staged | take);
 
   // STAGING REGISTER
   clock_gate u_staging_gate (
@@ -72,21 +73,18 @@ module replica_read_sequencer
   // TRIAL STATE
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      staging_free <= 1'b1;
+      staged <= 1'b0;
+      trial_ready <= 1'b0;
       reading <= 1'b0;
     end
     else begin
+      staged <= staged_next;
+      trial_ready <= ~staged_next;
       if (start) begin
-        staging_free <= 1'b1;
         reading <= 1'b1;
       end
-      else begin
-        if (take) begin
-          staging_free <= 1'b0;
-        end
-        if (last_issue) begin
-          reading <= 1'b0;
-        end
+      else if (last_issue) begin
+        reading <= 1'b0;
       end
     end
   end
