@@ -344,5 +344,7 @@ alpha^29. The 30 syndromes are ``S_j = r(alpha^j)`` for ``j`` = 0 to 29. A
 codeword with all syndromes zero has 0 errors. Otherwise the error locator
 from Berlekamp-Massey is searched over positions 0 to 543 (a root at
 alpha^-i marks position ``i``). The count is the number of roots found. The
-codeword is uncorrectable when the locator's degree exceeds 15 or differs
-from the number of roots found in positions 0 to 543.
+codeword is uncorrectable when the length ``L`` that Berlekamp-Massey ends
+with exceeds 15 or differs from the number of roots found in positions 0 to
+543. The length is used rather than the polynomial's degree, because a single
+nonzero syndrome can leave a constant polynomial with ``L`` above zero.

@@ -109,8 +109,9 @@ syndromes stay stable until the next pulse.
 Error locator
 -------------
 
-``error_locator`` runs on ``core_clk``. It takes the syndromes at
-``syndrome_valid``, runs Berlekamp-Massey and a Chien search over positions 0
+``error_locator`` runs on ``core_clk``. It starts at ``syndrome_valid`` and
+reads one syndrome a Berlekamp-Massey iteration from the syndrome unit's
+output register, which holds them until the next pulse. It runs Berlekamp-Massey and a Chien search over positions 0
 to 543, and pulses ``locator_valid`` for one cycle with ``locator_errors`` (0 to
 15, 0 when uncorrectable), ``locator_uncorrectable`` and ``locator_trial_last``,
 at most ``2720/P`` cycles after ``syndrome_valid``. Results come in codeword
