@@ -91,15 +91,15 @@ def craft(lane_channel, probe_taps, targets):
     lane = transmit(lane_channel)
     samples = lane.capture.astype(np.int64)
     taken = np.zeros(len(samples), dtype=bool)
-    shared = [0] * capture.CODEWORDS
+    common = [0] * capture.CODEWORDS
     for codeword, symbol in lane_channel.corrupt:
         first = capture.codeword_start(codeword) + symbol * pam4.SAMPLES_PER_SYMBOL
         taken[first - GUARD:first + pam4.SAMPLES_PER_SYMBOL + GUARD] = True
-        shared[codeword] += 1
+        common[codeword] += 1
     for tap, target in zip(probe_taps, targets):
         for codeword, count in enumerate(target):
             place_errors(samples, lane.levels, codeword, tap - PROBE_CURSOR,
-                         count - shared[codeword], taken)
+                         count - common[codeword], taken)
     return lane, samples
 
 
