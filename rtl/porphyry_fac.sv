@@ -282,7 +282,9 @@ module porphyry_fac #(
   );
 
   // CONFIGURATION ENGINE
-  config_engine u_config (
+  config_engine #(
+    .P (P)
+  ) u_config (
     .core_clk              (core_clk),
     .core_reset_n          (core_reset_n),
     .scan_en               (scan_en),

@@ -1,0 +1,161 @@
+// Response queue and output register of the configuration stream.
+module config_response #(
+  parameter int DEPTH = 10,                     // words
+  parameter int SPACE_BITS = $clog2(DEPTH + 1)
+) (
+  input  logic                  core_clk,
+  input  logic                  core_reset_n,
+  input  logic                  scan_en,
+  input  logic [1:0]            push_words,
+  input  logic [31:0]           push_first,
+  input  logic [31:0]           push_second,
+  input  logic                  push_reserved,
+  input  logic                  reserve,
+  output logic [SPACE_BITS-1:0] space,
+  output logic                  reads_pending,
+  output logic                  cfg_out_valid,
+  output logic [31:0]           cfg_out_data,
+  input  logic                  cfg_out_ready
+);
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  // SIGNALS
+  logic [31:0]             queue_data [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] second_pointer;
+  logic [POINTER_BITS:0]   write_sum;
+  logic [POINTER_BITS-1:0] write_pointer_next;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] read_pointer_next;
+  logic [SPACE_BITS-1:0]   queued;
+  logic [SPACE_BITS-1:0]   used;
+  logic                    pop;
+
+  // POINTERS
+  assign second_pointer = (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + POINTER_BITS'(1);
+  assign write_sum = {1'b0, write_pointer} + (POINTER_BITS + 1)'(push_words);
+  assign write_pointer_next = (write_sum >= (POINTER_BITS + 1)'(DEPTH))
+                            ? POINTER_BITS'(write_sum - (POINTER_BITS + 1)'(DEPTH))
+                            : POINTER_BITS'(write_sum);
+
+  always_comb begin
+    if (!pop) begin
+      read_pointer_next = read_pointer;
+    end
+    else if (read_pointer == POINTER_BITS'(DEPTH - 1)) begin
+      read_pointer_next = '0;
+    end
+    else begin
+      read_pointer_next = read_pointer + POINTER_BITS'(1);
+    end
+  end
+
+  // QUEUE ENTRIES
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_queue
+    logic        entry_first;
+    logic        entry_second;
+    logic        entry_clock;
+    logic [31:0] entry_word;
+
+    assign entry_first = (push_words != 2'd0) & (write_pointer == POINTER_BITS'(entry));
+    assign entry_second = (push_words == 2'd2) & (second_pointer == POINTER_BITS'(entry));
+
+    clock_gate u_entry_gate (
+      .clock       (core_clk),
+      .enable      (entry_first | entry_second),
+      .test_enable (scan_en),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_word <= entry_first ? push_first : push_second;
+    end
+
+    assign queue_data[entry] = entry_word;
+  end
+
+  // OCCUPANCY
+  // Used counts the queued words and the words promised to reads in flight,
+  // so a read is issued only when its data will find room. Both are kept as
+  // differences of running totals, so the late pop from cfg_out_ready only
+  // steps the pop total and never passes through an adder.
+  logic [SPACE_BITS-1:0] pushed;
+  logic [SPACE_BITS-1:0] promised;
+  logic [SPACE_BITS-1:0] popped;
+
+  assign queued = pushed - popped;
+  assign used = promised - popped;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      pushed <= '0;
+      promised <= '0;
+      popped <= '0;
+    end
+    else begin
+      write_pointer <= write_pointer_next;
+      read_pointer <= read_pointer_next;
+      pushed <= pushed + SPACE_BITS'(push_words);
+      promised <= promised
+                + (reserve ? SPACE_BITS'(2) : '0)
+                + (push_reserved ? '0 : SPACE_BITS'(push_words));
+      popped <= pop ? popped + SPACE_BITS'(1) : popped;
+    end
+  end
+
+  assign space = SPACE_BITS'(DEPTH) - used;
+  assign reads_pending = used != queued;
+
+  // OUTPUT REGISTER
+  // cfg_out_ready drives the load enable directly, because a registered
+  // ready would lose or repeat a word.
+  logic output_valid;
+  logic output_load;
+  logic output_clock;
+
+  assign output_load = cfg_out_ready | ~output_valid;
+  assign pop = output_load & (queued != '0);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      output_valid <= 1'b0;
+    end
+    else if (output_load) begin
+      output_valid <= queued != '0;
+    end
+  end
+
+  clock_gate u_output_gate (
+    .clock       (core_clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clock (output_clock)
+  );
+
+  logic [31:0] queue_head;
+
+  always_comb begin
+    queue_head = queue_data[0];
+    for (int entry = 1; entry < DEPTH; entry++) begin
+      if (read_pointer == POINTER_BITS'(entry)) begin
+        queue_head = queue_data[entry];
+      end
+    end
+  end
+
+  always_ff @(posedge output_clock) begin
+    cfg_out_data <= queue_head;
+  end
+
+  assign cfg_out_valid = output_valid & core_reset_n;
+
+  // CHECKS
+  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    queued + SPACE_BITS'(push_words) <= SPACE_BITS'(DEPTH) + SPACE_BITS'(pop));
+  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    push_reserved |-> reads_pending);
+
+endmodule

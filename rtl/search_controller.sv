@@ -1,0 +1,561 @@
+// Trial sequencer, table memory arbiter and setting output of the adaptation controller.
+module search_controller
+  import porphyry_pkg::*;
+(
+  input  logic        core_clk,
+  input  logic        core_reset_n,
+  input  logic        scan_en,
+
+  // SEARCH CONTROL
+  input  logic        search_start,
+  input  logic [8:0]  search_trial_count,
+  input  logic [2:0]  search_lane,
+  output logic        search_busy,
+  output logic        search_done,
+  output logic        search_no_clean,
+  output logic [7:0]  search_trial_index,
+  output logic [7:0]  search_best_index,
+  output logic [23:0] search_cycles,
+
+  // REPLICA
+  output logic        trial_valid,
+  output logic [63:0] trial_word,
+  input  logic        trial_ready,
+
+  // LOCATOR
+  input  logic        locator_valid,
+  input  logic [3:0]  locator_errors,
+  input  logic        locator_uncorrectable,
+  input  logic        locator_trial_last,
+
+  // TRIAL TABLE
+  output logic        trial_ram_enable,
+  output logic        trial_ram_write,
+  output logic [7:0]  trial_ram_address,
+  output logic [63:0] trial_ram_write_data,
+  input  logic [63:0] trial_ram_read_data,
+
+  // RESULT TABLE
+  output logic        result_ram_enable,
+  output logic        result_ram_write,
+  output logic [7:0]  result_ram_address,
+  output logic [63:0] result_ram_write_data,
+  input  logic [63:0] result_ram_read_data,
+
+  // HOST TABLE PORT
+  input  logic        host_table_valid,
+  input  logic        host_table_result,
+  input  logic        host_table_write,
+  input  logic [7:0]  host_table_address,
+  input  logic [63:0] host_table_write_data,
+  output logic        host_table_ready,
+  output logic        host_table_read_valid,
+  output logic [63:0] host_table_read_data,
+
+  // SETTING OUTPUT
+  output logic        set_valid,
+  output logic [63:0] set_data,
+  output logic [2:0]  set_lane,
+  input  logic        set_ready
+);
+
+  localparam int FLIGHT = 3;                    // trials taken by the replica and not yet ranked
+
+  // SIGNALS
+  logic        busy;
+  logic        done;
+  logic        no_clean;
+  logic [7:0]  last_index;
+  logic [2:0]  lane;
+  logic [23:0] cycles;
+  logic        start;
+
+  logic        fetch_plan;
+  logic        write_plan;
+  logic        fetch_plan_next;
+  logic        write_plan_next;
+  logic        access_planned;
+  logic        host_ready;
+  logic        host_take;
+  logic        host_trial_take;
+  logic        host_result_take;
+
+  logic [7:0]  fetch_next;
+  logic [7:0]  fetch_index;
+  logic        fetch_all;
+  logic        fetch_read;
+  logic        fetch_data;
+  logic        need_fetch;
+  logic        trial_held;
+  logic [63:0] trial_held_word;
+  logic        trial_take;
+
+  logic [63:0] flight_word [FLIGHT];
+  logic [1:0]  flight_write;
+  logic [1:0]  flight_read;
+  logic [1:0]  flight_count;
+  logic [63:0] flight_head;
+
+  logic [2:0]  codeword;
+  logic [4:0]  worst;
+  logic [6:0]  total;
+  logic [2:0]  uncorrectable;
+  logic [29:0] counts;
+  logic [7:0]  result_index;
+  logic        result_accept;
+  logic        result_complete;
+  logic [4:0]  count_value;
+  logic [4:0]  worst_next;
+  logic [6:0]  total_next;
+  logic [2:0]  uncorrectable_next;
+  logic [29:0] counts_next;
+  logic        result_pending;
+  logic        rank_pending;
+  logic [63:0] result_word;
+  logic        final_write;
+
+  logic [14:0] best_key;                       // uncorrectable, worst, total
+  logic [14:0] candidate_key;
+  logic [7:0]  best_index;
+  logic [63:0] best_word;
+  logic        better;
+
+  logic        host_read_pins;
+  logic        host_read_pins_result;
+  logic        host_read_out;
+  logic        host_read_out_result;
+
+  logic        set_valid_reg;
+
+  // SEARCH SEQUENCE
+  assign start = search_start & ~busy;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      busy <= 1'b0;
+      done <= 1'b0;
+      no_clean <= 1'b0;
+      last_index <= 8'd0;
+      lane <= 3'd0;
+      cycles <= 24'd0;
+    end
+    else if (start) begin
+      busy <= 1'b1;
+      done <= 1'b0;
+      no_clean <= 1'b0;
+      last_index <= 8'(search_trial_count - 9'd1);
+      lane <= search_lane;
+      cycles <= 24'd1;
+    end
+    else if (busy) begin
+      cycles <= cycles + 24'd1;
+      if (final_write) begin
+        busy <= 1'b0;
+        done <= 1'b1;
+        no_clean <= best_key[14:12] != 3'd0;
+      end
+    end
+  end
+
+  // ACCESS PLAN
+  // The search claims the tables one cycle ahead and never in two cycles in a
+  // row, so a waiting host request is served at the latest in the next cycle.
+  assign need_fetch = busy
+                    & ~fetch_all
+                    & ~fetch_plan
+                    & ~fetch_read
+                    & ~fetch_data
+                    & ~trial_held
+                    & (flight_count < 2'(FLIGHT));
+
+  assign access_planned = fetch_plan | write_plan;
+  assign fetch_plan_next = need_fetch & ~access_planned;
+  assign write_plan_next = result_pending & ~access_planned;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      fetch_plan <= 1'b0;
+      write_plan <= 1'b0;
+      host_ready <= 1'b1;
+    end
+    else begin
+      fetch_plan <= fetch_plan_next;
+      write_plan <= write_plan_next;
+      host_ready <= ~(fetch_plan_next | write_plan_next);
+    end
+  end
+
+  assign host_table_ready = host_ready;
+  assign host_take = host_table_valid & host_ready;
+  assign host_trial_take = host_take & ~host_table_result;
+  assign host_result_take = host_take & host_table_result;
+
+  // TRIAL FETCH
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      fetch_next <= 8'd0;
+      fetch_index <= 8'd0;
+      fetch_all <= 1'b0;
+      fetch_read <= 1'b0;
+      fetch_data <= 1'b0;
+    end
+    else begin
+      fetch_read <= fetch_plan;
+      fetch_data <= fetch_read;
+      if (start) begin
+        fetch_next <= 8'd0;
+        fetch_index <= 8'd0;
+        fetch_all <= 1'b0;
+      end
+      else if (fetch_plan_next) begin
+        fetch_next <= fetch_next + 8'd1;
+        fetch_index <= fetch_next;
+        fetch_all <= fetch_next == last_index;
+      end
+    end
+  end
+
+  // TRIAL OUTPUT
+  assign trial_take = trial_held & trial_ready;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      trial_held <= 1'b0;
+    end
+    else if (fetch_data) begin
+      trial_held <= 1'b1;
+    end
+    else if (trial_take) begin
+      trial_held <= 1'b0;
+    end
+  end
+
+  logic trial_word_clock;
+
+  clock_gate u_trial_word_gate (
+    .clock       (core_clk),
+    .enable      (fetch_data),
+    .test_enable (scan_en),
+    .gated_clock (trial_word_clock)
+  );
+
+  always_ff @(posedge trial_word_clock) begin
+    trial_held_word <= trial_ram_read_data;
+  end
+
+  assign trial_valid = trial_held;
+  assign trial_word = trial_held_word;
+
+  // FLIGHT QUEUE
+  for (genvar entry = 0; entry < FLIGHT; entry++) begin : g_flight
+    logic        flight_clock;
+    logic [63:0] flight_entry;
+
+    clock_gate u_flight_gate (
+      .clock       (core_clk),
+      .enable      (trial_take & (flight_write == 2'(entry))),
+      .test_enable (scan_en),
+      .gated_clock (flight_clock)
+    );
+
+    always_ff @(posedge flight_clock) begin
+      flight_entry <= trial_held_word;
+    end
+
+    assign flight_word[entry] = flight_entry;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      flight_write <= 2'd0;
+      flight_read <= 2'd0;
+      flight_count <= 2'd0;
+    end
+    else begin
+      if (trial_take) begin
+        flight_write <= (flight_write == 2'(FLIGHT - 1)) ? 2'd0 : flight_write + 2'd1;
+      end
+      if (rank_pending) begin
+        flight_read <= (flight_read == 2'(FLIGHT - 1)) ? 2'd0 : flight_read + 2'd1;
+      end
+      flight_count <= flight_count + 2'(trial_take) - 2'(rank_pending);
+    end
+  end
+
+  // RESULT COLLECTION
+  assign result_accept = locator_valid & busy;
+  assign result_complete = result_accept & locator_trial_last;
+  assign count_value = locator_uncorrectable ? 5'(UNCORRECTABLE_WEIGHT) : {1'b0, locator_errors};
+
+  always_comb begin
+    if (codeword == 3'd0) begin
+      worst_next = count_value;
+      total_next = 7'(count_value);
+      uncorrectable_next = 3'(locator_uncorrectable);
+    end
+    else begin
+      worst_next = (count_value > worst) ? count_value : worst;
+      total_next = total + 7'(count_value);
+      uncorrectable_next = uncorrectable + 3'(locator_uncorrectable);
+    end
+    counts_next = counts;
+    for (int field = 0; field < CODEWORDS_PER_TRIAL; field++) begin
+      if (codeword == 3'(field)) begin
+        counts_next[5*field +: 5] = count_value;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      codeword <= 3'd0;
+      result_index <= 8'd0;
+      result_pending <= 1'b0;
+      rank_pending <= 1'b0;
+    end
+    else if (start) begin
+      codeword <= 3'd0;
+      result_index <= 8'd0;
+      result_pending <= 1'b0;
+      rank_pending <= 1'b0;
+    end
+    else begin
+      rank_pending <= result_complete;
+      if (result_complete) begin
+        codeword <= 3'd0;
+        result_index <= result_index + 8'd1;
+        result_pending <= 1'b1;
+      end
+      else begin
+        if (result_accept) begin
+          codeword <= codeword + 3'd1;
+        end
+        if (write_plan_next) begin
+          result_pending <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (result_accept) begin
+      worst <= worst_next;
+      total <= total_next;
+      uncorrectable <= uncorrectable_next;
+      counts <= counts_next;
+    end
+  end
+
+  logic result_clock;
+
+  clock_gate u_result_gate (
+    .clock       (core_clk),
+    .enable      (result_complete),
+    .test_enable (scan_en),
+    .gated_clock (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
+    result_word <= {2'b00,
+                    counts_next,
+                    result_index,
+                    5'b00000,
+                    uncorrectable_next,
+                    1'b0,
+                    total_next,
+                    3'b000,
+                    worst_next};
+  end
+
+  // RANKING
+  assign candidate_key = {result_word[18:16], result_word[4:0], result_word[14:8]};
+  assign better = candidate_key < best_key;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      best_key <= '1;
+      best_index <= 8'd0;
+    end
+    else if (start) begin
+      best_key <= '1;
+      best_index <= 8'd0;
+    end
+    else if (rank_pending & better) begin
+      best_key <= candidate_key;
+      best_index <= result_word[31:24];
+    end
+  end
+
+  logic best_clock;
+
+  clock_gate u_best_gate (
+    .clock       (core_clk),
+    .enable      (rank_pending & better),
+    .test_enable (scan_en),
+    .gated_clock (best_clock)
+  );
+
+  always_comb begin
+    flight_head = flight_word[0];
+    for (int entry = 1; entry < FLIGHT; entry++) begin
+      if (flight_read == 2'(entry)) begin
+        flight_head = flight_word[entry];
+      end
+    end
+  end
+
+  always_ff @(posedge best_clock) begin
+    best_word <= flight_head;
+  end
+
+  // TRIAL TABLE PINS
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      trial_ram_enable <= 1'b0;
+      trial_ram_write <= 1'b0;
+    end
+    else begin
+      trial_ram_enable <= fetch_plan | host_trial_take;
+      trial_ram_write <= host_trial_take & host_table_write;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (fetch_plan) begin
+      trial_ram_address <= fetch_index;
+    end
+    else if (host_trial_take) begin
+      trial_ram_address <= host_table_address;
+    end
+  end
+
+  logic trial_data_clock;
+
+  clock_gate u_trial_data_gate (
+    .clock       (core_clk),
+    .enable      (host_trial_take & host_table_write),
+    .test_enable (scan_en),
+    .gated_clock (trial_data_clock)
+  );
+
+  always_ff @(posedge trial_data_clock) begin
+    trial_ram_write_data <= host_table_write_data;
+  end
+
+  // RESULT TABLE PINS
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      result_ram_enable <= 1'b0;
+      result_ram_write <= 1'b0;
+      final_write <= 1'b0;
+    end
+    else begin
+      result_ram_enable <= write_plan | host_result_take;
+      result_ram_write <= write_plan | (host_result_take & host_table_write);
+      final_write <= write_plan & (result_word[31:24] == last_index);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (write_plan) begin
+      result_ram_address <= result_word[31:24];
+    end
+    else if (host_result_take) begin
+      result_ram_address <= host_table_address;
+    end
+  end
+
+  logic result_data_clock;
+
+  clock_gate u_result_data_gate (
+    .clock       (core_clk),
+    .enable      (write_plan | (host_result_take & host_table_write)),
+    .test_enable (scan_en),
+    .gated_clock (result_data_clock)
+  );
+
+  always_ff @(posedge result_data_clock) begin
+    result_ram_write_data <= write_plan ? result_word : host_table_write_data;
+  end
+
+  // HOST READ RETURN
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      host_read_pins <= 1'b0;
+      host_read_out <= 1'b0;
+      host_table_read_valid <= 1'b0;
+    end
+    else begin
+      host_read_pins <= host_take & ~host_table_write;
+      host_read_out <= host_read_pins;
+      host_table_read_valid <= host_read_out;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    host_read_pins_result <= host_table_result;
+    host_read_out_result <= host_read_pins_result;
+  end
+
+  logic host_data_clock;
+
+  clock_gate u_host_data_gate (
+    .clock       (core_clk),
+    .enable      (host_read_out),
+    .test_enable (scan_en),
+    .gated_clock (host_data_clock)
+  );
+
+  always_ff @(posedge host_data_clock) begin
+    host_table_read_data <= host_read_out_result ? result_ram_read_data : trial_ram_read_data;
+  end
+
+  // SETTING OUTPUT
+  // set_ready drives the load enable of the valid register directly, so the
+  // setting leaves in the cycle after the host takes it.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      set_valid_reg <= 1'b0;
+    end
+    else if (final_write | set_ready) begin
+      set_valid_reg <= final_write;
+    end
+  end
+
+  logic set_clock;
+
+  clock_gate u_set_gate (
+    .clock       (core_clk),
+    .enable      (final_write),
+    .test_enable (scan_en),
+    .gated_clock (set_clock)
+  );
+
+  always_ff @(posedge set_clock) begin
+    set_data <= best_word;
+    set_lane <= lane;
+  end
+
+  assign set_valid = set_valid_reg & core_reset_n;
+
+  // STATUS OUTPUTS
+  assign search_busy = busy;
+  assign search_done = done;
+  assign search_no_clean = no_clean;
+  assign search_trial_index = fetch_index;
+  assign search_best_index = best_index;
+  assign search_cycles = cycles;
+
+  // CHECKS
+  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    trial_take |-> (flight_count < 2'(FLIGHT)) || rank_pending);
+  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    locator_valid |-> busy && (flight_count != 2'd0));
+  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    result_accept |-> locator_trial_last == (codeword == 3'(CODEWORDS_PER_TRIAL - 1)));
+  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    result_complete |-> !result_pending && !rank_pending);
+  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    search_start |-> !busy);
+
+endmodule
