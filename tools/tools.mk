@@ -1,0 +1,29 @@
+# SYNTHESIS
+SYNTH_TOOL ?= gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_P ?= 8
+SYNTH_THREADS ?= 8
+SYNTH_CLOCK_GATING ?= 0
+SYNTH_RUN = SYNTH_RTL="$(FLOW_RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_P=$(SYNTH_P) \
+  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) \
+  $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# ROUTER
+# The stage scripts hold OpenROAD commands only and run in the router, which cannot hand its
+# database to OpenROAD, so pictures and sign-off read the DEF.
+ROUTER_TOOL ?= laypnr
+ROUTER_RUN = $(ROUTER_TOOL) -exit -no_splash
+
+# PICTURES
+PICTURE_TOOL ?= openroad
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash
+
+# SIMULATOR
+SIM_TOOL ?= poppy
+
+# EQUIVALENCE
+EQUIV_TOOL ?= eqcheck
+EQUIV_PREPARE = $(PYTHON) tools/eqcheck_job.py
+EQUIV_BUDGET_S ?= 3600
+export EQUIV_BUDGET_S
+EQUIV_RUN = cd $$(realpath $(FLOW_DIR))/$(1) && $(EQUIV_TOOL) --config job.yaml
