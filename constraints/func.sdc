@@ -1,0 +1,127 @@
+# CLOCKS
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+create_clock -name lane_clk -period 1204 [get_ports lane_clk]
+set_clock_uncertainty -setup 35 [get_clocks lane_clk]
+set_clock_uncertainty -hold 8 [get_clocks lane_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# SCAN ENABLE
+# The layout sets scan_en_free so that scan_en stays a timed net, which repair buffers and
+# whose shift paths get hold repair. Sign-off holds it off in this mode.
+set scan_free [expr {[info exists ::scan_en_free] && $::scan_en_free}]
+if {!$scan_free} {
+    # In functional use the tester never raises scan_en.
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# ELECTRICAL
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set lane_outside [at_mean_arrival lane_clk]
+
+# CAPTURE INTERFACE
+set capture_inputs [get_ports {cap_valid cap_start cap_data[*]}]
+set_input_delay {*}$lane_outside -max 480 $capture_inputs
+set_input_delay {*}$lane_outside -min 0 $capture_inputs
+
+# SETTING INTERFACE
+set_input_delay {*}$core_outside -max 450 [get_ports set_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports set_ready]
+set setting_outputs [get_ports {set_valid set_data[*] set_lane[*]}]
+set_output_delay {*}$core_outside -max 450 $setting_outputs
+set_output_delay {*}$core_outside -min 0 $setting_outputs
+
+# CONFIGURATION INTERFACE
+set config_inputs [get_ports {cfg_in_valid cfg_in_data[*] cfg_out_ready}]
+set_input_delay {*}$core_outside -max 500 $config_inputs
+set_input_delay {*}$core_outside -min 0 $config_inputs
+set config_outputs [get_ports {cfg_in_ready cfg_out_valid cfg_out_data[*]}]
+set_output_delay {*}$core_outside -max 500 $config_outputs
+set_output_delay {*}$core_outside -min 0 $config_outputs
+
+# SCAN INTERFACE
+# Every chain starts in the lane domain and ends in the core domain.
+set_input_delay {*}$core_outside -max 500 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$lane_outside -max 500 [get_ports {scan_in[*]}]
+set_input_delay {*}$lane_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+
+if {$scan_free} {
+    # The lockup latches that scan stitching puts where a chain passes from lane_clk to
+    # core_clk carry data only in shift, where both clocks are one tester clock.
+    set lockup_out [get_pins -quiet scan_lockup_*/Q]
+    if {[llength $lockup_out]} {
+        set_max_delay 1000 -ignore_clock_latency -from [get_clocks lane_clk] -through $lockup_out -to [get_clocks core_clk]
+        set_false_path -hold -from [get_clocks lane_clk] -through $lockup_out -to [get_clocks core_clk] ;# bounded above
+    }
+
+    # scan_en only moves in shift, at the 10 ns tester cycle, so the layout gives its paths
+    # that cycle in place of the functional one.
+    set_multicycle_path 10 -setup -from [get_ports scan_en]
+    set_multicycle_path 9 -hold -from [get_ports scan_en] ;# hold stays on the launch edge
+
+    # scan_en also reaches lane_clk registers and clock gates. In shift one tester clock drives
+    # both clock ports, so the lane side is bounded by the shift cycle less the input budget.
+    set_max_delay 7000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks lane_clk]
+    set_false_path -hold -from [get_ports scan_en] -to [get_clocks lane_clk] ;# bounded above
+}
+
+# CLOCK CROSSINGS
+# Flat names in the layout, unit/name where synthesis keeps a unit apart.
+proc first_stage {unit} {
+    set pins [get_pins -quiet "$unit.*stage_first*/D"]
+    if {![llength $pins]} {
+        set pins [get_pins "$unit/*stage_first*/D"]
+    }
+    return $pins
+}
+
+# The capture request is a core level held for at least eight core cycles, taken into the
+# lane domain by the two-flop synchronizer in the capture writer.
+set request_sync [first_stage u_capture]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $request_sync
+set_false_path -hold -from [get_clocks core_clk] -to $request_sync ;# bounded above
+
+# Capture done is a lane level held until the request falls, taken into the core domain by
+# the two-flop synchronizer in the configuration engine.
+set done_sync [first_stage u_config]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks lane_clk] -to $done_sync
+set_false_path -hold -from [get_clocks lane_clk] -to $done_sync ;# bounded above
+
+# RESETS
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$lane_outside 0 [get_ports lane_rst_n]
+
+# core_rst_n is asynchronous and enters only the first stage of the core reset synchronizer.
+set core_reset_sync [first_stage u_core_reset]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_sync
+# No hold check on the asynchronous core reset input.
+set_false_path -hold -from [get_ports core_rst_n]
+
+# lane_rst_n is asynchronous and enters only the first stage of the lane reset synchronizer.
+set lane_reset_sync [first_stage u_lane_reset]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports lane_rst_n] -to $lane_reset_sync
+# No hold check on the asynchronous lane reset input.
+set_false_path -hold -from [get_ports lane_rst_n]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have typical views only.
+set sram_cells [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells

@@ -1,0 +1,95 @@
+# LAYOUT FLOW
+# Synthesis, then the router's stages through placement. Each stage reads the database of the
+# one before it. FLOW_DIR and FLOW_RTL_FILES may be set on the command line for trial netlists.
+FLOW_DIR ?= build/flow
+FLOW_SDC := constraints/func.sdc
+FLOW_RTL_FILES ?= $(shell if [ -f design.json ]; then $(or $(PYTHON),python3) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/porphyry_pkg.sv; ls rtl/*.sv | grep -v porphyry_pkg; fi)
+FLOW_NETLIST := $(FLOW_DIR)/synth/synth.v
+FLOW_LOGS := $(FLOW_DIR)/logs
+PLACED_DEF := $(FLOW_DIR)/3_3_repair.def
+PLACED_PICTURE := $(FLOW_DIR)/placed.png
+FLOW_SETTINGS := flow/settings.tcl $(FLOW_SDC)
+
+# Runs one stage script in the router, with its log under the flow folder.
+define flow_stage
+	@mkdir -p $(FLOW_LOGS)
+	@echo "stage $(1)"
+	@start=$$(date +%s); \
+	FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) $(ROUTER_RUN) flow/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1 \
+	  || { tail -40 $(FLOW_LOGS)/$(1).log; echo "stage $(1) failed, see $(FLOW_LOGS)/$(1).log"; exit 1; }; \
+	echo "stage $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: synth floorplan place flow-ci equivalence picture
+
+# SYNTHESIS
+$(FLOW_NETLIST): $(FLOW_RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT)
+	@mkdir -p $(FLOW_DIR)/synth
+	$(SYNTH_RUN) $(FLOW_DIR)/synth > $(FLOW_DIR)/synth/synth.log 2>&1 \
+	  || { tail -40 $(FLOW_DIR)/synth/synth.log; exit 1; }
+	@grep -A3 "^cells" $(FLOW_DIR)/synth/results.rpt || true
+
+synth: $(FLOW_NETLIST)
+
+# FLOORPLAN
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS)
+	$(call flow_stage,floorplan)
+
+$(FLOW_DIR)/2_2_macros.odb: $(FLOW_DIR)/2_1_floorplan.odb flow/macros.tcl $(FLOW_SETTINGS)
+	$(call flow_stage,macros)
+
+$(FLOW_DIR)/2_3_pins.odb: $(FLOW_DIR)/2_2_macros.odb flow/pins.tcl $(FLOW_SETTINGS)
+	$(call flow_stage,pins)
+
+$(FLOW_DIR)/2_4_taps.odb: $(FLOW_DIR)/2_3_pins.odb flow/taps.tcl $(FLOW_SETTINGS)
+	$(call flow_stage,taps)
+
+$(FLOW_DIR)/2_5_pdn.odb: $(FLOW_DIR)/2_4_taps.odb flow/pdn.tcl $(FLOW_SETTINGS)
+	$(call flow_stage,pdn)
+
+$(FLOW_DIR)/2_6_scan_swap.odb: $(FLOW_DIR)/2_5_pdn.odb flow/scan_swap.tcl $(FLOW_SETTINGS)
+	$(call flow_stage,scan_swap)
+
+floorplan: $(FLOW_DIR)/2_6_scan_swap.odb
+
+# PLACEMENT
+$(FLOW_DIR)/3_1_place.odb: $(FLOW_DIR)/2_6_scan_swap.odb flow/place.tcl $(FLOW_SETTINGS)
+	$(call flow_stage,place)
+
+$(FLOW_DIR)/3_2_scan_stitch.odb: $(FLOW_DIR)/3_1_place.odb flow/scan_stitch.tcl $(FLOW_SETTINGS)
+	$(call flow_stage,scan_stitch)
+
+$(FLOW_DIR)/3_3_repair.odb $(PLACED_DEF) $(FLOW_DIR)/3_3_repair.v: $(FLOW_DIR)/3_2_scan_stitch.odb flow/repair.tcl $(FLOW_SETTINGS)
+	$(call flow_stage,repair)
+
+$(PLACED_PICTURE): $(PLACED_DEF) flow/picture.tcl
+	@mkdir -p $(FLOW_LOGS)
+	FLOW_DIR=$(FLOW_DIR) $(PICTURE_RUN) flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/picture.log; exit 1; }
+
+# Timing of the placed layout in each sign-off mode.
+$(FLOW_LOGS)/report_%.log: $(FLOW_DIR)/3_3_repair.odb flow/report.tcl constraints/%.sdc
+	@echo "timing in mode $*"
+	@FLOW_DIR=$(FLOW_DIR) FLOW_MODE=$* $(ROUTER_RUN) flow/report.tcl > $@.tmp 2>&1 \
+	  || { tail -20 $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@grep "^worst slack" $@
+
+place: $(FLOW_DIR)/3_3_repair.odb $(FLOW_LOGS)/report_func.log $(FLOW_LOGS)/report_shift.log
+
+picture: $(PLACED_PICTURE)
+
+flow-ci: place
+
+# EQUIVALENCE
+# Two proofs, both with scan held off and the scan outputs left out: the synthesized netlist
+# against the RTL, then the placed and stitched netlist against the synthesized one.
+EQUIV_LAYOUT_NETLIST := $(FLOW_DIR)/3_3_repair.v
+
+equivalence: $(FLOW_NETLIST) $(EQUIV_LAYOUT_NETLIST)
+	$(EQUIV_PREPARE) --flow-dir $(FLOW_DIR) --work equivalence --rtl "$(FLOW_RTL_FILES)" \
+	  --netlist $(FLOW_NETLIST) --stages $(FLOW_DIR)/synth/stages
+	$(call EQUIV_RUN,equivalence)
+	$(EQUIV_PREPARE) --flow-dir $(FLOW_DIR) --work equivalence_layout --golden-netlist $(FLOW_NETLIST) \
+	  --netlist $(EQUIV_LAYOUT_NETLIST)
+	$(call EQUIV_RUN,equivalence_layout)

@@ -1,0 +1,147 @@
+# PLATFORM
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lef_files [list \
+    $platform/lef/asap7_tech_1x_201209.lef \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform/lef/fakeregfile_128x64.lef \
+    $platform/lef/fakeram_256x64.lef]
+
+set lib_files {}
+foreach vt {RVT LVT SLVT} {
+    lappend lib_files \
+        $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+        $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+lappend lib_files $platform/lib/NLDM/fakeregfile_128x64.lib $platform/lib/NLDM/fakeram_256x64.lib
+
+set site asap7sc7p5t
+set row_height 0.270
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+
+# RUN
+set flow_dir $::env(FLOW_DIR)
+set threads 8
+set sdc_file constraints/func.sdc
+
+# OUTLINE
+# The core is sized for 52% utilization (standard cells, taps and macros over the core) at a
+# strip of about 6.2:1. The cell area is the estimate after scan insertion, until RTL freeze.
+# Widths snap to 0.432 um, a multiple of both the site and the M5 pitch.
+set cell_area 6550.0
+set bank_width 8.360
+set bank_height 33.600
+set table_width 16.720
+set table_height 42.000
+set macro_area [expr {16 * $bank_width * $bank_height + 2 * $table_width * $table_height}]
+set utilization 0.52
+set aspect 6.2
+
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {0.432 * round(sqrt($core_area * $aspect) / 0.432)}]
+set core_height [expr {2 * $row_height * round($core_area / $core_width / (2 * $row_height))}]
+set core_margin 2.160
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+
+# REGIONS
+# West to east: west end, west bank cluster (pairs 0 to 3), hub, east bank cluster (pairs 4
+# to 7), east end. The clusters follow from the pairs, and the rest is shared 25:115:50.
+set channel_width 7.904                         ;# pair pitch of 0.432 x 57
+set pair_pitch [expr {2 * $bank_width + $channel_width}]
+set cluster_width [expr {4 * $pair_pitch}]
+set spare_width [expr {$core_width - 2 * $cluster_width}]
+set west_end_width [expr {0.432 * round($spare_width * 25.0 / 190.0 / 0.432)}]
+set east_end_width [expr {0.432 * round($spare_width * 50.0 / 190.0 / 0.432)}]
+set hub_width [expr {$spare_width - $west_end_width - $east_end_width}]
+
+set region_names {west_end west_cluster hub east_cluster east_end}
+set x $core_margin
+foreach name $region_names width [list $west_end_width $cluster_width $hub_width $cluster_width $east_end_width] {
+    set region_span($name) [list $x [expr {$x + $width}]]
+    set x [expr {$x + $width}]
+}
+set region_density_limit 0.50
+
+# MACROS
+# Banks stand in one row at mid-height and the table SRAMs are centred too, with y snapped to
+# the M4 pitch so that their pins sit on tracks.
+set bank_y [expr {$core_margin + 0.048 * round(($core_height - $bank_height) / 2 / 0.048)}]
+set table_y [expr {$core_margin + 0.048 * round(($core_height - $table_height) / 2 / 0.048)}]
+set macro_halo_x 0.540
+set macro_halo_y 0.540
+
+# PINS
+set pin_layer_north_south M5
+set pin_length 0.240
+
+# POWER
+set pdn_m5_pitch 5.400
+set pdn_m6_pitch 5.400
+set pdn_m7_pitch 21.600
+set pdn_m8_pitch 20.000
+set pdn_macro_m5_pitch 2.160
+set pdn_cut_pitch 0.078
+set pdn_macro_halo 0.200
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# PLACEMENT
+set place_density 0.55
+
+# Units with a place of their own in the strip: instance patterns and boxes {x0 y0 x1 y1} in um.
+# The bands north of the bank row hold the configuration engine (west) and the syndrome unit
+# (east); the east end holds the error locator and the search controller.
+set north_band [list [expr {$bank_y + $bank_height + $macro_halo_y}] [expr {$core_margin + $core_height}]]
+set unit_regions [list \
+    config_band {u_config.*} [list [lindex $region_span(west_cluster) 0] [lindex $north_band 0] [lindex $region_span(west_cluster) 1] [lindex $north_band 1]] \
+    syndrome_band {u_syndrome.*} [list [lindex $region_span(east_cluster) 0] [lindex $north_band 0] [lindex $region_span(east_cluster) 1] [lindex $north_band 1]] \
+    east_end {u_locator.* u_search.*} [list [lindex $region_span(east_end) 0] $core_margin [lindex $region_span(east_end) 1] [expr {$core_margin + $core_height}]]]
+set max_wire_length 80                          ;# um, long unit-to-unit wires get repeaters
+
+# ROUTING LAYERS
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# SCAN
+set scan_chains 16
+set lockup_master DLLx1_ASAP7_75t_R
+
+# LOADING AND SAVING
+# Stages hand the layout on as a database. The DEF serves sign-off and pictures.
+proc load_libraries {} {
+    foreach lef $::lef_files { read_lef $lef }
+    foreach lib $::lib_files { read_liberty $lib }
+}
+
+proc load_constraints {{sdc ""} {scan_free 1}} {
+    if {$sdc eq ""} { set sdc $::sdc_file }
+    set ::scan_en_free $scan_free
+    with_output_to_variable messages { read_sdc $sdc }
+    puts -nonewline $messages
+    if {[regexp {STA-0363|STA-0473|not found|does nothing} $messages]} {
+        error "the constraints name objects that do not exist"
+    }
+    source $::platform/setRC.tcl
+    set_dont_use $::dont_use
+}
+
+proc load_stage {name args} {
+    load_libraries
+    read_db $::flow_dir/$name.odb
+    load_constraints {*}$args
+}
+
+proc save_stage {name {def 0}} {
+    write_db $::flow_dir/$name.odb
+    if {$def} { write_def $::flow_dir/$name.def }
+}
+
+set_thread_count $threads
