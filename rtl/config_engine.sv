@@ -489,11 +489,11 @@ module config_engine
   end
 
   // CHECKS
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
     !(respond_push && (table_return || slice_return)));
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
     !(table_return && slice_return));
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
     (table_return || slice_return) |-> reads_pending);
 
 endmodule

@@ -103,9 +103,9 @@ module config_input (
   end
 
   // CHECKS
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
     skid_push |-> (skid_count != 2'd2) || skid_pop);
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
     word_take |-> word_valid);
 
 endmodule

@@ -153,9 +153,9 @@ module config_response #(
   assign cfg_out_valid = output_valid & core_reset_n;
 
   // CHECKS
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
     queued + SPACE_BITS'(push_words) <= SPACE_BITS'(DEPTH) + SPACE_BITS'(pop));
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
     push_reserved |-> reads_pending);
 
 endmodule

@@ -386,7 +386,7 @@ module error_locator #(
 
   // CHECKS
   no_overlap : assert property (
-    @(posedge core_clk) disable iff (!core_reset_n)
+    @(posedge core_clk) disable iff (core_reset_n !== 1'b1)
     syndrome_valid |-> state == IDLE
   );
 

@@ -152,7 +152,7 @@ module replica_equalizer
   // At P = 4 each slice feeds two output cycles, so beats must come at least
   // two cycles apart. The read pace guarantees it.
   if (PHASES > 1) begin : g_beat_spacing
-    assert property (@(posedge core_clk) disable iff (!core_reset_n) beat |=> !beat);
+    assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1) beat |=> !beat);
   end
 
   // CODEWORD COUNT

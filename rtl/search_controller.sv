@@ -547,15 +547,15 @@ module search_controller
   assign search_cycles = cycles;
 
   // CHECKS
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
     trial_take |-> (flight_count < 2'(FLIGHT)) || rank_pending);
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
     locator_valid |-> busy && (flight_count != 2'd0));
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
     result_accept |-> locator_trial_last == (codeword == 3'(CODEWORDS_PER_TRIAL - 1)));
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
     result_complete |-> !result_pending && !rank_pending);
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
     search_start |-> !busy);
 
 endmodule
