@@ -1,0 +1,1798 @@
+`timescale 1ns/1ps
+
+package porphyry_tb_bench;
+  import porphyry_tb_pkg::*;
+
+  localparam int CAPTURE_NONE     = 0;
+  localparam int CAPTURE_ARMED    = 1;
+  localparam int CAPTURE_COMPLETE = 2;
+
+  typedef struct packed {
+    logic         valid;
+    logic         start;
+    logic [511:0] data;
+  } lane_word_t;
+
+  class porphyry_bench;
+    virtual porphyry_tb_if vif;
+
+    // RUN SETTINGS
+    string  test_name;
+    string  case_root;
+    int     seed;
+    real    lane_period;
+    real    lane_phase;
+    real    lane_shift;
+    real    watchdog_ns;
+    int     errors;
+    int     reported;
+    bit     checks_on;
+    bit     finishing;
+    bit     core_was_up;
+
+    // REPORTING
+    function automatic void error(string message);
+      errors++;
+      if (reported < 60 && !finishing) begin
+        $display("ERROR at %0t, core cycle %0d: %s", $realtime, vif.core_cycle, message);
+        reported++;
+      end
+    endfunction
+
+    task automatic finish_bench();
+      if (finishing) return;
+      finishing = 1'b1;
+      if (current != null)
+        error($sformatf("partial response left: header %h with %0d data words", current.header, current.data.size()));
+      $display("test %s: %0d errors, %0d responses, %0d settings, %0d core cycles",
+               test_name, errors, responses_done, settings_done, vif.core_cycle);
+      if (errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL");
+      $finish;
+    endtask
+
+    // The simulation ends with the time step, so the caller is held here
+    // until then and prints nothing after the verdict.
+    task automatic fatal(string message);
+      error(message);
+      finish_bench();
+      forever @(posedge vif.core_clk);
+    endtask
+
+    // RESET CHECKS
+    task automatic check_resets();
+      forever begin
+        @(posedge vif.core_clk);
+        if (checks_on) begin
+          if (vif.core_sync !== 1'b1) begin
+            if (vif.cfg_in_ready !== 1'b0) error($sformatf("cfg_in_ready is %b during core reset", vif.cfg_in_ready));
+            if (vif.cfg_out_valid !== 1'b0)
+              error($sformatf("cfg_out_valid is %b during core reset", vif.cfg_out_valid));
+            if (vif.set_valid !== 1'b0) error($sformatf("set_valid is %b during core reset", vif.set_valid));
+          end
+          else begin
+            if (!core_was_up && vif.cfg_in_ready !== 1'b1)
+              error($sformatf("cfg_in_ready is %b at the first edge after the core reset release", vif.cfg_in_ready));
+            if (vif.cfg_in_ready !== 1'b0 && vif.cfg_in_ready !== 1'b1) error("cfg_in_ready unknown");
+            if (vif.cfg_out_valid !== 1'b0 && vif.cfg_out_valid !== 1'b1) error("cfg_out_valid unknown");
+            if (vif.set_valid !== 1'b0 && vif.set_valid !== 1'b1) error("set_valid unknown");
+          end
+          core_was_up = vif.core_sync === 1'b1;
+        end
+      end
+    endtask
+
+    // HOST INPUT DRIVER
+    logic [31:0] in_words[$];
+    int          in_tickets[$];
+    bit          in_hold;
+    int          in_gap_percent;
+    int          in_gap_max;
+    int          in_gap_left;
+    longint      in_taken;
+    longint      take_cycle[int];
+
+    task automatic drive_host_input();
+      bit taken;
+      forever begin
+        @(posedge vif.core_clk);
+        if (!in_hold) begin
+          taken = vif.cfg_in_valid === 1'b1 && vif.cfg_in_ready === 1'b1;
+          if (taken) begin
+            in_taken++;
+            if (in_words.size() > 0) begin
+              if (in_tickets[0] >= 0) take_cycle[in_tickets[0]] = vif.core_cycle;
+              void'(in_words.pop_front());
+              void'(in_tickets.pop_front());
+            end
+          end
+          if (taken || vif.cfg_in_valid !== 1'b1) begin
+            if (in_gap_left > 0) begin
+              in_gap_left--;
+              vif.cfg_in_valid <= 1'b0;
+              vif.cfg_in_data <= $urandom;
+            end
+            else if (in_words.size() > 0) begin
+              vif.cfg_in_valid <= 1'b1;
+              vif.cfg_in_data <= in_words[0];
+              if (($urandom % 100) < in_gap_percent) in_gap_left = 1 + ($urandom % in_gap_max);
+            end
+            else begin
+              vif.cfg_in_valid <= 1'b0;
+            end
+          end
+        end
+      end
+    endtask
+
+    // RESPONSE MONITOR
+    response_expect expect_q[$];
+    response_record received[int];
+    response_record current;
+    int             current_left;
+    int             next_ticket;
+    longint         responses_done;
+    ready_pattern   out_pattern;
+    bit             out_stalled;
+    logic [31:0]    out_stalled_data;
+
+    // Result entries as the search leaves them, for reads that may meet a write
+    logic [63:0] result_old[256];
+    logic [63:0] result_new[256];
+    bit          result_old_known[256];
+    bit          result_new_known[256];
+    bit          result_seen_new[256];
+
+    function automatic void check_response(response_expect expected, response_record record);
+      int          length;
+      int          shown;
+      logic [63:0] value;
+      int          entry;
+      if (record.header !== expected.header) begin
+        error($sformatf("%s: response header %h (%s), expected %h (%s)", expected.label, record.header,
+                        status_name(record.header[19:16]), expected.header, status_name(expected.header[19:16])));
+        return;
+      end
+      length = record.data.size();
+      case (expected.kind)
+        EXPECT_EXACT: begin
+          if (length != expected.data.size()) begin
+            error($sformatf("%s: %0d data words, expected %0d", expected.label, length, expected.data.size()));
+            return;
+          end
+          shown = 0;
+          for (int i = 0; i < length; i++) begin
+            if ((record.data[i] & expected.mask[i]) !== (expected.data[i] & expected.mask[i])) begin
+              if (shown < 4)
+                error($sformatf("%s: data word %0d is %h, expected %h under mask %h", expected.label, i,
+                                record.data[i], expected.data[i], expected.mask[i]));
+              else errors++;
+              shown++;
+            end
+          end
+        end
+        EXPECT_RESULT_POLL: begin
+          for (int i = 0; i < length / 2; i++) begin
+            entry = expected.first + i;
+            value = {record.data[2*i + 1], record.data[2*i]};
+            if (result_new_known[entry] && value === result_new[entry]) begin
+              result_seen_new[entry] = 1'b1;
+            end
+            else if (result_seen_new[entry]) begin
+              error($sformatf("%s: result entry %0d is %h after its new value %h was read", expected.label,
+                              entry, value, result_new[entry]));
+            end
+            else if (result_old_known[entry] && value !== result_old[entry]) begin
+              if (result_new_known[entry] && result_new[entry] !== result_old[entry])
+                error($sformatf("%s: result entry %0d is %h, expected %h or %h", expected.label, entry,
+                                value, result_old[entry], result_new[entry]));
+              else
+                error($sformatf("%s: result entry %0d is %h, expected %h", expected.label, entry, value,
+                                result_old[entry]));
+            end
+          end
+        end
+        default: ;
+      endcase
+    endfunction
+
+    function automatic void response_word(logic [31:0] word);
+      response_expect expected;
+      if (current == null) begin
+        current = new;
+        current.header = word;
+        current_left = response_length(word);
+      end
+      else begin
+        current.data.push_back(word);
+        current_left--;
+      end
+      current.cycle.push_back(vif.core_cycle);
+      if (current_left == 0) begin
+        if (expect_q.size() == 0) begin
+          error($sformatf("unexpected response, header %h (%s)", current.header, status_name(current.header[19:16])));
+        end
+        else begin
+          expected = expect_q.pop_front();
+          check_response(expected, current);
+          received[expected.ticket] = current;
+        end
+        responses_done++;
+        current = null;
+      end
+    endfunction
+
+    task automatic monitor_responses();
+      forever begin
+        @(posedge vif.core_clk);
+        if (checks_on && vif.core_sync === 1'b1) begin
+          if (out_stalled && (vif.cfg_out_valid !== 1'b1 || vif.cfg_out_data !== out_stalled_data))
+            error($sformatf("response word %h not held while cfg_out_ready was 0 (valid %b, data %h)",
+                            out_stalled_data, vif.cfg_out_valid, vif.cfg_out_data));
+          if (vif.cfg_out_valid === 1'b1 && vif.cfg_out_ready === 1'b1) response_word(vif.cfg_out_data);
+          out_stalled = vif.cfg_out_valid === 1'b1 && vif.cfg_out_ready !== 1'b1;
+          out_stalled_data = vif.cfg_out_data;
+        end
+        else begin
+          out_stalled = 1'b0;
+          current = null;
+        end
+        vif.cfg_out_ready <= out_pattern.next();
+      end
+    endtask
+
+    // SETTING MONITOR
+    logic [63:0]  set_expect_data[$];
+    logic [2:0]   set_expect_lane[$];
+    ready_pattern set_pattern;
+    bit           set_stalled;
+    logic [66:0]  set_stalled_value;
+    bit           set_seen;
+    longint       set_rises;
+    longint       set_rise_cycle;
+    longint       settings_done;
+
+    task automatic monitor_settings();
+      forever begin
+        @(posedge vif.core_clk);
+        if (checks_on && vif.core_sync === 1'b1) begin
+          if (set_stalled && (vif.set_valid !== 1'b1 || {vif.set_lane, vif.set_data} !== set_stalled_value))
+            error($sformatf("setting %h lane %0d not held while set_ready was 0 (valid %b, data %h, lane %0d)",
+                            set_stalled_value[63:0], set_stalled_value[66:64], vif.set_valid, vif.set_data,
+                            vif.set_lane));
+          if (vif.set_valid === 1'b1 && !set_seen) begin
+            set_rises++;
+            set_rise_cycle = vif.core_cycle;
+          end
+          if (vif.set_valid === 1'b1 && vif.set_ready === 1'b1) begin
+            if (set_expect_data.size() == 0) begin
+              error($sformatf("unexpected setting %h lane %0d", vif.set_data, vif.set_lane));
+            end
+            else begin
+              if (vif.set_data !== set_expect_data[0] || vif.set_lane !== set_expect_lane[0])
+                error($sformatf("setting %h lane %0d, expected %h lane %0d", vif.set_data, vif.set_lane,
+                                set_expect_data[0], set_expect_lane[0]));
+              void'(set_expect_data.pop_front());
+              void'(set_expect_lane.pop_front());
+            end
+            settings_done++;
+          end
+          set_stalled = vif.set_valid === 1'b1 && vif.set_ready !== 1'b1;
+          set_stalled_value = {vif.set_lane, vif.set_data};
+          set_seen = vif.set_valid === 1'b1 && vif.set_ready !== 1'b1;
+        end
+        else begin
+          set_stalled = 1'b0;
+          set_seen = 1'b0;
+        end
+        vif.set_ready <= set_pattern.next();
+      end
+    endtask
+
+    // LANE STREAM DRIVER
+    lane_word_t lane_q[$];
+    bit         lane_hold;
+    bit         lane_idle_flags;
+    longint     lane_stream_sent;
+
+    function automatic logic [511:0] random_word();
+      logic [511:0] word;
+      for (int i = 0; i < 16; i++) word[32*i +: 32] = $urandom;
+      return word;
+    endfunction
+
+    task automatic drive_lane();
+      lane_word_t word;
+      forever begin
+        @(posedge vif.lane_clk);
+        if (!lane_hold) begin
+          if (lane_q.size() > 0) begin
+            word = lane_q.pop_front();
+            if (word.valid) lane_stream_sent++;
+          end
+          else begin
+            word.valid = $urandom % 2;
+            word.start = lane_idle_flags ? $urandom % 2 : 1'b0;
+            word.data = random_word();
+          end
+          vif.cap_valid <= word.valid;
+          vif.cap_start <= word.start;
+          vif.cap_data <= word.data;
+        end
+      end
+    endtask
+
+    // SCAN INPUTS
+    task automatic drive_scan();
+      forever begin
+        @(posedge vif.core_clk);
+        if (($urandom % 512) == 0) vif.scan_in <= $urandom;
+      end
+    endtask
+
+    // CASE DATA
+    logic [511:0] case_capture[256];
+    logic [511:0] case_lead[4];
+    logic [63:0]  case_trials[256];
+    logic [63:0]  case_results[256];
+    logic [63:0]  case_expected[4];
+    int           case_n;
+    int           case_best;
+    bit           case_no_clean;
+    string        case_name;
+
+    // Stream for the next capture
+    logic [511:0] stream_words[256];
+    logic [511:0] stream_lead[4];
+
+    // MODEL OF THE BLOCK STATE
+    logic [63:0]  trial_value[256];
+    bit           trial_known[256];
+    logic [511:0] bank_words[256];
+    bit           bank_known;
+    int           capture_state;
+    int           capture_lane;
+    bit           search_running;
+    bit           search_done;
+    bit           search_no_clean;
+    int           search_best;
+    int           search_trial_index;
+    int           search_n;
+    bit           fields_reset;
+    bit           cycles_known;
+    logic [23:0]  cycles_value;
+    int           pending_state;     // 0, 1, or -1 when it depends on set_ready
+    int           search_ticket;
+    longint       search_rises;
+    longint       search_measured;
+
+    function automatic int count_lines(string path);
+      int    fd;
+      int    lines;
+      string line;
+      fd = $fopen(path, "r");
+      if (fd == 0) return -1;
+      lines = 0;
+      while ($fgets(line, fd) > 0) begin
+        if (line.len() >= 2 && line.substr(0, 1) == "//") continue;
+        if (line.len() < 8) continue;
+        lines++;
+      end
+      $fclose(fd);
+      return lines;
+    endfunction
+
+    task automatic load_case(string name);
+      string       directory;
+      int          lines;
+      int          best;
+      bit          no_clean;
+      string       problem;
+      directory = {case_root, "/", name, "/"};
+      case_name = name;
+      foreach (case_expected[i]) case_expected[i] = '0;
+      lines = count_lines({directory, "expected.hex"});
+      if (lines != 4) fatal($sformatf("case %s: expected.hex has %0d entries, not 4", name, lines));
+      $readmemh({directory, "expected.hex"}, case_expected);
+      case_n = int'(case_expected[0]);
+      case_best = int'(case_expected[1]);
+      case_no_clean = case_expected[2][0];
+      if (case_n < 1 || case_n > 256) fatal($sformatf("case %s: N = %0d", name, case_n));
+      lines = count_lines({directory, "capture.hex"});
+      if (lines != 256) fatal($sformatf("case %s: capture.hex has %0d words, not 256", name, lines));
+      lines = count_lines({directory, "lead.hex"});
+      if (lines != 4) fatal($sformatf("case %s: lead.hex has %0d words, not 4", name, lines));
+      lines = count_lines({directory, "trials.hex"});
+      if (lines != case_n) fatal($sformatf("case %s: trials.hex has %0d entries, N is %0d", name, lines, case_n));
+      lines = count_lines({directory, "results.hex"});
+      if (lines != case_n) fatal($sformatf("case %s: results.hex has %0d entries, N is %0d", name, lines, case_n));
+      $readmemh({directory, "capture.hex"}, case_capture);
+      $readmemh({directory, "lead.hex"}, case_lead);
+      $readmemh({directory, "trials.hex"}, case_trials);
+      $readmemh({directory, "results.hex"}, case_results);
+
+      // The case must agree with itself before the block is judged by it
+      best = 0;
+      no_clean = 1'b1;
+      for (int t = 0; t < case_n; t++) begin
+        problem = result_problem(case_results[t], t);
+        if (problem != "") error($sformatf("case %s: result %0d %h: %s", name, t, case_results[t], problem));
+        if (t > 0 && result_better(case_results[t], case_results[best])) best = t;
+        if (result_uncorrectable(case_results[t]) == 0) no_clean = 1'b0;
+      end
+      if (best != case_best)
+        error($sformatf("case %s: ranking gives best %0d, expected.hex %0d", name, best, case_best));
+      if (no_clean != case_no_clean)
+        error($sformatf("case %s: no_clean %0d from the results, expected.hex %0d", name, no_clean, case_no_clean));
+      if (case_expected[3] !== case_trials[case_best])
+        error($sformatf("case %s: best word %h is not trial %0d (%h)", name, case_expected[3], case_best,
+                        case_trials[case_best]));
+      $display("case %s: N = %0d, best %0d, no_clean %0d", name, case_n, case_best, case_no_clean);
+    endtask
+
+    function automatic int case_lookup(logic [63:0] word);
+      for (int t = 0; t < case_n; t++) if (case_trials[t] === word) return t;
+      return -1;
+    endfunction
+
+    function automatic logic [63:0] slice_value(int slice);
+      return bank_words[slice / 8][64 * (slice % 8) +: 64];
+    endfunction
+
+    // PREDICTION
+    function automatic logic [3:0] predict_status(logic [31:0] header);
+      logic [3:0] opcode;
+      int         count;
+      int         address;
+      opcode = header[31:28];
+      count = int'(header[27:20]);
+      address = int'(header[15:0]);
+      if (opcode < OP_REG_READ || opcode > OP_SEARCH_START) return ST_BAD_HEADER;
+      if (header[19:16] != 4'h0) return ST_BAD_HEADER;
+      if ((opcode == OP_REG_READ || opcode == OP_CAPTURE_ARM) && count != 0) return ST_BAD_HEADER;
+      if (opcode == OP_CAPTURE_ARM && address > 7) return ST_BAD_HEADER;
+      case (opcode)
+        OP_REG_READ: if (address > 2) return ST_BAD_RANGE;
+        OP_TRIAL_WRITE, OP_TRIAL_READ, OP_RESULT_READ: if (address + count > 255) return ST_BAD_RANGE;
+        OP_CAPTURE_READ: begin
+          if (address + count > 2047) return ST_BAD_RANGE;
+          if (capture_state == CAPTURE_ARMED) return ST_BUSY;
+        end
+        OP_CAPTURE_ARM: if (search_running) return ST_BUSY;
+        OP_SEARCH_START: begin
+          if (search_running || pending_state != 0) return ST_BUSY;
+          if (capture_state != CAPTURE_COMPLETE) return ST_NO_CAPTURE;
+        end
+        default: ;
+      endcase
+      return ST_OK;
+    endfunction
+
+    function automatic void predict_status_register(output logic [31:0] value, output logic [31:0] mask);
+      value = '0;
+      mask = '1;
+      value[STATUS_ARMED] = capture_state == CAPTURE_ARMED;
+      value[STATUS_COMPLETE] = capture_state == CAPTURE_COMPLETE;
+      value[4:2] = capture_lane[2:0];
+      value[STATUS_BUSY] = search_running;
+      value[STATUS_DONE] = search_done;
+      value[STATUS_NO_CLEAN] = search_no_clean;
+      value[STATUS_PENDING] = pending_state == 1;
+      value[23:16] = search_best[7:0];
+      value[31:24] = search_trial_index[7:0];
+      if (!search_done && !fields_reset) begin
+        mask[STATUS_NO_CLEAN] = 1'b0;
+        mask[23:16] = '0;
+      end
+      if (search_running) mask[31:24] = '0;
+      if (pending_state < 0) mask[STATUS_PENDING] = 1'b0;
+    endfunction
+
+    // COMMANDS
+    task automatic issue(logic [31:0] words[$], response_expect expected);
+      expected.ticket = next_ticket++;
+      foreach (words[i]) begin
+        in_words.push_back(words[i]);
+        in_tickets.push_back(i == 0 ? expected.ticket : -1);
+      end
+      expect_q.push_back(expected);
+    endtask
+
+    // Sends a header with its payload and queues the predicted response
+    task automatic command(logic [31:0] header, logic [63:0] payload[$], string label, output int ticket,
+                           input int kind = EXPECT_EXACT);
+      response_expect expected;
+      logic [31:0]    words[$];
+      logic [3:0]     status;
+      logic [3:0]     opcode;
+      int             count;
+      int             address;
+      logic [31:0]    value;
+      logic [31:0]    mask;
+      logic [63:0]    entry;
+      expected = new;
+      status = predict_status(header);
+      opcode = header[31:28];
+      count = int'(header[27:20]);
+      address = int'(header[15:0]);
+      expected.kind = kind;
+      expected.header = response_header(header, status);
+      expected.label = label;
+      expected.first = address;
+      words.push_back(header);
+      foreach (payload[i]) begin
+        words.push_back(payload[i][31:0]);
+        words.push_back(payload[i][63:32]);
+      end
+      if (status == ST_OK) begin
+        case (opcode)
+          OP_REG_READ: begin
+            case (address)
+              REG_ID: begin
+                value = ID_VALUE;
+                mask = '1;
+              end
+              REG_STATUS: predict_status_register(value, mask);
+              default: begin
+                value = {8'h00, cycles_value};
+                mask = cycles_known ? 32'hFFFF_FFFF : 32'hFF00_0000;
+              end
+            endcase
+            expected.data.push_back(value);
+            expected.mask.push_back(mask);
+          end
+          OP_TRIAL_WRITE: begin
+            if (payload.size() != count + 1) error($sformatf("%s: bench sends %0d entries for N = %0d", label,
+                                                             payload.size(), count + 1));
+            foreach (payload[i]) begin
+              trial_value[address + i] = payload[i];
+              trial_known[address + i] = 1'b1;
+            end
+          end
+          OP_TRIAL_READ: begin
+            for (int i = 0; i <= count; i++) begin
+              entry = trial_value[address + i];
+              expected.data.push_back(entry[31:0]);
+              expected.data.push_back(entry[63:32]);
+              expected.mask.push_back(trial_known[address + i] ? 32'hFFFF_FFFF : 32'h0);
+              expected.mask.push_back(trial_known[address + i] ? 32'hFFFF_FFFF : 32'h0);
+            end
+          end
+          OP_RESULT_READ: begin
+            if (kind == EXPECT_EXACT) expected.kind = EXPECT_RESULT_POLL;
+          end
+          OP_CAPTURE_READ: begin
+            for (int i = 0; i <= count; i++) begin
+              entry = slice_value(address + i);
+              expected.data.push_back(entry[31:0]);
+              expected.data.push_back(entry[63:32]);
+              expected.mask.push_back(bank_known ? 32'hFFFF_FFFF : 32'h0);
+              expected.mask.push_back(bank_known ? 32'hFFFF_FFFF : 32'h0);
+            end
+          end
+          OP_CAPTURE_ARM: begin
+            capture_state = CAPTURE_ARMED;
+            capture_lane = address;
+            bank_known = 1'b0;
+          end
+          default: ;
+        endcase
+      end
+      issue(words, expected);
+      ticket = expected.ticket;
+    endtask
+
+    task automatic send(logic [31:0] header, string label);
+      int ticket;
+      logic [63:0] none[$];
+      command(header, none, label, ticket);
+    endtask
+
+    task automatic send_raw(logic [31:0] word);
+      in_words.push_back(word);
+      in_tickets.push_back(-1);
+    endtask
+
+    task automatic cycles(int count);
+      repeat (count) @(posedge vif.core_clk);
+    endtask
+
+    task automatic wait_ticket(int ticket, output response_record record);
+      int waited;
+      waited = 0;
+      while (!received.exists(ticket)) begin
+        @(posedge vif.core_clk);
+        if (++waited > 200000) fatal($sformatf("no response for command %0d", ticket));
+      end
+      record = received[ticket];
+    endtask
+
+    task automatic wait_idle();
+      int waited;
+      waited = 0;
+      while (expect_q.size() > 0 || in_words.size() > 0) begin
+        @(posedge vif.core_clk);
+        if (++waited > 200000) begin
+          if (expect_q.size() > 0) fatal($sformatf("response for %s never came", expect_q[0].label));
+          else fatal($sformatf("%0d command words never taken", in_words.size()));
+        end
+      end
+    endtask
+
+    task automatic wait_lane_drained();
+      int waited;
+      waited = 0;
+      while (lane_q.size() > 0) begin
+        @(posedge vif.lane_clk);
+        if (++waited > 100000) fatal("lane stream never drained");
+      end
+      repeat (4) @(posedge vif.lane_clk);
+    endtask
+
+    task automatic read_register(int index, output logic [31:0] value);
+      int             ticket;
+      logic [63:0]    none[$];
+      response_record record;
+      command(make_header(OP_REG_READ, 0, index), none, $sformatf("register %0d", index), ticket, EXPECT_HEADER);
+      wait_ticket(ticket, record);
+      value = record.data.size() > 0 ? record.data[0] : 'x;
+    endtask
+
+    task automatic expect_status(string label);
+      send(make_header(OP_REG_READ, 0, REG_STATUS), label);
+    endtask
+
+    // TABLE ACCESS
+    task automatic write_trials(int first, logic [63:0] words[$]);
+      int          chunk;
+      int          done;
+      int          ticket;
+      logic [63:0] payload[$];
+      done = 0;
+      while (done < words.size()) begin
+        chunk = 1 + ($urandom % 64);
+        if (chunk > words.size() - done) chunk = words.size() - done;
+        payload.delete();
+        for (int i = 0; i < chunk; i++) payload.push_back(words[done + i]);
+        command(make_header(OP_TRIAL_WRITE, chunk - 1, first + done), payload,
+                $sformatf("TRIAL_WRITE %0d+%0d", first + done, chunk), ticket);
+        done += chunk;
+      end
+    endtask
+
+    task automatic read_trials(int first, int count);
+      int done;
+      int chunk;
+      done = 0;
+      while (done < count) begin
+        chunk = 1 + ($urandom % 64);
+        if (chunk > count - done) chunk = count - done;
+        send(make_header(OP_TRIAL_READ, chunk - 1, first + done), $sformatf("TRIAL_READ %0d+%0d", first + done, chunk));
+        done += chunk;
+      end
+    endtask
+
+    task automatic read_results(int first, int count);
+      int done;
+      int chunk;
+      done = 0;
+      while (done < count) begin
+        chunk = 1 + ($urandom % 64);
+        if (chunk > count - done) chunk = count - done;
+        send(make_header(OP_RESULT_READ, chunk - 1, first + done),
+             $sformatf("RESULT_READ %0d+%0d", first + done, chunk));
+        done += chunk;
+      end
+    endtask
+
+    task automatic read_slices(int first, int count, int largest = 256);
+      int done;
+      int chunk;
+      done = 0;
+      while (done < count) begin
+        chunk = 1 + ($urandom % largest);
+        if (chunk > count - done) chunk = count - done;
+        send(make_header(OP_CAPTURE_READ, chunk - 1, first + done),
+             $sformatf("CAPTURE_READ %0d+%0d", first + done, chunk));
+        done += chunk;
+      end
+    endtask
+
+    task automatic load_case_trials();
+      logic [63:0] words[$];
+      for (int t = 0; t < case_n; t++) words.push_back(case_trials[t]);
+      write_trials(0, words);
+    endtask
+
+    // Case trials 0 to N-1 in reverse order, so every result entry changes
+    task automatic load_reversed_trials();
+      logic [63:0] words[$];
+      for (int t = case_n - 1; t >= 0; t--) words.push_back(case_trials[t]);
+      write_trials(0, words);
+    endtask
+
+    // CAPTURE
+    task automatic queue_gap(int percent);
+      lane_word_t gap;
+      if (($urandom % 100) < percent) begin
+        repeat (1 + $urandom % 3) begin
+          gap.valid = 1'b0;
+          gap.start = $urandom % 2;
+          gap.data = random_word();
+          lane_q.push_back(gap);
+        end
+      end
+    endtask
+
+    // Lead words, flagged word 0 and words 1 to 255 of stream_words
+    task automatic queue_stream(int gap_percent, bit later_flags);
+      lane_word_t word;
+      for (int i = 0; i < 4; i++) begin
+        queue_gap(gap_percent);
+        word.valid = 1'b1;
+        word.start = 1'b0;
+        word.data = stream_lead[i];
+        lane_q.push_back(word);
+      end
+      for (int w = 0; w < 256; w++) begin
+        if (w > 0) queue_gap(gap_percent);
+        word.valid = 1'b1;
+        word.start = w == 0 ? 1'b1 : later_flags && ($urandom % 8) == 0;
+        word.data = stream_words[w];
+        lane_q.push_back(word);
+      end
+    endtask
+
+    task automatic use_case_stream();
+      stream_words = case_capture;
+      stream_lead = case_lead;
+    endtask
+
+    task automatic use_random_stream();
+      foreach (stream_words[i]) stream_words[i] = random_word();
+      foreach (stream_lead[i]) stream_lead[i] = random_word();
+    endtask
+
+    task automatic arm(int lane);
+      int ticket;
+      // Flagged idle words stop well before the request can reach the lane side
+      lane_idle_flags = 1'b0;
+      repeat (4) @(posedge vif.lane_clk);
+      send(make_header(OP_CAPTURE_ARM, 0, lane), $sformatf("CAPTURE_ARM lane %0d", lane));
+    endtask
+
+    task automatic wait_capture_complete();
+      logic [31:0] value;
+      int          polls;
+      polls = 0;
+      forever begin
+        read_register(REG_STATUS, value);
+        if (value[1:0] == 2'b10) break;
+        if (value[1:0] != 2'b01)
+          error($sformatf("STATUS %h while a capture is armed: armed and complete bits %b", value, value[1:0]));
+        if (++polls > 200) fatal("capture never completed");
+        cycles(16);
+      end
+      capture_state = CAPTURE_COMPLETE;
+      bank_words = stream_words;
+      bank_known = 1'b1;
+      expect_status("STATUS after capture");
+    endtask
+
+    // Arms, then streams stream_words once the request has reached the lane side
+    task automatic capture(int lane, int gap_percent, bit later_flags);
+      response_record record;
+      arm(lane);
+      send(make_header(OP_CAPTURE_READ, 0, $urandom % 2048), "CAPTURE_READ while armed");
+      wait_idle();
+      cycles(48);
+      queue_stream(gap_percent, later_flags);
+      wait_lane_drained();
+      wait_capture_complete();
+      lane_idle_flags = 1'b1;
+    endtask
+
+    // SEARCH
+    task automatic search_begin(int count);
+      logic [3:0]  status;
+      logic [31:0] header;
+      logic [63:0] none[$];
+      int          found;
+      int          best;
+      int          ticket;
+      header = make_header(OP_SEARCH_START, count - 1, 0);
+      status = predict_status(header);
+      command(header, none, $sformatf("SEARCH_START N = %0d", count), ticket);
+      if (status == ST_OK) begin
+        search_ticket = ticket;
+        best = 0;
+        for (int t = 0; t < 256; t++) begin
+          result_old[t] = result_new[t];
+          result_old_known[t] = result_new_known[t];
+          result_seen_new[t] = 1'b0;
+        end
+        for (int t = 0; t < count; t++) begin
+          found = trial_known[t] ? case_lookup(trial_value[t]) : -1;
+          result_new_known[t] = found >= 0;
+          result_new[t] = found >= 0 ? result_with_index(case_results[found], t) : 'x;
+          if (found < 0) error($sformatf("bench: trial %0d of the search is not a trial of case %s", t, case_name));
+          if (t > 0 && result_better(result_new[t], result_new[best])) best = t;
+        end
+        search_n = count;
+        search_best = best;
+        search_no_clean = 1'b1;
+        for (int t = 0; t < count; t++) if (result_uncorrectable(result_new[t]) == 0) search_no_clean = 1'b0;
+        search_running = 1'b1;
+        search_done = 1'b0;
+        fields_reset = 1'b0;
+        cycles_known = 1'b0;
+        search_rises = set_rises;
+        set_expect_data.push_back(trial_value[best]);
+        set_expect_lane.push_back(capture_lane[2:0]);
+      end
+    endtask
+
+    task automatic wait_search_end();
+      int waited;
+      waited = 0;
+      while (set_rises == search_rises) begin
+        @(posedge vif.core_clk);
+        if (++waited > 2600 * search_n + 5000) fatal($sformatf("search of %0d trials never finished", search_n));
+      end
+      while (!take_cycle.exists(search_ticket)) @(posedge vif.core_clk);
+      search_measured = set_rise_cycle - take_cycle[search_ticket];
+      search_running = 1'b0;
+      search_done = 1'b1;
+      search_trial_index = search_n - 1;
+      for (int t = 0; t < search_n; t++) begin
+        result_old[t] = result_new[t];
+        result_old_known[t] = result_new_known[t];
+      end
+    endtask
+
+    // Checks everything a finished search leaves behind
+    task automatic check_search();
+      logic [31:0] value;
+      read_results(0, search_n);
+      expect_status("STATUS after search");
+      read_register(REG_SEARCH_CYCLES, value);
+      if (value[31:24] !== 8'h00) error($sformatf("SEARCH_CYCLES %h has bits above 23", value));
+      // The start can wait behind stalled responses, so the lower bound holds
+      // only while cfg_out_ready stays high.
+      if (value[23:0] > search_measured ||
+          (out_pattern.mode == READY_ALWAYS && value[23:0] + 40 < search_measured))
+        error($sformatf("SEARCH_CYCLES %0d, the bench saw %0d cycles from SEARCH_START to set_valid",
+                        value[23:0], search_measured));
+      cycles_value = value[23:0];
+      cycles_known = 1'b1;
+      $display("search of %0d trials: %0d cycles to set_valid, SEARCH_CYCLES %0d", search_n, search_measured,
+               value[23:0]);
+    endtask
+
+    task automatic wait_settings();
+      int waited;
+      waited = 0;
+      while (set_expect_data.size() > 0) begin
+        @(posedge vif.core_clk);
+        if (++waited > 20000) fatal($sformatf("setting %h never taken", set_expect_data[0]));
+      end
+      if (pending_state < 0) pending_state = 0;
+    endtask
+
+    task automatic full_search(int count);
+      search_begin(count);
+      wait_search_end();
+      if (set_pattern.mode == READY_ALWAYS) pending_state = 0;
+      else if (set_pattern.mode == READY_NEVER) pending_state = 1;
+      else pending_state = -1;
+      check_search();
+      wait_idle();
+    endtask
+
+    // RESETS
+    task automatic core_reset_assert(logic [31:0] held_header);
+      @(negedge vif.core_clk);
+      vif.core_rst_n = 1'b0;
+      @(posedge vif.core_clk);
+      @(posedge vif.core_clk);
+      @(negedge vif.core_clk);
+      if (vif.core_sync !== 1'b0) error("bench: synchronized core reset not asserted");
+      in_hold = 1'b1;
+      in_words.delete();
+      in_tickets.delete();
+      in_gap_left = 0;
+      expect_q.delete();
+      set_expect_data.delete();
+      set_expect_lane.delete();
+      vif.cfg_in_valid = 1'b1;
+      vif.cfg_in_data = held_header;
+      out_pattern.set_mode(READY_ALWAYS);
+      set_pattern.set_mode(READY_ALWAYS);
+      vif.cfg_out_ready = 1'b1;
+      vif.set_ready = 1'b1;
+    endtask
+
+    // Releases the core reset with held_header on cfg_in, which the block must
+    // take at the third edge and answer from the reset state.
+    task automatic core_reset_release(logic [31:0] held_header);
+      response_expect expected;
+      logic [31:0]    words[$];
+      logic [31:0]    value;
+      logic [31:0]    mask;
+      repeat (4) @(negedge vif.core_clk);
+      capture_state = CAPTURE_NONE;
+      capture_lane = 0;
+      search_running = 1'b0;
+      search_done = 1'b0;
+      search_no_clean = 1'b0;
+      search_best = 0;
+      search_trial_index = 0;
+      fields_reset = 1'b1;
+      cycles_known = 1'b0;
+      pending_state = 0;
+      expected = new;
+      expected.kind = EXPECT_EXACT;
+      expected.header = response_header(held_header, predict_status(held_header));
+      expected.label = "first command after core reset";
+      if (held_header[31:28] == OP_REG_READ) begin
+        if (held_header[15:0] == REG_ID) begin
+          value = ID_VALUE;
+          mask = '1;
+        end
+        else predict_status_register(value, mask);
+        expected.data.push_back(value);
+        expected.mask.push_back(mask);
+      end
+      expected.ticket = next_ticket++;
+      expect_q.push_back(expected);
+      vif.core_rst_n = 1'b1;
+      @(posedge vif.core_clk);
+      if (vif.cfg_in_ready !== 1'b0) error("cfg_in_ready is 1 at the first edge after core_rst_n rises");
+      @(posedge vif.core_clk);
+      if (vif.cfg_in_ready !== 1'b0) error("cfg_in_ready is 1 at the second edge after core_rst_n rises");
+      @(posedge vif.core_clk);
+      if (vif.cfg_in_ready !== 1'b1) error("cfg_in_ready is 0 at the third edge after core_rst_n rises");
+      take_cycle[expected.ticket] = vif.core_cycle;
+      @(negedge vif.core_clk);
+      vif.cfg_in_valid = 1'b0;
+      in_hold = 1'b0;
+    endtask
+
+    // Lane reset with flagged words on cap_* throughout. With a capture armed,
+    // word 0 of stream_words follows at the third edge after the release and
+    // the rest of the stream after it.
+    task automatic lane_reset(int low_cycles, bit restart_stream, int gap_percent);
+      lane_word_t word;
+      @(negedge vif.lane_clk);
+      lane_hold = 1'b1;
+      lane_q.delete();
+      vif.cap_valid = 1'b1;
+      vif.cap_start = 1'b1;
+      vif.cap_data = random_word();
+      vif.lane_rst_n = 1'b0;
+      repeat (low_cycles) begin
+        @(negedge vif.lane_clk);
+        vif.cap_data = random_word();
+      end
+      vif.lane_rst_n = 1'b1;
+      vif.cap_data = random_word();
+      @(posedge vif.lane_clk);
+      @(negedge vif.lane_clk);
+      vif.cap_data = random_word();
+      @(posedge vif.lane_clk);
+      @(negedge vif.lane_clk);
+      if (restart_stream) vif.cap_data = stream_words[0];
+      @(posedge vif.lane_clk);
+      @(negedge vif.lane_clk);
+      vif.cap_valid = 1'b0;
+      vif.cap_start = 1'b0;
+      if (restart_stream) begin
+        for (int w = 1; w < 256; w++) begin
+          queue_gap(gap_percent);
+          word.valid = 1'b1;
+          word.start = ($urandom % 8) == 0;
+          word.data = stream_words[w];
+          lane_q.push_back(word);
+        end
+      end
+      lane_hold = 1'b0;
+    endtask
+
+    // SETUP
+    task automatic bring_up();
+      vif.core_rst_n = 1'b0;
+      vif.lane_rst_n = 1'b0;
+      vif.cfg_in_valid = 1'b0;
+      vif.cfg_in_data = '0;
+      vif.cap_valid = 1'b0;
+      vif.cap_start = 1'b0;
+      vif.cap_data = '0;
+      vif.scan_en = 1'b0;
+      vif.scan_in = $urandom;
+      cycles(3);
+      checks_on = 1'b1;
+      cycles(5);
+      @(negedge vif.lane_clk);
+      vif.lane_rst_n = 1'b1;
+      @(negedge vif.core_clk);
+      vif.core_rst_n = 1'b1;
+      cycles(3);
+      send(make_header(OP_REG_READ, 0, REG_ID), "ID after power-up");
+      expect_status("STATUS after power-up");
+    endtask
+
+    function new(virtual porphyry_tb_if vif);
+      this.vif = vif;
+      errors = 0;
+      reported = 0;
+      checks_on = 1'b0;
+      finishing = 1'b0;
+      core_was_up = 1'b0;
+      in_hold = 1'b0;
+      in_gap_percent = 30;
+      in_gap_max = 4;
+      in_gap_left = 0;
+      in_taken = 0;
+      next_ticket = 0;
+      responses_done = 0;
+      current = null;
+      current_left = 0;
+      out_pattern = new;
+      set_pattern = new;
+      out_stalled = 1'b0;
+      out_stalled_data = '0;
+      set_stalled = 1'b0;
+      set_stalled_value = '0;
+      set_seen = 1'b0;
+      set_rises = 0;
+      set_rise_cycle = 0;
+      settings_done = 0;
+      lane_hold = 1'b0;
+      lane_idle_flags = 1'b1;
+      lane_stream_sent = 0;
+      vif.cfg_out_ready = 1'b1;
+      vif.set_ready = 1'b1;
+      bank_known = 1'b0;
+      capture_state = CAPTURE_NONE;
+      capture_lane = 0;
+      search_running = 1'b0;
+      search_done = 1'b0;
+      search_no_clean = 1'b0;
+      search_best = 0;
+      search_trial_index = 0;
+      search_n = 0;
+      fields_reset = 1'b1;
+      cycles_known = 1'b0;
+      cycles_value = '0;
+      pending_state = 0;
+      case_n = 0;
+      for (int t = 0; t < 256; t++) begin
+        trial_known[t] = 1'b0;
+        result_old_known[t] = 1'b0;
+        result_new_known[t] = 1'b0;
+        result_seen_new[t] = 1'b0;
+      end
+      lane_period = 1.204;
+      lane_shift = 0.0;
+      watchdog_ns = 200000.0;
+
+    endfunction
+
+    task automatic run();
+      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+      if (!$value$plusargs("seed=%d", seed)) seed = 1;
+      if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
+      void'($urandom(seed));
+      lane_phase = 0.05 + 0.1 * ($urandom % 11);
+
+      case (test_name)
+        "workload":   test_workload();
+        "clean":      test_clean();
+        "isi":        test_isi();
+        "ranking":    test_ranking();
+        "resets":     test_resets();
+        "ready":      test_ready();
+        "packets":    test_packets();
+        "interlocks": test_interlocks();
+        "phases":     test_phases();
+        "readback":   test_readback();
+        default:      error($sformatf("unknown test %s", test_name));
+      endcase
+      wait_idle();
+      wait_settings();
+      finish_bench();
+    endtask
+
+    // TESTS
+    task automatic run_case(string name, int lane);
+      load_case(name);
+      use_case_stream();
+      capture(lane, 25, 1'b1);
+      load_case_trials();
+      read_trials(0, case_n);
+      wait_idle();
+      full_search(case_n);
+      wait_settings();
+      for (int t = 0; t < case_n; t++) result_new[t] = result_with_index(case_results[t], t);
+    endtask
+
+    task automatic test_workload();
+      int lane;
+      int cycles_each;
+      watchdog_ns = 120000.0;
+      bring_up();
+      lane = 1 + $urandom % 7;
+      run_case("workload", lane);
+      read_slices(0, 16);
+      read_slices(2032, 16);
+      read_slices($urandom % 1792, 256);
+      for (int i = 0; i < 4; i++) read_slices($urandom % 2000, 1 + $urandom % 40);
+      read_trials(0, case_n);
+      wait_idle();
+      cycles_each = int'((search_measured + case_n - 1) / case_n);
+      $display("FIGURE trial_cycles %0d", cycles_each);
+    endtask
+
+    task automatic test_clean();
+      bit clean_found;
+      watchdog_ns = 60000.0;
+      bring_up();
+      run_case("clean", 3);
+      clean_found = 1'b0;
+      for (int t = 0; t < case_n; t++) if (case_results[t][61:32] == '0) clean_found = 1'b1;
+      if (!clean_found) error("case clean: no trial is free of errors in all six codewords");
+    endtask
+
+    task automatic test_isi();
+      int matching;
+      watchdog_ns = 60000.0;
+      bring_up();
+      run_case("isi", 6);
+      matching = 0;
+      for (int t = 0; t < case_n; t++) begin
+        if (same_filter(case_trials[t], case_trials[case_best])) begin
+          matching++;
+          if (result_count(case_results[t], 0) != 0 || result_count(case_results[t], 5) != 0)
+            error($sformatf("case isi: trial %0d matches the channel but has errors in codeword 0 or 5 (%h)", t,
+                            case_results[t]));
+        end
+      end
+      if (matching < 2) error($sformatf("case isi: %0d trials match the best one, at least 2 needed", matching));
+    endtask
+
+    task automatic test_ranking();
+      string names[4];
+      watchdog_ns = 150000.0;
+      names = '{"ranking", "order", "fewest", "extremes"};
+      bring_up();
+      foreach (names[i]) run_case(names[i], (2 * i + 1) % 8);
+    endtask
+
+    // Arms first_lane, streams part of a random capture, then re-arms for
+    // second_lane and captures a new random stream whole. With partial below
+    // zero the first capture is cancelled before any flagged word.
+    task automatic cancel_and_rearm(int first_lane, int second_lane, int partial);
+      longint base;
+      int     waited;
+      use_random_stream();
+      arm(first_lane);
+      wait_idle();
+      cycles(48);
+      if (partial >= 0) begin
+        base = lane_stream_sent;
+        queue_stream(20, 1'b0);
+        waited = 0;
+        while (lane_stream_sent < base + 4 + partial) begin
+          @(posedge vif.lane_clk);
+          if (++waited > 10000) fatal("first stream stalled");
+        end
+      end
+      send(make_header(OP_CAPTURE_READ, 0, $urandom % 2048), "CAPTURE_READ during a capture");
+      arm(second_lane);
+      expect_status("STATUS after re-arm");
+      search_begin(1);
+      wait_idle();
+      lane_q.delete();
+      cycles(48);
+      use_random_stream();
+      queue_stream(20, 1'b1);
+      wait_lane_drained();
+      wait_capture_complete();
+      lane_idle_flags = 1'b1;
+    endtask
+
+    task automatic test_readback();
+      int             slice;
+      int             ticket;
+      longint         header_latency;
+      longint         data_latency;
+      longint         header_reference;
+      longint         data_reference;
+      response_record record;
+      watchdog_ns = 60000.0;
+      bring_up();
+      use_random_stream();
+      capture(5, 30, 1'b1);
+      read_slices(0, 2048);
+      wait_idle();
+
+      // Single-slice reads on a quiet bus, bank b of slice b + 16k at address k
+      in_gap_percent = 0;
+      header_reference = -1;
+      data_reference = -1;
+      for (int round = 0; round < 3; round++) begin
+        for (int bank = 0; bank < 16; bank++) begin
+          case (round)
+            0: slice = bank;
+            1: slice = bank + 16 * 127;
+            default: slice = bank + 16 * (1 + $urandom % 126);
+          endcase
+          cycles(6);
+          command(make_header(OP_CAPTURE_READ, 0, slice), none_payload(), $sformatf("CAPTURE_READ slice %0d", slice),
+                  ticket);
+          wait_ticket(ticket, record);
+          if (record.cycle.size() != 3) continue;
+          header_latency = record.cycle[0] - take_cycle[ticket];
+          data_latency = record.cycle[1] - take_cycle[ticket];
+          if (record.cycle[2] != record.cycle[1] + 1)
+            error($sformatf("slice %0d: second data word %0d cycles after the first", slice,
+                            record.cycle[2] - record.cycle[1]));
+          if (header_reference < 0) begin
+            header_reference = header_latency;
+            data_reference = data_latency;
+            $display("single-slice CAPTURE_READ: header %0d and data %0d cycles after the command header",
+                     header_latency, data_latency);
+          end
+          else if (header_latency != header_reference || data_latency != data_reference) begin
+            error($sformatf("slice %0d (bank %0d): response after %0d/%0d cycles, slice 0 after %0d/%0d", slice,
+                            bank, header_latency, data_latency, header_reference, data_reference));
+          end
+        end
+      end
+      in_gap_percent = 30;
+      read_slices($urandom % 1024, 1024, 16);
+    endtask
+
+    task automatic test_phases();
+      real periods[8];
+      watchdog_ns = 200000.0;
+      periods = '{1.204, 1.199, 1.211, 1.180, 1.230, 1.204, 1.160, 1.250};
+      bring_up();
+      for (int i = 0; i < 8; i++) begin
+        lane_period = periods[i];
+        lane_shift = 0.037 + 0.141 * i;
+        cancel_and_rearm(i, (i + 3) % 8, i == 0 ? -1 : 10 + $urandom % 170);
+        read_slices(0, 2048);
+        wait_idle();
+      end
+      lane_period = 1.204;
+
+      // Arm again as soon as a capture completes, while the lane side may
+      // still hold done
+      for (int i = 0; i < 2; i++) begin
+        use_random_stream();
+        capture(7 - i, 20, 1'b1);
+      end
+      read_slices(0, 2048);
+    endtask
+
+    task automatic test_packets();
+      logic [63:0] payload[$];
+      logic [63:0] words[$];
+      logic [3:0]  unknown[9];
+      int          addresses[5];
+      int          ticket;
+      watchdog_ns = 80000.0;
+      out_pattern.set_mode(READY_RANDOM);
+      bring_up();
+      load_case("clean");
+      search_begin(1);
+      send(make_header(OP_REG_READ, 0, REG_SEARCH_CYCLES), "SEARCH_CYCLES after power-up");
+
+      // Malformed headers
+      unknown = '{4'h0, 4'h1, 4'h9, 4'hA, 4'hB, 4'hC, 4'hD, 4'hE, 4'hF};
+      foreach (unknown[i])
+        send(make_header(unknown[i], $urandom % 256, $urandom % 65536), $sformatf("opcode %h", unknown[i]));
+      for (int opcode = 2; opcode <= 8; opcode++)
+        if (opcode != 3)
+          send(make_header(opcode[3:0], 0, 1, 1 + $urandom % 15), $sformatf("opcode %0d with reserved bits", opcode));
+      send(make_header(OP_REG_READ, 1 + $urandom % 255, REG_ID), "REG_READ with a count");
+      send(make_header(OP_CAPTURE_ARM, 1 + $urandom % 255, 2), "CAPTURE_ARM with a count");
+      addresses = '{8, 15, 256, 32768, 65535};
+      foreach (addresses[i])
+        send(make_header(OP_CAPTURE_ARM, 0, addresses[i]), $sformatf("CAPTURE_ARM lane %0d", addresses[i]));
+      expect_status("STATUS after refused arms");
+
+      // A refused TRIAL_WRITE header takes no payload, so its payload words are headers
+      send(make_header(OP_TRIAL_WRITE, 1, 0, 4'h8), "TRIAL_WRITE with reserved bits");
+      send(make_header(OP_REG_READ, 0, REG_ID), "payload word read as REG_READ ID");
+      send(make_header(OP_TRIAL_READ, 0, 5), "payload word read as TRIAL_READ");
+      send(make_header(OP_REG_READ, 0, REG_STATUS), "payload word read as REG_READ STATUS");
+      send(32'hF000_0000, "payload word read as opcode F");
+      wait_idle();
+
+      // Tables fully known from here on
+      for (int i = 0; i < 256; i++) words.push_back({$urandom, $urandom});
+      write_trials(0, words);
+      load_case_trials();
+      use_case_stream();
+      capture(2, 20, 1'b1);
+      send(make_header(OP_CAPTURE_ARM, 0, 9), "CAPTURE_ARM lane 9 with a capture held");
+      expect_status("STATUS after a refused arm");
+
+      // Ranges
+      send(make_header(OP_REG_READ, 0, 3), "register 3");
+      send(make_header(OP_REG_READ, 0, 16), "register 16");
+      send(make_header(OP_REG_READ, 0, 65535), "register 65535");
+      for (int opcode = 4; opcode <= 5; opcode++) begin
+        send(make_header(opcode[3:0], 1, 255), "table entries 255 to 256");
+        send(make_header(opcode[3:0], 0, 256), "table entry 256");
+        send(make_header(opcode[3:0], 0, 65535), "table entry 65535");
+        send(make_header(opcode[3:0], 255, 1), "table entries 1 to 256");
+      end
+      send(make_header(OP_CAPTURE_READ, 1, 2047), "slices 2047 to 2048");
+      send(make_header(OP_CAPTURE_READ, 0, 2048), "slice 2048");
+      send(make_header(OP_CAPTURE_READ, 255, 1793), "slices 1793 to 2048");
+      send(make_header(OP_CAPTURE_READ, 0, 65535), "slice 65535");
+      send(make_header(OP_TRIAL_READ, 0, 255), "trial entry 255");
+      send(make_header(OP_TRIAL_READ, 255, 0), "trial entries 0 to 255");
+      send(make_header(OP_RESULT_READ, 0, 255), "result entry 255");
+      send(make_header(OP_CAPTURE_READ, 0, 2047), "slice 2047");
+      send(make_header(OP_CAPTURE_READ, 255, 1792), "slices 1792 to 2047");
+      send(make_header(OP_CAPTURE_READ, 255, 0), "slices 0 to 255");
+
+      // Refused TRIAL_WRITE packets still take their payload, here words that
+      // would read back as REG_READ ID headers
+      payload.delete();
+      repeat (7) payload.push_back(64'h2000_0000_2000_0000);
+      command(make_header(OP_TRIAL_WRITE, 6, 250), payload, "TRIAL_WRITE 250 to 256", ticket);
+      payload.delete();
+      repeat (2) payload.push_back(64'h2000_0001_2000_0000);
+      command(make_header(OP_TRIAL_WRITE, 1, 4660), payload, "TRIAL_WRITE at 4660", ticket);
+      read_trials(240, 16);
+
+      // Words beyond a packet are headers
+      send(make_header(OP_REG_READ, 0, REG_ID), "REG_READ ID");
+      send(32'h0123_4567, "word after REG_READ");
+      payload.delete();
+      payload.push_back({$urandom, $urandom});
+      command(make_header(OP_TRIAL_WRITE, 0, 100), payload, "TRIAL_WRITE 100", ticket);
+      send(make_header(OP_TRIAL_READ, 0, 100), "word after TRIAL_WRITE read as TRIAL_READ");
+      wait_idle();
+
+      // Search interlocks
+      search_begin(1);
+      search_begin(1);
+      arm(7);
+      send(make_header(OP_CAPTURE_READ, 3, 100), "CAPTURE_READ during a search");
+      wait_search_end();
+      pending_state = 0;
+      check_search();
+      wait_settings();
+      arm(5);
+      send(make_header(OP_CAPTURE_READ, 0, 0), "CAPTURE_READ while armed");
+      search_begin(1);
+      expect_status("STATUS after the last arm");
+    endtask
+
+    task automatic test_interlocks();
+      logic [31:0]    value;
+      logic [63:0]    words[$];
+      int             ticket;
+      int             last_index;
+      int             polls;
+      bit             slices_read;
+      longint         base;
+      response_record record;
+      watchdog_ns = 150000.0;
+      bring_up();
+      load_case("clean");
+      search_begin(case_n);
+
+      // Armed without words, then part of another stream, then re-armed
+      arm(1);
+      send(make_header(OP_CAPTURE_READ, 0, 0), "CAPTURE_READ while armed");
+      expect_status("STATUS while armed");
+      search_begin(case_n);
+      wait_idle();
+      cycles(48);
+      use_random_stream();
+      base = lane_stream_sent;
+      queue_stream(10, 1'b0);
+      while (lane_stream_sent < base + 124) @(posedge vif.lane_clk);
+      send(make_header(OP_CAPTURE_READ, 0, 1000), "CAPTURE_READ during a capture");
+      arm(4);
+      expect_status("STATUS after re-arm");
+      search_begin(case_n);
+      wait_idle();
+      lane_q.delete();
+      cycles(48);
+      use_case_stream();
+      queue_stream(25, 1'b1);
+      wait_lane_drained();
+      wait_capture_complete();
+      lane_idle_flags = 1'b1;
+      read_slices(0, 2048);
+
+      // Old results from the reversed trials, new ones from the case order
+      for (int i = case_n; i < 256; i++) words.push_back({$urandom, $urandom});
+      write_trials(case_n, words);
+      load_reversed_trials();
+      full_search(case_n);
+      wait_settings();
+      load_case_trials();
+      wait_idle();
+      set_pattern.set_mode(READY_NEVER);
+      search_begin(case_n);
+      search_begin(case_n);
+      arm(6);
+      expect_status("STATUS during a search");
+      words.delete();
+      for (int i = 0; i < 4; i++) words.push_back({$urandom, $urandom});
+      write_trials(200, words);
+      read_trials(200, 4);
+
+      // Host reads while the search runs. A capture read waits for cycles
+      // that the replica leaves free, and every later response waits behind
+      // it, so the slices are read once in the last trial.
+      last_index = 0;
+      polls = 0;
+      slices_read = 1'b0;
+      while (set_rises == search_rises) begin
+        read_trials(0, case_n);
+        send(make_header(OP_RESULT_READ, case_n - 1, 0), "RESULT_READ during a search");
+        if (last_index == case_n - 1 && !slices_read) begin
+          read_slices($urandom % 1792, 256);
+          slices_read = 1'b1;
+        end
+        command(make_header(OP_REG_READ, 0, REG_STATUS), none_payload(), "STATUS poll", ticket, EXPECT_HEADER);
+        wait_ticket(ticket, record);
+        value = record.data[0];
+        if (value[STATUS_BUSY]) begin
+          if (value[1:0] !== 2'b10 || value[4:2] !== 3'd4 || value[STATUS_DONE] !== 1'b0)
+            error($sformatf("STATUS %h during the search", value));
+          if (int'(value[31:24]) < last_index || int'(value[31:24]) >= case_n)
+            error($sformatf("trial_index %0d during a search of %0d trials, %0d before", value[31:24], case_n,
+                            last_index));
+          last_index = int'(value[31:24]);
+        end
+        else if (value[STATUS_DONE] !== 1'b1) begin
+          error($sformatf("STATUS %h: neither busy nor done after SEARCH_START", value));
+        end
+        polls++;
+      end
+      wait_search_end();
+      pending_state = 1;
+      check_search();
+      wait_idle();
+      $display("%0d polls during the search", polls);
+      if (polls < 20 || !slices_read) error($sformatf("bench: %0d polls during the search, slices read %0d", polls,
+                                                      slices_read));
+
+      // Setting pending
+      if (vif.set_valid !== 1'b1 || vif.set_data !== case_trials[case_best] || vif.set_lane !== 3'd4)
+        error($sformatf("pending setting: valid %b data %h lane %0d, expected %h lane 4", vif.set_valid,
+                        vif.set_data, vif.set_lane, case_trials[case_best]));
+      search_begin(case_n);
+      wait_idle();
+      cycles(20);
+      set_pattern.set_mode(READY_ALWAYS);
+      wait_settings();
+      pending_state = 0;
+      cycles(4);
+      expect_status("STATUS after the setting was taken");
+
+      // The last entry is rewritten in the first trial, before the search
+      // fetches it, so the search must use the new word. It ties with the
+      // best trial and loses on its index.
+      search_begin(case_n);
+      words.delete();
+      words.push_back(case_trials[case_best]);
+      write_trials(case_n - 1, words);
+      result_new[case_n - 1] = result_with_index(case_results[case_best], case_n - 1);
+      wait_search_end();
+      pending_state = 0;
+      check_search();
+      wait_settings();
+      words.delete();
+      words.push_back(case_trials[case_n - 1]);
+      write_trials(case_n - 1, words);
+
+      // A new arm leaves no capture for the next search
+      arm(0);
+      search_begin(case_n);
+      expect_status("STATUS after the last arm");
+    endtask
+
+    task automatic random_command(bit during_search);
+      int          pick;
+      int          first;
+      int          count;
+      int          ticket;
+      logic [63:0] payload[$];
+      pick = $urandom % 100;
+      if (pick < 8 || (during_search && pick < 20)) begin
+        send(make_header(OP_REG_READ, 0, REG_ID), "ID");
+      end
+      else if (pick < 16) begin
+        expect_status("STATUS");
+      end
+      else if (pick < 20) begin
+        send(make_header(OP_REG_READ, 0, REG_SEARCH_CYCLES), "SEARCH_CYCLES");
+      end
+      else if (pick < 36) begin
+        first = case_n + $urandom % (256 - case_n);
+        count = 1 + $urandom % 16;
+        if (first + count > 256) count = 256 - first;
+        for (int i = 0; i < count; i++) payload.push_back({$urandom, $urandom});
+        command(make_header(OP_TRIAL_WRITE, count - 1, first), payload, "random TRIAL_WRITE", ticket);
+      end
+      else if (pick < 50) begin
+        first = $urandom % 256;
+        count = 1 + $urandom % 32;
+        if (first + count > 256) count = 256 - first;
+        send(make_header(OP_TRIAL_READ, count - 1, first), "random TRIAL_READ");
+      end
+      else if (pick < 62) begin
+        first = $urandom % (case_n + 4);
+        count = 1 + $urandom % 8;
+        send(make_header(OP_RESULT_READ, count - 1, first), "random RESULT_READ");
+      end
+      else if (pick < 80 && !during_search) begin
+        first = $urandom % 2048;
+        count = 1 + $urandom % ((pick < 78) ? 32 : 256);
+        if (first + count > 2048) count = 2048 - first;
+        send(make_header(OP_CAPTURE_READ, count - 1, first), "random CAPTURE_READ");
+      end
+      else if (pick < 80) begin
+        first = $urandom % 256;
+        send(make_header(OP_TRIAL_READ, 0, first), "TRIAL_READ during a search");
+      end
+      else if (pick < 90) begin
+        case ($urandom % 4)
+          0: send(make_header(($urandom % 2 == 0) ? 4'h0 : 4'h9 + $urandom % 7, $urandom % 256, $urandom % 65536),
+                  "unknown opcode");
+          1: send(make_header(4'h4 + $urandom % 3, 0, $urandom % 256, 1 + $urandom % 15), "reserved bits");
+          2: send(make_header(OP_REG_READ, 1 + $urandom % 255, $urandom % 3), "REG_READ with a count");
+          default: send(make_header(OP_CAPTURE_ARM, 0, 8 + $urandom % 65528), "lane above 7");
+        endcase
+      end
+      else begin
+        case ($urandom % 4)
+          0: send(make_header(OP_REG_READ, 0, 3 + $urandom % 65533), "unknown register");
+          1: begin
+            first = 200 + $urandom % 56;
+            send(make_header(OP_TRIAL_READ, 256 - first + $urandom % first, first), "TRIAL_READ beyond 255");
+          end
+          2: begin
+            first = 1800 + $urandom % 248;
+            count = 2048 - first + $urandom % (first - 1792);
+            send(make_header(OP_CAPTURE_READ, count, first), "CAPTURE_READ beyond 2047");
+          end
+          default: begin
+            first = 240 + $urandom % 16;
+            count = 257 - first + $urandom % 8;
+            for (int i = 0; i < count; i++) payload.push_back({$urandom, $urandom});
+            command(make_header(OP_TRIAL_WRITE, count - 1, first), payload, "TRIAL_WRITE beyond 255", ticket);
+          end
+        endcase
+      end
+    endtask
+
+    task automatic random_traffic(int commands, bit during_search);
+      for (int i = 0; i < commands; i++) begin
+        if (during_search && set_rises != search_rises) break;
+        random_command(during_search);
+        while (expect_q.size() > 6) @(posedge vif.core_clk);
+      end
+    endtask
+
+    task automatic test_ready();
+      logic [63:0] words[$];
+      watchdog_ns = 250000.0;
+      in_gap_percent = 40;
+      in_gap_max = 6;
+      out_pattern.set_mode(READY_MIXED);
+      set_pattern.set_mode(READY_MIXED);
+      bring_up();
+      load_case("clean");
+      use_case_stream();
+      capture(1 + $urandom % 7, 30, 1'b1);
+      for (int i = 0; i < 256; i++) words.push_back({$urandom, $urandom});
+      write_trials(0, words);
+      load_case_trials();
+      random_traffic(100, 1'b0);
+      for (int round = 0; round < 2; round++) begin
+        wait_idle();
+        wait_settings();
+        if (round == 1) load_reversed_trials();
+        search_begin(case_n);
+        random_traffic(100000, 1'b1);
+        wait_search_end();
+        pending_state = -1;
+        check_search();
+        random_traffic(80, 1'b0);
+      end
+    endtask
+
+    task automatic test_resets();
+      logic [63:0]    words[$];
+      logic [63:0]    old_trials[8];
+      logic [63:0]    value;
+      response_record record;
+      int             ticket;
+      int             taken_words;
+      int             waited;
+      bit             newer;
+      int             probe;
+      int             last;
+      longint         base;
+      watchdog_ns = 250000.0;
+      in_gap_percent = 20;
+      bring_up();
+      load_case("clean");
+      for (int i = 0; i < 8; i++) words.push_back({$urandom, $urandom});
+      write_trials(0, words);
+      load_case_trials();
+      use_case_stream();
+      capture(2, 20, 1'b1);
+      full_search(case_n);
+      wait_settings();
+      load_reversed_trials();
+      set_pattern.set_mode(READY_NEVER);
+      full_search(case_n);
+
+      // Core reset in mid TRIAL_WRITE, with a setting pending
+      for (int i = 0; i < 8; i++) old_trials[i] = trial_value[i];
+      words.delete();
+      for (int i = 0; i < 8; i++) words.push_back({$urandom, $urandom});
+      in_gap_percent = 0;
+      wait_idle();
+      base = in_taken;
+      command(make_header(OP_TRIAL_WRITE, 7, 0), words, "TRIAL_WRITE cut by core reset", ticket);
+      while (in_taken < base + 6) @(posedge vif.core_clk);
+      core_reset_assert(make_header(OP_REG_READ, 0, REG_STATUS));
+      taken_words = int'(in_taken - base);
+      core_reset_release(make_header(OP_REG_READ, 0, REG_STATUS));
+      in_gap_percent = 20;
+      command(make_header(OP_TRIAL_READ, 7, 0), none_payload(), "trials after the cut write", ticket, EXPECT_HEADER);
+      wait_ticket(ticket, record);
+      for (int i = 0; i < 8 && record.data.size() == 16; i++) begin
+        value = {record.data[2*i + 1], record.data[2*i]};
+        if (value !== old_trials[i] && !(value === words[i] && 1 + 2 * (i + 1) <= taken_words))
+          error($sformatf("trial entry %0d is %h after a TRIAL_WRITE cut after %0d words, written %h, before %h", i,
+                          value, taken_words, words[i], old_trials[i]));
+      end
+      words.delete();
+      for (int i = 0; i < 8; i++) words.push_back(old_trials[i]);
+      write_trials(0, words);
+      load_case_trials();
+      read_results(0, case_n);
+      read_slices(0, 64);
+      read_slices(1984, 64);
+      search_begin(case_n);
+      cycles(200);
+
+      // Core reset in mid response
+      send(make_header(OP_CAPTURE_READ, 255, 512), "CAPTURE_READ cut by core reset");
+      waited = 0;
+      while (current == null || current.data.size() < 100) begin
+        @(posedge vif.core_clk);
+        if (++waited > 5000) fatal("long response never started");
+      end
+      core_reset_assert(make_header(OP_REG_READ, 0, REG_ID));
+      core_reset_release(make_header(OP_REG_READ, 0, REG_ID));
+      expect_status("STATUS after a reset in mid response");
+      wait_idle();
+
+      // Core reset in mid capture
+      arm(3);
+      wait_idle();
+      cycles(48);
+      base = lane_stream_sent;
+      queue_stream(0, 1'b0);
+      while (lane_stream_sent < base + 104) @(posedge vif.lane_clk);
+      core_reset_assert(make_header(OP_REG_READ, 0, REG_STATUS));
+      bank_known = 1'b0;
+      core_reset_release(make_header(OP_REG_READ, 0, REG_STATUS));
+      search_begin(case_n);
+      wait_idle();
+      wait_lane_drained();
+      capture(3, 20, 1'b1);
+      read_slices(0, 2048);
+      wait_idle();
+
+      // Core reset in mid search, once the first result that differs from
+      // the old table is written
+      search_begin(case_n);
+      probe = -1;
+      last = -1;
+      for (int t = 0; t < case_n; t++) begin
+        if (result_old[t] !== result_new[t]) begin
+          if (probe < 0) probe = t;
+          last = t;
+        end
+      end
+      if (probe < 0) fatal("bench: the cut search changes no result entry");
+      waited = 0;
+      forever begin
+        command(make_header(OP_RESULT_READ, 0, probe), none_payload(), "RESULT_READ poll", ticket, EXPECT_HEADER);
+        wait_ticket(ticket, record);
+        value = {record.data[1], record.data[0]};
+        if (value === result_new[probe]) break;
+        if (value !== result_old[probe])
+          error($sformatf("result entry %0d is %h during the search, expected %h or %h", probe, value,
+                          result_old[probe], result_new[probe]));
+        cycles(40);
+        if (++waited > 300) fatal($sformatf("result entry %0d never written", probe));
+      end
+      core_reset_assert(make_header(OP_REG_READ, 0, REG_STATUS));
+      core_reset_release(make_header(OP_REG_READ, 0, REG_STATUS));
+      command(make_header(OP_RESULT_READ, case_n - 1, 0), none_payload(), "results after a cut search", ticket,
+              EXPECT_HEADER);
+      wait_ticket(ticket, record);
+      newer = 1'b1;
+      for (int t = 0; t < case_n && record.data.size() == 2 * case_n; t++) begin
+        value = {record.data[2*t + 1], record.data[2*t]};
+        if (value !== result_old[t] && value !== result_new[t]) begin
+          error($sformatf("result entry %0d is %h after a cut search, expected %h or %h", t, value, result_old[t],
+                          result_new[t]));
+        end
+        else if (result_old[t] !== result_new[t]) begin
+          if (value === result_new[t] && !newer)
+            error($sformatf("result entry %0d was written after an earlier entry was not", t));
+          if (value === result_old[t]) newer = 1'b0;
+          if (t == probe && value !== result_new[t])
+            error($sformatf("result entry %0d lost its new value through the core reset", t));
+          if (t == last && t != probe && value === result_new[t])
+            error($sformatf("result entry %0d was written after a core reset cut the search", t));
+        end
+        result_old[t] = value;
+        result_new[t] = value;
+      end
+      cycles(3000);
+      search_begin(case_n);
+      expect_status("STATUS after a cut search");
+      wait_idle();
+
+      // Lane reset in mid capture, with host traffic going on
+      arm(6);
+      wait_idle();
+      cycles(48);
+      base = lane_stream_sent;
+      queue_stream(0, 1'b0);
+      while (lane_stream_sent < base + 84) @(posedge vif.lane_clk);
+      send(make_header(OP_REG_READ, 0, REG_ID), "ID during a lane reset");
+      read_trials(0, 8);
+      lane_reset(6, 1'b1, 20);
+      wait_lane_drained();
+      wait_capture_complete();
+      lane_idle_flags = 1'b1;
+      read_slices(0, 2048);
+      wait_idle();
+
+      // Lane reset with a complete capture, then during a search
+      lane_reset(5, 1'b0, 0);
+      expect_status("STATUS after a lane reset with a capture held");
+      full_search_with_lane_reset();
+      wait_settings();
+    endtask
+
+    task automatic full_search_with_lane_reset();
+      search_begin(case_n);
+      cycles(2500);
+      lane_reset(5, 1'b0, 0);
+      wait_search_end();
+      pending_state = 0;
+      check_search();
+      wait_idle();
+    endtask
+
+    function automatic entry_queue_t none_payload();
+      entry_queue_t none;
+      return none;
+    endfunction
+
+  endclass
+
+endpackage
