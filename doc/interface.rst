@@ -6,7 +6,7 @@ replica of the lane's equalizer for each trial setting, counts the RS(544,514)
 symbol errors of six codewords per trial and sends the best setting back to
 the lane. A host drives it through a packet stream on the core clock. This
 note gives everything that is seen at the ports, in the packets and in the
-tables.
+tables. P, the number of equalizer outputs a cycle, is 8.
 
 Ports
 -----
@@ -56,8 +56,11 @@ synchronizer on its own clock, and every flop behind it is reset
 synchronously. A reset must stay asserted for at least four cycles of its
 clock, with the clock running.
 
-When ``core_rst_n`` rises, the synchronized core reset is released at the
-second rising edge of ``core_clk`` after it. ``cfg_in_ready`` is 1 from then
+The synchronized reset follows the port at the second rising edge of its
+clock, on assertion and on release, so transfers at the first two edges after
+a reset port falls still take place. When ``core_rst_n`` rises, the
+synchronized core reset is released at the second rising edge of ``core_clk``
+after it. ``cfg_in_ready`` is 1 from then
 on, so the third edge can take a word. ``lane_rst_n`` is released in the same
 way, and the capture input register takes words from the third rising edge of
 ``lane_clk`` after ``lane_rst_n`` rises. Words at the first two edges are
@@ -77,8 +80,12 @@ Core reset alone
   word that it holds on ``cfg_in_data`` and any partly received response, and
   send its next command from a header after the reset. The ports have no
   packet marker, so the block cannot find a packet boundary by itself.
-* A running search stops. No setting is sent, and the result table keeps the
-  entries written before the reset.
+* A running search stops. No setting is sent, a setting still waiting on the
+  output is dropped, and the result table keeps the entries written before
+  the reset.
+* A ``TRIAL_WRITE`` cut by the reset may or may not have written the entries
+  whose two words were taken before the reset. The later entries keep their
+  old values.
 * The capture request falls. The lane side aborts a capture in progress (or
   lowers done after a completed one), so the banks hold a partial or complete
   capture that the core no longer treats as valid. A search needs a new
@@ -90,8 +97,9 @@ Core reset alone
 Lane reset alone
 ~~~~~~~~~~~~~~~~
 
-* ``cap_*`` words are dropped from the edge at which the synchronized lane
-  reset asserts until two edges after its release.
+* ``cap_*`` words are dropped from the second rising edge of ``lane_clk``
+  after ``lane_rst_n`` falls. The third edge after ``lane_rst_n`` rises takes
+  words again.
 * The capture writer returns to idle and drops done. A capture in progress is
   abandoned. If the core's request is still high after the release, the
   writer waits for the next flagged word and captures 256 words from there,
@@ -157,16 +165,18 @@ Command header
 Bits     Field        Meaning
 =======  ===========  ========================================================
 31:28    opcode       command, see below
-27:20    count        entries minus one (``N = count + 1``), for table, capture
-                      and search commands; 0 for the others
+27:20    count        entries minus one (``N = count + 1``) for the table, capture
+                      read and search commands, 0 for ``REG_READ`` and
+                      ``CAPTURE_ARM``
 19:16    reserved     must be 0
-15:0     address      register index, first entry, first slice or lane index
+15:0     address      register index, first entry, first slice or lane index,
+                      ignored by ``SEARCH_START``
 =======  ===========  ========================================================
 
 ==============  ======  ============  ======================================================
 Command         Code    Payload       Action
 ==============  ======  ============  ======================================================
-REG_READ        0x2     none          reads register ``address``
+REG_READ        0x2     none          reads register ``address`` (one data word)
 TRIAL_WRITE     0x3     ``2N`` words  writes trial entries ``address`` to ``address + N - 1``
 TRIAL_READ      0x4     none          reads trial entries ``address`` to ``address + N - 1``
 RESULT_READ     0x5     none          reads result entries ``address`` to ``address + N - 1``
@@ -193,9 +203,10 @@ Code    Status      Cause
 0x4     NO_CAPTURE  ``SEARCH_START`` without a complete capture
 ======  ==========  ==============================================================
 
-A header with status BAD_HEADER consumes only itself, since its length cannot
-be trusted. A ``TRIAL_WRITE`` with status BAD_RANGE or BUSY still consumes its
-``2N`` payload words, and writes none of them. Words that the host sends beyond
+When several causes apply, the first in the table is given. A header with
+status BAD_HEADER consumes only itself, since its length cannot be trusted. A
+``TRIAL_WRITE`` with status BAD_RANGE still consumes its ``2N`` payload words,
+and writes none of them. Words that the host sends beyond
 a packet's length are parsed as headers. A stray payload word can therefore
 decode as a valid command, so the host must never send more words than the
 header states.
@@ -221,8 +232,10 @@ Command outcomes
 * ``CAPTURE_READ`` is refused with BUSY while a capture is armed or in
   progress. During a search it is allowed, the replica's reads go first, and
   the host's reads are served in cycles that the replica leaves free, at the
-  latest after the search. The data are the bank contents, whether or not the
-  capture is complete.
+  latest after the search. At P = 8 the replica reads in every cycle of a
+  trial, so in practice the readback, and every response behind it, waits
+  for the end of the search. The data are the bank contents, whether or not
+  the capture is complete.
 * ``SEARCH_START`` is refused with BUSY while a search runs or while
   ``set_valid`` is 1, and with NO_CAPTURE when no complete capture is held. It
   latches the capture's lane index for ``set_lane``.
@@ -237,7 +250,7 @@ All registers are read only, through ``REG_READ``.
 =======  ==============  ===========================================================
 Index    Register        Contents
 =======  ==============  ===========================================================
-0x0000   ID              ``0x5046`` in bits 31:16, version 1 in bits 15:8, P in bits 7:0
+0x0000   ID              ``0x5046`` in bits 31:16, version 1 in bits 15:8, P (8) in bits 7:0
 0x0001   STATUS          see below
 0x0002   SEARCH_CYCLES   core cycles of the last search, bits 23:0
 =======  ==============  ===========================================================
@@ -256,7 +269,7 @@ Bits     Field               Meaning
 8        setting_pending     ``set_valid`` is 1
 15:9     zero
 23:16    best_index          best trial of the last search
-31:24    trial_index         trial being fetched during a search, else the last one
+31:24    trial_index         trial last fetched, ``N - 1`` after a search of ``N``, 0 after reset
 =======  ==================  ================================================================
 
 SEARCH_CYCLES counts from the cycle in which the search starts to the cycle

@@ -160,16 +160,16 @@ Pins
 
 The block has 688 pins, 585 of them on the south edge.
 
-===================  ==========================  =======  =========================
-Interface            Ports                       Edge     Place
-===================  ==========================  =======  =========================
-Capture              ``cap_*`` (514)             south    ``cap_data`` slice ``k`` under pair ``k``
-Lane clock, reset    ``lane_clk``, ``lane_rst_n``  south    under the hub
-Setting output       ``set_*`` (69)              south    east end
-Configuration        ``cfg_*`` (68)              north    over the west cluster
-Scan                 ``scan_*`` (33)             north    over the hub
-Core clock, reset    ``core_clk``, ``core_rst_n``  north    over the hub
-===================  ==========================  =======  =========================
+=====================  ================================  =======  ==================================
+Interface              Ports                             Edge     Place
+=====================  ================================  =======  ==================================
+Capture                ``cap_*`` (514)                   south    ``cap_data`` slice ``k`` under pair ``k``
+Lane clock, reset      ``lane_clk``, ``lane_rst_n``      south    under the hub
+Setting output         ``set_*`` (69)                    south    east end
+Configuration          ``cfg_*`` (68)                    north    over the west cluster
+Scan                   ``scan_*`` (33)                   north    over the hub
+Core clock, reset      ``core_clk``, ``core_rst_n``      north    over the hub
+=====================  ================================  =======  ==================================
 
 Sixty-four ``cap_data`` pins under a pair of 24.7 um leave a pitch of 0.39 um,
 so they fit on one vertical layer.

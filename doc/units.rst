@@ -6,22 +6,22 @@ the two reset synchronizers and the scan output tie. Every signal between units
 leaves its source from a register, unless this note says otherwise, so the
 placer can stretch any unit-to-unit path over the strip with wire alone.
 
-=====================  =====================  =========================================
-Instance               Module                 Clock
-=====================  =====================  =========================================
-``u_core_reset``       ``reset_synchronizer``  core
-``u_lane_reset``       ``reset_synchronizer``  lane
-``u_capture``          ``capture_writer``      lane
-``g_bank[i].u_bank``   ``capture_bank``        write lane, read core
-``u_crossbar``         ``bank_crossbar``       core
-``u_replica``          ``replica_equalizer``   core
-``u_syndrome``         ``syndrome_unit``       core
-``u_locator``          ``error_locator``       core
-``u_trial_ram``        ``table_sram``          core
-``u_result_ram``       ``table_sram``          core
-``u_search``           ``search_controller``   core
-``u_config``           ``config_engine``       core
-=====================  =====================  =========================================
+======================  ========================  ==================
+Instance                Module                    Clock
+======================  ========================  ==================
+``u_core_reset``        ``reset_synchronizer``    core
+``u_lane_reset``        ``reset_synchronizer``    lane
+``u_capture``           ``capture_writer``        lane
+``g_bank[i].u_bank``    ``capture_bank``          write lane, read core
+``u_crossbar``          ``bank_crossbar``         core
+``u_replica``           ``replica_equalizer``     core
+``u_syndrome``          ``syndrome_unit``         core
+``u_locator``           ``error_locator``         core
+``u_trial_ram``         ``table_sram``            core
+``u_result_ram``        ``table_sram``            core
+``u_search``            ``search_controller``     core
+``u_config``            ``config_engine``         core
+======================  ========================  ==================
 
 Wrappers: ``clock_gate`` (an ICG cell, ``scan_en`` on its test pin),
 ``bit_synchronizer`` (two flops, no reset), ``reset_synchronizer`` (two flops),
