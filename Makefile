@@ -1,0 +1,65 @@
+# Porphyry-FAC build, test and implementation targets.
+SHELL := /bin/bash
+PYTHON ?= /usr/bin/python3
+BUILD := build
+
+include tools/tools.mk
+include flow/flow.mk
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TB_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+SIM_MODELS := sim/fakeregfile_128x64.sv sim/fakeram_256x64.sv sim/asap7_cells.sv
+
+.PHONY: all ci cases model-test unit-tests sim bench mutants early lock check-floorplan clean print-tool-commands
+
+all: ci
+
+# MODEL AND CASES
+cases:
+	$(PYTHON) -m model.make_cases
+
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+# UNIT BENCHES
+unit-tests:
+	bash tests/unit/replica/run.sh
+	bash tests/unit/capture/run.sh
+	bash tests/unit/control/run.sh
+	$(MAKE) -C tests/unit/locator PYTHON=$(PYTHON)
+
+# OWN SIMULATION OF THE BENCH
+$(BUILD)/sim/Vporphyry_fac_tb: $(RTL_FILES) $(TB_FILES) $(SIM_MODELS)
+	mkdir -p $(BUILD)/sim
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  --output-split 20000 --output-split-cfuncs 1000 -CFLAGS -O1 \
+	  --top-module porphyry_fac_tb --Mdir $(BUILD)/sim/obj -o ../Vporphyry_fac_tb \
+	  $(RTL_FILES) $(SIM_MODELS) $(TB_FILES)
+
+sim: $(BUILD)/sim/Vporphyry_fac_tb
+	$(BUILD)/sim/Vporphyry_fac_tb +test=$(or $(TEST),workload) +period_ns=1
+
+# SIGN-OFF
+lock:
+	signoff lock
+
+bench:
+	signoff run signoff/porphyry_fac.toml --only lock,design,bench --out $(BUILD)/signoff_bench
+
+mutants:
+	signoff run signoff/porphyry_fac.toml --only mutants --out $(BUILD)/signoff_mutants
+
+early: place
+	signoff run signoff/porphyry_fac.toml --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+
+check-floorplan: place
+	$(PYTHON) scripts/check_floorplan.py --self-test
+	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
+
+ci: model-test unit-tests bench mutants flow-ci equivalence early check-floorplan
+
+clean:
+	rm -rf $(BUILD)/*
+
+print-tool-commands:
+	@echo $(SYNTH_TOOL) $(ROUTER_TOOL) $(EQUIV_TOOL) $(PICTURE_TOOL)
