@@ -1,0 +1,28 @@
+# FOUR-STATE SIMULATION
+# The reset check runs on the RTL and on each netlist in FOUR_STATE_NETLISTS, where the routed
+# netlist can be added. Every run is made even when an earlier one fails.
+PYTHON ?= /usr/bin/python3
+SIM_TOOL ?= poppy
+export SIM_TOOL
+FOUR_STATE_WORK := build/four_state
+FOUR_STATE_FLOW_DIR := $(or $(FLOW_DIR),build/flow)
+FOUR_STATE_NETLISTS ?= $(FOUR_STATE_FLOW_DIR)/synth/synth.v $(FOUR_STATE_FLOW_DIR)/3_3_repair.v
+
+.PHONY: four-state four-state-selftest bench-four-state
+
+four-state:
+	@status=0; \
+	$(PYTHON) tools/four_state/run.py --work $(FOUR_STATE_WORK)/rtl || status=1; \
+	for netlist in $(FOUR_STATE_NETLISTS); do \
+	  $(PYTHON) tools/four_state/run.py --netlist $$netlist \
+	    --work $(FOUR_STATE_WORK)/$$(basename $$netlist .v) || status=1; \
+	done; \
+	exit $$status
+
+four-state-selftest:
+	$(PYTHON) tools/four_state/selftest.py --netlist $(firstword $(FOUR_STATE_NETLISTS)) \
+	  --work $(FOUR_STATE_WORK)/selftest
+
+# Every run of the top-level bench on the RTL with the SRAM models of sim/.
+bench-four-state:
+	$(PYTHON) tools/four_state/bench.py --work $(FOUR_STATE_WORK)/bench
