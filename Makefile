@@ -5,6 +5,8 @@ BUILD := build
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/four_state.mk
+include scripts/scan_shift/scan.mk
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TB_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -56,7 +58,9 @@ check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --self-test
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
 
-ci: model-test unit-tests bench mutants flow-ci equivalence early check-floorplan
+four-state scan-shift: $(FLOW_DIR)/3_3_repair.v
+
+ci: model-test unit-tests bench bench-four-state mutants flow-ci equivalence early check-floorplan four-state scan-shift
 
 clean:
 	rm -rf $(BUILD)/*

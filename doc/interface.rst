@@ -283,6 +283,10 @@ Scan
 ``scan_en`` is 0 in functional use. In scan shift the tester drives
 ``core_clk`` and ``lane_clk`` with one 10 ns clock and shifts the 16 chains
 from ``scan_in`` to ``scan_out``. The chains are balanced within one flop.
+Scan shift does not keep the memories. The write enables of the banks and
+tables are scan flops and the gated clocks are open in shift, so the host must
+reload the trial table and take a new capture after a scan test. In
+functional use ``scan_out`` carries the last flop of each chain, not a constant.
 
 Tables
 ------
