@@ -68,6 +68,7 @@ order       41    32     none       none                     0      crafted
 fewest      43    32     none       none                     0      crafted
 workload    55    20     0.2        0.55, 0.3, 0.15, 0.05    3.5
 extremes    68    -40    0.1        0.25                     2.5    symbols 100 and 101 of codeword 3 all +3
+decoder     59    32     none       none                     0      46 symbols corrupted, crafted
 ==========  ====  =====  =========  =======================  =====  ==========================================
 
 The crafted cases use probe trials. Each has a main tap of 24 at cursor 3,
@@ -75,7 +76,9 @@ threshold 1,536 and one extra tap of 5 at its own position. An outer sample is
 pulled in to 87 and the sample at the probe's lag is pushed to the opposite
 rail. That trial then misreads the sample by 88 while every other probe trial
 keeps at least 72 of margin, so we can set each trial's count in each
-codeword independently.
+codeword independently. An extra tap of -5 works in the same way with the
+pushed sample on the same rail as the outer one, so each position can carry
+two probe trials.
 
 Expected results
 ----------------
@@ -146,6 +149,37 @@ Each of these wrong rules picks a different best in at least one crafted case,
 which the generator asserts: total before worst, worst without total,
 uncorrectable count ignored, 16 left out of worst, and ties to the higher
 index.
+
+**decoder** (best 14, no-clean 0). This case gives the error locator many
+distinct correctable patterns. The channel corrupts 1, 14, 7, 11, 4 and 9
+symbols of codewords 0 to 5 with random nonzero values. The symbols are
+random, except that codeword 1 includes symbols 0 and 543 (positions 543
+and 0), codeword 0 symbol 543 and codeword 4 symbol 0. Trial 14 is a plain
+probe trial and sees the channel errors alone. Trials 0 to 6 carry an extra
+tap of 5 and trials 7 to 13 one of -5, at taps 0, 1, 2, 4, 5, 6 and 7. Each
+of them adds between 1 and 8 errors of its own to every codeword, placed at
+random, up to a count of 15. Beyond that, trials 2 and 12 have 16 and 18
+errors in codeword 1, and trial 9 has 20 in codeword 3.
+
+=====  ==========  ==================  =====  =====  ===
+Trial  Extra tap   Counts              Worst  Total  Unc
+=====  ==========  ==================  =====  =====  ===
+0      tap 0, 5    3 15 14 14 7 14     15     67     0
+1      tap 1, 5    2 15 10 13 12 15    15     67     0
+2      tap 2, 5    2 16 10 15 10 11    16     64     1
+3      tap 4, 5    3 15 11 12 12 12    15     65     0
+4      tap 5, 5    6 15 11 15 5 11     15     63     0
+5      tap 6, 5    5 15 12 15 6 12     15     65     0
+6      tap 7, 5    4 15 10 12 7 10     15     58     0
+7      tap 0, -5   8 15 8 12 6 10      15     59     0
+8      tap 1, -5   9 15 9 14 5 14      15     66     0
+9      tap 2, -5   7 15 14 16 7 11     16     70     1
+10     tap 4, -5   9 15 13 12 11 15    15     75     0
+11     tap 5, -5   4 15 15 15 5 10     15     64     0
+12     tap 6, -5   5 16 10 15 6 12     16     64     1
+13     tap 7, -5   4 15 8 14 11 14     15     66     0
+14     none        1 14 7 11 4 9       14     46     0
+=====  ==========  ==================  =====  =====  ===
 
 **workload** (best 4, no-clean 0). The good setting is -6 31 -15 0 0 1 1 0 at
 cursor 1, T 988.

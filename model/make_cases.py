@@ -50,7 +50,9 @@ def adjusted(trial, threshold=None, **taps):
 # A probe trial has a main tap of 24 and one extra tap of 5 at its own lag.
 # An outer sample pulled in to 87, with the sample at that lag pushed to the
 # opposite rail, crosses the threshold for that one trial. Every other probe
-# trial sees a nominal neighbour there and keeps at least 72 of margin.
+# trial sees a nominal neighbour there and keeps at least 72 of margin. An
+# extra tap of -5 works the same way with the pushed sample on the same rail,
+# so each lag can carry two probes.
 
 PROBE_MAIN = 24
 PROBE_EXTRA = 5
@@ -61,20 +63,24 @@ MARGINAL = 87
 GUARD = 8
 
 
-def probe_trial(tap):
+def probe_trial(tap, extra=PROBE_EXTRA):
     trial = single_tap(PROBE_MAIN, PROBE_CURSOR, PROBE_THRESHOLD)
-    return adjusted(trial, **{f"tap{tap}": PROBE_EXTRA}) if tap is not None else trial
+    return adjusted(trial, **{f"tap{tap}": extra}) if tap is not None else trial
 
 
-def place_errors(samples, levels, codeword, lag, count, taken):
+def place_errors(samples, levels, codeword, lag, count, taken, extra=PROBE_EXTRA, generator=None):
     span = capture.codeword_range(codeword)
+    candidates = range(span.start + GUARD, span.stop - GUARD)
+    if generator is not None:
+        candidates = generator.permutation(candidates)
     placed = 0
-    for q in range(span.start + GUARD, span.stop - GUARD):
+    for q in candidates:
         if placed == count:
             return
         p = q - lag
         low, high = min(p, q) - GUARD, max(p, q) + GUARD + 1
-        if abs(levels[q]) != 3 or levels[p] != -levels[q]:
+        pushed = -levels[q] if extra > 0 else levels[q]
+        if abs(levels[q]) != 3 or levels[p] != pushed:
             continue
         if low < span.start or high > span.stop or taken[low:high].any():
             continue
@@ -86,7 +92,7 @@ def place_errors(samples, levels, codeword, lag, count, taken):
         raise ValueError(f"no room for {count} errors in codeword {codeword}")
 
 
-def craft(lane_channel, probe_taps, targets):
+def craft(lane_channel, probe_taps, targets, extras=None, generator=None):
     """Samples where probe trial t shows targets[t][c] wrong symbols in codeword c."""
     lane = transmit(lane_channel)
     samples = lane.capture.astype(np.int64)
@@ -96,10 +102,11 @@ def craft(lane_channel, probe_taps, targets):
         first = capture.codeword_start(codeword) + symbol * pam4.SAMPLES_PER_SYMBOL
         taken[first - GUARD:first + pam4.SAMPLES_PER_SYMBOL + GUARD] = True
         common[codeword] += 1
-    for tap, target in zip(probe_taps, targets):
+    extras = extras or [PROBE_EXTRA] * len(probe_taps)
+    for tap, extra, target in zip(probe_taps, extras, targets):
         for codeword, count in enumerate(target):
             place_errors(samples, lane.levels, codeword, tap - PROBE_CURSOR,
-                         count - common[codeword], taken)
+                         count - common[codeword], taken, extra, generator)
     return lane, samples
 
 
@@ -197,6 +204,30 @@ def fewest():
     return Setup(lane, samples, [probe_trial(tap) for tap in taps], targets, catches)
 
 
+def decoder():
+    generator = np.random.RandomState(59)
+    common = [1, 14, 7, 11, 4, 9]
+    ends = {0: [543], 1: [0, 543], 4: [0]}
+    corrupt = {}
+    for codeword, count in enumerate(common):
+        symbols = list(ends.get(codeword, []))
+        others = [symbol for symbol in generator.permutation(rs.SYMBOLS) if symbol not in symbols]
+        symbols += others[:count - len(symbols)]
+        for symbol in symbols:
+            corrupt[(codeword, int(symbol))] = int(generator.randint(1, 1 << pam4.SYMBOL_BITS))
+
+    probes = [(tap, sign * PROBE_EXTRA) for sign in (1, -1) for tap in PROBE_TAPS]
+    targets = [[count + int(generator.randint(1, min(16 - count, 9))) for count in common] for _ in probes]
+    for trial, codeword, beyond in ((2, 1, 1), (9, 3, 5), (12, 1, 3)):
+        targets[trial][codeword] = rs.MAX_ERRORS + beyond
+
+    lane_channel = Channel(seed=59, gain=32.0, corrupt=corrupt)
+    lane, samples = craft(lane_channel, [tap for tap, _ in probes], targets,
+                          [extra for _, extra in probes], generator)
+    trials = [probe_trial(tap, extra) for tap, extra in probes] + [probe_trial(None)]
+    return Setup(lane, samples, trials, targets + [common])
+
+
 def workload():
     lane_channel = Channel(seed=55, gain=20.0, pre=(0.2,), post=(0.55, 0.3, 0.15, 0.05), noise=3.5)
     lane = transmit(lane_channel)
@@ -252,6 +283,7 @@ BUILDERS = {
     "ranking": (ranking, "crafted counts, every trial uncorrectable somewhere, tie to the lower index"),
     "order": (order, "crafted counts without an uncorrectable best, worst before total"),
     "fewest": (fewest, "crafted counts, fewer uncorrectable codewords beat a lower total"),
+    "decoder": (decoder, "channel errors at random symbols, each probe trial adds its own"),
     "workload": (workload, "ISI and noise, 16 trials around the good setting"),
     "extremes": (extremes, "inverted clipped lane, -32 main taps at cursors 0, 3 and 7, full-scale sums"),
 }

@@ -1161,11 +1161,13 @@ package porphyry_tb_bench;
     endtask
 
     task automatic test_ranking();
-      string names[4];
       watchdog_ns = 150000.0;
-      names = '{"ranking", "order", "fewest", "extremes"};
       bring_up();
-      foreach (names[i]) run_case(names[i], (2 * i + 1) % 8);
+      run_case("ranking", 1);
+      run_case("order", 3);
+      run_case("fewest", 5);
+      run_case("extremes", 7);
+      run_case("decoder", 1);
     endtask
 
     // Arms first_lane, streams part of a random capture, then re-arms for
@@ -1383,6 +1385,9 @@ package porphyry_tb_bench;
       int             polls;
       bit             slices_read;
       longint         base;
+      int             first;
+      int             short_ticket;
+      int             bursts;
       response_record record;
       watchdog_ns = 150000.0;
       bring_up();
@@ -1497,6 +1502,26 @@ package porphyry_tb_bench;
       words.delete();
       words.push_back(case_trials[case_n - 1]);
       write_trials(case_n - 1, words);
+
+      // Slice reads sent right behind SEARCH_START are served in cycles that
+      // the replica leaves free. Such a window can close with a slice still
+      // waiting for the crossbar, and every slice must come back exactly once.
+      in_gap_percent = 0;
+      search_begin(case_n);
+      first = $urandom % 1900;
+      command(make_header(OP_CAPTURE_READ, 7, first), none_payload(), "CAPTURE_READ of 8 slices during a search",
+              short_ticket);
+      command(make_header(OP_CAPTURE_READ, 127, first + 8), none_payload(),
+              "CAPTURE_READ of 128 slices during a search", ticket);
+      wait_search_end();
+      pending_state = 0;
+      check_search();
+      wait_settings();
+      in_gap_percent = 30;
+      wait_ticket(short_ticket, record);
+      bursts = 0;
+      for (int i = 1; i < record.cycle.size(); i++) if (i == 1 || record.cycle[i] > record.cycle[i - 1] + 1) bursts++;
+      $display("CAPTURE_READ of 8 slices during a search: data in %0d bursts", bursts);
 
       // A new arm leaves no capture for the next search
       arm(0);
