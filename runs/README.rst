@@ -49,3 +49,14 @@ estimates.
      - n/a
      - util. 45.3%
      - `Placement with the landing register <003-placement-landing-register.rst>`_
+
+Verification runs
+-----------------
+
+* Bench, commit 5bbefd4: 11 runs pass in the sign-off bench check, about 8 s of
+  simulation in all. ``trial_cycles`` is 2,062.
+* Coverage, commit 5bbefd4: 99.25% of lines (795 of 801) and 98.75% of branches
+  (316 of 320).
+* Mutants, commit 5bbefd4: the first draw catches 27 of 30 over all modules and
+  20 of 20 in control logic, the second draw (``--seed 2``) 30 of 30 and 20 of
+  20. See `Mutant survivors <004-mutant-survivors.rst>`_.

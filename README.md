@@ -42,7 +42,10 @@ Closed:
 - Full-size RTL of every unit at P = 8, with unit benches.
 - Top-level testbench: 11 runs pass in the sign-off bench check (commit cfac8db);
   coverage 99.3% of lines and 98.8% of branches; mutants 27 of 30 over all
-  modules and 19 of 20 in control logic (commit da06678).
+  modules and 20 of 20 in control logic (commit 5bbefd4). All runs also pass in
+  the four-state simulator.
+- Scan shift simulation through all 16 chains of the placed netlist, and a
+  four-state reset check on the RTL, synthesized and placed netlists.
 - Constraints for the `func` and `shift` modes, and the flow through synthesis,
   floorplan, power grid, scan swap, placement, scan stitching and placement
   repair, with equivalence proofs and the floorplan check.
@@ -55,9 +58,11 @@ Open:
   set from.
 - The block has about half the planned 50,000 cells at the largest P, so the
   size estimate of the plan does not hold.
-- Four mutant survivors: a reduction step of a GF multiplier in the locator, the
-  read-slot test of the configuration engine, a counter bit that P = 8 never
-  sets, and a reset value of a bank read enable.
+- Three mutant survivors of the first draw, none of which a test at the ports
+  can catch: a reduction step of a GF multiplier whose four flips cancel in the
+  Berlekamp-Massey discrepancy, a counter bit that P = 8 never sets, and the
+  reset value of a bank read enable whose spurious read is overwritten before
+  it is used. The second draw has none. See [runs/](runs/README.rst).
 
 Not signed off: no whole sign-off run has been made.
 
