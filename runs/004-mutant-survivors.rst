@@ -29,7 +29,7 @@ of 50. We answered each with a test or with the reason none can exist.
 ===============  ============  ===============
 Draw             All modules   Control logic
 ===============  ============  ===============
-seed 1, before   26 of 30      19 of 20
+seed 1, before   27 of 30      19 of 20
 seed 1, after    27 of 30      20 of 20
 seed 2, after    30 of 30      20 of 20
 ===============  ============  ===============
