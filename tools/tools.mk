@@ -14,6 +14,13 @@ SYNTH_RUN = SYNTH_RTL="$(FLOW_RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_P=$(SYNTH_
 ROUTER_TOOL ?= laypnr
 ROUTER_RUN = $(ROUTER_TOOL) -exit -no_splash
 
+# laypnr's tree builder keeps about 40 ps of any skew bound for legalization and routing, and
+# a smaller bound is used up by that reserve (CTS-0911 named 56 ps as the least that leaves
+# room; core_clk then had 29 ps of skew). Leaves aim at 50 ps of slew at SS, under sign-off's
+# 60 ps at TT.
+ROUTER_CTS_ARGS ?= -max_skew 56 -max_slew 50 -max_sink_slew 60
+export ROUTER_CTS_ARGS
+
 # PICTURES
 PICTURE_TOOL ?= openroad
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash
