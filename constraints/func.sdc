@@ -57,15 +57,16 @@ set_input_delay {*}$lane_outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
-if {$scan_free} {
-    # The lockup latches that scan stitching puts where a chain passes from lane_clk to
-    # core_clk carry data only in shift, where both clocks are one tester clock.
-    set lockup_out [get_pins -quiet scan_lockup_*/Q]
-    if {[llength $lockup_out]} {
-        set_max_delay 1000 -ignore_clock_latency -from [get_clocks lane_clk] -through $lockup_out -to [get_clocks core_clk]
-        set_false_path -hold -from [get_clocks lane_clk] -through $lockup_out -to [get_clocks core_clk] ;# bounded above
-    }
+# The lockup latches that scan stitching puts where a chain passes from lane_clk to core_clk
+# carry data only in shift, where both clocks are one tester clock. The scan input checks of
+# the flops behind them stay timed with scan_en held at 0, so the bound applies in both views.
+set lockup_out [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_out]} {
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks lane_clk] -through $lockup_out -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks lane_clk] -through $lockup_out -to [get_clocks core_clk] ;# bounded above
+}
 
+if {$scan_free} {
     # scan_en only moves in shift, at the 10 ns tester cycle, so the layout gives its paths
     # that cycle in place of the functional one.
     set_multicycle_path 10 -setup -from [get_ports scan_en]
@@ -78,7 +79,8 @@ if {$scan_free} {
 }
 
 # CLOCK CROSSINGS
-# Flat names in the layout, unit/name where synthesis keeps a unit apart.
+# Flat names in the layout, unit/name where synthesis keeps a unit apart. The layout keeps the
+# hold checks of the synchronizer inputs, which shift makes with one clock on both ports.
 proc first_stage {unit} {
     set pins [get_pins -quiet "$unit.*stage_first*/D"]
     if {![llength $pins]} {
@@ -90,14 +92,18 @@ proc first_stage {unit} {
 # The capture request is a core level held for at least eight core cycles, taken into the
 # lane domain by the two-flop synchronizer in the capture writer.
 set request_sync [first_stage u_capture]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $request_sync
-set_false_path -hold -from [get_clocks core_clk] -to $request_sync ;# bounded above
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $request_sync ;# crossing bound, both views
+if {!$scan_free} {
+    set_false_path -hold -from [get_clocks core_clk] -to $request_sync ;# bounded above
+}
 
 # Capture done is a lane level held until the request falls, taken into the core domain by
 # the two-flop synchronizer in the configuration engine.
 set done_sync [first_stage u_config]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks lane_clk] -to $done_sync
-set_false_path -hold -from [get_clocks lane_clk] -to $done_sync ;# bounded above
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks lane_clk] -to $done_sync ;# crossing bound, both views
+if {!$scan_free} {
+    set_false_path -hold -from [get_clocks lane_clk] -to $done_sync ;# bounded above
+}
 
 # RESETS
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
@@ -105,15 +111,21 @@ set_input_delay {*}$lane_outside 0 [get_ports lane_rst_n]
 
 # core_rst_n is asynchronous and enters only the first stage of the core reset synchronizer.
 set core_reset_sync [first_stage u_core_reset]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_sync
-# No hold check on the asynchronous core reset input.
-set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_sync ;# asynchronous input bound
+if {!$scan_free} {
+    # No hold check on the asynchronous core reset input. The layout keeps the check, which
+    # shift makes on the reset port as a clocked input.
+    set_false_path -hold -from [get_ports core_rst_n]
+}
 
 # lane_rst_n is asynchronous and enters only the first stage of the lane reset synchronizer.
 set lane_reset_sync [first_stage u_lane_reset]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports lane_rst_n] -to $lane_reset_sync
-# No hold check on the asynchronous lane reset input.
-set_false_path -hold -from [get_ports lane_rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports lane_rst_n] -to $lane_reset_sync ;# asynchronous input bound
+if {!$scan_free} {
+    # No hold check on the asynchronous lane reset input. The layout keeps the check, which
+    # shift makes on the reset port as a clocked input.
+    set_false_path -hold -from [get_ports lane_rst_n]
+}
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

@@ -20,7 +20,7 @@ define flow_stage
 	echo "stage $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: synth floorplan place flow-ci equivalence picture
+.PHONY: synth floorplan place flow-ci equivalence picture cts route final gds signoff-run
 
 # SYNTHESIS
 $(FLOW_NETLIST): $(FLOW_RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT)
@@ -80,6 +80,68 @@ place: $(FLOW_DIR)/3_3_repair.odb $(FLOW_LOGS)/report_func.log $(FLOW_LOGS)/repo
 picture: $(PLACED_PICTURE)
 
 flow-ci: place
+
+# CLOCK TREE
+$(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_3_repair.odb flow/cts.tcl $(FLOW_SETTINGS)
+	$(call flow_stage,cts)
+
+$(FLOW_DIR)/4_2_cts_repair.odb: $(FLOW_DIR)/4_1_cts.odb flow/cts_repair.tcl $(FLOW_SETTINGS)
+	$(call flow_stage,cts_repair)
+
+cts: $(FLOW_DIR)/4_2_cts_repair.odb
+
+# ROUTING
+$(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/4_2_cts_repair.odb flow/global_route.tcl $(FLOW_SETTINGS)
+	$(call flow_stage,global_route)
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_global_route.odb flow/detailed_route.tcl $(FLOW_SETTINGS)
+	$(call flow_stage,detailed_route)
+
+route: $(FLOW_DIR)/5_2_route.odb
+
+# FINAL DATABASE
+# The ECO stage works on the routed database and hands on the final database, DEF and netlist.
+FINAL_DEF := $(FLOW_DIR)/final.def
+FINAL_GDS := $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/5_2_route.spef: $(FLOW_DIR)/5_2_route.odb flow/extract.tcl
+	$(call flow_stage,extract)
+
+$(FLOW_DIR)/final.odb $(FINAL_DEF) $(FLOW_DIR)/final.v: $(FLOW_DIR)/5_2_route.spef flow/eco.tcl $(FLOW_SETTINGS)
+	$(call flow_stage,eco)
+
+final: $(FLOW_DIR)/final.odb
+
+# The SRAMs have no layout, so the merge leaves them as empty cells.
+GDS_RUN ?= klayout -zz
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	@mkdir -p $(FLOW_LOGS)
+	$(GDS_RUN) -rd def_path=$(FINAL_DEF) -rd out=$@ -r flow/gds.py > $(FLOW_LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }
+
+gds: $(FINAL_GDS)
+
+# Timing of the routed layout, extracted, in each mode.
+$(FLOW_LOGS)/routed_%.log: $(FLOW_DIR)/final.odb flow/report_routed.tcl constraints/%.sdc
+	@echo "routed timing in mode $*"
+	@rm -f $@.tmp
+	@for corner in ss tt ff; do \
+	  FLOW_DIR=$(FLOW_DIR) FLOW_MODE=$* FLOW_CORNER=$$corner $(ROUTER_RUN) flow/report_routed.tcl >> $@.tmp 2>&1 \
+	    || { tail -20 $@.tmp; exit 1; }; \
+	done
+	@mv $@.tmp $@
+	@grep -E "^mode|^worst slack" $@
+
+routed-timing: $(FLOW_LOGS)/routed_func.log $(FLOW_LOGS)/routed_shift.log
+
+# SIGN-OFF
+# A clean build from the RTL to GDS, then every check in both modes and all corners.
+SIGNOFF_JOBS ?= 8
+
+signoff-run: gds
+	signoff run signoff/porphyry_fac.toml -j $(SIGNOFF_JOBS)
+
+signoff: signoff-run
 
 # EQUIVALENCE
 # Two proofs, both with scan held off and the scan outputs left out: the synthesized netlist

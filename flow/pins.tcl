@@ -22,11 +22,13 @@ proc ports {args} {
 }
 
 # Spreads ports evenly from west to east over a stretch of the north or south edge, on the
-# tracks of the vertical pin layer.
+# tracks of the vertical pin layer. The tracks are the block's, whose offset differs from the
+# LEF's: a pin on the LEF's grid is off track for the router.
 proc spread_pins {names edge west east} {
     set layer [[ord::get_db_tech] findLayer $::pin_layer_north_south]
-    set pitch [expr {[$layer getPitchX] / 1000.0}]
-    set offset [expr {[$layer getOffsetX] / 1000.0}]
+    lassign [[[ord::get_db_block] findTrackGrid $layer] getGridPatternX 0] origin count step
+    set pitch [expr {$step / 1000.0}]
+    set offset [expr {$origin / 1000.0}]
     set width [expr {[$layer getWidth] / 1000.0}]
     set y [expr {$edge eq "south" ? $::pin_length / 2 : $::die_height - $::pin_length / 2}]
     set step [expr {($east - $west) / [llength $names]}]
@@ -45,7 +47,7 @@ for {set pair 0} {$pair < 8} {incr pair} {
     set cluster [expr {$pair < 4 ? "west_cluster" : "east_cluster"}]
     set west [expr {[lindex $region_span($cluster) 0] + ($pair % 4) * $pair_pitch}]
     set slice [lrange [ports cap_data] [expr {64 * $pair}] [expr {64 * $pair + 63}]]
-    spread_pins $slice south $west [expr {$west + $pair_pitch}]
+    spread_pins $slice south $west [expr {$west + $pair_pitch - $pair_gap}]
 }
 
 lassign $region_span(hub) hub_west hub_east

@@ -4,14 +4,28 @@ load_stage 3_2_scan_stitch
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
+# UNIT REGIONS
+# The regions have served global placement and go now. Legalization keeps cells outside a
+# group out of its region, so repair and clock buffers on the units' own nets would stand
+# beyond its edge: the clock leaves of the east end stood in the pair 7 channel and reached
+# its registers with 150 to 200 ps of slew.
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
+# PORT BUFFERS
+# Every switching port meets a buffer of its own before any logic.
+buffer_ports -inputs -outputs
+
 # ELECTRICAL REPAIR
 # Slew, capacitance and fanout, which also gives scan_en its buffer tree.
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 
 # TIMING REPAIR
-# Setup only, with ideal clocks; hold waits for the clock tree.
+# Setup only, with ideal clocks; hold waits for the clock tree. Setup repair takes out buffers
+# that the electrical repair put on long wires, so that repair runs once more behind it.
 repair_timing -setup -skip_pin_swap
+repair_design -max_wire_length $max_wire_length
 
 # LEGALIZATION
 detailed_placement

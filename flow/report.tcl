@@ -10,11 +10,6 @@ with_output_to_variable unconstrained { check_setup -unconstrained_endpoints -ve
 puts -nonewline $unconstrained
 if {[string length [string trim $unconstrained]]} { error "endpoints are unconstrained in $mode" }
 
-# Sign-off's timer drops the scan input arcs under scan_en = 0, so the lockup latches start
-# no functional path there; the router's timer keeps them, and they are cut here to match.
-if {$mode eq "func" && [llength [get_pins -quiet scan_lockup_*/Q]]} {
-    set_false_path -through [get_pins scan_lockup_*/Q]
-}
 puts "mode $mode"
 foreach clock {core_clk lane_clk} {
     report_checks -path_delay max -path_group $clock -group_path_count 20 -format end

@@ -19,6 +19,13 @@ foreach vt {RVT LVT SLVT} {
 }
 lappend lib_files $platform/lib/NLDM/fakeregfile_128x64.lib $platform/lib/NLDM/fakeram_256x64.lib
 
+# The fast corner joins from the clock tree on, for hold, and the typical one in the reports.
+# The SRAMs have typical views only, which every corner shares.
+set corner_lib_files [dict create \
+    ss $lib_files \
+    tt [lmap file $lib_files { string map {_SS_ _TT_} $file }] \
+    ff [lmap file $lib_files { string map {_SS_ _FF_} $file }]]
+
 set site asap7sc7p5t
 set row_height 0.270
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
@@ -30,9 +37,11 @@ set sdc_file constraints/func.sdc
 
 # OUTLINE
 # The core is sized for 52% utilization (standard cells, taps and macros over the core) at a
-# strip of about 6.2:1. The cell area is the estimate after scan insertion, until RTL freeze.
+# strip of about 6.2:1. The cell area is fixed at RTL freeze: 4,484.5 um2 of standard cells in
+# 2_6_scan_swap.odb (after the scan swap, before placement and repair buffers) and 121.4 um2
+# of taps, both at P = 8.
 # Widths snap to 0.432 um, a multiple of both the site and the M5 pitch.
-set cell_area 6550.0
+set cell_area 4606.0
 set bank_width 8.360
 set bank_height 33.600
 set table_width 16.720
@@ -50,13 +59,19 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 
 # REGIONS
 # West to east: west end, west bank cluster (pairs 0 to 3), hub, east bank cluster (pairs 4
-# to 7), east end. The clusters follow from the pairs, and the rest is shared 25:115:50.
-set channel_width 7.904                         ;# pair pitch of 0.432 x 57
-set pair_pitch [expr {2 * $bank_width + $channel_width}]
+# to 7), east end. The clusters follow from the pairs, and the rest is shared 25:98:67.
+# The shares follow the placed cell area of each region at 50% density. The east end is held
+# to the locator and the search controller (about 1,130 um2 after repair), which at the
+# estimate's share of 50 would start at 68%.
+# Neighbouring pairs stand one gap apart, since banks that abut would join their M1 to M3
+# obstructions.
+set channel_width 7.904                         ;# pair pitch of 0.432 x 58, gap included
+set pair_gap 0.432
+set pair_pitch [expr {2 * $bank_width + $channel_width + $pair_gap}]
 set cluster_width [expr {4 * $pair_pitch}]
 set spare_width [expr {$core_width - 2 * $cluster_width}]
 set west_end_width [expr {0.432 * round($spare_width * 25.0 / 190.0 / 0.432)}]
-set east_end_width [expr {0.432 * round($spare_width * 50.0 / 190.0 / 0.432)}]
+set east_end_width [expr {0.432 * round($spare_width * 67.0 / 190.0 / 0.432)}]
 set hub_width [expr {$spare_width - $west_end_width - $east_end_width}]
 
 set region_names {west_end west_cluster hub east_cluster east_end}
@@ -110,15 +125,31 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
 
+# ROUTING
+set routing_adjustment 0.25                      ;# share of each layer's tracks held back
+set hold_margin 10                              ;# ps
+# Each threshold voltage has its own implant, so each gets fill of its own flavour.
+set fill_masters {}
+foreach vt {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_masters ${cell}_ASAP7_75t_$vt }
+}
+
 # SCAN
 set scan_chains 16
 set lockup_master DLLx1_ASAP7_75t_R
 
 # LOADING AND SAVING
 # Stages hand the layout on as a database. The DEF serves sign-off and pictures.
-proc load_libraries {} {
+proc load_libraries {{corners {}}} {
     foreach lef $::lef_files { read_lef $lef }
-    foreach lib $::lib_files { read_liberty $lib }
+    if {$corners eq ""} {
+        foreach lib $::lib_files { read_liberty $lib }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [dict get $::corner_lib_files $corner] { read_liberty -corner $corner $lib }
+    }
 }
 
 proc load_constraints {{sdc ""} {scan_free 1}} {
@@ -135,6 +166,13 @@ proc load_constraints {{sdc ""} {scan_free 1}} {
 
 proc load_stage {name args} {
     load_libraries
+    read_db $::flow_dir/$name.odb
+    load_constraints {*}$args
+}
+
+# Slow and fast corner together, for hold repair from the clock tree on.
+proc load_stage_corners {name args} {
+    load_libraries {ss ff}
     read_db $::flow_dir/$name.odb
     load_constraints {*}$args
 }

@@ -35,3 +35,30 @@ reason = "scan flops are swapped in and stitched by location after the first glo
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from lane_clk to core_clk"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.u_capture.arm_request"]
+to = ["u_capture.u_request_sync.stage_first"]
+reason = "capture request, a core level held for at least eight core cycles, taken into lane_clk by the two-flop synchronizer of the capture writer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.capture_done"]
+to = ["u_config.u_capture.u_done_sync.stage_first"]
+reason = "capture done, a lane level held until the request falls, taken into core_clk by the two-flop synchronizer of the configuration engine"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage_first"]
+modes = ["func"]
+reason = "asynchronous core reset, taken through the two-flop reset synchronizer of core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n"]
+to = ["u_lane_reset.stage_first"]
+modes = ["func"]
+reason = "asynchronous lane reset, taken through the two-flop reset synchronizer of lane_clk"
