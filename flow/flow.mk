@@ -141,7 +141,7 @@ SIGNOFF_JOBS ?= 8
 signoff-run: gds
 	signoff run signoff/porphyry_fac.toml -j $(SIGNOFF_JOBS)
 
-signoff: signoff-run
+signoff: signoff-run signoff-own
 
 # EQUIVALENCE
 # Two proofs, both with scan held off and the scan outputs left out: the synthesized netlist

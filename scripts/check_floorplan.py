@@ -15,6 +15,8 @@ NORTH_PORTS = re.compile(r"^(cfg_\w+(\[\d+\])?|scan_en|scan_in\[\d+\]|scan_out\[
 SUPPLY_PORTS = {"VDD", "VSS"}
 PIN_COUNT = 688
 TAP_CELLS = re.compile(r"^TAPCELL_")
+PHYSICAL_CELLS = re.compile(r"^(FILLER|DECAP)")
+CELL_GROWTH_LIMIT = 0.24        # repair and clock tree, over the cell area frozen with the outline
 
 
 # SETTINGS
@@ -126,7 +128,7 @@ def bounding_box(component, sizes):
     return (x, y, x + width, y + height)
 
 
-def check_layout(layout, settings, report):
+def check_layout(layout, settings, report, final=False):
     sizes = read_sizes(settings["lef_files"].split())
     margin = number(settings, "core_margin")
     core = (margin, margin, margin + number(settings, "core_width"), margin + number(settings, "core_height"))
@@ -219,6 +221,8 @@ def check_layout(layout, settings, report):
     macro_area = 0.0
     region_cells = {name: 0.0 for name in spans}
     for name, component in layout.components.items():
+        if PHYSICAL_CELLS.match(component[0]):
+            continue
         box = bounding_box(component, sizes)
         area = (box[2] - box[0]) * (box[3] - box[1])
         if name in macros:
@@ -231,7 +235,16 @@ def check_layout(layout, settings, report):
                 region_cells[region] += area
     utilization = (cell_area + macro_area) / core_area
     limit = number(settings, "utilization")
-    report.check(utilization <= limit + 0.02, f"utilization {100 * utilization:.1f}% (sized for {100 * limit:.0f}%)")
+    if final:
+        # The outline was sized before repair and the clock tree, whose cells the final layout
+        # holds, so its cell area is held to the growth that the plan allows for them.
+        growth = cell_area / number(settings, "cell_area") - 1
+        report.check(growth <= CELL_GROWTH_LIMIT,
+                     f"utilization {100 * utilization:.1f}% without fill and decap, cells and taps {cell_area:,.0f} um2, "
+                     f"{100 * growth:+.1f}% on the {number(settings, 'cell_area'):,.0f} um2 frozen with the outline "
+                     f"(limit {100 * CELL_GROWTH_LIMIT:+.0f}%)")
+    else:
+        report.check(utilization <= limit + 0.02, f"utilization {100 * utilization:.1f}% (sized for {100 * limit:.0f}%)")
     density_limit = number(settings, "region_density_limit")
     for region, (west, east) in spans.items():
         free = (east - west) * (core[3] - core[1])
@@ -372,7 +385,8 @@ def self_test():
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("layout", nargs="?", help="placed DEF")
+    parser.add_argument("layout", nargs="?", help="placed DEF, or the final one with --final")
+    parser.add_argument("--final", action="store_true", help="routed and filled layout, repair and clock tree included")
     parser.add_argument("--self-test", action="store_true")
     arguments = parser.parse_args()
     if arguments.self_test:
@@ -380,7 +394,7 @@ def main():
     if not arguments.layout:
         parser.error("name a DEF or give --self-test")
     report = Report()
-    check_layout(Layout(arguments.layout), read_settings(), report)
+    check_layout(Layout(arguments.layout), read_settings(), report, arguments.final)
     print(f"{len(report.failures)} failed" if report.failures else "floorplan and scan targets met")
     return 1 if report.failures else 0
 

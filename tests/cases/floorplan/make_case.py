@@ -75,7 +75,8 @@ def main():
             pins.append((name, x, y))
 
     for pair in range(8):
-        spread([f"cap_data[{bit}]" for bit in range(64 * pair, 64 * pair + 64)], "south", pair_west[pair], pair_west[pair] + pair_pitch)
+        spread([f"cap_data[{bit}]" for bit in range(64 * pair, 64 * pair + 64)], "south", pair_west[pair],
+               pair_west[pair] + pair_pitch - number(settings, "pair_gap"))
     hub_middle = sum(spans["hub"]) / 2
     spread(["cap_valid", "cap_start", "lane_rst_n", "lane_clk"], "south", hub_middle - 4, hub_middle + 4)
     spread(["set_valid", "set_ready"] + [f"set_lane[{bit}]" for bit in range(3)] + [f"set_data[{bit}]" for bit in range(64)],

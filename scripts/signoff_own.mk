@@ -1,0 +1,54 @@
+# OWN SIGN-OFF CHECKS
+# Targets of the final layout that the sign-off command does not measure. Every check is run
+# even when an earlier one fails, and the target fails if any did.
+PYTHON ?= /usr/bin/python3
+FINAL_NETLIST = $(FLOW_DIR)/final.v
+READ_LATENCY_DIR := build/read_latency
+READ_LATENCY_LOG := $(READ_LATENCY_DIR)/read_latency.log
+SIGNOFF_OWN_CHECKS := check-floorplan-final vt-share read-latency scan-shift-final four-state-final
+SIGNOFF_OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: signoff-own signoff-own-selftest $(SIGNOFF_OWN_CHECKS)
+
+# FLOORPLAN AND THRESHOLD VOLTAGES
+check-floorplan-final: $(FINAL_DEF)
+	$(PYTHON) scripts/check_floorplan.py --final $(FINAL_DEF)
+
+vt-share: $(FINAL_DEF)
+	$(PYTHON) scripts/check_vt_share.py $(FINAL_DEF)
+
+# READ LATENCY
+$(READ_LATENCY_LOG): $(FLOW_DIR)/final.odb flow/report_read_latency.tcl constraints/func.sdc
+	@mkdir -p $(READ_LATENCY_DIR)
+	@rm -f $@.tmp
+	@for corner in ss tt ff; do \
+	  echo "read latency at $$corner"; \
+	  FLOW_DIR=$(FLOW_DIR) FLOW_CORNER=$$corner READ_LATENCY_DIR=$(READ_LATENCY_DIR) \
+	    $(ROUTER_RUN) flow/report_read_latency.tcl >> $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }; \
+	done
+	@mv $@.tmp $@
+
+read-latency: $(READ_LATENCY_LOG)
+	$(PYTHON) scripts/check_read_latency.py $(READ_LATENCY_LOG)
+
+# SIMULATION OF THE FINAL NETLIST
+scan-shift-final: $(FINAL_NETLIST)
+	$(SIGNOFF_OWN_MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
+
+four-state-final: $(FLOW_NETLIST) $(FINAL_NETLIST)
+	$(SIGNOFF_OWN_MAKE) four-state FOUR_STATE_NETLISTS="$(FLOW_NETLIST) $(FINAL_NETLIST)"
+
+# ALL
+signoff-own:
+	@failed=""; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(SIGNOFF_OWN_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own sign-off failed:$$failed"; exit 1; fi; \
+	echo "own sign-off passed"
+
+signoff-own-selftest:
+	$(PYTHON) scripts/check_vt_share.py --self-test
+	$(PYTHON) scripts/check_read_latency.py --self-test
+	$(PYTHON) scripts/check_floorplan.py --self-test
