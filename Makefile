@@ -7,6 +7,8 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/four_state.mk
 include scripts/scan_shift/scan.mk
+include scripts/signoff_own.mk
+include flow/views.mk
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TB_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -41,6 +43,13 @@ $(BUILD)/sim/Vporphyry_fac_tb: $(RTL_FILES) $(TB_FILES) $(SIM_MODELS)
 sim: $(BUILD)/sim/Vporphyry_fac_tb
 	$(BUILD)/sim/Vporphyry_fac_tb +test=$(or $(TEST),workload) +period_ns=1
 
+# ROUTED PICTURE
+$(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.def flow/picture_routed.tcl
+	FLOW_DIR=$(FLOW_DIR) $(PICTURE_RUN) flow/picture_routed.tcl > $(FLOW_DIR)/logs/picture_routed.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/picture_routed.log; exit 1; }
+
+picture-routed: $(FLOW_DIR)/routed.png
+
 # SIGN-OFF
 lock:
 	signoff lock
@@ -49,7 +58,7 @@ bench:
 	signoff run signoff/porphyry_fac.toml --only lock,design,bench --out $(BUILD)/signoff_bench
 
 mutants:
-	signoff run signoff/porphyry_fac.toml --only mutants --out $(BUILD)/signoff_mutants
+	signoff run signoff/porphyry_fac.toml --only coverage,mutants --out $(BUILD)/signoff_mutants
 
 early: place
 	signoff run signoff/porphyry_fac.toml --early $(PLACED_DEF) --out $(BUILD)/signoff_early

@@ -6,7 +6,8 @@ reading concrete cases through it: pin and area counts against the floorplan,
 timing budgets across the clock boundary and the corners, the clock and power
 plans, and the design's own hazards. Each fault below was shown with a failing
 case and fixed in the plan. The last column names the test or run in this
-repository that covers it. A second reading of the plan added rows C1 to C5.
+repository that covers it. A second reading of the plan added rows C1 to C5,
+and the change of the region shares at RTL freeze added R9.
 
 Runs of the top-level testbench are named by their plusargs (``test=NAME``).
 
@@ -131,3 +132,12 @@ Runs of the top-level testbench are named by their plusargs (``test=NAME``).
        ranking, the result word and the reference model.
      - ``test=ranking``: trial A (one uncorrectable and 5, 0, 0, 0, 0) against
        trial B (one uncorrectable and 2, 2, 2, 2, 2); A wins on total.
+   * - R9
+     - At the frozen outline (52% of the real cell area) the plan's share of the
+       spare width put the east end, which holds the locator and the search
+       controller, at 68% start density, while the hub came out at 36%.
+     - medium
+     - The spare width is shared 25:98:67 between the west end, the hub and the
+       east end, from each region's placed cell area at 50% density.
+     - Per-region density held by the floorplan check in CI; placed densities
+       2.2 to 47.8%.

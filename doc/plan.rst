@@ -81,6 +81,49 @@ Modes
   enables of the clock gates and the ``scan_en`` tree are all timed. The flow
   uses the same constraints, so hold is repaired on shift paths.
 
+Clock trees
+~~~~~~~~~~~
+
+Each clock has one tree of LVT buffers (BUFx4, BUFx8 and BUFx12, BUFx12 at
+the root), built after placement repair. LVT keeps the insertion delay short,
+and with it the part of each clock path that the 5% derates act on. The trees
+are estimated with M5's wire values, since clock nets are routed on M4 and
+above. Leaves aim at 50 ps of slew at SS, against the sign-off limit of 60 ps
+at TT, and the skew bound is 56 ps, the least the tree builder accepts with its
+own reserve.
+
+The bank SRAMs are clocked through their own clock gates, which hang on the
+register tree of their domain like every other gate, so no separate macro
+tree is built. The two table SRAMs sit directly on ``core_clk``. They are taken
+off the net before the tree is built, because a macro tree would clock them
+well ahead of their registers, and each then gets a leaf buffer of its own
+beside the nearest ungated leaf.
+
+After the tree the constraints are read again with propagated clocks, so the
+port budgets count from the registers' mean clock arrival. Setup and hold are
+repaired with the SS and FF corners loaded, hold with 10 ps in hand, and hold
+once more on the extracted routed wires.
+
+==========  ======  ==============  ==============  ==============
+Clock       Sinks   Latency SS      Latency TT      Mean SS / TT
+==========  ======  ==============  ==============  ==============
+core_clk    5,360   146 to 198 ps   106 to 142 ps   168 / 123 ps
+lane_clk    1,129   119 to 143 ps   87 to 104 ps    136 / 99 ps
+==========  ======  ==============  ==============  ==============
+
+At each bank pair the SRAM clock pins arrive after the registers that drive
+them (SS, extracted):
+
+=====================  =================================  =========
+SRAM clock pin         Arrives after                      By
+=====================  =================================  =========
+Read clock             read address register              18 to 30 ps
+Read clock             pair data register                 4 to 21 ps
+Write clock            write data and address registers   7 to 19 ps
+=====================  =================================  =========
+
+The extra hold at the SRAM inputs is taken by hold buffers in the channels.
+
 Clock gating
 ~~~~~~~~~~~~
 
@@ -116,38 +159,46 @@ The outline is a strip of about 6:1 between the lane DSP row (south) and the
 PCS (north). It is fixed at RTL freeze from 52% utilization (standard cells,
 taps and macros over the core area, after scan insertion).
 
-Area estimate:
+Frozen outline:
 
-* Macros: 16 x 280.9 + 2 x 702.2 = 5,899 um2.
-* Standard cells and taps: about 6,550 um2 for 50,000 cells, with 7,000 scan
-  flops at about 0.37 um2 each and the rest at an average of 0.09 um2.
-* Core at 52%: (5,899 + 6,550) / 0.52 = 23,940 um2. A 6:1 strip of that area
-  is 379 x 63.2 um. The regions below add up to about 390 um, which we take
-  as the working width. The height of 63.2 um is 234 rows of 0.27 um.
+* Standard cells after the scan swap: 4,484.5 um2 (25,991 cells at P = 8),
+  taps 121.4 um2, macros 5,898.8 um2.
+* Core at 52%: 20,200 um2, or 353.808 x 57.24 um (6.18:1), 212 rows.
+* Die: 358.128 x 61.56 um, with 2.16 um between core and die edge.
+
+The plan's estimate before the first synthesis was 6,550 um2 of standard
+cells and taps for 50,000 cells, or a core of about 379 x 63.2 um. The block
+came out at half that size (see runs/), and the frozen outline follows the real
+area.
 
 The banks stand in one row at mid-height, unrotated. The two banks of a pair
 are mirrored (bank ``k`` MY, bank ``8 + k`` R0) so that their pins face a shared
 channel of about 8 um. A pair is then 8.36 + 8 + 8.36 = 24.7 um wide. The
 channel holds the pair's write data and address registers, its read address
 and data registers, and the hold buffers at the SRAM inputs. A band of about
-14.8 um south of the bank row holds the capture input registers under each
+11.8 um south of the bank row holds the capture input registers under each
 pair, and a band of the same height north of it holds other logic.
 
-Regions, from west to east:
+Regions, from west to east, on the frozen outline:
 
 ==============  =======  ===============================================================
-Region          Width    Contents
+Region          Share    Contents
 ==============  =======  ===============================================================
-West end        25 um    trial table (MY, pins east), tap staging registers
-West cluster    100 um   pairs 0 to 3; configuration engine in the band north of them
-Hub             115 um   crossbar output stage, read sequencing, FFE, slicer, demap
-East cluster    100 um   pairs 4 to 7; syndrome unit in the band north of them
-East end        50 um    error locator, search controller, result table (R0, pins west)
+West end        25       trial table (MY, pins east), tap staging registers
+West cluster    4 pairs  pairs 0 to 3; configuration engine in the band north of them
+Hub             98       crossbar output stage, read sequencing, FFE, slicer, demap
+East cluster    4 pairs  pairs 4 to 7; syndrome unit in the band north of them
+East end        67       error locator, search controller, result table (R0, pins west)
 ==============  =======  ===============================================================
 
-Each region is sized from its own cell area at no more than 50% density after
-scan insertion, because repair and the clock tree add 8 to 24% later. The hub
-carries about 3,400 um2 of cells in 115 x 63.2 um, or 47%.
+The clusters take four pairs of 24.7 um each, with 0.43 um between pairs. The
+width left over is shared 25:98:67 between the west end, the hub and the east
+end. Each region is sized from its own cell area at no more than 50% density
+after scan insertion, because repair and the clock tree add 8 to 24% later.
+The plan's first share (25:115:50) assumed a hub of 3,400 um2, but the FFE
+came out at 1,600 um2, while the east end holds about 1,130 um2 after repair
+and would have started at 68%. On the placed layout the densities are 2.2%
+(west end), 25.8% and 28.7% (clusters), 41.5% (hub) and 47.8% (east end).
 
 No macro is rotated by 90 degrees, since the SRAM pins are M4 shapes on one
 edge. Macros block M1 to M4, so traffic along the strip runs on M6 over them
@@ -263,6 +314,6 @@ Risks
 * The 16:1 read return. The pair registers sit next to the SRAM pins and the
   hub is central, so no return path exceeds about 200 um.
 * The FFE's adder trees against both buses for tracks across the strip. The
-  hub is sized for the FFE at 47%, and only 16 bits a cycle leave it.
+  hub holds the FFE at 42% density, and only 16 bits a cycle leave it.
 * Hold at the SRAM inputs, about 55 ps at every corner. The channels leave
   room for delay cells.

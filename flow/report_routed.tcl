@@ -9,7 +9,10 @@ load_libraries [list $corner]
 read_db $flow_dir/final.odb
 load_constraints constraints/$mode.sdc 0
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+# The timer sees the extraction only through read_spef.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/logs/routed_${mode}_${corner}.spef
+read_spef $flow_dir/logs/routed_${mode}_${corner}.spef
 
 
 puts "mode $mode corner $corner"

@@ -49,6 +49,36 @@ estimates.
      - n/a
      - util. 45.3%
      - `Placement with the landing register <003-placement-landing-register.rst>`_
+   * - 4
+     - 897f9ea, earlier state
+     - placement repair, frozen outline
+     - +15.7 / n/a
+     - n/a
+     - -5.1 (ideal)
+     - n/a
+     - 83 slew misses
+     - util. 53.5%
+     - `Frozen outline <005-frozen-outline.rst>`_
+   * - 5
+     - 897f9ea, earlier state
+     - detailed route
+     - -185 (sign-off)
+     - n/a
+     - -47 func, -50 shift
+     - 0
+     - 688 (pins off track), then 0
+     - n/a
+     - `First routed layout <006-first-route.rst>`_
+   * - 6 to 10
+     - 897f9ea
+     - GDS, whole sign-off
+     - +45.5 / +424.5 (SS, extracted)
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 5,252.7 cells, util. 55.6%
+     - `Routed sign-off <007-routed-signoff.rst>`_
 
 Verification runs
 -----------------
