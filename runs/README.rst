@@ -1,7 +1,9 @@
 Porphyry-FAC runs
 =================
 
-One row a run that decided something. Slacks are at SS (0.63 V, 100 C) with
+One row a run that decided something. ``signoff.csv`` is written by
+``signoff run signoff/porphyry_fac.toml --record`` and holds the main figures
+that later sign-off runs are compared with. Slacks are at SS (0.63 V, 100 C) with
 5% OCV and the clock uncertainties, in the ``func`` mode, with ideal clocks
 until the clock tree is built. SRAM figures rest on typical-only views and are
 estimates.
@@ -79,6 +81,16 @@ estimates.
      - 0
      - 5,252.7 cells, util. 55.6%
      - `Routed sign-off <007-routed-signoff.rst>`_
+   * - 11
+     - bcf27a2
+     - clean rebuild, whole sign-off
+     - +45.5 / +424.5 (SS, extracted)
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 5,243.9 cells, core 20,252
+     - `Sign-off from a clean checkout <008-clean-signoff.rst>`_
 
 Verification runs
 -----------------

@@ -8,63 +8,81 @@ six codewords per trial, and sends the setting with the most margin to the
 15-error limit back to the lane. It is one flat block, `porphyry_fac`, in
 ASAP7, with a 1.0 GHz core clock and an 830 MHz lane clock.
 
-![Placed layout](doc/placed.png)
+![Routed layout](doc/routed.png)
 
-Placed layout of run 3 (commit 3ab4810, picture by `make picture`): the trial
-table at the west end, the bank pairs of the two clusters with their channels,
-the FFE in the hub and the result table at the east end.
+Routed layout at commit bcf27a2 (signal wires on M4 to M7, by `make
+picture-routed`): the trial table at the west end, the bank pairs of the two
+clusters, the FFE in the hub and the result table at the east end. The placed
+cells are in [doc/placed.png](doc/placed.png) (`make picture`).
 
 ## Targets
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 | +8.8 ps `core_clk`, +441 ps `lane_clk`, placed, ideal clocks | run 3, 3ab4810 |
-| Hold at SS and FF | >= 0 | -5.0 ps at SS before the clock tree; FF not run | run 3, 3ab4810 |
-| Capture input delay | 480 ps | in the constraints; early sign-off passes | run 3, 3ab4810 |
-| Setting output delay | 450 ps | in the constraints; early sign-off passes | run 3, 3ab4810 |
-| Configuration delays | 500 ps | in the constraints; early sign-off passes | run 3, 3ab4810 |
-| SLVT share | <= 25% of cells | 3.5% placed | run 3, 3ab4810 |
-| Static IR drop | <= 3% a rail | not measured yet | |
-| Scan chains | 16, balanced | 16 chains of 402 to 403 flops | run 3, 3ab4810 |
-| Mean cycles a trial | <= 2,100 | 2,062 (bench, RTL) | bench, cfac8db |
-| Replica read latency | equal, <= 7 | 5 from every bank (RTL assertion and unit bench); routed timing not run | da06678 |
-| Standard cells | about 50,000 | 26,009 at P = 8, the largest P | run 1, 85d04da |
+Figures are from the whole sign-off of the routed, extracted layout, rebuilt
+from a clean checkout of commit bcf27a2 by `make signoff` (run 11), unless the
+row says otherwise. That run ends `SIGNOFF PASS`, and the own checks pass. SRAM
+timing rests on typical-only views and is an estimate.
+
+| Target | Limit | Measured |
+|---|---|---|
+| Setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 | +45.5 ps `func`, +4.80 ns `shift` |
+| Hold at SS and FF | >= 0 | +31.3 ps at SS, +11.4 ps at FF (worst of both modes) |
+| Capture input delay | 480 ps | met (sign-off `sdc` and `slack`) |
+| Setting output delay | 450 ps | met |
+| Configuration delays | 500 ps | met |
+| SLVT share | <= 25% of cells | 4.3% of logic cells, 3.6% with fill (own check) |
+| Static IR drop | <= 3% a rail | 1.15% (8.0 mV) at 59.5 mW with the stated macro powers |
+| Scan chains | 16, balanced | 16 chains of 402 to 403 flops (own check and shift simulation) |
+| Mean cycles a trial | <= 2,100 | 2,062 (bench workload) |
+| Replica read latency | equal, <= 7 | 5 cycles from every bank: RTL assertion, unit bench, and every stage met at SS, TT and FF on the routed layout (own check) |
+| Standard cells | about 50,000 | 25,991 synthesized at P = 8, the largest P; 35,518 routed |
 
 Runs are recorded in [runs/](runs/README.rst).
+
+## RTL freeze
+
+The RTL is frozen as it stands at commit da06678, its last change, and the
+outline below was fixed from it at commit 897f9ea. Later RTL changes need a
+reason from a report, a review or a failing test.
+
+| Figure | Value |
+|---|---|
+| Standard cells after scan insertion | 4,484.5 um2 (25,991 cells), taps 121.4 um2 |
+| Macros | 5,898.8 um2 (16 banks of 8.36 x 33.60 um, 2 tables of 16.72 x 42.00 um) |
+| Core at 52% utilization | 353.808 x 57.24 um (6.18:1) |
+| Die | 358.128 x 61.56 um |
 
 ## State
 
 Closed:
 
 - Specification ([doc/interface.rst](doc/interface.rst), [doc/units.rst](doc/units.rst),
-  [doc/plan.rst](doc/plan.rst)) and the review table ([doc/design_review.rst](doc/design_review.rst)).
+  [doc/plan.rst](doc/plan.rst)), review table ([doc/design_review.rst](doc/design_review.rst))
+  and integration notes ([doc/integration.rst](doc/integration.rst)).
 - Reference model and generated test cases ([doc/model.rst](doc/model.rst)).
-- Full-size RTL of every unit at P = 8, with unit benches.
-- Top-level testbench: 11 runs pass in the sign-off bench check (commit cfac8db);
-  coverage 99.3% of lines and 98.8% of branches; mutants 27 of 30 over all
-  modules and 20 of 20 in control logic (commit 5bbefd4). All runs also pass in
-  the four-state simulator.
-- Scan shift simulation through all 16 chains of the placed netlist, and a
-  four-state reset check on the RTL, synthesized and placed netlists.
-- Constraints for the `func` and `shift` modes, and the flow through synthesis,
-  floorplan, power grid, scan swap, placement, scan stitching and placement
-  repair, with equivalence proofs and the floorplan check.
+- Full-size RTL at P = 8, unit benches, and the top-level testbench: 11 runs,
+  coverage 99.3% of lines and 98.8% of branches, mutants 27 of 30 and 20 of 20
+  (first draw). All runs also pass in the four-state simulator.
+- Constraints for `func` and `shift`, and the flow from synthesis to GDS:
+  floorplan, power grid, scan swap and stitching, placement, clock trees,
+  routing, extraction, hold ECO and GDS merge.
+- The whole sign-off: `SIGNOFF PASS` at commit bcf27a2, rebuilt from a clean
+  checkout, with no pending row. Own checks (SLVT share, floorplan and scan
+  targets, routed read latency, scan shift and four-state runs on the final
+  netlist) pass.
+- Hand-off views by `make views`: GDS, LEF in port order, Liberty and SPEF at
+  SS, TT and FF, netlist, and the SDC of each mode.
 
 Open:
 
-- Clock trees, routing, GDS, extraction and the whole sign-off.
-- RTL freeze and the final outline. The outline is still the estimate of the
-  plan (core 385 x 62 um), which gives 45% utilization against the 52% it will be
-  set from.
-- The block has about half the planned 50,000 cells at the largest P, so the
-  size estimate of the plan does not hold.
-- Three mutant survivors of the first draw, none of which a test at the ports
-  can catch: a reduction step of a GF multiplier whose four flips cancel in the
-  Berlekamp-Massey discrepancy, a counter bit that P = 8 never sets, and the
-  reset value of a bank read enable whose spurious read is overwritten before
-  it is used. The second draw has none. See [runs/](runs/README.rst).
-
-Not signed off: no whole sign-off run has been made.
+- The block has about half the planned 50,000 cells at the largest P.
+- Three mutant survivors of the first draw cannot be caught at the ports (see
+  [runs/004-mutant-survivors.rst](runs/004-mutant-survivors.rst)).
+- The Liberty models leave out bounds given with `-through` or `-to` (the
+  lockup latch and synchronizer bounds), so they may be too tight there.
+- The LEF abstract closes M1 to M8 over the whole block, and the level above
+  must land its grid on the M8 supply pins.
+- Our own routed timing report reads scan-input hold up to 21 ps worse than
+  sign-off's; the cause is not found.
 
 ## Use
 
@@ -73,15 +91,20 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's self-tests, the unit benches, the sign-off checks `lock`,
-`design`, `bench` and `mutants`, the flow through placement repair, the
-equivalence proofs, `signoff run --early` on the placed DEF and the floorplan
-check. Other targets: `make cases` regenerates the test cases, `make sim
-TEST=name` runs one bench run, `make place` and `make picture` run the flow.
+`design`, `bench`, `coverage` and `mutants`, every bench run in the four-state
+simulator, the flow through placement repair, the equivalence proofs,
+`signoff run --early` on the placed DEF, the floorplan check, the four-state
+reset check and the scan shift simulation of the placed netlist.
+
+`make signoff` rebuilds from the RTL to GDS and runs
+`signoff run signoff/porphyry_fac.toml` (every check, both modes, SS, TT and
+FF) and the own checks. `make views` builds the hand-off views. Other targets:
+`make cases`, `make sim TEST=name`, `make place`, `make picture`.
 
 Build output goes to `build/`. The team's tools, their versions and which one
 runs each step are listed in [tools/README.rst](tools/README.rst).
 
 Needed tools: `signoff` (the project's sign-off command), Verilator, OpenROAD,
-the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Python 3 with numpy
-and pytest, and the team tools named in tools/. Only `SIGNOFF PASS` from
-`signoff run signoff/porphyry_fac.toml` counts as signed off.
+KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Python 3
+with numpy and pytest, and the team tools named in tools/. Only `SIGNOFF PASS`
+from `signoff run signoff/porphyry_fac.toml` counts as signed off.
