@@ -46,9 +46,14 @@ package porphyry_tb_bench;
         error($sformatf("partial response left: header %h with %0d data words", current.header, current.data.size()));
       $display("test %s: %0d errors, %0d responses, %0d settings, %0d core cycles",
                test_name, errors, responses_done, settings_done, vif.core_cycle);
-      if (errors == 0) $display("BENCH PASS");
-      else $display("BENCH FAIL");
-      $finish;
+      if (errors == 0) begin
+        $display("BENCH PASS");
+        $finish;
+      end
+      else begin
+        $display("BENCH FAIL");
+        $fatal(1, "%0d errors", errors);
+      end
     endtask
 
     // The simulation ends with the time step, so the caller is held here
