@@ -62,3 +62,16 @@ from = ["lane_rst_n"]
 to = ["u_lane_reset.stage_first"]
 modes = ["func"]
 reason = "asynchronous lane reset, taken through the two-flop reset synchronizer of lane_clk"
+
+# PLANTED FAULTS
+[[fault]]
+patch = "tests/cases/faults/ungated_cfg_in_ready.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/response_load.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/short_request_low.patch"
+fails = "bench"
