@@ -55,7 +55,8 @@ Runs of the top-level testbench are named by their plusargs (``test=NAME``).
      - Ready inputs drive the output registers' load enables directly.
        ``cfg_in_ready`` is registered, with a two-entry skid buffer.
      - ``test=ready`` with two seeds: random ready patterns on both output
-       streams and a scoreboard that expects every word exactly once.
+       streams and a scoreboard that expects every word exactly once. A
+       planted fault that repeats a taken response fails the bench.
    * - R5
      - With synchronous reset behind a two-flop synchronizer, ``cfg_in_ready``
        and ``set_valid`` still showed 1 at the edge where the logic cleared, and
@@ -64,7 +65,8 @@ Runs of the top-level testbench are named by their plusargs (``test=NAME``).
      - The handshake outputs are gated by the synchronized reset. A reset lasts
        at least four cycles.
      - ``test=resets``: each reset alone with every valid held high, no
-       transfer until release, and an access in the first cycle after it.
+       transfer until release, and an access in the first cycle after it. A
+       planted fault that leaves ``cfg_in_ready`` open in reset fails the bench.
    * - R6
      - The hub (64%) and the north band over the east cluster (75%) were packed
        while other regions were nearly empty, and growth from repair and the
@@ -115,7 +117,8 @@ Runs of the top-level testbench are named by their plusargs (``test=NAME``).
      - high
      - After any abort the request stays low for at least eight core cycles,
        as well as until done is seen low.
-     - ``test=phases``: cancel and re-arm over a sweep of clock phases.
+     - ``test=phases``: cancel and re-arm over a sweep of clock phases. A
+       planted fault with a one-cycle low time fails the bench.
    * - C4
      - A core reset in mid-packet leaves the host holding a payload word that
        the parser then takes as a header.

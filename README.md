@@ -69,6 +69,8 @@ Closed:
   checkout, with no pending row. Own checks (SLVT share, floorplan and scan
   targets, routed read latency, scan shift and four-state runs on the final
   netlist) pass.
+- Three planted faults, one for each of the review rows R4, R5 and C3, each
+  make the bench fail in sign-off's `faults` check.
 - Hand-off views by `make views`: GDS, LEF in port order, Liberty and SPEF at
   SS, TT and FF, netlist, and the SDC of each mode.
 
