@@ -13,7 +13,7 @@ ASAP7, with a 1.0 GHz core clock and an 830 MHz lane clock.
 Routed layout at commit bcf27a2 (signal wires on M4 to M7, by `make
 picture-routed`): the trial table at the west end, the bank pairs of the two
 clusters, the FFE in the hub and the result table at the east end. The placed
-cells are in [doc/placed.png](doc/placed.png) (`make picture`).
+cells are in [the placed picture](doc/placed.png) (`make picture`).
 
 ## Targets
 
@@ -36,7 +36,7 @@ timing rests on typical-only views and is an estimate.
 | Replica read latency | equal, <= 7 | 5 cycles from every bank: RTL assertion, unit bench, and every stage met at SS, TT and FF on the routed layout (own check) |
 | Standard cells | about 50,000 | 25,991 synthesized at P = 8, the largest P; 35,518 routed |
 
-Runs are recorded in [runs/](runs/README.rst).
+Runs are recorded in the [runs table](runs/README.rst).
 
 ## RTL freeze
 
@@ -55,10 +55,10 @@ reason from a report, a review or a failing test.
 
 Closed:
 
-- Specification ([doc/interface.rst](doc/interface.rst), [doc/units.rst](doc/units.rst),
-  [doc/plan.rst](doc/plan.rst)), review table ([doc/design_review.rst](doc/design_review.rst))
-  and integration notes ([doc/integration.rst](doc/integration.rst)).
-- Reference model and generated test cases ([doc/model.rst](doc/model.rst)).
+- Specification ([interface](doc/interface.rst), [units](doc/units.rst),
+  [plan](doc/plan.rst)), [design review](doc/design_review.rst)
+  and [integration notes](doc/integration.rst).
+- Reference model and generated test cases ([reference model](doc/model.rst)).
 - Full-size RTL at P = 8, unit benches, and the top-level testbench: 11 runs,
   coverage 99.3% of lines and 98.8% of branches, mutants 27 of 30 and 20 of 20
   (first draw). All runs also pass in the four-state simulator.
@@ -77,8 +77,8 @@ Closed:
 Open:
 
 - The block has about half the planned 50,000 cells at the largest P.
-- Three mutant survivors of the first draw cannot be caught at the ports (see
-  [runs/004-mutant-survivors.rst](runs/004-mutant-survivors.rst)).
+- Three mutant survivors of the first draw cannot be caught at the ports (see the
+  [mutant survivors](runs/004-mutant-survivors.rst) record).
 - The Liberty models leave out bounds given with `-through` or `-to` (the
   lockup latch and synchronizer bounds), so they may be too tight there.
 - The LEF abstract closes M1 to M8 over the whole block, and the level above
@@ -104,7 +104,7 @@ FF) and the own checks. `make views` builds the hand-off views. Other targets:
 `make cases`, `make sim TEST=name`, `make place`, `make picture`.
 
 Build output goes to `build/`. The team's tools, their versions and which one
-runs each step are listed in [tools/README.rst](tools/README.rst).
+runs each step are listed in [the team tools note](tools/README.rst) in tools/.
 
 Needed tools: `signoff` (the project's sign-off command), Verilator, OpenROAD,
 KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Python 3
