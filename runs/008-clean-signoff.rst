@@ -44,3 +44,14 @@ The not-applicable checks: no frozen start (no ECO asked for), no antenna
 rules in the kit, no committed views compared (the hand-off views are built by
 ``make views``, not committed), no hardened block, and no project fault listed.
 The SRAM figures rest on typical-only views and are estimates.
+
+Run 12 repeated it at commit 9163206, after the bench ended failing runs with a
+fatal error and three planted faults were listed. The layout and every figure
+came out the same, and the faults check passed as well:
+
+::
+
+    PASS  faults       3 of 3 items passed
+    SIGNOFF PASS porphyry_fac: 30 passed; not applicable: frozen, antenna,
+      rebuilt, levels
+    own sign-off passed

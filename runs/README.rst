@@ -91,6 +91,16 @@ estimates.
      - 0
      - 5,243.9 cells, core 20,252
      - `Sign-off from a clean checkout <008-clean-signoff.rst>`_
+   * - 12
+     - 9163206
+     - clean rebuild, whole sign-off
+     - +45.5 / +424.5 (SS, extracted)
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 5,243.9 cells, core 20,252
+     - `Sign-off from a clean checkout <008-clean-signoff.rst>`_
 
 Verification runs
 -----------------

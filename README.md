@@ -10,7 +10,7 @@ ASAP7, with a 1.0 GHz core clock and an 830 MHz lane clock.
 
 ![Routed layout](doc/routed.png)
 
-Routed layout at commit bcf27a2 (signal wires on M4 to M7, by `make
+Routed layout at commit bcf27a2 (the layout is unchanged at 9163206) (signal wires on M4 to M7, by `make
 picture-routed`): the trial table at the west end, the bank pairs of the two
 clusters, the FFE in the hub and the result table at the east end. The placed
 cells are in [the placed picture](doc/placed.png) (`make picture`).
@@ -18,7 +18,7 @@ cells are in [the placed picture](doc/placed.png) (`make picture`).
 ## Targets
 
 Figures are from the whole sign-off of the routed, extracted layout, rebuilt
-from a clean checkout of commit bcf27a2 by `make signoff` (run 11), unless the
+from a clean checkout of commit 9163206 by `make signoff` (run 12), unless the
 row says otherwise. That run ends `SIGNOFF PASS`, and the own checks pass. SRAM
 timing rests on typical-only views and is an estimate.
 
@@ -65,8 +65,9 @@ Closed:
 - Constraints for `func` and `shift`, and the flow from synthesis to GDS:
   floorplan, power grid, scan swap and stitching, placement, clock trees,
   routing, extraction, hold ECO and GDS merge.
-- The whole sign-off: `SIGNOFF PASS` at commit bcf27a2, rebuilt from a clean
-  checkout, with no pending row. Own checks (SLVT share, floorplan and scan
+- The whole sign-off: `SIGNOFF PASS` at commit 9163206 (30 checks passed,
+  the planted faults included), rebuilt from a clean checkout, with no pending
+  row. Own checks (SLVT share, floorplan and scan
   targets, routed read latency, scan shift and four-state runs on the final
   netlist) pass.
 - Three planted faults, one for each of the review rows R4, R5 and C3, each
