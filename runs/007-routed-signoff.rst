@@ -48,5 +48,4 @@ routed report first read the scan-in hold up to 21 ps worse than sign-off's.
 It had timed without wires, as above. Reading back its SPEF, it gives +39.9,
 +233.6 and +297.8 ps of setup and +32.3, +20.1 and +11.7 ps of hold at SS, TT
 and FF, against sign-off's +45.5, +250 and +304 ps and +31.3, +19.5 and +11.4
-ps. Setup at SS differs by the RC corner, since our report uses the kit's one
-RC model.
+ps. The cause of the setup difference at SS is not found.

@@ -85,9 +85,8 @@ Open:
 - The LEF abstract closes M1 to M8 over the whole block, and the level above
   must land its grid on the M8 supply pins.
 - Our own routed timing report (`make routed-timing`) reads setup at SS 5.6 ps
-  below sign-off's (+39.9 against +45.5 ps), since it uses the kit's one RC
-  model at every corner where sign-off takes maximum RC at SS. Hold agrees
-  within 1 ps.
+  below sign-off's (+39.9 against +45.5 ps); hold agrees within 1 ps. The
+  cause of the setup difference is not found.
 
 ## Use
 
