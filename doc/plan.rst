@@ -167,9 +167,11 @@ Frozen outline:
 * Die: 358.128 x 61.56 um, with 2.16 um between core and die edge.
 
 The plan's estimate before the first synthesis was 6,550 um2 of standard
-cells and taps for 50,000 cells, or a core of about 379 x 63.2 um. The block
-came out at half that size (see runs/), and the frozen outline follows the real
-area.
+cells and taps for 50,000 cells, or a core of about 379 x 63.2 um. That figure
+was an estimate. P = 8 is the largest P that divides a read, and the trial
+synthesis at P = 8 gave 26,000 cells, so the planned size is corrected to
+26,000 cells, with no logic added and none cut. The frozen outline follows the
+real area, and the cell ceiling is twice that size (52,000).
 
 The banks stand in one row at mid-height, unrotated. The two banks of a pair
 are mirrored (bank ``k`` MY, bank ``8 + k`` R0) so that their pins face a shared

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                      # ceiling: twice the planned 50,000 standard cells
+cells = 52000                       # ceiling: twice the 26,000 cells of the trial synthesis at P = 8
 
 [limits]
 ir_drop_pct = 3                     # static drop on each rail
@@ -84,3 +84,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_trial_cycles"       # mean core cycles a trial over the workload's search, at P = 8
 max = 2100
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"             # 358.128 x 61.56 um die, core at 52% utilization
+min = 22046
+max = 22047

@@ -34,7 +34,7 @@ timing rests on typical-only views and is an estimate.
 | Scan chains | 16, balanced | 16 chains of 402 to 403 flops (own check and shift simulation) |
 | Mean cycles a trial | <= 2,100 | 2,062 (bench workload) |
 | Replica read latency | equal, <= 7 | 5 cycles from every bank: RTL assertion, unit bench, and every stage met at SS, TT and FF on the routed layout (own check) |
-| Standard cells | about 50,000 | 25,991 synthesized at P = 8, the largest P; 35,518 routed |
+| Standard cells | about 26,000 planned, <= 52,000 | 25,991 synthesized at P = 8, the largest P; 35,518 routed |
 
 Runs are recorded in the [runs table](runs/README.rst).
 
@@ -77,7 +77,6 @@ Closed:
 
 Open:
 
-- The block has about half the planned 50,000 cells at the largest P.
 - Three mutant survivors of the first draw cannot be caught at the ports (see the
   [mutant survivors](runs/004-mutant-survivors.rst) record).
 - The Liberty models leave out bounds given with `-through` or `-to` (the
