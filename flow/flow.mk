@@ -121,8 +121,19 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 
 gds: $(FINAL_GDS)
 
+# The reports and the timing views read the final wires as OpenROAD's extractor gives them, the
+# extractor that sign-off uses. The router's own extractor gave 7.5% more wire capacitance on the
+# same layout and rules (runs/ record 009).
+EXTRACT_RUN ?= openroad -exit -no_splash
+FINAL_SPEF := $(FLOW_DIR)/final.spef
+
+$(FINAL_SPEF): $(FINAL_DEF) flow/extract_final.tcl
+	@mkdir -p $(FLOW_LOGS)
+	FLOW_DIR=$(FLOW_DIR) $(EXTRACT_RUN) flow/extract_final.tcl > $(FLOW_LOGS)/extract_final.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/extract_final.log; exit 1; }
+
 # Timing of the routed layout, extracted, in each mode.
-$(FLOW_LOGS)/routed_%.log: $(FLOW_DIR)/final.odb flow/report_routed.tcl constraints/%.sdc
+$(FLOW_LOGS)/routed_%.log: $(FLOW_DIR)/final.odb $(FINAL_SPEF) flow/report_routed.tcl constraints/%.sdc
 	@echo "routed timing in mode $*"
 	@rm -f $@.tmp
 	@for corner in ss tt ff; do \
@@ -138,7 +149,8 @@ routed-timing: $(FLOW_LOGS)/routed_func.log $(FLOW_LOGS)/routed_shift.log
 # A clean build from the RTL to GDS, then every check in both modes and all corners.
 SIGNOFF_JOBS ?= 8
 
-signoff-run: gds
+# The views come first, since sign-off compares the kept ones with them.
+signoff-run: gds views
 	signoff run signoff/porphyry_fac.toml -j $(SIGNOFF_JOBS)
 
 signoff: signoff-run signoff-own

@@ -1,17 +1,15 @@
 source flow/settings.tcl
 
-# One corner a session, in the functional mode with scan held off. The wires come from an
-# extraction of the final database, written out and read back as SPEF because the timer sees
-# an extraction only through read_spef.
+# One corner a session, in the functional mode with scan held off, on the final wires.
 set corner $::env(FLOW_CORNER)
-set work_dir $::env(READ_LATENCY_DIR)
 set ::clock_tree_built 1
 load_libraries [list $corner]
 read_db $flow_dir/final.odb
+
+# The wires come first, because the port budgets count from the clock's arrival at the
+# registers, which the constraints measure when they are read.
+read_spef $flow_dir/final.spef
 load_constraints constraints/func.sdc 0
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $work_dir/final_$corner.spef
-read_spef $work_dir/final_$corner.spef
 
 proc pins {pattern} {
     set found [get_pins -quiet $pattern]

@@ -7,13 +7,11 @@ set corner $::env(FLOW_CORNER)
 set ::clock_tree_built 1
 load_libraries [list $corner]
 read_db $flow_dir/final.odb
-load_constraints constraints/$mode.sdc 0
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-# The timer sees the extraction only through read_spef.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/logs/routed_${mode}_${corner}.spef
-read_spef $flow_dir/logs/routed_${mode}_${corner}.spef
 
+# The wires come first, because the port budgets count from the clock's arrival at the
+# registers, which the constraints measure when they are read.
+read_spef $flow_dir/final.spef
+load_constraints constraints/$mode.sdc 0
 
 puts "mode $mode corner $corner"
 report_worst_slack -max
@@ -27,6 +25,16 @@ report_checks -path_delay max -group_path_count 1 -fields {fanout capacitance sl
 report_checks -path_delay min -group_path_count 1 -fields {fanout capacitance slew} -digits 1
 report_clock_skew
 report_clock_skew -hold
+
+# REGISTER TO REGISTER
+# Port paths count from a reference register's clock arrival, which each timer takes its own
+# way, so the paths between registers are also given alone.
+set launch [all_registers -clock_pins]
+set capture [all_registers -data_pins]
+foreach delay {max min} {
+    set slacks [lmap path [find_timing_paths -from $launch -to $capture -path_delay $delay] { get_property $path slack }]
+    puts [format "register to register %s %s: %.2f ps" $delay $corner [tcl::mathfunc::min {*}$slacks]]
+}
 
 # READ RETURN
 # The stage from each pair's data register to the crossbar output register.
