@@ -69,7 +69,7 @@ check-floorplan: place
 
 four-state scan-shift: $(FLOW_DIR)/3_3_repair.v
 
-ci: model-test unit-tests bench bench-four-state mutants flow-ci equivalence early check-floorplan four-state scan-shift
+ci: model-test unit-tests signoff-own-selftest bench bench-four-state mutants flow-ci equivalence early check-floorplan four-state scan-shift
 
 clean:
 	rm -rf $(BUILD)/*

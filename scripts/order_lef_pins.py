@@ -5,6 +5,8 @@ import sys
 
 PORT = re.compile(r"^\s*(input|output|inout)\s+logic\s*(\[(\d+):(\d+)\])?\s*(\w+)\s*,?", re.M)
 PIN_BLOCK = re.compile(r"^  PIN (\S+)\n.*?^  END \1\n", re.M | re.S)
+OBS_BLOCK = re.compile(r"^  OBS\n(.*?)^  END\n", re.M | re.S)
+OBS_LAYER = re.compile(r"^    LAYER (\S+) ;\n(?:^     RECT .*\n)*", re.M)
 
 
 def port_order(rtl, top):
@@ -25,11 +27,21 @@ def port_order(rtl, top):
     return names
 
 
+def open_layers(text, layers):
+    """Drops the obstructions of the given layers, where the block has only its supply pins."""
+    match = OBS_BLOCK.search(text)
+    if not match:
+        sys.exit("pin order: the abstract has no obstructions")
+    kept = OBS_LAYER.sub(lambda layer: "" if layer.group(1) in layers else layer.group(0), match.group(1))
+    return text[:match.start(1)] + kept + text[match.end(1):]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--supplies", default="VDD VSS")
+    parser.add_argument("--open-layers", default="", help="layers whose obstructions are dropped")
     parser.add_argument("lef_in")
     parser.add_argument("lef_out")
     arguments = parser.parse_args()
@@ -46,7 +58,10 @@ def main():
     first = min(text.index(block) for block in blocks.values())
     rest = text[:first] + PIN_BLOCK.sub("", text[first:])
     ordered = "".join(blocks[name] for name in order)
-    open(arguments.lef_out, "w").write(rest[:first] + ordered + rest[first:])
+    text = rest[:first] + ordered + rest[first:]
+    if arguments.open_layers:
+        text = open_layers(text, arguments.open_layers.split())
+    open(arguments.lef_out, "w").write(text)
     print(f"pin order: {len(order)} pins in port order")
 
 

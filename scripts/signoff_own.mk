@@ -5,7 +5,7 @@ PYTHON ?= /usr/bin/python3
 FINAL_NETLIST = $(FLOW_DIR)/final.v
 READ_LATENCY_DIR := build/read_latency
 READ_LATENCY_LOG := $(READ_LATENCY_DIR)/read_latency.log
-SIGNOFF_OWN_CHECKS := check-floorplan-final vt-share read-latency scan-shift-final four-state-final
+SIGNOFF_OWN_CHECKS := check-floorplan-final vt-share read-latency check-abstract scan-shift-final four-state-final
 SIGNOFF_OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: signoff-own signoff-own-selftest $(SIGNOFF_OWN_CHECKS)
@@ -18,18 +18,23 @@ vt-share: $(FINAL_DEF)
 	$(PYTHON) scripts/check_vt_share.py $(FINAL_DEF)
 
 # READ LATENCY
-$(READ_LATENCY_LOG): $(FLOW_DIR)/final.odb flow/report_read_latency.tcl constraints/func.sdc
+$(READ_LATENCY_LOG): $(FLOW_DIR)/final.odb $(FINAL_SPEF) flow/report_read_latency.tcl constraints/func.sdc
 	@mkdir -p $(READ_LATENCY_DIR)
 	@rm -f $@.tmp
 	@for corner in ss tt ff; do \
 	  echo "read latency at $$corner"; \
-	  FLOW_DIR=$(FLOW_DIR) FLOW_CORNER=$$corner READ_LATENCY_DIR=$(READ_LATENCY_DIR) \
+	  FLOW_DIR=$(FLOW_DIR) FLOW_CORNER=$$corner \
 	    $(ROUTER_RUN) flow/report_read_latency.tcl >> $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }; \
 	done
 	@mv $@.tmp $@
 
 read-latency: $(READ_LATENCY_LOG)
 	$(PYTHON) scripts/check_read_latency.py $(READ_LATENCY_LOG)
+
+# ABSTRACT
+# Signal layers closed over the block, and on M8 nothing but the supply straps.
+check-abstract: $(VIEWS_DIR)/$(VIEW_CELL).lef $(FINAL_DEF)
+	$(PYTHON) scripts/check_abstract.py --lef $(VIEWS_DIR)/$(VIEW_CELL).lef --def $(FINAL_DEF)
 
 # SIMULATION OF THE FINAL NETLIST
 scan-shift-final: $(FINAL_NETLIST)
@@ -52,3 +57,4 @@ signoff-own-selftest:
 	$(PYTHON) scripts/check_vt_share.py --self-test
 	$(PYTHON) scripts/check_read_latency.py --self-test
 	$(PYTHON) scripts/check_floorplan.py --self-test
+	$(PYTHON) scripts/check_abstract.py --self-test

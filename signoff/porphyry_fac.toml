@@ -63,6 +63,20 @@ to = ["u_lane_reset.stage_first"]
 modes = ["func"]
 reason = "asynchronous lane reset, taken through the two-flop reset synchronizer of lane_clk"
 
+# HAND-OFF VIEWS
+# Kept in views/ by make views-keep, and built again by make views before every run.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
 # PLANTED FAULTS
 [[fault]]
 patch = "tests/cases/faults/ungated_cfg_in_ready.patch"
