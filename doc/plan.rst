@@ -303,6 +303,25 @@ synchronizer's first stage. ``scan_en`` gets a buffer tree. The RTL already has
 the scan ports, with the outputs tied low until the chains are stitched, so
 the RTL and the layout have the same ports.
 
+Scan shift writes the SRAMs. Their write enables and addresses are scan flops,
+and their clock gates open in shift, so each shift cycle can write any bank
+or table. We keep this, and do not gate the write enables with ``scan_en``,
+for three reasons:
+
+* Nothing in the SRAMs outlives a reset in functional use either. The trial
+  table is loaded by the host, the capture banks hold one capture, and the
+  result table is rewritten by every search. After scan test the cluster
+  resets the block and the host reloads the trial table and takes a new
+  capture, as it does after a core reset.
+* Gating would put a gate in front of every SRAM write enable, where each
+  input already needs about 55 ps of hold, and it would change the frozen RTL.
+* The write power in shift is small. At the 10 ns tester clock each SRAM
+  draws about a tenth of its 1 GHz figure, about 3.7 mW for all 18 (an
+  estimate from the IR assumption of 2.0 and 2.5 mW at 1 GHz), against
+  59.5 mW for the block in functional use.
+
+The integration notes state what the cluster must do after scan test.
+
 Threshold voltages
 ------------------
 
