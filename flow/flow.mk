@@ -20,7 +20,7 @@ define flow_stage
 	echo "stage $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: synth floorplan place flow-ci equivalence picture cts route final gds signoff-run
+.PHONY: synth floorplan place flow-ci equivalence picture cts route final gds signoff-run routed-timing endpoint-slacks
 
 # SYNTHESIS
 $(FLOW_NETLIST): $(FLOW_RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT)
@@ -121,29 +121,42 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 
 gds: $(FINAL_GDS)
 
-# The reports and the timing views read the final wires as OpenROAD's extractor gives them, the
-# extractor that sign-off uses. The router's own extractor gave 7.5% more wire capacitance on the
-# same layout and rules (runs/ record 009).
-EXTRACT_RUN ?= openroad -exit -no_splash
+# The reports and the timing views read the final wires as OpenROAD's extractor gives them, and
+# the reports time them in OpenROAD's timer, as sign-off does. The router's own extractor gave
+# 7.5% more wire capacitance on the same layout and rules, and its timer up to 35 ps less slack
+# at single endpoints (runs/ record 009).
+OPENROAD_RUN ?= openroad -exit -no_splash
 FINAL_SPEF := $(FLOW_DIR)/final.spef
 
 $(FINAL_SPEF): $(FINAL_DEF) flow/extract_final.tcl
 	@mkdir -p $(FLOW_LOGS)
-	FLOW_DIR=$(FLOW_DIR) $(EXTRACT_RUN) flow/extract_final.tcl > $(FLOW_LOGS)/extract_final.log 2>&1 \
+	FLOW_DIR=$(FLOW_DIR) $(OPENROAD_RUN) flow/extract_final.tcl > $(FLOW_LOGS)/extract_final.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/extract_final.log; exit 1; }
 
 # Timing of the routed layout, extracted, in each mode.
-$(FLOW_LOGS)/routed_%.log: $(FLOW_DIR)/final.odb $(FINAL_SPEF) flow/report_routed.tcl constraints/%.sdc
+$(FLOW_LOGS)/routed_%.log: $(FINAL_DEF) $(FINAL_SPEF) flow/report_routed.tcl flow/final_timing.tcl constraints/%.sdc
 	@echo "routed timing in mode $*"
 	@rm -f $@.tmp
 	@for corner in ss tt ff; do \
-	  FLOW_DIR=$(FLOW_DIR) FLOW_MODE=$* FLOW_CORNER=$$corner $(ROUTER_RUN) flow/report_routed.tcl >> $@.tmp 2>&1 \
+	  FLOW_DIR=$(FLOW_DIR) FLOW_MODE=$* FLOW_CORNER=$$corner $(OPENROAD_RUN) flow/report_routed.tcl >> $@.tmp 2>&1 \
 	    || { tail -20 $@.tmp; exit 1; }; \
 	done
 	@mv $@.tmp $@
 	@grep -E "^mode|^worst slack" $@
 
 routed-timing: $(FLOW_LOGS)/routed_func.log $(FLOW_LOGS)/routed_shift.log
+
+# Worst slack at every endpoint, named MODE_CORNER, for a comparison with sign-off's figures.
+ENDPOINTS_DIR := build/endpoints
+
+$(ENDPOINTS_DIR)/%.tsv: $(FINAL_DEF) $(FINAL_SPEF) flow/report_endpoints.tcl flow/final_timing.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(ENDPOINTS_DIR)
+	FLOW_DIR=$(FLOW_DIR) FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) ENDPOINTS_FILE=$@.tmp \
+	  $(OPENROAD_RUN) flow/report_endpoints.tcl > $(ENDPOINTS_DIR)/$*.log 2>&1 || { tail -20 $(ENDPOINTS_DIR)/$*.log; exit 1; }
+	@test -s $@.tmp || { echo "no endpoints in $@"; exit 1; }
+	@mv $@.tmp $@
+
+endpoint-slacks: $(foreach corner,ss tt ff,$(ENDPOINTS_DIR)/func_$(corner).tsv)
 
 # SIGN-OFF
 # A clean build from the RTL to GDS, then every check in both modes and all corners.

@@ -1,14 +1,10 @@
-source flow/settings.tcl
+source flow/final_timing.tcl
 
 # Worst slack at every endpoint of one mode and corner, with its startpoint, as tab-separated
 # lines, for a comparison with another timer's figures.
 set mode $::env(FLOW_MODE)
 set corner $::env(FLOW_CORNER)
-set ::clock_tree_built 1
-load_libraries [list $corner]
-read_db $flow_dir/final.odb
-read_spef $flow_dir/final.spef
-load_constraints constraints/$mode.sdc 0
+load_final_timing $mode $corner
 
 set out [open $::env(ENDPOINTS_FILE) w]
 foreach delay {max min} {

@@ -1,15 +1,8 @@
-source flow/settings.tcl
+source flow/final_timing.tcl
 
 # One corner a session, in the functional mode with scan held off, on the final wires.
 set corner $::env(FLOW_CORNER)
-set ::clock_tree_built 1
-load_libraries [list $corner]
-read_db $flow_dir/final.odb
-
-# The wires come first, because the port budgets count from the clock's arrival at the
-# registers, which the constraints measure when they are read.
-read_spef $flow_dir/final.spef
-load_constraints constraints/func.sdc 0
+load_final_timing func $corner
 
 proc pins {pattern} {
     set found [get_pins -quiet $pattern]
@@ -18,9 +11,9 @@ proc pins {pattern} {
 }
 
 proc worst_slack {from to delay} {
-    set path [find_timing_paths -from $from -to $to -path_delay $delay]
-    if {![llength $path]} { return none }
-    return [format %.1f [get_property $path slack]]
+    set slacks [lmap path [find_timing_paths -from $from -to $to -path_delay $delay] { get_property $path slack }]
+    if {![llength $slacks]} { return none }
+    return [format %.1f [tcl::mathfunc::min {*}$slacks]]
 }
 
 # READ PATH STAGES
@@ -28,16 +21,16 @@ proc worst_slack {from to delay} {
 # The pair's read enable also gates the bank's read clock, so the gate's enable counts as a
 # bank input beside the SRAM's own.
 set request [pins {u_crossbar.request_*/CLK}]
-set output [pins {u_crossbar.read_data\[*/D}]
+set output [pins {u_crossbar.read_data[*/D}]
 puts "read latency corner $corner"
 for {set bank 0} {$bank < 16} {incr bank} {
     set pair [expr {$bank % 8}]
     set side [expr {$bank / 8}]
-    set pair_cells "u_crossbar.g_pair\\\[$pair\\\]"
-    set bank_cells "g_bank\\\[$bank\\\].u_bank"
+    set pair_cells "u_crossbar.g_pair\[$pair\]"
+    set bank_cells "g_bank\[$bank\].u_bank"
 
-    set address_inputs [concat [pins "$pair_cells.read_address*/D"] [pins "$pair_cells.read_enable\\\[$side\\\]*/D"]]
-    set address_clocks [concat [pins "$pair_cells.read_address*/CLK"] [pins "$pair_cells.read_enable\\\[$side\\\]*/CLK"]]
+    set address_inputs [concat [pins "$pair_cells.read_address*/D"] [pins "$pair_cells.read_enable\[$side\]*/D"]]
+    set address_clocks [concat [pins "$pair_cells.read_address*/CLK"] [pins "$pair_cells.read_enable\[$side\]*/CLK"]]
     set bank_inputs [concat [pins "$bank_cells.u_sram/raddr_in*"] [pins "$bank_cells.u_sram/ren_in"] \
         [pins "$bank_cells.u_read_gate.*/ENA"]]
     set bank_clock [pins "$bank_cells.u_sram/rclk"]

@@ -1,17 +1,10 @@
-source flow/settings.tcl
+source flow/final_timing.tcl
 
 # The sign-off view of one mode and corner on the extracted routed layout, one corner a
 # session as sign-off does it.
 set mode $::env(FLOW_MODE)
 set corner $::env(FLOW_CORNER)
-set ::clock_tree_built 1
-load_libraries [list $corner]
-read_db $flow_dir/final.odb
-
-# The wires come first, because the port budgets count from the clock's arrival at the
-# registers, which the constraints measure when they are read.
-read_spef $flow_dir/final.spef
-load_constraints constraints/$mode.sdc 0
+load_final_timing $mode $corner
 
 puts "mode $mode corner $corner"
 report_worst_slack -max
@@ -27,23 +20,27 @@ report_clock_skew
 report_clock_skew -hold
 
 # REGISTER TO REGISTER
-# Port paths count from a reference register's clock arrival, which each timer takes its own
-# way, so the paths between registers are also given alone.
+# Port paths count from a reference register's clock arrival, so the paths between registers
+# are also given alone. The timer's path objects live only until its next search, so they are
+# kept inside the procedure.
+proc worst_slack {from to delay} {
+    set slacks [lmap path [find_timing_paths -from $from -to $to -path_delay $delay] { get_property $path slack }]
+    if {![llength $slacks]} { error "no path from [llength $from] pins to [llength $to] pins" }
+    return [tcl::mathfunc::min {*}$slacks]
+}
+
 set launch [all_registers -clock_pins]
 set capture [all_registers -data_pins]
 foreach delay {max min} {
-    set slacks [lmap path [find_timing_paths -from $launch -to $capture -path_delay $delay] { get_property $path slack }]
-    puts [format "register to register %s %s: %.2f ps" $delay $corner [tcl::mathfunc::min {*}$slacks]]
+    puts [format "register to register %s %s: %.2f ps" $delay $corner [worst_slack $launch $capture $delay]]
 }
 
 # READ RETURN
 # The stage from each pair's data register to the crossbar output register.
+set to [get_pins "u_crossbar.read_data*/D"]
 for {set pair 0} {$pair < 8} {incr pair} {
-    set from [get_pins "u_crossbar.g_pair\\\[$pair\\\].data*/CLK"]
-    set to [get_pins "u_crossbar.read_data*/D"]
-    set path [find_timing_paths -from $from -to $to -path_delay max]
-    set hold [find_timing_paths -from $from -to $to -path_delay min]
+    set from [get_pins "u_crossbar.g_pair\[$pair\].data*/CLK"]
     puts [format "read return pair %d %s: setup %.1f ps, hold %.1f ps" $pair $corner \
-        [get_property $path slack] [get_property $hold slack]]
+        [worst_slack $from $to max] [worst_slack $from $to min]]
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators

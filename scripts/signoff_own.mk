@@ -18,13 +18,13 @@ vt-share: $(FINAL_DEF)
 	$(PYTHON) scripts/check_vt_share.py $(FINAL_DEF)
 
 # READ LATENCY
-$(READ_LATENCY_LOG): $(FLOW_DIR)/final.odb $(FINAL_SPEF) flow/report_read_latency.tcl constraints/func.sdc
+$(READ_LATENCY_LOG): $(FINAL_DEF) $(FINAL_SPEF) flow/report_read_latency.tcl flow/final_timing.tcl constraints/func.sdc
 	@mkdir -p $(READ_LATENCY_DIR)
 	@rm -f $@.tmp
 	@for corner in ss tt ff; do \
 	  echo "read latency at $$corner"; \
 	  FLOW_DIR=$(FLOW_DIR) FLOW_CORNER=$$corner \
-	    $(ROUTER_RUN) flow/report_read_latency.tcl >> $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }; \
+	    $(OPENROAD_RUN) flow/report_read_latency.tcl >> $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }; \
 	done
 	@mv $@.tmp $@
 
