@@ -1,62 +1,447 @@
 Porphyry-FAC integration notes
 ==============================
 
-One ``porphyry_fac`` serves one eight-lane cluster. It sits between the lane
-DSP row to the south and the PCS to the north, as a strip of about 6:1, and
-connects to the lane mux, to the lanes' equalizer setting input and to the
-cluster's host interface.
+One ``porphyry_fac`` serves one eight-lane cluster. It is a flat strip of
+358.128 x 61.56 um between the lane DSP row to the south and the PCS to the
+north. The lane mux drives the capture port on ``lane_clk`` from the south, the
+setting output goes back to the lanes from the south edge at the east end, and
+the cluster's host reaches the configuration port on ``core_clk`` from the
+north. What the ports, packets and resets do is specified in *Porphyry-FAC
+interface*.
 
-Connections
------------
+The layout figures in this note are from the final layout of run 12 (commit
+9163206), which later runs rebuild unchanged. ``make integration-figures``
+prints them into ``build/integration/`` from the LEF abstract and the final
+layout (pin map and supplies, scan chains, and clock insertion delays at SS,
+TT and FF).
 
-* The lane mux drives ``cap_valid``, ``cap_start`` and ``cap_data`` on
-  ``lane_clk`` from the south, each ``cap_data`` slice under the bank pair that
-  stores it. It sets ``cap_start`` on a word whose sample 32 is the first
-  sample of a codeword. The port has no ready, so the mux never waits.
-* The setting output (``set_valid``, ``set_data``, ``set_lane``, ``set_ready``)
-  leaves from the south edge at the east end. ``set_lane`` selects the lane
-  that takes ``set_data``.
-* The host drives ``cfg_in`` and reads ``cfg_out`` on ``core_clk`` from the
-  north edge, over the west bank cluster.
-* ``core_clk`` enters from the north above the hub and ``lane_clk`` from the
-  south below it.
+Pins
+----
 
-Resets
+Every signal pin is an M5 shape of 0.024 x 0.24 um on the north or south edge.
+The pins of a bus run west to east from bit 0 up.
+
+======================  ========================  =====  =====  ==================
+Interface               Ports                     Edge   Layer  x (um)
+======================  ========================  =====  =====  ==================
+Capture data            ``cap_data`` (512)        south  M5     22.656 to 301.368
+Capture control         ``cap_valid``,            south  M5     159.216 to 161.208
+                        ``cap_start``
+Lane clock and reset    ``lane_rst_n``,           south  M5     163.200 to 165.240
+                        ``lane_clk``
+Setting output          ``set_*`` (69)            south  M5     302.352 to 355.608
+Configuration           ``cfg_*`` (68)            north  M5     33.024 to 112.104
+Scan enable and inputs  ``scan_en``,              north  M5     133.440 to 157.464
+                        ``scan_in`` (17)
+Core clock and reset    ``core_rst_n``,           north  M5     160.224 to 164.232
+                        ``core_clk``
+Scan outputs            ``scan_out`` (16)         north  M5     166.992 to 190.968
+======================  ========================  =====  =====  ==================
+
+West to east, the setting output is ``set_valid``, ``set_ready``,
+``set_lane[0..2]``, ``set_data[0..63]``, and the configuration port is
+``cfg_in_valid``, ``cfg_in_ready``, ``cfg_in_data[0..31]``,
+``cfg_out_valid``, ``cfg_out_ready``, ``cfg_out_data[0..31]``. The closest
+pins are those of ``cap_data``, at 0.384 um.
+
+Slice ``k`` of the capture bus lies under bank pair ``k`` (banks ``k`` and
+``k + 8``), which stores it, so the lane mux must deliver each slice to its
+own stretch of the south edge:
+
+====  ==================  =====================  ==================
+Pair  Pair x (um)         Slice                  Pins x (um)
+====  ==================  =====================  ==================
+0     22.464 to 47.088    ``cap_data[63:0]``     22.656 to 46.920
+1     47.520 to 72.144    ``cap_data[127:64]``   47.712 to 71.976
+2     72.576 to 97.200    ``cap_data[191:128]``  72.768 to 97.032
+3     97.632 to 122.256   ``cap_data[255:192]``  97.824 to 122.088
+4     201.744 to 226.368  ``cap_data[319:256]``  201.936 to 226.200
+5     226.800 to 251.424  ``cap_data[383:320]``  226.992 to 251.256
+6     251.856 to 276.480  ``cap_data[447:384]``  252.048 to 276.312
+7     276.912 to 301.536  ``cap_data[511:448]``  277.104 to 301.368
+====  ==================  =====================  ==================
+
+The abstract lists the pins in the RTL's port order, each bus from bit 0 up,
+then the supplies:
+
+==========  ==========================================
+Position    Pins
+==========  ==========================================
+1 to 4      ``core_clk``, ``core_rst_n``, ``lane_clk``, ``lane_rst_n``
+5 to 6      ``cap_valid``, ``cap_start``
+7 to 518    ``cap_data[0..511]``
+519 to 587  ``set_valid``, ``set_data[0..63]``, ``set_lane[0..2]``, ``set_ready``
+588 to 655  ``cfg_in_valid``, ``cfg_in_data[0..31]``, ``cfg_in_ready``,
+            ``cfg_out_valid``, ``cfg_out_data[0..31]``, ``cfg_out_ready``
+656 to 688  ``scan_en``, ``scan_in[0..15]``, ``scan_out[0..15]``
+689 to 690  ``VDD``, ``VSS``
+==========  ==========================================
+
+Clocks
 ------
 
-The two resets are independent and asynchronous at the ports. Each must stay
-low for at least four cycles of its running clock. A core reset cuts any
-packet in flight in both directions, so the host controller that drives
-``core_rst_n`` must also drop its partial packets and restart from a header.
-What each reset alone does is specified in the interface note.
+The cluster must balance each clock to the block as if the clock port were
+one sink with the block's mean insertion delay to its flops, because every
+port budget counts from that mean. The table gives the insertion delay from
+each clock port, midway between early and late arrival (the 5% derates widen
+it by about 5% on each side), in the ``func`` mode on the extracted wires.
+``core_clk`` reaches 5,326 flops and 18 SRAM clock pins (16 bank read clocks
+and the two tables), ``lane_clk`` 1,113 flops and the 16 bank write clocks.
+
+==========  ======  =========================  =========================
+Clock       Corner  Flops (ps)                 SRAM clock pins (ps)
+==========  ======  =========================  =========================
+core_clk    SS      231.1 (220.6 to 251.6)     246.7 (235.0 to 253.9)
+core_clk    TT      171.0 (160.6 to 190.0)     182.2 (172.0 to 188.5)
+core_clk    FF      137.0 (125.8 to 156.1)     145.7 (136.7 to 153.5)
+lane_clk    SS      173.7 (167.6 to 178.4)     191.4 (186.8 to 195.5)
+lane_clk    TT      128.1 (121.2 to 133.2)     142.0 (139.2 to 145.9)
+lane_clk    FF      102.3 (94.5 to 107.9)      114.1 (110.7 to 118.2)
+==========  ======  =========================  =========================
+
+Figures are the mean, with the least and the most in parentheses. The bank
+SRAMs are clocked through clock gates of their own and the two tables through
+leaf buffers of their own, so their clock pins arrive 8.7 to 17.7 ps after
+the flop mean.
+
+The port registers are the flops that a port feeds or that feed a port.
+Sign-off times the port paths to these registers, so their spread around the
+flop mean is already inside the budgets:
+
+==========  ======  =========  ==========  ======================
+Clock       Corner  Registers  Skew (ps)   Farthest from mean (ps)
+==========  ======  =========  ==========  ======================
+core_clk    SS      160        25.6        15.1
+core_clk    TT      160        20.9        11.8
+core_clk    FF      160        19.9        10.2
+lane_clk    SS      523        10.8        6.1
+lane_clk    TT      523        11.4        6.9
+lane_clk    FF      523        11.9        7.9
+==========  ======  =========  ==========  ======================
+
+The widest spread on ``core_clk`` is at the last flops of the scan chains,
+which drive ``scan_out`` (222.8 to 246.2 ps at SS). The setting and
+configuration registers alone span 220.6 to 233.5 ps at SS. One clock gate
+also ends a port path (``cfg_out_ready`` reaches the load enable of the
+response output), with its clock pin at 181.3 ps at SS.
+
+In scan shift the tester drives both clock ports from one 10 ns clock.
+Sign-off times that mode with the clock reaching both ports at the same
+instant, so the cluster must deliver it to ``core_clk`` and ``lane_clk`` with
+matched delay. How much skew between the two ports shift tolerates was not
+measured.
 
 Timing at the boundary
 ----------------------
 
-==================  ===========  ==============================================
-Interface           Clock        Budget outside the block
-==================  ===========  ==============================================
-Capture in          lane_clk     480 ps
-Setting in and out  core_clk     450 ps
-Configuration       core_clk     500 ps
-Scan (shift)        both         3.0 ns at 100 MHz
-==================  ===========  ==============================================
+Every input is timed with a ``BUFx2_ASAP7_75t_R`` driver and every output
+with 10 fF. Delays count from the clock's mean arrival at the block's flops,
+and the least delay of every port is 0.
 
-Budgets count from the mean arrival of the block's clock at its port
-registers. Inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver and outputs with
-10 fF. In scan shift both clock ports take one 10 ns tester clock.
+==================  =========  ===================================  ==========  ==========
+Interface           Clock      Ports                                In (ps)     Out (ps)
+==================  =========  ===================================  ==========  ==========
+Capture             lane_clk   ``cap_valid``, ``cap_start``,        480
+                               ``cap_data``
+Setting             core_clk   ``set_ready`` in, ``set_valid``,     450         450
+                               ``set_data``, ``set_lane`` out
+Configuration       core_clk   ``cfg_*``                            500         500
+Scan                lane_clk   ``scan_in``                          500
+Scan                core_clk   ``scan_out``                                     500
+Resets              own clock  ``core_rst_n``, ``lane_rst_n``       0, bounded
+==================  =========  ===================================  ==========  ==========
+
+Outside the block the level above has these delays. Inside, the capture path
+keeps 1,204 - 480 - 35 = 689 ps to the input register, and the setting output
+1,000 - 450 - 30 = 520 ps from its register. ``scan_en`` is held at 0 in
+``func``.
+
+In ``shift`` every port has 3.0 ns in and out of the 10 ns tester clock. The
+lane inputs (``lane_rst_n``, ``cap_*``, ``scan_in``) count from ``lane_clk``,
+and the core inputs (``core_rst_n``, ``scan_en``, ``set_ready``, ``cfg_*``)
+and every output from ``core_clk``.
+
+A level above that times the block from its netlist and SPEF must carry the
+exceptions below, which the resolved SDC of each mode holds. Sign-off records
+11 of them on 40 endpoints (run 12). They are all in ``func``, and ``shift``
+has none, since both clocks are one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Exception
+     - Reason
+   * - ``scan_en`` at 0 by case analysis
+     - In functional use the tester never raises ``scan_en``.
+   * - 1.0 ns, no hold, from ``lane_clk`` to ``core_clk`` through
+       ``scan_lockup_*/Q``
+     - The lockup latches carry data only in shift, where both clocks are one
+       tester clock.
+   * - 1.0 ns, no hold, from ``core_clk`` to the first stage of the capture
+       writer's synchronizer
+     - The capture request is a core level held for at least eight core
+       cycles.
+   * - 1.0 ns, no hold, from ``lane_clk`` to the first stage of the
+       configuration engine's synchronizer
+     - Capture done is a lane level held until the request falls.
+   * - 1.0 ns from ``core_rst_n`` and from ``lane_rst_n`` to the first stage
+       of its synchronizer, no hold from either port
+     - Each reset is asynchronous and enters only the first stage of its
+       reset synchronizer.
+
+The two clocks must not be declared asynchronous with a clock group at the
+level above, because that would remove the bounds on the crossings.
+
+Timing models
+-------------
+
+The block comes with one Liberty model for each mode and corner, named
+``porphyry_fac_MODE_CORNER`` (``func`` and ``shift``, at SS, TT and FF). Each
+is written in a session of its own corner from the final layout, its
+extraction and the mode's constraints, without the input driving cell. The
+level above loads the ``func`` models in functional timing and the ``shift``
+models in scan shift, one corner at a time.
+
+Every arc counts from the rising edge at the block's clock port, with no driver
+on the block's inputs. A model holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Arcs
+   * - ``core_clk``, ``lane_clk``
+     - clock tree delay (min and max), least period, minimum pulse width
+   * - Capture inputs, ``scan_in``
+     - setup and hold to ``lane_clk``
+   * - Setting and configuration inputs
+     - setup and hold to ``core_clk``
+   * - Outputs, ``scan_out``
+     - clock-to-output from ``core_clk`` (max, and min in the groups with an
+       ``sdf_cond``)
+   * - ``scan_en``
+     - ``shift`` only: setup and hold to both clocks
+   * - ``core_rst_n``, ``lane_rst_n``
+     - ``shift`` only: setup and hold to their own clock; no arc in ``func``
+
+The models leave out clock uncertainty, the port budgets and the bounds inside
+the block (lockup latches and synchronizer crossings), which the block meets on
+its own. In the run record *Liberty models against the block's own timing*
+(final layout of run 12, commit 9163206, rebuilt unchanged), every setup and
+hold arc equalled the block's own timing to 0.01 ps in both modes and at all
+three corners.
+
+The models are written by the router's timer. On the same layout it reads at
+most 0.82 ps more slack than sign-off's timer at any endpoint, and up to
+35.5 ps less on cells with several arcs for one pin pair (run record *Routed
+timing against sign-off*). The models carry that pessimism, and are at most
+0.82 ps optimistic anywhere.
+
+Derates
+~~~~~~~
+
+The delay arcs (clock-to-output and clock tree) are written without the
+block's derates, while the setup and hold arcs include them. The level above
+must therefore apply ``set_timing_derate -late 1.05 -early 0.95 -cell_delay``
+to the block's cells, as the block's own constraints do. With these derates the
+delay arcs matched the block's own timing within 0.61 ps at SS in that run.
+Without them, the latest clock-to-output reads 27.4 ps early (``set_valid`` at
+SS, 582.6 ps against 555.3 ps in the model) and the earliest 25.3 ps late,
+which hides hold at the level above.
+
+Scan shift
+~~~~~~~~~~
+
+Scan shift is timed with the ``shift`` models and the block's shift
+constraints, with one 10 ns tester clock on both clock ports. The ``func``
+models cannot stand in for them, because ``scan_en`` is held at 0 in ``func``
+and has no arc there. In the run above, ``scan_en`` needed 1,228 ps of setup to
+``core_clk`` and 1,078 ps to ``lane_clk`` at SS, and the resets were timed
+inputs with hold. The ``scan_in`` and ``scan_out`` arcs are the same in both
+models.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``lane_rst_n`` enter only the first flop of a two-flop
+reset synchronizer. The block's constraints bound each by ``set_max_delay 1000
+-ignore_clock_latency`` to that flop and check no hold in ``func``. The model
+writer cannot express such a bound, so the ``func`` models carry no arc on
+the resets, and the level above must bound them itself:
+
+.. code-block:: tcl
+
+    # Asynchronous reset inputs of the block, bounded to its synchronizer input
+    set_max_delay 837 -ignore_clock_latency -to [get_pins u_fac/core_rst_n]
+    set_max_delay 866 -ignore_clock_latency -to [get_pins u_fac/lane_rst_n]
+
+Each limit is 1,000 ps less the block's own delay from the pin to the first
+flop with its setup time, at SS in the run above:
+
+==============  ========  ========  ========
+Inside (ps)     SS        TT        FF
+==============  ========  ========  ========
+``core_rst_n``  162.5     103.2     77.8
+``lane_rst_n``  133.5     88.2      63.6
+==============  ========  ========  ========
+
+No hold check is needed on these paths. OpenSTA times such a bound as an
+internal path endpoint, with warning 1551. Without the bound the reset pins are
+unconstrained at the level above, and no message says so.
 
 Power
 -----
 
-The supply pins are the M8 straps of ``VDD`` and ``VSS``. The block's own static
-drop is held to 3% per rail with the stated macro powers, so the level above
-must leave that share to the block.
+The supply pins are six horizontal M8 straps over the whole core length. The
+level above must land its grid on them, by vias from its own straps above, and
+has no other supply connection to the block. M8 carries nothing else in the
+block, so the level above may route M8 between the straps.
+
+===  =====  ==========  ==========  ==================  ================
+Net  Layer  Width (um)  Pitch (um)  Centre y (um)       x (um)
+===  =====  ==========  ==========  ==================  ================
+VDD  M8     1.600       20.0        9.36, 29.36, 49.36  2.160 to 355.968
+VSS  M8     1.600       20.0        6.16, 26.16, 46.16  2.160 to 355.968
+===  =====  ==========  ==========  ==================  ================
+
+Inside the block the grid runs from the M8 straps down to the cell rails.
+Offsets count from the core's origin at (2.16, 2.16) um, and those of the
+SRAM straps from the SRAM's edge.
+
+=====  ==========  ==========  ===========  =====================================
+Layer  Width (um)  Pitch (um)  Offset (um)  Use
+=====  ==========  ==========  ===========  =====================================
+M8     1.600       20.000      4.000        supply pins, VSS and VDD 3.2 um apart
+M7     0.544       21.600      2.000        vertical trunks
+M6     0.288       5.400       0.513        horizontal straps
+M5     0.120       5.400       0.300        vertical straps
+M5     0.120       2.160       1.000        over each SRAM, down to its M4 pins
+M1/M2  0.018       0.540       0            cell rails
+=====  ==========  ==========  ===========  =====================================
+
+Sign-off feeds each net over its M8 pins and finds a static drop of 1.15%
+(8.0 mV of the 0.70 V typical supply) at 59.5 mW, against a limit of 3% a
+rail (run 12). The power is that of the bench workload at TT with the stated
+macro powers added: 2.0 mW on each capture bank and 2.5 mW on each table, or
+37 mW in all. The level above must leave the block its whole 3% (21 mV)
+below the M8 pins, and hold its own drop to the pins within the rest of the
+chip's budget. The block's share assumes the pins stay at the supply along
+their whole length, so the grid above must land on every strap along the
+strip rather than at its ends only.
+
+Resets
+------
+
+Each reset may be asserted alone, with the other domain running. Both ports
+are asynchronous and pass through a two-flop synchronizer on their own clock,
+so the block takes and releases a reset at the second rising edge of that
+clock.
+
+============  ========  ======================  ==================================================
+Reset         Clock     Least low time          After the release
+============  ========  ======================  ==================================================
+core_rst_n    core_clk  4 cycles (4.0 ns)       ``cfg_in_ready`` is 1 from the second edge, so the
+                                                third edge can take a word
+lane_rst_n    lane_clk  4 cycles (4.816 ns)     capture words are taken from the third edge, and
+                                                those at the first two are dropped
+============  ========  ======================  ==================================================
+
+The clock must run through the reset. The SRAMs have no reset, so the trial
+table, the result table and the capture banks keep their contents through
+either reset.
+
+After a core reset the cluster's host controller must start again from a
+clean packet boundary. A packet cut by the reset is lost in both directions,
+and the ports carry no packet marker, so the host must drop any word it holds
+on ``cfg_in_data`` and any partly received response, and send its next
+command from a header. A running search stops without a setting, and a
+setting still waiting on the output is dropped. The capture is no longer
+valid, so the host must send ``CAPTURE_ARM`` and wait for the capture before
+the next ``SEARCH_START``. The trial table is kept and need not be written
+again. A ``TRIAL_WRITE`` cut by the reset may have written some of its
+entries, so the host should write it again whole.
+
+A lane reset alone abandons a capture in progress. If the capture is still
+armed, it completes from the next flagged word after the release. Searches,
+readback and configuration go on.
+
+Scan
+----
+
+The block has 16 scan chains of 402 or 403 flops, 6,439 flops in all, from
+``scan_in[k]`` to ``scan_out[k]``. Each chain starts with its ``lane_clk``
+flops, passes one lockup latch (``scan_lockup_k``) on ``lane_clk``, and ends
+with its ``core_clk`` flops. The latch is open while ``lane_clk`` is low, so
+the first core flop takes the bit half a tester cycle after the last lane flop
+launches it. Chains 0 to 6 deliver the inverse of what they were given.
+
+=====  =====  ========  ========  ===============  =======
+Chain  Flops  lane_clk  core_clk  Flops at x (um)  Inverts
+=====  =====  ========  ========  ===============  =======
+0      403    70        333       23.3 to 81.9     yes
+1      403    70        333       35.0 to 104.9    yes
+2      403    70        333       50.7 to 125.0    yes
+3      403    70        333       55.0 to 146.3    yes
+4      403    70        333       75.1 to 154.9    yes
+5      403    70        333       85.0 to 169.8    yes
+6      403    70        333       100.2 to 180.8   yes
+7      402    70        332       110.2 to 195.1   no
+8      402    70        332       131.9 to 215.0   no
+9      402    69        333       210.8 to 240.0   no
+10     402    69        333       221.6 to 270.0   no
+11     402    69        333       235.7 to 304.8   no
+12     402    69        333       247.6 to 310.0   no
+13     402    69        333       260.9 to 319.2   no
+14     402    69        333       270.1 to 330.7   no
+15     402    69        333       285.2 to 345.3   no
+=====  =====  ========  ========  ===============  =======
+
+In shift ``scan_en`` is timed like every core input, with 3.0 ns of the 10 ns
+tester cycle outside the block, and it drives the scan flops and the test
+enables of the clock gates through a buffer tree. Run 12 meets setup in shift
+by +4.80 ns at SS. In functional use ``scan_en`` must be 0, and ``scan_out``
+then carries the last flop of each chain.
+
+Scan shift overwrites the SRAMs. Their write enables are scan flops and their
+clock gates are open while ``scan_en`` is 1, so every shift cycle can write
+the banks and both tables. We keep this, for the reasons given in
+*Porphyry-FAC plan*, section Scan.
+After a scan test the cluster must reset the block (both resets), and the
+host must reload the trial table and arm a new capture before the next
+search. The result table holds nothing of use until that search writes it.
 
 Views
 -----
 
-The hand-off views are built by ``make`` from the repository: GDS, a LEF
-abstract with the block's pin order, Liberty at the SS, TT and FF corners, the
-final netlist, SPEF and the SDC of each mode. Timing figures of the SRAMs
-rest on typical-only views and are estimates.
+``make views`` builds the hand-off views from the final layout in
+``build/views/``. The LEF abstract, the Liberty models and the SDC files are
+also kept in ``views/`` by ``make views-keep``, and sign-off compares them
+with the ones it rebuilds.
+
+==================================  =========================================================
+View                                Contents
+==================================  =========================================================
+``porphyry_fac.gds``                the final layout merged with the kit's cells. The SRAMs
+                                    have no layout in the kit and stay empty cells.
+``porphyry_fac.lef``                the outline, the signal pins in port order and the M8
+                                    supply pins. M1 to M7 are closed over the whole block, M8
+                                    only by the supply pins, and the inner grid and macros
+                                    are left out.
+``porphyry_fac_MODE_CORNER.lib``    a timing model for each mode (``func``, ``shift``) and
+                                    corner (``ss``, ``tt``, ``ff``), see Timing models
+``porphyry_fac.v``                  the final netlist, flat and scan stitched, with fill,
+                                    decap and tap cells as instances without connections
+``porphyry_fac_CORNER.spef``        the final extraction, one for each corner. The kit has
+                                    one RC model, so the three files hold the same values.
+``porphyry_fac_MODE.sdc``           the constraints of each mode, resolved, with the register
+                                    nearest the mean clock arrival named as the reference pin
+                                    of every port delay
+==================================  =========================================================
+
+The SRAM views of the kit are typical only, and every corner uses them with
+a 10% derate. The SRAM access, setup and hold times, and so every slack on a
+path into or out of an SRAM at SS and FF, are estimates. The same holds for
+the SRAM clock pin figures above, whose load comes from the typical view. No
+port path passes through an SRAM, since the inputs go straight into
+registers and the outputs come straight from registers.

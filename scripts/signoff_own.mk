@@ -5,7 +5,7 @@ PYTHON ?= /usr/bin/python3
 FINAL_NETLIST = $(FLOW_DIR)/final.v
 READ_LATENCY_DIR := build/read_latency
 READ_LATENCY_LOG := $(READ_LATENCY_DIR)/read_latency.log
-SIGNOFF_OWN_CHECKS := check-floorplan-final vt-share read-latency check-abstract scan-shift-final four-state-final
+SIGNOFF_OWN_CHECKS := check-floorplan-final vt-share read-latency check-abstract liberty-check scan-shift-final four-state-final
 SIGNOFF_OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: signoff-own signoff-own-selftest $(SIGNOFF_OWN_CHECKS)
@@ -58,3 +58,7 @@ signoff-own-selftest:
 	$(PYTHON) scripts/check_read_latency.py --self-test
 	$(PYTHON) scripts/check_floorplan.py --self-test
 	$(PYTHON) scripts/check_abstract.py --self-test
+	$(PYTHON) scripts/compare_endpoints.py --self-test
+	$(PYTHON) scripts/compare_liberty.py --self-test
+	$(PYTHON) scripts/pin_map.py --self-test
+	$(PYTHON) scripts/scan_chains.py --self-test

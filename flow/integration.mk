@@ -1,0 +1,52 @@
+# INTEGRATION FIGURES
+# The figures of the integration notes, from the LEF abstract and the final layout: pin map and
+# supplies, scan chains, and clock insertion delays at SS, TT and FF on the final wires.
+PYTHON ?= /usr/bin/python3
+INTEGRATION_DIR := build/integration
+INTEGRATION_LEF := build/views/porphyry_fac.lef
+INTEGRATION_CORNERS := ss tt ff
+INTEGRATION_FIGURES := $(addprefix $(INTEGRATION_DIR)/,pin_map.txt scan_chains.txt clock_insertion.txt)
+
+.PHONY: integration-figures integration-selftest
+
+$(INTEGRATION_DIR)/pin_map.txt: $(INTEGRATION_LEF) $(FINAL_DEF) scripts/pin_map.py flow/pdn.tcl flow/settings.tcl
+	@mkdir -p $(INTEGRATION_DIR)
+	$(PYTHON) scripts/pin_map.py $(INTEGRATION_LEF) $(FINAL_DEF) > $@.tmp || { rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+
+$(INTEGRATION_DIR)/scan_chains.txt: $(FINAL_DEF) scripts/scan_chains.py
+	@mkdir -p $(INTEGRATION_DIR)
+	$(PYTHON) scripts/scan_chains.py $(FINAL_DEF) > $@.tmp || { rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+
+# One router session a corner, one after the other.
+$(INTEGRATION_DIR)/clock_insertion.txt: $(FLOW_DIR)/final.odb $(FINAL_SPEF) flow/report_clock_insertion.tcl constraints/func.sdc flow/settings.tcl
+	@mkdir -p $(INTEGRATION_DIR)
+	@rm -f $@.tmp
+	@for corner in $(INTEGRATION_CORNERS); do \
+	  echo "clock insertion at $$corner"; \
+	  log=$(INTEGRATION_DIR)/clock_insertion_$$corner.log; \
+	  FLOW_DIR=$(FLOW_DIR) FLOW_CORNER=$$corner $(ROUTER_RUN) flow/report_clock_insertion.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	  grep -q "^clock insertion done" $$log || { echo "$$log ends early"; exit 1; }; \
+	  grep -E "^(sinks|ports|port skew) $$corner " $$log >> $@.tmp; \
+	done
+	@mv $@.tmp $@
+
+integration-figures: $(INTEGRATION_FIGURES)
+	@cat $^
+
+# Each script must fail on a bad input: broken copies for the Python scripts, and for the clock
+# report an unknown corner and a flow folder without the final layout.
+integration-selftest:
+	$(PYTHON) scripts/pin_map.py --self-test
+	$(PYTHON) scripts/scan_chains.py --self-test
+	@mkdir -p $(INTEGRATION_DIR)/selftest/empty
+	@for case in "sf $(FLOW_DIR)" "ss $(INTEGRATION_DIR)/selftest/empty"; do \
+	  set -- $$case; \
+	  if FLOW_DIR=$$2 FLOW_CORNER=$$1 $(ROUTER_RUN) flow/report_clock_insertion.tcl \
+	       > $(INTEGRATION_DIR)/selftest/clock_insertion_$$1.log 2>&1; then \
+	    echo "clock insertion self-test: corner $$1 in $$2 passed, expected a failure"; exit 1; \
+	  fi; \
+	  echo "clock insertion self-test: corner $$1 in $$2 fails as expected"; \
+	done
