@@ -7,7 +7,9 @@ timing budgets across the clock boundary and the corners, the clock and power
 plans, and the design's own hazards. Each fault below was shown with a failing
 case and fixed in the plan. The last column names the test or run in this
 repository that covers it. A second reading of the plan added rows C1 to C5,
-and the change of the region shares at RTL freeze added R9.
+the change of the region shares at RTL freeze added R9, and a reading of the
+constraints, flow, views and run records of the first full pass added F1 to
+F4.
 
 Runs of the top-level testbench are named by their plusargs (``test=NAME``).
 
@@ -144,3 +146,42 @@ Runs of the top-level testbench are named by their plusargs (``test=NAME``).
        east end, from each region's placed cell area at 50% density.
      - Per-region density held by the floorplan check in CI; placed densities
        2.2 to 47.8%.
+   * - F1
+     - The routed read-latency evidence rested on our own timing report, which
+       read SS setup 5.6 ps below sign-off's with no known cause, so a read
+       stage passed by less than that could fail at sign-off, or the reverse.
+     - medium
+     - The router's extraction had 7.5% more wire capacitance, and its timer
+       took other arcs on cells with several arcs for one pin pair. Our
+       reports now read OpenROAD's extraction in OpenROAD's timer, the ones
+       sign-off uses, and equal sign-off's slack at every endpoint.
+     - Run record *Routed timing against sign-off*; ``make endpoint-slacks``
+       with ``scripts/compare_endpoints.py``; the read-latency check.
+   * - F2
+     - The abstract closed M8 over the whole block, where the block has only
+       its supply straps, so the cluster could not route across the strip on
+       M8 between them.
+     - medium
+     - The abstract closes M1 to M7 over the block and keeps only the supply
+       straps, as pins, on M8.
+     - ``check-abstract`` in ``make signoff-own`` reads the LEF against the
+       straps of the final DEF, and fails on the first abstract.
+   * - F3
+     - The Liberty model was written from ``func`` only, without the bounds
+       given by ``-through`` or ``-to``, so the level above had no model of
+       scan shift and saw each reset input as a synchronous input.
+     - medium
+     - A model for each mode and corner. The ``func`` models carry no arc on
+       the resets, and the integration notes give the bounds that the level
+       above must set. Every boundary arc was compared with the block's own
+       timing at SS, TT and FF.
+     - Run record *Liberty models against the block's own timing*;
+       ``make liberty-check``.
+   * - F4
+     - Scan shift writes the SRAMs, so their contents are lost after every
+       scan test and they draw write power through shift.
+     - low
+     - Kept, for the reasons in the plan (section Scan). The integration notes
+       say what the cluster must do after scan test.
+     - Scan shift simulation of the final netlist (no SRAM contents checked);
+       integration notes, section Scan.
