@@ -7,10 +7,10 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/four_state.mk
 include scripts/scan_shift/scan.mk
-include scripts/signoff_own.mk
 include flow/views.mk
 include flow/liberty_check.mk
 include flow/integration.mk
+include scripts/signoff_own.mk
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TB_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')

@@ -101,6 +101,26 @@ estimates.
      - 0
      - 5,243.9 cells, core 20,252
      - `Sign-off from a clean checkout <008-clean-signoff.rst>`_
+   * - 13
+     - 44bda85, layout of run 12
+     - routed reports against sign-off, every endpoint
+     - +45.49 (SS), +250.44 (TT), +303.53 (FF)
+     - 0
+     - +11.44 (FF)
+     - 0
+     - 0
+     - unchanged
+     - `Routed timing against sign-off <009-routed-timing-correlation.rst>`_
+   * - 14
+     - 7f3fb89, layout of run 12
+     - Liberty models against own boundary timing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - unchanged
+     - `Liberty models against the block's own timing <010-liberty-models.rst>`_
 
 Verification runs
 -----------------
