@@ -121,6 +121,16 @@ estimates.
      - n/a
      - unchanged
      - `Liberty models against the block's own timing <010-liberty-models.rst>`_
+   * - 15
+     - 1f9d7ac
+     - clean rebuild, whole sign-off, release
+     - +45.5 / +424.5 (SS, extracted)
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 5,243.9 cells, core 20,252
+     - `Release 1.0 <011-release.rst>`_
 
 Verification runs
 -----------------
