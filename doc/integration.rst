@@ -10,7 +10,8 @@ north. What the ports, packets and resets do is specified in *Porphyry-FAC
 interface*.
 
 The layout figures in this note are from the final layout of run 12 (commit
-9163206), which later runs rebuild unchanged. ``make integration-figures``
+9163206). The release run 15 (commit 1f9d7ac) rebuilt that layout unchanged,
+with the same sign-off figures. ``make integration-figures``
 prints them into ``build/integration/`` from the LEF abstract and the final
 layout (pin map and supplies, scan chains, and clock insertion delays at SS,
 TT and FF).
