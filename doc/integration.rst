@@ -129,8 +129,20 @@ response output), with its clock pin at 181.3 ps at SS.
 In scan shift the tester drives both clock ports from one 10 ns clock.
 Sign-off times that mode with the clock reaching both ports at the same
 instant, so the cluster must deliver it to ``core_clk`` and ``lane_clk`` with
-matched delay. How much skew between the two ports shift tolerates was not
-measured.
+matched delay. The least hold slack between the two clocks in ``shift`` bounds
+the skew that the ports may take (``make routed-timing`` on the layout of run
+15, 8 ps of hold uncertainty included). Setup between them has at least
+4.8 ns.
+
+============================================  =======  =======  =======
+Port skew in shift, least hold slack (ps)     SS       TT       FF
+============================================  =======  =======  =======
+``core_clk`` later than ``lane_clk`` by       112.3    65.8     37.5
+``lane_clk`` later than ``core_clk`` by       154.3    101.6    68.2
+============================================  =======  =======  =======
+
+The cluster must hold the skew between the two ports in shift within 37 ps
+one way and 68 ps the other, at the fast corner.
 
 Timing at the boundary
 ----------------------

@@ -35,6 +35,18 @@ foreach delay {max min} {
     puts [format "register to register %s %s: %.2f ps" $delay $corner [worst_slack $launch $capture $delay]]
 }
 
+# CLOCK TO CLOCK
+# In shift one tester clock drives both ports, so the least slack between the two clocks is
+# the skew that the level above may leave between the ports.
+foreach {launch_clock capture_clock} {lane_clk core_clk core_clk lane_clk} {
+    foreach delay {max min} {
+        set slacks [lmap path [find_timing_paths -from [get_clocks $launch_clock] -to [get_clocks $capture_clock] \
+                                   -path_delay $delay] { get_property $path slack }]
+        set worst [expr {[llength $slacks] ? [format %.2f [tcl::mathfunc::min {*}$slacks]] : "none"}]
+        puts "clock to clock $launch_clock to $capture_clock $delay $corner: $worst ps"
+    }
+}
+
 # READ RETURN
 # The stage from each pair's data register to the crossbar output register.
 set to [get_pins "u_crossbar.read_data*/D"]

@@ -106,8 +106,7 @@ Open:
   35.5 ps less slack than sign-off's at single endpoints (at most 0.82 ps
   more), so they are pessimistic there. Their minimum pulse width arcs were not
   compared with the block's own figures.
-- How much skew between the two clock ports scan shift tolerates was not
-  measured, and the scan shift simulation does not look at the SRAM contents.
+- The scan shift simulation does not look at the SRAM contents.
 
 ## Use
 
