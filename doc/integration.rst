@@ -141,8 +141,8 @@ Port skew in shift, least hold slack (ps)     SS       TT       FF
 ``lane_clk`` later than ``core_clk`` by       154.3    101.6    68.2
 ============================================  =======  =======  =======
 
-The cluster must hold the skew between the two ports in shift within 37 ps
-one way and 68 ps the other, at the fast corner.
+At the fast corner ``core_clk`` may therefore reach its port at most 37 ps
+after ``lane_clk``, and ``lane_clk`` at most 68 ps after ``core_clk``.
 
 Timing at the boundary
 ----------------------
