@@ -50,6 +50,5 @@ RTL and both netlists.
 The views built in run 15 are byte for byte the ones kept in ``views/``. The
 layout picture in the README was drawn from this build.
 
-Not run here: ``make ci`` ran on a clean clone of commit 394659a with an empty
-HOME (304 s), not of 1f9d7ac, whose change is confined to the Makefile's
-include order.
+``make ci`` through ``.ci/run`` passed on a clean clone of commit 76b3666,
+which follows the release with documents only, with an empty HOME in 355 s.
