@@ -7,12 +7,13 @@ export SIM_TOOL
 FOUR_STATE_WORK := build/four_state
 FOUR_STATE_FLOW_DIR := $(or $(FLOW_DIR),build/flow)
 FOUR_STATE_NETLISTS ?= $(FOUR_STATE_FLOW_DIR)/synth/synth.v $(FOUR_STATE_FLOW_DIR)/3_3_repair.v
+FOUR_STATE_DESIGN ?= design.json
 
 .PHONY: four-state four-state-selftest bench-four-state
 
 four-state:
 	@status=0; \
-	$(PYTHON) tools/four_state/run.py --work $(FOUR_STATE_WORK)/rtl || status=1; \
+	$(PYTHON) tools/four_state/run.py --design $(FOUR_STATE_DESIGN) --work $(FOUR_STATE_WORK)/rtl || status=1; \
 	for netlist in $(FOUR_STATE_NETLISTS); do \
 	  $(PYTHON) tools/four_state/run.py --netlist $$netlist \
 	    --work $(FOUR_STATE_WORK)/$$(basename $$netlist .v) || status=1; \
@@ -25,4 +26,4 @@ four-state-selftest:
 
 # Every run of the top-level bench on the RTL with the SRAM models of sim/.
 bench-four-state:
-	$(PYTHON) tools/four_state/bench.py --work $(FOUR_STATE_WORK)/bench
+	$(PYTHON) tools/four_state/bench.py --design $(FOUR_STATE_DESIGN) --work $(FOUR_STATE_WORK)/bench

@@ -10,8 +10,8 @@ import time
 from run import ROOT, CheckFailed, poppy, run_logged
 
 
-def bench_files(replace):
-    with open(os.path.join(ROOT, "design.json")) as handle:
+def bench_files(replace, design_path="design.json"):
+    with open(os.path.join(ROOT, design_path)) as handle:
         design = json.load(handle)
     replacements = dict(item.split("=", 1) for item in replace)
     files = [replacements.pop(path, path) for path in design["files"]]
@@ -39,6 +39,7 @@ def run_one(tool, list_path, top, plusargs, work, index, timeout):
 def main():
     parser = argparse.ArgumentParser(description="Every run of the top-level bench on the RTL in the four-state simulator.")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--design", default="design.json", help="design description, from the project's root")
     parser.add_argument("--replace", nargs="*", default=[], metavar="RTL=COPY")
     parser.add_argument("--only", nargs="*", help="plusargs of the runs to make, all by default")
     parser.add_argument("--jobs", type=int, default=4)
@@ -46,7 +47,7 @@ def main():
 
     try:
         tool = poppy()
-        bench, files = bench_files(arguments.replace)
+        bench, files = bench_files(arguments.replace, arguments.design)
         for path in files:
             if not os.path.isfile(os.path.join(ROOT, path)):
                 raise CheckFailed(f"missing file {path}")

@@ -38,8 +38,8 @@ def run_logged(command, log_path, timeout):
             raise CheckFailed(f"timed out after {timeout} s, see {log_path}")
 
 
-def design_files():
-    with open(os.path.join(ROOT, "design.json")) as handle:
+def design_files(design="design.json"):
+    with open(os.path.join(ROOT, design)) as handle:
         return json.load(handle)["files"]
 
 
@@ -102,7 +102,7 @@ def file_list(arguments, work):
     options = []
     if arguments.netlist is None:
         replacements = dict(item.split("=", 1) for item in arguments.replace)
-        files = [replacements.pop(path, path) for path in design_files()]
+        files = [replacements.pop(path, path) for path in design_files(arguments.design)]
         if replacements:
             raise CheckFailed(f"replacements name files outside the design: {sorted(replacements)}")
         files += SIM_MODELS
@@ -131,6 +131,7 @@ def main():
     parser.add_argument("--netlist", help="netlist to run instead of the RTL")
     parser.add_argument("--replace", nargs="*", default=[], metavar="RTL=COPY", help="RTL files to take from elsewhere")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--design", default="design.json", help="design description, from the project's root")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800)
     arguments = parser.parse_args()
