@@ -82,7 +82,13 @@ Core reset alone
   packet marker, so the block cannot find a packet boundary by itself.
 * A running search stops. No setting is sent, a setting still waiting on the
   output is dropped, and the result table keeps the entries written before
-  the reset.
+  the reset. When the synchronized reset is asserted in the cycle that
+  writes the last result, the table still takes that entry at the end of
+  the cycle, and ``set_data`` and ``set_lane`` still load, but neither
+  ``search_done`` nor ``set_valid`` rises, and the status register reads 0
+  afterwards. Asserted one cycle earlier, it stops the search before that
+  write. Asserted in the cycle after it, it drops the setting before
+  ``set_valid`` is seen, because the port is gated by the reset.
 * A ``TRIAL_WRITE`` cut by the reset may or may not have written the entries
   whose two words were taken before the reset. The later entries keep their
   old values.
@@ -143,10 +149,22 @@ at address ``s / 16``.
 Setting output
 --------------
 
-When a search finishes, ``set_data`` carries the trial word of the best trial
+When a search finishes with at least one clean trial (a trial without an
+uncorrectable codeword), ``set_data`` carries the trial word of the best trial
 and ``set_lane`` the lane index latched at the start of the search, and
-``set_valid`` rises. Both stay until ``set_ready`` is 1 at a rising edge, and
-``set_valid`` then falls. ``set_valid`` is also bit 8 of the status register.
+``set_valid`` rises at the edge that writes the last result. Both stay until
+``set_ready`` is 1 at a rising edge, and ``set_valid`` then falls.
+``set_valid`` is also bit 8 of the status register.
+
+When every trial of a search has at least one uncorrectable codeword, the
+search sends no setting. ``set_valid`` stays 0, so the lane keeps the setting
+that it has, and the host may start the next search at once. ``set_data`` and
+``set_lane`` still take the best trial's word and the search's lane at the
+same edge as after any other search, and hold them until the next search
+ends, through transfers and resets. They carry no transfer while
+``set_valid`` is 0. Release 1.0 sent the
+best setting in this case too, with ``set_valid`` rising as after a clean
+search.
 
 Configuration packets
 ---------------------
@@ -250,7 +268,7 @@ All registers are read only, through ``REG_READ``.
 =======  ==============  ===========================================================
 Index    Register        Contents
 =======  ==============  ===========================================================
-0x0000   ID              ``0x5046`` in bits 31:16, version 1 in bits 15:8, P (8) in bits 7:0
+0x0000   ID              ``0x5046`` in bits 31:16, version 2 in bits 15:8, P (8) in bits 7:0
 0x0001   STATUS          see below
 0x0002   SEARCH_CYCLES   core cycles of the last search, bits 23:0
 =======  ==============  ===========================================================
@@ -271,6 +289,12 @@ Bits     Field               Meaning
 23:16    best_index          best trial of the last search
 31:24    trial_index         trial last fetched, ``N - 1`` after a search of ``N``, 0 after reset
 =======  ==================  ================================================================
+
+Release 1.0 reads version 1 in the ID register, and release 1.1 reads version
+2. ``search_done`` and ``no_clean_trial`` change at the edge that writes the
+last result, and ``setting_pending`` rises at that edge only after a search
+with a clean trial, so a STATUS read whose header is sent in the first cycle
+after a search ends sees all three together.
 
 SEARCH_CYCLES counts from the cycle in which the search starts to the cycle
 in which its last result is written. At P = 8 a trial takes 2,042 reads, and
@@ -332,8 +356,9 @@ decoded, and the trial's result is written to result entry ``t``.
 Trials are ranked by uncorrectable count, then by worst, then by total, then
 by the lower index. The first trial in this order is the best. Its trial word
 is sent on the setting output. When every trial has at least one
-uncorrectable codeword, the best by the same order is still sent, and
-``no_clean_trial`` is set.
+uncorrectable codeword, ``no_clean_trial`` is set, the best by the same order
+is still written as ``best_index``, and no setting is sent (release 1.0 sent
+it).
 
 Signal processing
 -----------------
