@@ -8,14 +8,16 @@ FOUR_STATE_WORK := build/four_state
 FOUR_STATE_FLOW_DIR := $(or $(FLOW_DIR),build/flow)
 FOUR_STATE_NETLISTS ?= $(FOUR_STATE_FLOW_DIR)/synth/synth.v $(FOUR_STATE_FLOW_DIR)/3_3_repair.v
 FOUR_STATE_DESIGN ?= design.json
+FOUR_STATE_TESTBENCH ?= tests/four_state/four_state_tb.sv
 
 .PHONY: four-state four-state-selftest bench-four-state
 
 four-state:
 	@status=0; \
-	$(PYTHON) tools/four_state/run.py --design $(FOUR_STATE_DESIGN) --work $(FOUR_STATE_WORK)/rtl || status=1; \
+	$(PYTHON) tools/four_state/run.py --design $(FOUR_STATE_DESIGN) --testbench $(FOUR_STATE_TESTBENCH) \
+	  --work $(FOUR_STATE_WORK)/rtl || status=1; \
 	for netlist in $(FOUR_STATE_NETLISTS); do \
-	  $(PYTHON) tools/four_state/run.py --netlist $$netlist \
+	  $(PYTHON) tools/four_state/run.py --netlist $$netlist --testbench $(FOUR_STATE_TESTBENCH) \
 	    --work $(FOUR_STATE_WORK)/$$(basename $$netlist .v) || status=1; \
 	done; \
 	exit $$status

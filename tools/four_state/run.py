@@ -122,7 +122,7 @@ def file_list(arguments, work):
             raise CheckFailed(f"missing file {path}")
     list_path = os.path.join(work, "files.f")
     with open(list_path, "w") as handle:
-        handle.write("\n".join(files + [TESTBENCH]) + "\n")
+        handle.write("\n".join(files + [arguments.testbench]) + "\n")
     return list_path, options
 
 
@@ -132,6 +132,7 @@ def main():
     parser.add_argument("--replace", nargs="*", default=[], metavar="RTL=COPY", help="RTL files to take from elsewhere")
     parser.add_argument("--work", required=True)
     parser.add_argument("--design", default="design.json", help="design description, from the project's root")
+    parser.add_argument("--testbench", default=TESTBENCH, help="reset bench, from the project's root")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800)
     arguments = parser.parse_args()
