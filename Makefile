@@ -73,7 +73,7 @@ check-floorplan: place
 four-state scan-shift: $(FLOW_DIR)/3_3_repair.v
 
 ci: model-test unit-tests signoff-own-selftest bench bench-four-state mutants flow-ci equivalence early check-floorplan four-state scan-shift \
-  eco-bench eco-bench-four-state
+  eco-bench eco-bench-four-state eco-bench-release10
 
 clean:
 	rm -rf $(BUILD)/*

@@ -7,17 +7,18 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_FLOW := $(ECO_DIR)/flow
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_SOURCES := $(shell ls rtl/*.sv tb/*.sv model/*.py 2>/dev/null) design.json
+ECO_SOURCES := $(shell ls rtl/*.sv tb/*.sv model/*.py tests/four_state/*.sv 2>/dev/null) design.json
 
-.PHONY: eco-src eco-bench eco-synth eco-layout eco-gds eco-views eco-views-keep eco-routed-timing eco-timing-change eco-equivalence eco-bench-four-state eco-signoff-own eco-signoff-run eco-signoff
+.PHONY: eco-src eco-bench eco-bench-release10 eco-synth eco-layout eco-gds eco-views eco-views-keep eco-routed-timing eco-timing-change eco-picture eco-equivalence eco-bench-four-state eco-signoff-own eco-signoff-run eco-signoff
 
 # PATCHED COPY
-# The cases are written again from the patched model, so that they follow its changes.
+# The cases are written again from the patched model, so that they follow its changes. The copy
+# also holds the four-state reset bench, which reads the ID register.
 $(ECO_DESIGN): $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_design.py
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb model design.json $(ECO_SRC)/
-	cp -r tests/cases $(ECO_SRC)/tests/
+	cp -r tests/cases tests/four_state $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do \
 	  echo "applying $$patch"; \
 	  patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
@@ -31,6 +32,22 @@ eco-src: $(ECO_DESIGN)
 eco-bench: eco-src
 	$(PYTHON) scripts/eco_design.py --self-test
 	signoff run signoff/porphyry_fac_eco1.toml --only lock,design,bench --out $(BUILD)/signoff_eco1_bench
+
+# The run added by the ECO must fail on the RTL of release 1.0, or it does not test the change.
+ECO_OLD_SIM := $(ECO_DIR)/release10_sim
+
+eco-bench-release10: eco-src
+	@mkdir -p $(ECO_OLD_SIM)
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  --output-split 20000 --output-split-cfuncs 1000 -CFLAGS -O1 \
+	  --top-module porphyry_fac_tb --Mdir $(ECO_OLD_SIM)/obj -o ../Vporphyry_fac_tb \
+	  $(RTL_FILES) $(SIM_MODELS) $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["files"]))' 2>/dev/null) \
+	  > $(ECO_OLD_SIM)/build.log 2>&1 || { tail -20 $(ECO_OLD_SIM)/build.log; exit 1; }
+	$(ECO_OLD_SIM)/Vporphyry_fac_tb +test=noclean +cases=$(ECO_SRC)/tests/cases +period_ns=1 > $(ECO_OLD_SIM)/noclean.log 2>&1 || true
+	@grep -E "^ERROR|^BENCH" $(ECO_OLD_SIM)/noclean.log | head -12
+	@grep -qx "BENCH FAIL" $(ECO_OLD_SIM)/noclean.log && ! grep -q "BENCH PASS" $(ECO_OLD_SIM)/noclean.log \
+	  || { echo "the noclean run did not fail on the RTL of release 1.0"; exit 1; }
+	@echo "the noclean run fails on release 1.0, as it must"
 
 ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))' 2>/dev/null)
 
@@ -58,12 +75,13 @@ eco-layout: $(ECO_FLOW)/final.odb
 # STAGES AFTER THE ECO
 # The rules of the frozen flow, views and own checks, called on the ECO's folders. The routed
 # database of the ECO folder comes from the stage above, so the flow's stages before it are
-# never remade there.
+# never made there: the last routed and placed files of the flow are taken as built.
+ECO_KEEP_BUILT := $(ECO_FLOW)/5_2_route.spef $(ECO_FLOW)/3_3_repair.v
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) FLOW_RTL_FILES="$(ECO_RTL_FILES)" \
   VIEWS_DIR=$(ECO_DIR)/views VIEWS_KEPT=views/eco1 VIEW_SOURCE="the final layout of $(VIEW_CELL) after ECO 1" \
   READ_LATENCY_DIR=$(ECO_DIR)/read_latency LIBERTY_CHECK_DIR=$(ECO_DIR)/liberty_check \
   ENDPOINTS_DIR=$(ECO_DIR)/endpoints SCAN_WORK=$(ECO_DIR)/scan_shift FOUR_STATE_WORK=$(ECO_DIR)/four_state \
-  FOUR_STATE_DESIGN=$(ECO_DESIGN) -o $(ECO_FLOW)/5_2_route.spef
+  FOUR_STATE_DESIGN=$(ECO_DESIGN) FOUR_STATE_TESTBENCH=$(ECO_SRC)/tests/four_state/four_state_tb.sv KEEP_BUILT="$(ECO_KEEP_BUILT)" $(addprefix -o ,$(ECO_KEEP_BUILT))
 
 eco-gds: eco-layout
 	$(ECO_MAKE) gds
@@ -92,6 +110,17 @@ eco-bench-four-state: eco-src
 # netlist of the ECO layout against the resynthesized one.
 eco-equivalence: eco-synth eco-layout
 	$(ECO_MAKE) EQUIV_LAYOUT_NETLIST=$(ECO_FLOW)/final.v equivalence
+
+# The new cells and the nets routed again, in a window around each pair. Highlights need the
+# viewer's window, drawn offscreen.
+ECO_PICTURES := $(ECO_FLOW)/eco1_valid.png $(ECO_FLOW)/eco1_id.png
+
+$(ECO_PICTURES) &: $(ECO_FLOW)/final.def eco/picture_eco1.tcl
+	FLOW_DIR=$(ECO_FLOW) QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -gui -no_splash eco/picture_eco1.tcl > $(ECO_LOGS)/picture_eco1.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/picture_eco1.log; exit 1; }
+	@test -s $(ECO_FLOW)/eco1_valid.png && test -s $(ECO_FLOW)/eco1_id.png
+
+eco-picture: $(ECO_PICTURES)
 
 eco-signoff-own: eco-views
 	$(ECO_MAKE) signoff-own

@@ -6,7 +6,10 @@ FINAL_NETLIST = $(FLOW_DIR)/final.v
 READ_LATENCY_DIR := build/read_latency
 READ_LATENCY_LOG := $(READ_LATENCY_DIR)/read_latency.log
 SIGNOFF_OWN_CHECKS := check-floorplan-final vt-share read-latency check-abstract liberty-check scan-shift-final four-state-final
-SIGNOFF_OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+# Files named in KEEP_BUILT are taken as built and never remade, in these calls too, since make
+# does not hand its -o options down.
+KEEP_BUILT ?=
+SIGNOFF_OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(addprefix -o ,$(KEEP_BUILT))
 
 .PHONY: signoff-own signoff-own-selftest $(SIGNOFF_OWN_CHECKS)
 
