@@ -9,7 +9,8 @@ case and fixed in the plan. The last column names the test or run in this
 repository that covers it. A second reading of the plan added rows C1 to C5,
 the change of the region shares at RTL freeze added R9, and a reading of the
 constraints, flow, views and run records of the first full pass added F1 to
-F4.
+F4, and the cases that ECO 1 touches (no setting after a search without a
+clean trial, version 2 in the ID register) added E1 to E6.
 
 Runs of the top-level testbench are named by their plusargs (``test=NAME``).
 
@@ -185,3 +186,69 @@ Runs of the top-level testbench are named by their plusargs (``test=NAME``).
        say what the cluster must do after scan test.
      - Scan shift simulation of the final netlist (no SRAM contents checked);
        integration notes, section Scan.
+   * - E1
+     - A host reads STATUS in the first cycle after a search without a clean
+       trial ends. If ``setting_pending`` rose with ``search_done``, or
+       ``no_clean_trial`` came a cycle later, the host would take the search
+       as sent, or as clean.
+     - medium
+     - ``search_done``, ``no_clean_trial`` and ``setting_pending`` all change
+       at the edge that writes the last result, and ``setting_pending``
+       rises there only after a clean search (interface, Registers).
+     - ``test=noclean`` reads STATUS with its header sent in the first cycle
+       after search A ends and expects done and no-clean set, pending clear.
+   * - E2
+     - The host starts a new search at once after a search without a clean
+       trial. In release 1.0 ``set_valid`` was 1 then, so ``SEARCH_START``
+       was refused with BUSY until the lane took a setting that it should
+       not apply.
+     - high
+     - No setting after such a search, so ``SEARCH_START`` is accepted at
+       once (interface, Command outcomes).
+     - ``test=noclean`` sends B's ``SEARCH_START`` two cycles after A ends
+       and expects OK. It fails on release 1.0 with BUSY.
+   * - E3
+     - The change made at the port (``set_valid`` gated by the clean state)
+       leaves the valid register at 1. With ``set_ready`` low across two
+       searches, the hidden bit rises in the next search with the old word,
+       and that search reloads ``set_data`` under a valid that was never
+       taken.
+     - high
+     - The valid register loads ``final_write & clean``. The port stays gated
+       by reset alone.
+     - ``test=noclean`` holds ``set_ready`` at 0 from before A until B's
+       setting is taken, checks that no setting appears during or after A,
+       compares ``set_data`` and ``set_lane`` in every cycle from A's end to
+       the transfer, and expects BUSY for a third search while B's setting
+       waits. Planted fault ``eco1_valid_ungated`` (the 1.0 load) fails the
+       bench.
+   * - E4
+     - A core reset is asserted in the cycle that writes the last result.
+       The valid register and ``search_done`` load in that cycle, so an
+       ordering fault would leave a setting or a done search after the
+       reset.
+     - medium
+     - Reset has priority over the load, and the port is gated by reset. The
+       specification gives the outcome at that cycle and the ones beside it
+       (interface, Core reset alone).
+     - ``test=noclean`` measures an uncut search and sweeps the reset over
+       the two cycles before and after the last write, checking the last
+       entry, the setting and STATUS each time.
+   * - E5
+     - A search of one trial that is uncorrectable, where the first trial is
+       also the last and the best key is loaded and used in neighbouring
+       cycles.
+     - medium
+     - The clean term is the best key's uncorrectable field in the cycle of
+       the last write, the term that already gives ``no_clean_trial``.
+     - ``test=noclean`` searches trial 9 alone and expects no setting and
+       done, no-clean and best index 0 in STATUS. ``test=packets`` has a
+       one-trial search without a clean trial.
+   * - E6
+     - A host cannot tell release 1.1 from 1.0, and so cannot know whether a
+       search without a clean trial sends a setting.
+     - medium
+     - The ID register reads version 2 in bits 15:8.
+     - Every run reads ID after power-up and expects version 2, and
+       ``test=noclean`` reads it again after a core reset. Release 1.0 fails
+       at the first read.

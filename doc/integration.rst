@@ -16,6 +16,30 @@ prints them into ``build/integration/`` from the LEF abstract and the final
 layout (pin map and supplies, scan chains, and clock insertion delays at SS,
 TT and FF).
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, a netlist change of four cells on the
+routed layout. For the cluster it changes the following.
+
+* A search in which every trial has an uncorrectable codeword sends no
+  setting. ``set_valid`` stays 0, so the lane keeps its setting, and the
+  host reads ``no_clean_trial`` in STATUS and may start another search at
+  once. Searches with a clean trial send their setting as before.
+* The ID register reads version 2 in bits 15:8 (release 1.0 reads 1), so the
+  host can tell the two releases apart.
+* The views of 1.1 are built from the ECO layout and kept in ``views/eco1/``.
+  The pins, the outline, the supplies, the clock trees and the scan chains
+  are those of release 1.0. The LEF abstract differs from that of 1.0 only
+  in its header line. The Liberty models differ where the new cells sit,
+  mainly the ``set_ready`` arcs, whose path to the valid register gained one
+  cell. The resolved SDC names another reference register for the port
+  budgets, since the register nearest the mean clock arrival is chosen
+  again on the new extraction.
+
+The figures in the rest of this note are those of release 1.0, and hold for
+1.1 as well unless stated.
+
 Pins
 ----
 

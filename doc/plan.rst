@@ -328,6 +328,47 @@ Threshold voltages
 Cells may use LVT, RVT and SLVT, with SLVT at most 25% of cells. LVT is
 unrestricted.
 
+ECO 1
+-----
+
+Release 1.1 changes two things in the function of release 1.0. A search in
+which every trial has an uncorrectable codeword no longer sends its setting,
+and the ID register reads version 2. Both are made on the routed database of
+release 1.0 as a metal and fill change with new cells, not as a new synthesis
+and layout, so every flop, the clock trees, the scan chains, the pins and the
+placement of every logic cell stay as they are.
+
+* The valid register of the setting output loads ``final_write & clean``
+  when ``final_write`` is 1, where ``clean`` is the term that already gives
+  the next state of ``no_clean`` (the best key holds no uncorrectable
+  codeword). The port stays gated by reset alone. Gating the port instead
+  would leave a hidden valid bit that rises in the next search with the old
+  word, and the next search would reload ``set_data`` under a valid that was
+  never taken.
+* ``set_data`` and ``set_lane`` keep their clock gate on ``final_write``, so
+  they load after every search. That needs no change, and the specification
+  says they carry no transfer while ``set_valid`` is 0.
+* The response word of a register read at address 0 gets bit 8 cleared and
+  bit 9 set, at the two nets that feed all ten entries of the response
+  queue.
+
+The gate-level change is written by hand from the difference between the
+1.0 netlist and the patched RTL, and proved against a resynthesis of the
+patched RTL. It takes four cells. Two AND2 cells feed the AO32 in front of
+the valid register (``final_write & clean`` into its load term, and
+``~set_ready & ~final_write`` into its hold term), so the register takes
+exactly what the RTL loads even in states that the design never reaches. An
+OA31 and an AO31 sit between the old drivers of the two response bits and
+their nets. The new cells stand in fill sites next to the cells that they
+connect. Only the nets whose pins changed are routed again, and the fill
+of the row gaps that the new cells take is written again.
+
+The RTL, model, cases and testbench changes are patches in ``eco/``, which
+make applies to a copy of the frozen sources. The layout change is the
+script stage ``eco/eco1.tcl`` on the routed database of release 1.0. Its own
+sign-off configuration holds the same limits, a frozen table against release
+1.0, and the ECO's own targets.
+
 Risks
 -----
 

@@ -137,7 +137,10 @@ the setting output.
   ``search_start`` or a core reset. ``search_no_clean``, ``search_best_index``
   and ``search_cycles`` are valid while ``search_done`` is 1.
 * ``set_valid`` is its register gated by ``core_reset_n``. ``set_ready`` drives
-  the load enable of the output registers directly.
+  the load enable of the output registers directly. From release 1.1 the
+  valid register loads 1 after the last result only when the best trial is
+  clean, so a search without a clean trial leaves it at 0. Release 1.0
+  loaded 1 after every search.
 * Host table port: a request (``host_table_valid``, ``host_table_result``
   selects the result table, ``host_table_write``, address and data) is taken
   at an edge where ``host_table_ready`` is 1. ``host_table_ready`` is 0 in a

@@ -131,6 +131,26 @@ estimates.
      - 0
      - 5,243.9 cells, core 20,252
      - `Release 1.0 <011-release.rst>`_
+   * - 16
+     - 0a92545, database of run 15
+     - ECO 1 stage, sign-off of the ECO
+     - +45.5 / +424.5 (SS, extracted)
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 5,244.6 cells (4 added)
+     - `ECO 1 on release 1.0 <012-eco1.rst>`_
+   * - 17
+     - 43445cc, layout of run 16
+     - ECO sign-off with goals, recorded
+     - +45.5 / +424.5 (SS, extracted)
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 5,244.6 cells (4 added)
+     - `ECO 1 on release 1.0 <012-eco1.rst>`_
 
 Verification runs
 -----------------
@@ -139,6 +159,9 @@ Verification runs
   simulation in all. ``trial_cycles`` is 2,062.
 * Coverage, commit 5bbefd4: 99.25% of lines (795 of 801) and 98.75% of branches
   (316 of 320).
+* Patched bench of ECO 1, run 17: 12 runs pass in the sign-off bench check and
+  in the four-state simulator. Coverage 99.25% of lines and 98.75% of
+  branches, mutants 27 of 30 and 20 of 20 (first draw).
 * Mutants, commit 5bbefd4: the first draw catches 27 of 30 over all modules and
   20 of 20 in control logic, the second draw (``--seed 2``) 30 of 30 and 20 of
   20. See `Mutant survivors <004-mutant-survivors.rst>`_.
