@@ -363,8 +363,9 @@ their nets. The new cells stand in fill sites next to the cells that they
 connect. Only the nets whose pins changed are routed again, and the fill
 of the row gaps that the new cells take is written again.
 
-The RTL, model, cases and testbench changes are patches in ``eco/``, which
-make applies to a copy of the frozen sources. The layout change is the
+The RTL and testbench changes (the top-level bench and the four-state reset
+bench) are patches in ``eco/``, which make applies to a copy of the frozen
+sources. The model and its cases needed no change. The layout change is the
 script stage ``eco/eco1.tcl`` on the routed database of release 1.0. Its own
 sign-off configuration holds the same limits, a frozen table against release
 1.0, and the ECO's own targets.

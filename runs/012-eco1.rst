@@ -73,6 +73,22 @@ Block                                  45.49 -> 45.49   250.44 -> 249.66 303.53 
 
 No hold or slew repair was needed, so the stage has none.
 
+Layout
+------
+
+The new cells (highlighted) and the nets routed again, 24 x 16 um around
+each pair, drawn by ``make eco-picture`` from the ECO's final DEF and scaled
+to 800 pixels:
+
+.. image:: ../doc/eco1_valid.png
+
+The two AND2 cells beside the valid register in the east end, west of them
+the result table.
+
+.. image:: ../doc/eco1_id.png
+
+The OA31 and the AO31 in the configuration band, among the response queue.
+
 Bench and proofs
 ----------------
 

@@ -151,6 +151,16 @@ estimates.
      - 0
      - 5,244.6 cells (4 added)
      - `ECO 1 on release 1.0 <012-eco1.rst>`_
+   * - 18
+     - 672cc19
+     - clean rebuild, sign-off of 1.0 and of the ECO, release
+     - +45.5 / +424.5 (SS, extracted)
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 5,244.6 cells (4 added)
+     - `Release 1.1 <013-release-1.1.rst>`_
 
 Verification runs
 -----------------

@@ -8,12 +8,63 @@ six codewords per trial, and sends the setting with the most margin to the
 15-error limit back to the lane. It is one flat block, `porphyry_fac`, in
 ASAP7, with a 1.0 GHz core clock and an 830 MHz lane clock.
 
+The current release is 1.1, which is release 1.0 with ECO 1: a search in
+which every trial has an uncorrectable codeword sends no setting, and the ID
+register reads version 2.
+
 ![Routed layout](doc/routed.png)
 
 Routed layout of release 1.0 (commit 1f9d7ac, run 15; signal wires on M4 to M7,
 by `make picture-routed`, scaled to 1,200 pixels): the trial table at the west end, the bank pairs of
 the two clusters, the FFE in the hub and the result table at the east end. The
 placed cells are in [the placed picture](doc/placed.png) (`make picture`).
+
+## Release 1.1
+
+Release 1.1 is commit 672cc19. ECO 1 is a change of four cells on the
+routed database of release 1.0, made by the script stage `eco/eco1.tcl`, with
+its RTL and bench changes kept as patches in `eco/` (plan, section ECO 1).
+From a clean checkout of it, `make signoff` rebuilt and signed off release 1.0
+and then the ECO, ending with
+
+    SIGNOFF PASS porphyry_fac: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS porphyry_fac_eco1: 32 passed; not applicable: antenna, levels
+
+with every own check passing on both layouts and both equivalence proofs of
+the ECO netlist. Then `signoff run signoff/porphyry_fac_eco1.toml --release`
+ended
+
+    SIGNOFF PASS porphyry_fac_eco1: 32 passed; not applicable: antenna, levels
+
+(run 18, [release record](runs/013-release-1.1.rst), [ECO record](runs/012-eco1.rst)). The new cells and the nets routed
+again are in [the valid register picture](doc/eco1_valid.png) and [the ID
+bits picture](doc/eco1_id.png) (`make eco-picture`). The views of 1.1 are kept
+in `views/eco1/` (the LEF abstract of 105,380 bytes, six Liberty models of
+1,721,736 to 1,736,283 and the two SDC files of 336,712 and 335,247), and
+`make eco-views` also builds the GDS, netlist and SPEF into `build/eco/views/`.
+The integration notes say what changed for the cluster: the function, the ID
+version and the views, with the pins unchanged.
+
+Figures of release 1.1 are from run 18, the release run of the ECO on a
+clean checkout of commit 672cc19. Run 17 gave the same. SRAM timing rests on
+typical-only views and is an estimate.
+
+| Target | Limit or goal | Measured |
+|---|---|---|
+| No setting after a search without a clean trial | as specified | bench run `test=noclean` passes, and fails on release 1.0 |
+| ID register | version 2 | read in every bench run and in the four-state reset run |
+| Cells added, removed, resized, moved | <= 4, 0, 0, 0 | 4, 0, 0, 0 (sign-off `frozen`, all six items kept) |
+| Nets routed again | <= 20 | 17 (16 of the new cells, one moved by the router) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 | +45.5 ps `func`, +4.80 ns `shift` (touched paths keep at least 212 ps) |
+| Hold at SS, TT and FF | >= 0 | +31.3 ps at SS, +11.4 ps at FF, as in 1.0 (at most 1.2 ps less at any endpoint) |
+| SLVT share | <= 25% of cells | 4.3% of logic cells (own check) |
+| Static IR drop | <= 3% a rail | 1.15% at 59.5 mW |
+| Scan chains | 16, balanced | 16 chains, unchanged, shifted through on the ECO netlist (own check) |
+| Replica read latency | equal, <= 7 | 5 cycles from every bank, least margin 17.3 ps of hold at FF (own check) |
+| Mean cycles a trial | <= 2,100 | 2,062 (patched bench workload) |
+| Outline | die 22,046 to 22,047 um2 | 22,046.4 um2, unchanged |
+| Equivalence | proved | resynthesis against the patched RTL, ECO netlist against the resynthesis (own proofs and sign-off `equiv`, `rtl`) |
+| Views | equal to the rebuilt ones | 9 of 9 in `views/eco1/` (sign-off `rebuilt`) |
 
 ## Release 1.0
 
@@ -46,7 +97,7 @@ built by `make views` into `build/views/` and never committed.
 What each view holds and leaves out, the pin map, clocks, power, resets, scan
 and the boundary timing are in the [integration notes](doc/integration.rst).
 
-## Targets
+### Targets of release 1.0
 
 Figures are from run 15, the release run of commit 1f9d7ac, unless the row
 says otherwise. SRAM timing rests on typical-only views and is an estimate.
@@ -97,6 +148,10 @@ Closed:
   ([routed timing against sign-off](runs/009-routed-timing-correlation.rst)).
 - Scan shift writes the SRAMs. This is kept, for the reasons in the plan, and
   the integration notes say what the cluster does after scan test.
+- ECO 1 and release 1.1: specification, patches in `eco/`, the ECO stage on
+  the routed database of 1.0, its own sign-off configuration with the frozen
+  table and goals, review rows E1 to E6, the views of 1.1, and the own checks
+  and equivalence proofs on the ECO layout.
 
 Open:
 
@@ -107,6 +162,21 @@ Open:
   more), so they are pessimistic there. Their minimum pulse width arcs were not
   compared with the block's own figures.
 - The scan shift simulation does not look at the SRAM contents.
+- The bench finds the end of a search without a clean trial only by new values
+  on `set_data` or `set_lane`. A sequence in which such a search ends with the
+  word and lane that the outputs already held stops the bench with an error,
+  so it is not tested.
+- The ECO stage has no hold or slew repair, since none was needed (worst slack
+  unchanged, hold at most 1.2 ps less). A later ECO that needs repair must add
+  it to the stage.
+- The resolved SDC of 1.1 names another reference register for the port
+  budgets than that of 1.0 (the register nearest the mean clock arrival is
+  chosen again). The difference between the two registers' arrivals was not
+  measured.
+- An equivalence proof of the 1.0 netlist against the ECO's resynthesis, meant
+  to show that the proofs see the change, had no verdict after 900 s and was
+  stopped. The bench run that fails on 1.0 and the planted fault show it
+  instead.
 
 ## Use
 
@@ -119,11 +189,16 @@ checks, the sign-off checks `lock`, `design`, `bench`, `coverage` and
 `mutants`, every bench run in the four-state simulator, the flow through
 placement repair, the equivalence proofs, `signoff run --early` on the placed
 DEF, the floorplan check, the four-state reset check and the scan shift
-simulation of the placed netlist.
+simulation of the placed netlist. For ECO 1 it also runs the patched bench in
+the sign-off's simulator and in the four-state one, and checks that the run
+added by the ECO fails on the RTL of release 1.0.
 
 `make signoff` rebuilds from the RTL to GDS and the views, and runs
 `signoff run signoff/porphyry_fac.toml` (every check, both modes, SS, TT and
-FF) and the own checks. `make views` builds the hand-off views and
+FF) and the own checks. It then applies ECO 1 to the routed database, builds
+the views of 1.1, and runs `signoff run signoff/porphyry_fac_eco1.toml`, the
+own checks on the ECO layout and the equivalence proofs of the ECO netlist
+(`make eco-signoff`). `make views` builds the hand-off views and
 `make views-keep` copies the kept ones into `views/`. Other targets:
 `make cases`, `make sim TEST=name`, `make place`, `make picture`,
 `make routed-timing`, `make endpoint-slacks`, `make liberty-check`,
@@ -133,6 +208,11 @@ Build output goes to `build/`. The team's tools, their versions and which one
 runs each step are listed in [the team tools note](tools/README.rst) in tools/.
 
 Needed tools: `signoff` (the project's sign-off command), Verilator, OpenROAD,
-KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Python 3
-with numpy and pytest, and the team tools named in tools/. Only `SIGNOFF PASS`
-from `signoff run signoff/porphyry_fac.toml` counts as signed off.
+KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, GNU make
+and patch, Python 3 with numpy, pytest and the Tcl binding tkinter (Debian's
+python3-tk, which the floorplan check uses and `.ci/run` installs), and the team
+tools named in tools/. Without tkinter the floorplan check of `make signoff`
+stops with `No module named 'tkinter'`, though sign-off itself passes. Only
+`SIGNOFF PASS` from `signoff run` counts as signed off: with
+`signoff/porphyry_fac.toml` for release 1.0 and with
+`signoff/porphyry_fac_eco1.toml` for release 1.1.
