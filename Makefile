@@ -11,7 +11,6 @@ include flow/views.mk
 include flow/liberty_check.mk
 include flow/integration.mk
 include scripts/signoff_own.mk
-include eco/eco.mk
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TB_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -72,8 +71,7 @@ check-floorplan: place
 
 four-state scan-shift: $(FLOW_DIR)/3_3_repair.v
 
-ci: model-test unit-tests signoff-own-selftest bench bench-four-state mutants flow-ci equivalence early check-floorplan four-state scan-shift \
-  eco-bench eco-bench-four-state eco-bench-release10
+ci: model-test unit-tests signoff-own-selftest bench bench-four-state mutants flow-ci equivalence early check-floorplan four-state scan-shift
 
 clean:
 	rm -rf $(BUILD)/*

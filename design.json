@@ -74,7 +74,8 @@
       "+test=packets",
       "+test=interlocks",
       "+test=phases",
-      "+test=readback"
+      "+test=readback",
+      "+test=noclean"
     ]
   },
   "spec": "doc/interface.rst",

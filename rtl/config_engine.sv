@@ -55,7 +55,7 @@ module config_engine
 
   localparam int RESPONSE_DEPTH = 10;                 // words, enough for one word a cycle
   localparam int SPACE_BITS = $clog2(RESPONSE_DEPTH + 1);
-  localparam logic [31:0] ID_VALUE = {16'h5046, 8'h01, 8'(P)};
+  localparam logic [31:0] ID_VALUE = {16'h5046, 8'h02, 8'(P)};
 
   typedef enum logic [2:0] {
     PARSE_HEADER,

@@ -126,9 +126,11 @@ module search_controller
   logic        host_read_out_result;
 
   logic        set_valid_reg;
+  logic        clean_found;                    // best trial so far has no uncorrectable codeword
 
   // SEARCH SEQUENCE
   assign start = search_start & ~busy;
+  assign clean_found = best_key[14:12] == 3'd0;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -152,7 +154,7 @@ module search_controller
       if (final_write) begin
         busy <= 1'b0;
         done <= 1'b1;
-        no_clean <= best_key[14:12] != 3'd0;
+        no_clean <= ~clean_found;
       end
     end
   end
@@ -512,13 +514,14 @@ module search_controller
 
   // SETTING OUTPUT
   // set_ready drives the load enable of the valid register directly, so the
-  // setting leaves in the cycle after the host takes it.
+  // setting leaves in the cycle after the host takes it. A search without a
+  // clean trial ends with the valid register at 0, so it sends no setting.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       set_valid_reg <= 1'b0;
     end
     else if (final_write | set_ready) begin
-      set_valid_reg <= final_write;
+      set_valid_reg <= final_write & clean_found;
     end
   end
 

@@ -89,3 +89,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/short_request_low.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/valid_ungated.patch"
+fails = "bench"

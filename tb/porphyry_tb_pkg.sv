@@ -22,7 +22,7 @@ package porphyry_tb_pkg;
   localparam int REG_ID            = 0;
   localparam int REG_STATUS        = 1;
   localparam int REG_SEARCH_CYCLES = 2;
-  localparam logic [31:0] ID_VALUE = 32'h5046_0108;  // version 1, P = 8
+  localparam logic [31:0] ID_VALUE = 32'h5046_0208;  // version 2, P = 8
 
   // STATUS REGISTER FIELDS
   localparam int STATUS_ARMED    = 0;
