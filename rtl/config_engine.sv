@@ -55,7 +55,17 @@ module config_engine
 
   localparam int RESPONSE_DEPTH = 10;                 // words, enough for one word a cycle
   localparam int SPACE_BITS = $clog2(RESPONSE_DEPTH + 1);
-  localparam logic [31:0] ID_VALUE = {16'h5046, 8'h02, 8'(P)};
+  logic [7:0]  revision;
+  logic [31:0] id_value;
+
+  // REVISION
+  revision_id #(
+    .VERSION (8'h02)
+  ) u_revision (
+    .version (revision)
+  );
+
+  assign id_value = {16'h5046, revision, 8'(P)};
 
   typedef enum logic [2:0] {
     PARSE_HEADER,
@@ -431,7 +441,7 @@ module config_engine
 
   always_comb begin
     case (address[1:0])
-      REG_ID[1:0]: register_value = ID_VALUE;
+      REG_ID[1:0]: register_value = id_value;
       REG_STATUS[1:0]: register_value = status_value;
       default: register_value = {8'd0, search_cycles};
     endcase
