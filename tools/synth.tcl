@@ -52,6 +52,14 @@ read_rtl -top porphyry_fac -parameter P=$::env(SYNTH_P) {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set_dont_touch [get_cells *u_icg]
 
+# REVISION TIES
+# The tie cells and their nets are both kept. With the cells alone, the constant still reaches
+# the ID multiplexer and the ties drive nothing (review row S2).
+set_dont_touch [get_cells *u_revision*]
+if {$::env(SYNTH_KEEP_REVISION_NETS)} {
+    set_dont_touch [get_nets -hierarchical *u_revision*]
+}
+
 synthesize -stages $out/stages
 
 # RESULTS
