@@ -96,8 +96,15 @@ The bank SRAMs are clocked through their own clock gates, which hang on the
 register tree of their domain like every other gate, so no separate macro
 tree is built. The two table SRAMs sit directly on ``core_clk``. They are taken
 off the net before the tree is built, because a macro tree would clock them
-well ahead of their registers, and each then gets a leaf buffer of its own
-beside the nearest ungated leaf.
+well ahead of their registers. The result SRAM then takes a BUFx12 of its own
+beside the clock gate of its write data registers, on the gate's input net,
+so that it runs a gate and a leaf ahead of those registers and its 50 ps of
+hold is met without hold buffers. The trial SRAM's data registers stand at
+the other end of the strip, so it takes its buffer beside the nearest
+ungated leaf, at the leaf's depth. Release 1.0 clocked both SRAMs at leaf
+depth, and its repair stages gave the result SRAM's data pins up to four hold
+buffers each, from estimates of the table clock that the extracted layout
+did not bear out.
 
 After the tree the constraints are read again with propagated clocks, so the
 port budgets count from the registers' mean clock arrival. Setup and hold are
@@ -297,7 +304,12 @@ Scan
 ----
 
 Sixteen chains of equal length (within one flop) are stitched by location
-after the first global placement. A chain may pass from the lane domain to
+after the first global placement, and spare flops join them there. The flops
+behind one clock gate stay together in a chain, entered at the centre of the
+gate's group, and the flops on ungated clocks fill in by location. Each step
+from one gate's branch to another's crosses up to 30 ps of skew once the tree
+stands, and in release 1.0, stitched by location alone, such steps took about
+a quarter of the hold buffers. A chain may pass from the lane domain to
 the core domain only through a lockup latch, and no chain ends on a
 synchronizer's first stage. ``scan_en`` gets a buffer tree. The RTL already has
 the scan ports, with the outputs tied low until the chains are stitched, so
@@ -369,6 +381,124 @@ sources. The model and its cases needed no change. The layout change is the
 script stage ``eco/eco1.tcl`` on the routed database of release 1.0. Its own
 sign-off configuration holds the same limits, a frozen table against release
 1.0, and the ECO's own targets.
+
+Release 2.0
+-----------
+
+Release 2.0 is the function of release 1.1 (ECO 1 now in the RTL) laid out
+again at the same outline, pins, grid, macro places and regions, so that
+later fixes can be made in metal alone. It adds a field of spare cells and
+takes the ID version bits from tie cells.
+
+Spare field
+~~~~~~~~~~~
+
+Spares are clusters of one cell of each kind that a change like ECO 1 needs,
+all RVT at the smallest drive that the flow allows:
+
+=========================  ============================================
+Kind                       Cell
+=========================  ============================================
+Inverter, buffer           INVx1, BUFx2
+NAND2, NOR2, AND2, OR2     NAND2x1, NOR2x1, AND2x2, OR2x2
+AOI21, OAI21               AOI21x1, OAI21x1
+AOI22, OAI22               AOI22x1, OAI22x1
+AO and OA of three inputs  AO21x1, OA21x2
+AO and OA of four inputs   AO31x2, OA31x2
+XOR2                       XOR2x1
+Scan flop                  SDFHx1, one for each clock domain of the cluster
+=========================  ============================================
+
+Each cluster has a TIELOx1 whose net takes every input of its combinational
+spares and the D pin of its flops. Combinational outputs are open. The
+combinational spares, the tie cells and the tie nets are kept
+(``dont_touch``), after the supply pins are joined to the grid, since global
+connect passes over kept cells. The spare flops are not kept, because the
+tree builder refuses kept sinks. They hang on their domain's clock net when
+the tree is built, take ``scan_en`` on SE, and are stitched into the chains,
+so a metal-only change that uses one moves neither the tree nor the chains.
+A combinational spare serves either domain. A cluster of one flop holds 15
+spares and a tie in 2.22 um2; one with a flop of each domain holds 16 in
+2.58 um2.
+
+The clusters are placed after global placement and before timing repair, the
+clock tree and scan stitching, so all three see them. Each starts in rows of
+about 3 um around its centre and is legalized with the repair stage's cells.
+There are 33 clusters: 535 spares and 33 ties, 1.5% of the placed cells.
+
+The spare area is budgeted from the room that the floorplan check leaves in
+release 1.1, at placement (utilization within 54% of the core, 109 um2 of
+room) and at each region's density limit of 50% on the final layout:
+
+============  ========================================  ========  =============
+Region        Clusters                                  Area      Room placed /
+                                                        (um2)     final (um2)
+============  ========================================  ========  =============
+West end      one over the trial SRAM                   2.2       220 / 220
+West cluster  five in the configuration band, one       30.3      846 / 673
+              under each pair (lane), pair channels 0
+              to 3 (both domains)
+Hub           four in the FFE, one at the lane clock     11.1      386 / 357
+              entry (lane)
+East cluster  four in the syndrome band, one under       25.5      742 / 552
+              each pair (lane), channels 5 to 7 (both
+              domains)
+East end      three, at the error locator and search     6.6       54 / 18
+              controller
+Total         33                                        75.7      109 /
+============  ========================================  ========  =============
+
+The configuration engine gets five clusters in 100 um; the east end, where
+the error locator and the search controller sit, has the least room and gets
+three, with the syndrome band's clusters next to it. Pair channel 4 is the
+fullest (42% against 13 to 37%) and gets none.
+
+The goal for the field is a largest distance of 45 um, along x plus y from
+cell centre to cell centre, from any logic cell to the nearest spare of each
+kind that serves its clock domain. It was set from the cluster centres
+against the placed cells of release 1.1, where the largest distance came to
+33 um for the combinational kinds and 40 um for the lane domain's flops, with
+room for legalization. The spare check reports the count of each kind by
+region and domain, the area by region and the largest distance of each kind.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+The eight version bits of the ID register (bits 15:8) come from
+``revision_id``, which holds a TIEHIx1 and a TIELOx1 for each bit. The one
+that ``VERSION`` names drives the bit; the other stands beside it with its
+output on a net of its own. Synthesis and repair keep both cells and both
+nets, so the ID logic reads the tie's net and not a constant, and a
+metal-only change flips a bit by moving its net to the other tie. The spare
+stage places each unused tie next to its partner, where global placement put
+the used one beside the ID logic in the configuration band.
+
+Base layers
+~~~~~~~~~~~
+
+A release commits a digest of its base layers: master, place and
+orientation of every instance (taps, fill and spares included), with the
+versions of the tools that placed them. ``make signoff`` fails when a rebuild
+differs from it. A metal-only ECO starts only from a rebuild that matches,
+since the frozen check compares the ECO with a start that is itself rebuilt.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A later fix is a script stage on the routed database of the release:
+
+* Rebuild the release and check the base-layer digest.
+* Read the database and the final SPEF, remove no fill, and start an
+  incremental global route.
+* Lift ``dont_touch`` on each spare used, then disconnect its inputs from the
+  cluster's tie net and connect them, and its output, to the logic. A
+  version change moves one revision bit's net from one tie to the other. A
+  spare flop is already on its tree and chain, so only D and QN's new loads
+  change.
+* Destroy the wires of every net whose pins changed, end the incremental
+  global route, and route in detail. No cell is placed, moved or resized,
+  and fill is untouched.
+* Sign off with a ``[frozen]`` table that keeps ``base_layers``.
 
 Risks
 -----

@@ -1,5 +1,5 @@
 source flow/settings.tcl
-load_stage_corners 3_3_repair
+load_stage_corners 3_4_repair
 
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -31,8 +31,14 @@ clock_tree_synthesis \
 
 # SRAM CLOCK PINS
 # The bank SRAMs hang behind their own clock gates, which the tree balances with the
-# registers of the same domain. Each table SRAM joins the tree at the depth of the nearest
-# leaf of core_clk that reaches the port through buffers alone.
+# registers of the same domain. A table SRAM whose write data registers sit near it takes its
+# clock beside their clock gate, from the gate's own input net, so that it runs a gate and a
+# leaf ahead of them: hung on a leaf at their depth, its 50 ps of hold took one to four
+# buffers at each of its 64 data pins, more at each repair stage than the extracted layout
+# needed. A table SRAM whose data registers stand far off, and so reach it late, joins the
+# tree at the depth of the nearest leaf of core_clk that reaches the port through buffers alone.
+set gate_reach [expr {50 * [$block getDbUnitsPerMicron]}]
+
 proc ungated_core_leaf {net} {
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] { return [expr {[$bterm getName] eq "core_clk"}] }
@@ -48,37 +54,86 @@ proc ungated_core_leaf {net} {
     return 0
 }
 
-set table 0
-foreach {pin net} $table_clock_pins {
-    set sram [$pin getInst]
-    set box [$pin getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+proc nearest_core_leaf {x y} {
     set best ""
     set best_distance 1e12
-    foreach inst [$block getInsts] {
+    foreach inst [$::block getInsts] {
         if {![string match BUF* [[$inst getMaster] getName]]} continue
         set leaf_net [[$inst findITerm Y] getNet]
         if {$leaf_net eq "NULL" || ![string match clknet_leaf* [$leaf_net getName]]} continue
-        lassign [$inst getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        lassign [$inst getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance >= $best_distance || ![ungated_core_leaf $leaf_net]} continue
         set best $inst
         set best_distance $distance
     }
-    if {$best eq ""} { error "no core_clk leaf for [$sram getName]" }
+    return $best
+}
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
 
-    # The SRAM's clock pin (25 fF) would slow the leaf's edges at its registers, so it gets a
-    # leaf buffer of its own beside the chosen one, on the same parent net.
-    set buffer [odb::dbInst_create $block [$best getMaster] "table_clock_buffer_$table"]
+proc data_register {pin} {
+    set net [$pin getNet]
+    for {set step 0} {$step < 6 && $net ne "NULL"} {incr step} {
+        set inst [driver_of $net]
+        if {$inst eq ""} { return "" }
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} { return $inst }
+        if {![regexp {^(BUF|INV)} $master]} { return "" }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+proc register_gate {register} {
+    set net [[$register findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set inst [driver_of $net]
+        if {$inst eq ""} { return "" }
+        if {[string match ICG* [[$inst getMaster] getName]]} { return $inst }
+        if {![string match BUF* [[$inst getMaster] getName]]} { return "" }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+set table 0
+foreach {pin net} $table_clock_pins {
+    set sram [$pin getInst]
+    set register [data_register [$sram findITerm {wd_in[0]}]]
+    if {$register eq ""} { error "no register drives [$sram getName]/wd_in\[0\]" }
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set gate [register_gate $register]
+    set near 0
+    if {$gate ne ""} {
+        lassign [$gate getLocation] x y
+        set near [expr {abs($x - $pin_x) + abs($y - $pin_y) < $gate_reach}]
+    }
+    if {$near} {
+        set anchor $gate
+        set join [[$gate findITerm CLK] getNet]
+    } else {
+        set anchor [nearest_core_leaf $pin_x $pin_y]
+        if {$anchor eq ""} { error "no core_clk leaf for [$sram getName]" }
+        set join [[$anchor findITerm A] getNet]
+    }
+
+    # The SRAM's clock pin (25 fF) gets a buffer of its own, the tree's strongest.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] "table_clock_buffer_$table"]
     set clock_net [odb::dbNet_create $block "table_clock_$table"]
     $clock_net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm A] connect $join
     [$buffer findITerm Y] connect $clock_net
     $pin connect $clock_net
-    $buffer setLocation {*}[$best getLocation]
+    $buffer setLocation {*}[$anchor getLocation]
     $buffer setPlacementStatus PLACED
-    puts [format "%s/clk has a leaf buffer beside %s, %.1f um away" [$sram getName] [$best getName] [expr {$best_distance / 1000.0}]]
+    puts [format "%s/clk has a buffer on %s beside %s; its data come from %s" [$sram getName] [$join getName] [$anchor getName] [$register getName]]
     incr table
 }
 global_connect

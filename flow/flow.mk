@@ -6,7 +6,7 @@ FLOW_SDC := constraints/func.sdc
 FLOW_RTL_FILES ?= $(shell if [ -f design.json ]; then $(or $(PYTHON),python3) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/porphyry_pkg.sv; ls rtl/*.sv | grep -v porphyry_pkg; fi)
 FLOW_NETLIST := $(FLOW_DIR)/synth/synth.v
 FLOW_LOGS := $(FLOW_DIR)/logs
-PLACED_DEF := $(FLOW_DIR)/3_3_repair.def
+PLACED_DEF := $(FLOW_DIR)/3_4_repair.def
 PLACED_PICTURE := $(FLOW_DIR)/placed.png
 FLOW_SETTINGS := flow/settings.tcl $(FLOW_SDC)
 
@@ -56,10 +56,13 @@ floorplan: $(FLOW_DIR)/2_6_scan_swap.odb
 $(FLOW_DIR)/3_1_place.odb: $(FLOW_DIR)/2_6_scan_swap.odb flow/place.tcl $(FLOW_SETTINGS)
 	$(call flow_stage,place)
 
-$(FLOW_DIR)/3_2_scan_stitch.odb: $(FLOW_DIR)/3_1_place.odb flow/scan_stitch.tcl $(FLOW_SETTINGS)
+$(FLOW_DIR)/3_2_spares.odb: $(FLOW_DIR)/3_1_place.odb flow/spares.tcl $(FLOW_SETTINGS)
+	$(call flow_stage,spares)
+
+$(FLOW_DIR)/3_3_scan_stitch.odb: $(FLOW_DIR)/3_2_spares.odb flow/scan_stitch.tcl $(FLOW_SETTINGS)
 	$(call flow_stage,scan_stitch)
 
-$(FLOW_DIR)/3_3_repair.odb $(PLACED_DEF) $(FLOW_DIR)/3_3_repair.v: $(FLOW_DIR)/3_2_scan_stitch.odb flow/repair.tcl $(FLOW_SETTINGS)
+$(FLOW_DIR)/3_4_repair.odb $(PLACED_DEF) $(FLOW_DIR)/3_4_repair.v: $(FLOW_DIR)/3_3_scan_stitch.odb flow/repair.tcl $(FLOW_SETTINGS)
 	$(call flow_stage,repair)
 
 $(PLACED_PICTURE): $(PLACED_DEF) flow/picture.tcl
@@ -68,21 +71,21 @@ $(PLACED_PICTURE): $(PLACED_DEF) flow/picture.tcl
 	  || { tail -20 $(FLOW_LOGS)/picture.log; exit 1; }
 
 # Timing of the placed layout in each sign-off mode.
-$(FLOW_LOGS)/report_%.log: $(FLOW_DIR)/3_3_repair.odb flow/report.tcl constraints/%.sdc
+$(FLOW_LOGS)/report_%.log: $(FLOW_DIR)/3_4_repair.odb flow/report.tcl constraints/%.sdc
 	@echo "timing in mode $*"
 	@FLOW_DIR=$(FLOW_DIR) FLOW_MODE=$* $(ROUTER_RUN) flow/report.tcl > $@.tmp 2>&1 \
 	  || { tail -20 $@.tmp; exit 1; }
 	@mv $@.tmp $@
 	@grep "^worst slack" $@
 
-place: $(FLOW_DIR)/3_3_repair.odb $(FLOW_LOGS)/report_func.log $(FLOW_LOGS)/report_shift.log
+place: $(FLOW_DIR)/3_4_repair.odb $(FLOW_LOGS)/report_func.log $(FLOW_LOGS)/report_shift.log
 
 picture: $(PLACED_PICTURE)
 
 flow-ci: place
 
 # CLOCK TREE
-$(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_3_repair.odb flow/cts.tcl $(FLOW_SETTINGS)
+$(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_4_repair.odb flow/cts.tcl $(FLOW_SETTINGS)
 	$(call flow_stage,cts)
 
 $(FLOW_DIR)/4_2_cts_repair.odb: $(FLOW_DIR)/4_1_cts.odb flow/cts_repair.tcl $(FLOW_SETTINGS)
@@ -171,7 +174,7 @@ signoff: signoff-run signoff-own
 # EQUIVALENCE
 # Two proofs, both with scan held off and the scan outputs left out: the synthesized netlist
 # against the RTL, then the placed and stitched netlist against the synthesized one.
-EQUIV_LAYOUT_NETLIST := $(FLOW_DIR)/3_3_repair.v
+EQUIV_LAYOUT_NETLIST := $(FLOW_DIR)/3_4_repair.v
 
 equivalence: $(FLOW_NETLIST) $(EQUIV_LAYOUT_NETLIST)
 	$(EQUIV_PREPARE) --flow-dir $(FLOW_DIR) --work equivalence --rtl "$(FLOW_RTL_FILES)" \
@@ -180,3 +183,14 @@ equivalence: $(FLOW_NETLIST) $(EQUIV_LAYOUT_NETLIST)
 	$(EQUIV_PREPARE) --flow-dir $(FLOW_DIR) --work equivalence_layout --golden-netlist $(FLOW_NETLIST) \
 	  --netlist $(EQUIV_LAYOUT_NETLIST)
 	$(call EQUIV_RUN,equivalence_layout)
+
+# SPARE PICTURE
+# The spare cells and the revision ties highlighted on the final layout.
+SPARES_PICTURE := $(FLOW_DIR)/spares.png
+
+$(SPARES_PICTURE): $(FINAL_DEF) flow/picture_spares.tcl
+	@mkdir -p $(FLOW_LOGS)
+	FLOW_DIR=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -gui -no_splash flow/picture_spares.tcl > $(FLOW_LOGS)/picture_spares.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/picture_spares.log; exit 1; }
+
+picture-spares: $(SPARES_PICTURE)

@@ -5,7 +5,7 @@ foreach lef [list asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7
     read_lef $platform/lef/$lef
 }
 # The router's database does not load here, so the picture comes from the DEF.
-read_def $flow_dir/3_3_repair.def
+read_def $flow_dir/3_4_repair.def
 
 # Cells and pins only; the grid would hide them.
 save_image -width 2400 -display_option {Layers/* false} -display_option {Nets/* false} \

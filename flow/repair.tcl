@@ -1,5 +1,5 @@
 source flow/settings.tcl
-load_stage 3_2_scan_stitch
+load_stage 3_3_scan_stitch
 
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -67,5 +67,5 @@ foreach clock {core_clk lane_clk} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-save_stage 3_3_repair 1
-write_verilog $flow_dir/3_3_repair.v
+save_stage 3_4_repair 1
+write_verilog $flow_dir/3_4_repair.v

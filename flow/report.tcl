@@ -2,7 +2,7 @@ source flow/settings.tcl
 
 # The sign-off view of one mode: func holds scan_en at 0, shift runs both clocks at 10 ns.
 set mode $::env(FLOW_MODE)
-load_stage 3_3_repair constraints/$mode.sdc 0
+load_stage 3_4_repair constraints/$mode.sdc 0
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 estimate_parasitics -placement
 

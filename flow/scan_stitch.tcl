@@ -1,5 +1,5 @@
 source flow/settings.tcl
-load_stage 3_1_place
+load_stage 3_2_spares
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -50,6 +50,59 @@ proc by_place {insts} {
     lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] { lindex $entry 3 }
 }
 
+# Flops behind one clock gate stay together in the chain, entered at the gate group's centre.
+# Each step from one gate's branch to another's crosses up to 30 ps of skew once the tree
+# stands, and interleaved by place such steps took about a quarter of the hold buffers.
+proc clock_gate {inst} {
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return ""
+}
+
+proc by_gate_and_place {insts} {
+    set groups {}
+    set items {}
+    foreach inst $insts {
+        set gate [clock_gate $inst]
+        if {$gate eq ""} {
+            lappend items [list $inst]
+        } else {
+            dict lappend groups $gate $inst
+        }
+    }
+    set keyed {}
+    foreach item $items {
+        lassign [[lindex $item 0] getLocation] x y
+        lappend keyed [list $x $y $item]
+    }
+    dict for {gate members} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach inst $members {
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $members]
+        lappend keyed [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] [by_place $members]]
+    }
+    set sorted {}
+    foreach entry $keyed {
+        lassign $entry x y item
+        set band [expr {int($x / $::column)}]
+        lappend sorted [list $band [expr {$band % 2 ? -$y : $y}] $x $item]
+    }
+    set order {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $sorted]]] {
+        lappend order {*}[lindex $entry 3]
+    }
+    puts "[dict size $groups] gate groups, [llength $items] flops on ungated clocks"
+    return $order
+}
+
 proc cut {items sizes} {
     set groups {}
     set at 0
@@ -69,8 +122,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend lane_sizes [expr {$lane_count / $scan_chains + ($chain < $lane_count % $scan_chains)}]
 }
 set core_sizes [lmap length $lengths lane $lane_sizes { expr {$length - $lane} }]
-set lane_groups [cut [by_place [dict get $flops lane_clk]] $lane_sizes]
-set core_groups [cut [by_place [dict get $flops core_clk]] $core_sizes]
+set lane_groups [cut [by_gate_and_place [dict get $flops lane_clk]] $lane_sizes]
+set core_groups [cut [by_gate_and_place [dict get $flops core_clk]] $core_sizes]
 
 # NETS
 proc output_net {inst pin} {
@@ -147,4 +200,4 @@ with_output_to_variable unconstrained { check_setup -unconstrained_endpoints -ve
 puts -nonewline $unconstrained
 if {[string length [string trim $unconstrained]]} { error "endpoints left unconstrained after stitching" }
 
-save_stage 3_2_scan_stitch
+save_stage 3_3_scan_stitch

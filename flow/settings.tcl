@@ -120,6 +120,60 @@ set unit_regions [list \
     east_end {u_locator.* u_search.*} [list [lindex $region_span(east_end) 0] $core_margin [lindex $region_span(east_end) 1] [expr {$core_margin + $core_height}]]]
 set max_wire_length 80                          ;# um, long unit-to-unit wires get repeaters
 
+# SPARES
+# Clusters of spare cells for metal-only changes, placed after global placement. Every
+# cluster holds one cell of each kind, a tie cell for their inputs and a scan flop of each
+# clock domain that it lists. Cells are RVT at the smallest drive that the flow allows.
+set spare_kinds {
+    inv INVx1 buf BUFx2 nand2 NAND2x1 nor2 NOR2x1 and2 AND2x2 or2 OR2x2
+    aoi21 AOI21x1 oai21 OAI21x1 aoi22 AOI22x1 oai22 OAI22x1
+    ao21 AO21x1 oa21 OA21x2 ao31 AO31x2 oa31 OA31x2 xor2 XOR2x1
+}
+set spare_flop_master SDFHx1
+set spare_tie_master TIELOx1
+set spare_vt R
+
+# Cluster centres {name domains x y}, in um. The configuration band gets five clusters, the
+# south bands one under each pair for the lane domain, the channels one each but pair 4's,
+# which is the fullest. The east end takes three, as its density is nearest the limit.
+set south_band_y [expr {($core_margin + $bank_y) / 2}]
+set north_band_y [expr {([lindex $north_band 0] + [lindex $north_band 1]) / 2}]
+set bank_middle_y [expr {$bank_y + $bank_height / 2}]
+proc pair_channel_x {pair} {
+    set cluster [expr {$pair < 4 ? "west_cluster" : "east_cluster"}]
+    expr {[lindex $::region_span($cluster) 0] + ($pair % 4) * $::pair_pitch + $::bank_width + $::channel_width / 2}
+}
+set spare_clusters [list [list west_end {core_clk} [expr {$core_margin + $table_width / 2 + 2}] [expr {($table_y + $table_height + $core_margin + $core_height) / 2}]]]
+for {set index 0} {$index < 5} {incr index} {
+    set x [expr {[lindex $region_span(west_cluster) 0] + ($index + 0.5) * $cluster_width / 5}]
+    lappend spare_clusters [list config_$index {core_clk} $x $north_band_y]
+}
+for {set index 0} {$index < 4} {incr index} {
+    set x [expr {[lindex $region_span(east_cluster) 0] + ($index + 0.5) * $cluster_width / 4}]
+    lappend spare_clusters [list syndrome_$index {core_clk} $x $north_band_y]
+}
+for {set pair 0} {$pair < 8} {incr pair} {
+    lappend spare_clusters [list south_$pair {lane_clk} [pair_channel_x $pair] $south_band_y]
+    if {$pair != 4} {
+        lappend spare_clusters [list channel_$pair {core_clk lane_clk} [pair_channel_x $pair] $bank_middle_y]
+    }
+}
+foreach column {0 1} {
+    set x [expr {[lindex $region_span(hub) 0] + ($column + 0.5) * $hub_width / 2}]
+    lappend spare_clusters [list hub_south_$column {core_clk} $x [expr {$bank_y + 2}]]
+    lappend spare_clusters [list hub_north_$column {core_clk} $x [expr {$bank_y + $bank_height - 2}]]
+}
+lappend spare_clusters [list hub_lane {lane_clk} [expr {([lindex $region_span(hub) 0] + [lindex $region_span(hub) 1]) / 2}] $south_band_y]
+set east_logic_x [expr {([lindex $region_span(east_end) 0] + [lindex $region_span(east_end) 1] - $table_width) / 2}]
+lappend spare_clusters \
+    [list east_end_south {core_clk} [expr {[lindex $region_span(east_end) 1] - $table_width - 6}] $south_band_y] \
+    [list east_end_middle {core_clk} $east_logic_x $bank_middle_y] \
+    [list east_end_north {core_clk} $east_logic_x $north_band_y]
+
+# Largest distance, centre to centre and along x plus y, from any logic cell to the nearest
+# spare of each kind that serves its clock domain. Combinational spares serve either domain.
+set spare_distance_goal 45.0                    ;# um
+
 # ROUTING LAYERS
 set min_routing_layer M2
 set max_routing_layer M7

@@ -138,7 +138,7 @@ def build(work, sources, timeout):
 
 def main():
     parser = argparse.ArgumentParser(description="Scan shift simulation of every chain of a stitched netlist.")
-    parser.add_argument("--netlist", default=os.path.join(ROOT, "build/flow/3_3_repair.v"))
+    parser.add_argument("--netlist", default=os.path.join(ROOT, "build/flow/3_4_repair.v"))
     parser.add_argument("--work", default=os.path.join(ROOT, "build/scan_shift/placed"))
     parser.add_argument("--top", default="porphyry_fac")
     parser.add_argument("--seed", type=int, default=1)

@@ -65,7 +65,7 @@ def chain_results(output):
 
 def main():
     parser = argparse.ArgumentParser(description="Shows that the scan shift check fails on broken chains.")
-    parser.add_argument("--netlist", default=os.path.join(ROOT, "build/flow/3_3_repair.v"))
+    parser.add_argument("--netlist", default=os.path.join(ROOT, "build/flow/3_4_repair.v"))
     parser.add_argument("--work", default=os.path.join(ROOT, "build/scan_shift/selftest"))
     arguments = parser.parse_args()
 
