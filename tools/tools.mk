@@ -36,3 +36,8 @@ EQUIV_PREPARE = $(PYTHON) tools/eqcheck_job.py
 EQUIV_BUDGET_S ?= 3600
 export EQUIV_BUDGET_S
 EQUIV_RUN = cd $$(realpath $(FLOW_DIR))/$(1) && $(EQUIV_TOOL) --config job.yaml
+
+# VERSIONS OF THE BASE LAYERS
+# The tools that place every cell, for the base-layer digest of a release.
+TOOL_VERSIONS = { echo "synthesis: $$($(SYNTH_TOOL) --version 2>&1 | head -1)"; \
+  echo "router: $$($(ROUTER_TOOL) -version 2>&1 | head -1)"; }
