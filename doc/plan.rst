@@ -424,7 +424,7 @@ spares and a tie in 2.22 um2; one with a flop of each domain holds 16 in
 The clusters are placed after global placement and before timing repair, the
 clock tree and scan stitching, so all three see them. Each starts in rows of
 about 3 um around its centre and is legalized with the repair stage's cells.
-There are 33 clusters: 535 spares and 33 ties, 1.5% of the placed cells.
+There are 35 clusters: 568 spares and 35 ties, 1.6% of the placed cells.
 
 The spare area is budgeted from the room that the floorplan check leaves in
 release 1.1, at placement (utilization within 54% of the core, 109 um2 of
@@ -436,22 +436,25 @@ Region        Clusters                                  Area      Room placed /
 ============  ========================================  ========  =============
 West end      one over the trial SRAM                   2.2       220 / 220
 West cluster  five in the configuration band, one       30.3      846 / 673
-              under each pair (lane), pair channels 0
-              to 3 (both domains)
-Hub           four in the FFE, one at the lane clock     11.1      386 / 357
-              entry (lane)
-East cluster  four in the syndrome band, one under       25.5      742 / 552
-              each pair (lane), channels 5 to 7 (both
-              domains)
+              under each pair (lane), one in each pair
+              channel (both domains)
+Hub           four in the FFE, one at the lane clock     13.3      386 / 357
+              entry and one at the scan ports (lane)
+East cluster  four in the syndrome band, one under       28.1      742 / 552
+              each pair (lane), one in each pair
+              channel (both domains)
 East end      three, at the error locator and search     6.6       54 / 18
               controller
-Total         33                                        75.7      109 /
+Total         35                                        80.5      109 /
 ============  ========================================  ========  =============
 
 The configuration engine gets five clusters in 100 um; the east end, where
 the error locator and the search controller sit, has the least room and gets
-three, with the syndrome band's clusters next to it. Pair channel 4 is the
-fullest (42% against 13 to 37%) and gets none.
+three, with the syndrome band's clusters next to it. The first layouts had
+33 clusters, without pair channel 4 (the fullest, at 42% against 13 to 37%)
+and the scan ports. Cells beside that channel and the scan port buffers on
+the hub's north edge, which feed lane flops, then stood 45 to 76 um from a
+lane spare flop, so both got a cluster.
 
 The goal for the field is a largest distance of 45 um, along x plus y from
 cell centre to cell centre, from any logic cell to the nearest spare of each

@@ -134,8 +134,9 @@ set spare_tie_master TIELOx1
 set spare_vt R
 
 # Cluster centres {name domains x y}, in um. The configuration band gets five clusters, the
-# south bands one under each pair for the lane domain, the channels one each but pair 4's,
-# which is the fullest. The east end takes three, as its density is nearest the limit.
+# south bands one under each pair and the channels one each with a flop of either domain. The
+# hub's north edge holds the scan ports, whose buffers feed lane flops. The east end takes
+# three, as its density is nearest the limit.
 set south_band_y [expr {($core_margin + $bank_y) / 2}]
 set north_band_y [expr {([lindex $north_band 0] + [lindex $north_band 1]) / 2}]
 set bank_middle_y [expr {$bank_y + $bank_height / 2}]
@@ -154,16 +155,15 @@ for {set index 0} {$index < 4} {incr index} {
 }
 for {set pair 0} {$pair < 8} {incr pair} {
     lappend spare_clusters [list south_$pair {lane_clk} [pair_channel_x $pair] $south_band_y]
-    if {$pair != 4} {
-        lappend spare_clusters [list channel_$pair {core_clk lane_clk} [pair_channel_x $pair] $bank_middle_y]
-    }
+    lappend spare_clusters [list channel_$pair {core_clk lane_clk} [pair_channel_x $pair] $bank_middle_y]
 }
 foreach column {0 1} {
     set x [expr {[lindex $region_span(hub) 0] + ($column + 0.5) * $hub_width / 2}]
     lappend spare_clusters [list hub_south_$column {core_clk} $x [expr {$bank_y + 2}]]
     lappend spare_clusters [list hub_north_$column {core_clk} $x [expr {$bank_y + $bank_height - 2}]]
 }
-lappend spare_clusters [list hub_lane {lane_clk} [expr {([lindex $region_span(hub) 0] + [lindex $region_span(hub) 1]) / 2}] $south_band_y]
+set hub_middle_x [expr {([lindex $region_span(hub) 0] + [lindex $region_span(hub) 1]) / 2}]
+lappend spare_clusters [list hub_lane {lane_clk} $hub_middle_x $south_band_y] [list hub_scan {lane_clk} $hub_middle_x $north_band_y]
 set east_logic_x [expr {([lindex $region_span(east_end) 0] + [lindex $region_span(east_end) 1] - $table_width) / 2}]
 lappend spare_clusters \
     [list east_end_south {core_clk} [expr {[lindex $region_span(east_end) 1] - $table_width - 6}] $south_band_y] \
