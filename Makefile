@@ -11,12 +11,15 @@ include flow/views.mk
 include flow/liberty_check.mk
 include flow/integration.mk
 include scripts/signoff_own.mk
+include scripts/revision_ties/revision.mk
+include scripts/own_checks_2.mk
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TB_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 SIM_MODELS := sim/fakeregfile_128x64.sv sim/fakeram_256x64.sv sim/asap7_cells.sv
 
-.PHONY: all ci cases model-test unit-tests sim bench mutants early lock check-floorplan clean print-tool-commands
+.PHONY: all ci cases model-test unit-tests sim bench mutants early lock check-floorplan clean print-tool-commands \
+  spares-placed revision-ties-placed
 
 all: ci
 
@@ -69,9 +72,17 @@ check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --self-test
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
 
-four-state scan-shift: $(FLOW_DIR)/3_3_repair.v
+four-state scan-shift: $(FLOW_DIR)/3_4_repair.v
 
-ci: model-test unit-tests signoff-own-selftest bench bench-four-state mutants flow-ci equivalence early check-floorplan four-state scan-shift
+# The spare check and the revision ties on the placed layout, each with its self-test.
+spares-placed: place
+	$(MAKE) --no-print-directory check-spares check-spares-selftest SPARES_DEF=$(PLACED_DEF)
+
+revision-ties-placed: place
+	$(MAKE) --no-print-directory revision-ties revision-ties-selftest REVISION_NETLIST=$(FLOW_DIR)/3_4_repair.v
+
+ci: model-test unit-tests signoff-own-selftest bench bench-four-state mutants flow-ci equivalence early check-floorplan four-state scan-shift \
+  spares-placed revision-ties-placed
 
 clean:
 	rm -rf $(BUILD)/*

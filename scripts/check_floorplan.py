@@ -220,6 +220,7 @@ def check_layout(layout, settings, report, final=False):
     cell_area = 0.0
     macro_area = 0.0
     region_cells = {name: 0.0 for name in spans}
+    region_spares = {name: 0.0 for name in spans}
     for name, component in layout.components.items():
         if PHYSICAL_CELLS.match(component[0]):
             continue
@@ -233,6 +234,8 @@ def check_layout(layout, settings, report, final=False):
         for region, (west, east) in spans.items():
             if west <= centre < east:
                 region_cells[region] += area
+                if name.startswith("spare_"):
+                    region_spares[region] += area
     utilization = (cell_area + macro_area) / core_area
     limit = number(settings, "utilization")
     if final:
@@ -253,7 +256,8 @@ def check_layout(layout, settings, report, final=False):
             overlap = max(0.0, min(east, box[2]) - max(west, box[0]))
             free -= overlap * (box[3] - box[1])
         density = region_cells[region] / free
-        report.check(density <= density_limit, f"region {region}: density {100 * density:.1f}% (limit {100 * density_limit:.0f}%)")
+        report.check(density <= density_limit, f"region {region}: density {100 * density:.1f}% (limit {100 * density_limit:.0f}%), "
+                                               f"spare cells {region_spares[region]:.2f} um2")
 
     # PINS
     pins = {name: pin for name, pin in layout.pins.items() if name not in SUPPLY_PORTS}

@@ -5,7 +5,8 @@ PYTHON ?= /usr/bin/python3
 FINAL_NETLIST = $(FLOW_DIR)/final.v
 READ_LATENCY_DIR := build/read_latency
 READ_LATENCY_LOG := $(READ_LATENCY_DIR)/read_latency.log
-SIGNOFF_OWN_CHECKS := check-floorplan-final vt-share read-latency check-abstract liberty-check scan-shift-final four-state-final
+SIGNOFF_OWN_CHECKS := check-floorplan-final vt-share read-latency check-abstract liberty-check scan-shift-final four-state-final \
+  revision-ties-final check-spares check-abstract-release check-base-layers
 # Files named in KEEP_BUILT are taken as built and never remade, in these calls too, since make
 # does not hand its -o options down.
 KEEP_BUILT ?=
@@ -46,6 +47,9 @@ scan-shift-final: $(FINAL_NETLIST)
 four-state-final: $(FLOW_NETLIST) $(FINAL_NETLIST)
 	$(SIGNOFF_OWN_MAKE) four-state FOUR_STATE_NETLISTS="$(FLOW_NETLIST) $(FINAL_NETLIST)"
 
+revision-ties-final: $(FINAL_NETLIST)
+	$(SIGNOFF_OWN_MAKE) revision-ties REVISION_NETLIST=$(FINAL_NETLIST)
+
 # ALL
 signoff-own:
 	@failed=""; \
@@ -65,3 +69,5 @@ signoff-own-selftest:
 	$(PYTHON) scripts/compare_liberty.py --self-test
 	$(PYTHON) scripts/pin_map.py --self-test
 	$(PYTHON) scripts/scan_chains.py --self-test
+	$(PYTHON) scripts/base_layers.py --self-test
+	$(PYTHON) scripts/compare_worst_paths.py --self-test

@@ -1,0 +1,37 @@
+# SPARES, BASE LAYERS AND THE RELEASED ABSTRACT
+# Checks of the final layout added with release 2.0. The base-layer digest and the abstract of
+# release 1.1 are kept in views/.
+BASE_LAYERS = views/$(VIEW_CELL).base_layers
+BASE_LAYERS_DIR := build/base_layers
+BASE_LAYERS_VERSIONS = $(BASE_LAYERS_DIR)/versions.txt
+RELEASED_LEF = views/release_1.1/$(VIEW_CELL).lef
+SPARES_DEF ?= $(FINAL_DEF)
+
+.PHONY: check-spares base-layers check-base-layers check-abstract-release check-spares-selftest
+
+# SPARE FIELD
+check-spares: $(SPARES_DEF)
+	$(PYTHON) scripts/check_spares.py --def $(SPARES_DEF)
+
+# BASE LAYERS
+# The versions are taken afresh on every call, so a check shows the tools at hand beside those
+# stored with the digest.
+base-layers: $(FINAL_DEF)
+	@mkdir -p $(BASE_LAYERS_DIR)
+	@$(TOOL_VERSIONS) > $(BASE_LAYERS_VERSIONS)
+	$(PYTHON) scripts/base_layers.py write --def $(FINAL_DEF) --versions $(BASE_LAYERS_VERSIONS) --out $(BASE_LAYERS)
+
+check-base-layers: $(FINAL_DEF)
+	@mkdir -p $(BASE_LAYERS_DIR)
+	@$(TOOL_VERSIONS) > $(BASE_LAYERS_VERSIONS)
+	$(PYTHON) scripts/base_layers.py check --def $(FINAL_DEF) --digest $(BASE_LAYERS) --versions $(BASE_LAYERS_VERSIONS)
+
+# RELEASED ABSTRACT
+check-abstract-release: $(VIEWS_DIR)/$(VIEW_CELL).lef $(FINAL_DEF)
+	$(PYTHON) scripts/check_abstract.py --lef $(VIEWS_DIR)/$(VIEW_CELL).lef --def $(FINAL_DEF) --reference $(RELEASED_LEF)
+
+# SELF-TEST
+# The spare check's self-test cuts a cluster out of a layout with spares, so it needs one. It
+# does not ask make to build it. The other two checks test themselves in signoff-own-selftest.
+check-spares-selftest:
+	$(PYTHON) scripts/check_spares.py --self-test --def $(SPARES_DEF)

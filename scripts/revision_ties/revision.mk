@@ -1,0 +1,16 @@
+# REVISION TIES
+# Gate-level check that each ID version bit is read from its tie cell.
+PYTHON ?= /usr/bin/python3
+REVISION_NETLIST ?= build/flow/final.v
+REVISION_WORK := build/revision_ties
+
+.PHONY: revision-ties revision-ties-selftest
+
+revision-ties:
+	$(PYTHON) scripts/revision_ties/run.py --netlist $(REVISION_NETLIST) \
+	  --work $(REVISION_WORK)/$(basename $(notdir $(REVISION_NETLIST)))
+
+# A copy whose readers take the constants, the same copy with an open buffer on each tie, and a
+# missing netlist must each make the check fail, and the netlist itself must pass.
+revision-ties-selftest:
+	$(PYTHON) scripts/revision_ties/selftest.py --netlist $(REVISION_NETLIST) --work $(REVISION_WORK)/selftest
