@@ -77,6 +77,17 @@ built = "build/views/*.lib"
 committed = "views/*.sdc"
 built = "build/views/*.sdc"
 
+# GOALS OF RELEASE 2.0
+# Release 1.1 placed 35,381 cells in 5,244.6 um2. The spare field adds 568 cells and ties in
+# 75.7 um2, and hold buffers may come and go with the new placement.
+[[goal]]
+figure = "placed_cells"
+max = 36000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 5340
+
 # PLANTED FAULTS
 [[fault]]
 patch = "tests/cases/faults/ungated_cfg_in_ready.patch"
