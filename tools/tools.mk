@@ -39,5 +39,6 @@ EQUIV_RUN = cd $$(realpath $(FLOW_DIR))/$(1) && $(EQUIV_TOOL) --config job.yaml
 
 # VERSIONS OF THE BASE LAYERS
 # The tools that place every cell, for the base-layer digest of a release.
-TOOL_VERSIONS = { echo "synthesis: $$($(SYNTH_TOOL) --version 2>&1 | head -1)"; \
-  echo "router: $$($(ROUTER_TOOL) -version 2>&1 | head -1)"; }
+# The tools' own names are left out of the lines, which are kept outside this folder.
+TOOL_VERSIONS = { echo "synthesis: $$($(SYNTH_TOOL) --version 2>&1 | head -1 | sed 's/$(SYNTH_TOOL) *//')"; \
+  echo "router: $$($(ROUTER_TOOL) -version 2>&1 | head -1 | sed 's/ *$(ROUTER_TOOL)//')"; }
