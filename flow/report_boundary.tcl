@@ -31,8 +31,48 @@ proc sorted_ports {ports} {
     lsort -dictionary -index 0 [lmap port $ports { list [get_full_name $port] $port }]
 }
 
+# Gates beside a path with two inputs on one net, which the timer switches together. Each is
+# given with those pins and whether they share a product term of the cell's function (a sum
+# of products only). Where they do, the model writer gives the gate a faster output slew than
+# the timer, so the comparison has to know of it.
+proc joint_gates {end} {
+    set gates {}
+    set entry ""
+    foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "input"} {
+            set entry [get_property $pin lib_pin_name]
+            continue
+        }
+        if {$entry eq "" || [get_property $pin is_port]} continue
+        set cell [get_cells -of_objects $pin]
+        set nets [dict create]
+        foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+            set net [get_nets -of_objects $input]
+            if {$net ne ""} { dict lappend nets [get_full_name $net] [get_property $input lib_pin_name] }
+        }
+        set function [string map {" " ""} [get_property [get_property $pin liberty_port] function]]
+        dict for {net pins} $nets {
+            if {[llength $pins] < 2 || $entry in $pins} continue
+            set term apart
+            if {![regexp {\([^()]*\+} $function]} {
+                foreach product [split [string map {( "" ) ""} $function] +] {
+                    set names [split $product *]
+                    if {[llength [lmap name $pins { if {$name in $names} { set name } else continue }]] == [llength $pins]} {
+                        set term same
+                    }
+                }
+            }
+            lappend gates [list [get_full_name $cell] [get_property $cell ref_name] [join $pins ,] $term]
+        }
+        set entry ""
+    }
+    return $gates
+}
+
 proc check_records {port edge delay} {
     set found {}
+    set worst [dict create]
     set ends [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1]
     foreach end $ends {
         set points [get_property $end points]
@@ -55,7 +95,16 @@ proc check_records {port edge delay} {
         } else {
             set value [expr {$latency - $data + $library}]
         }
-        lappend found [list [expr {$delay eq "max" ? "setup" : "hold"}] $clock $edge $value $endpoint]
+        lappend found [list [expr {$delay eq "max" ? "setup" : "hold"}] $clock $edge $value $endpoint {}]
+        if {![dict exists $worst $clock] || $value > [lindex [dict get $worst $clock] 0]} {
+            dict set worst $clock [list $value [expr {[llength $found] - 1}] $end]
+        }
+    }
+
+    # The path ends are gone after the next search, so the gates are found here.
+    dict for {clock best} $worst {
+        lassign $best value position end
+        lset found $position 5 [joint_gates $end]
     }
     return $found
 }
@@ -93,16 +142,17 @@ foreach pair [sorted_ports [all_inputs]] {
             puts $report "bound $port [join [lrange $record 1 end]]"
             continue
         }
-        lassign $record check clock edge value endpoint
+        lassign $record check clock edge value endpoint gates
         set key [list $check $clock $edge]
         if {![dict exists $worst $key] || $value > [lindex [dict get $worst $key] 0]} {
-            dict set worst $key [list $value $endpoint]
+            dict set worst $key [list $value $endpoint $gates]
         }
     }
     foreach key [lsort [dict keys $worst]] {
         lassign $key check clock edge
-        lassign [dict get $worst $key] value endpoint
+        lassign [dict get $worst $key] value endpoint gates
         puts $report [format "%s %s %s %s %.2f %s" $check $port $clock $edge $value $endpoint]
+        foreach gate $gates { puts $report "joint $port $check $clock $edge [join $gate]" }
     }
 }
 

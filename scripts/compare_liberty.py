@@ -12,6 +12,7 @@ CELL = "porphyry_fac"
 CHECK_TOLERANCE = 0.02      # ps, both sides print two decimals
 DELAY_TOLERANCE = 1.0       # ps, linear lookup between load points of the model's tables
 PERIOD_TOLERANCE = 1.0      # ps
+JOINT_TOLERANCE = 0.25      # ps, about twice the largest seen (0.11 at ss)
 
 
 class CheckError(Exception):
@@ -192,7 +193,7 @@ def read_model(path):
 # OWN REPORT
 RECORDS = {
     "setup": 6, "hold": 6, "bound": 9, "unchecked": 2, "clock_to_output": 7,
-    "clock": 3, "latency": 5, "period": 3,
+    "clock": 3, "latency": 5, "period": 3, "joint": 9,
 }
 
 
@@ -200,7 +201,7 @@ def read_report(path, mode, corner):
     if not os.path.isfile(path):
         raise CheckError(f"{path}: no such report")
     report = {"checks": {}, "bounds": {}, "unchecked": set(), "outputs": {}, "clocks": {},
-              "latency": {}, "period": {}, "inputs": set()}
+              "latency": {}, "period": {}, "inputs": set(), "joint": {}}
     header = ended = None
     with open(path) as handle:
         lines = handle.read().split("\n")
@@ -237,6 +238,12 @@ def read_report(path, mode, corner):
                 _, port, delay, edge, limit, start, data, setup, endpoint = fields
                 report["bounds"][(port, edge)] = tuple(map(float, (limit, start, data, setup))) + (endpoint,)
                 report["inputs"].add(port)
+            elif kind == "joint":
+                _, port, check, clock, edge, instance, cell, pins, term = fields
+                key = (port, check, clock, edge)
+                if key not in report["checks"] or term not in ("same", "apart"):
+                    raise ValueError
+                report["joint"].setdefault(key, []).append((instance, cell, pins, term))
             elif kind == "unchecked":
                 report["unchecked"].add(fields[1])
             elif kind == "clock_to_output":
@@ -281,6 +288,8 @@ def read_constraints(path):
 CAUSES = {
     "equal": "model equals the block's own timing",
     "derate": "delay arcs are written without the block's derates; the level above applies its own",
+    "joint inputs": "gate with two inputs of one product term on a net beside the path; the model writer "
+                    "gives its output a faster slew than the timer, and the model asks more",
     "bound above": "reset bound (set_max_delay to the synchronizer) has no arc in the model; the level above carries it",
     "bound as check": "reset bound shown as a setup check on the clock, since the model writer leaves out exceptions with -to",
     "untimed": "no timed path in this mode (scan_en held at 0), and no arc in the model",
@@ -341,8 +350,15 @@ def compare(mode, corner, pins, report, constraints):
                 key = (port, check, arc["related"], edge)
                 if key in report["checks"]:
                     own, endpoint = report["checks"][key]
-                    cause = "equal" if abs(own - model) <= CHECK_TOLERANCE else "mismatch"
-                    add(port, f"{check} {edge} {arc['related']}", model, own, cause, endpoint)
+                    shared = [gate for gate in report["joint"].get(key, []) if gate[3] == "same"]
+                    note = " ".join([endpoint] + [f"{gate[0]} ({gate[1]} {gate[2]})" for gate in shared])
+                    if abs(own - model) <= CHECK_TOLERANCE:
+                        cause = "equal"
+                    elif shared and 0 < model - own <= JOINT_TOLERANCE:
+                        cause = "joint inputs"
+                    else:
+                        cause = "mismatch"
+                    add(port, f"{check} {edge} {arc['related']}", model, own, cause, note)
                 elif check == "setup" and (port, edge) in report["bounds"]:
                     limit, start, data, setup, endpoint = report["bounds"][(port, edge)]
                     add(port, f"{check} {edge} {arc['related']}", model, None, "bound as check",
@@ -552,6 +568,37 @@ def self_test(case_dir):
                                                                       text, flags=re.M))
         outcome = attempt(folder, folder)
         results.append(("arc off by 5 ps", "mismatch" in outcome, outcome))
+
+        # Hold arc of cfg_in_valid asked 0.11 ps more by the model, beside a gate with joint inputs
+        def joint(shift, term):
+            def edit(text):
+                text = re.sub(r"^(hold cfg_in_valid core_clk rise) (\S+) (\S+)$",
+                              lambda match: f"{match.group(1)} {float(match.group(2)) + shift:.2f} {match.group(3)}\n"
+                                            f"joint cfg_in_valid hold core_clk rise u_config._3289_ "
+                                            f"AO32x1_ASAP7_75t_R A2,A3 {term}",
+                              text, flags=re.M)
+                return text
+            return edit
+        folder = variant("joint_same", edit_report=joint(-0.11, "same"))
+        outcome = attempt(folder, folder)
+        results.append(("joint inputs of one term, model 0.11 ps above", outcome == "pass", outcome))
+
+        folder = variant("joint_apart", edit_report=joint(-0.11, "apart"))
+        outcome = attempt(folder, folder)
+        results.append(("joint inputs of two terms, model 0.11 ps above", "mismatch" in outcome, outcome))
+
+        folder = variant("joint_below", edit_report=joint(0.11, "same"))
+        outcome = attempt(folder, folder)
+        results.append(("joint inputs of one term, model 0.11 ps below", "mismatch" in outcome, outcome))
+
+        folder = variant("joint_far", edit_report=joint(-0.40, "same"))
+        outcome = attempt(folder, folder)
+        results.append(("joint inputs of one term, model 0.40 ps above", "mismatch" in outcome, outcome))
+
+        folder = variant("joint_unmatched", edit_report=lambda text: text.replace(
+            "unchecked scan_en\n", "unchecked scan_en\njoint scan_en hold core_clk rise u_config._3289_ AO32x1_ASAP7_75t_R A2,A3 same\n"))
+        outcome = attempt(folder, folder)
+        results.append(("joint record without its check", "unparsed line" in outcome, outcome))
 
     for name, passed, outcome in results:
         print(f"{'PASS' if passed else 'FAIL'}  {name}: {outcome}")
