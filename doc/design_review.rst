@@ -10,7 +10,9 @@ repository that covers it. A second reading of the plan added rows C1 to C5,
 the change of the region shares at RTL freeze added R9, and a reading of the
 constraints, flow, views and run records of the first full pass added F1 to
 F4, and the cases that ECO 1 touches (no setting after a search without a
-clean trial, version 2 in the ID register) added E1 to E6.
+clean trial, version 2 in the ID register) added E1 to E6. A reading of the
+plan for release 2.0 (spare field, revision cells, same outline and pins)
+added S1 to S4, and the layouts of release 2.0 added W1 to W4.
 
 Runs of the top-level testbench are named by their plusargs (``test=NAME``).
 
@@ -220,7 +222,7 @@ Runs of the top-level testbench are named by their plusargs (``test=NAME``).
        setting is taken, checks that no setting appears during or after A,
        compares ``set_data`` and ``set_lane`` in every cycle from A's end to
        the transfer, and expects BUSY for a third search while B's setting
-       waits. Planted fault ``eco1_valid_ungated`` (the 1.0 load) fails the
+       waits. Planted fault ``valid_ungated`` (the 1.0 load) fails the
        bench.
    * - E4
      - A core reset is asserted in the cycle that writes the last result.
@@ -252,3 +254,88 @@ Runs of the top-level testbench are named by their plusargs (``test=NAME``).
      - Every run reads ID after power-up and expects version 2, and
        ``test=noclean`` reads it again after a core reset. Release 1.0 fails
        at the first read.
+   * - S1
+     - After release 2.0, a tool update makes a rebuild place cells
+       elsewhere. A metal-only ECO finds its spares by name, and the frozen
+       ``base_layers`` check compares it with a start that is the same
+       rebuild, so it passes, while the metal fits base layers that were
+       never made.
+     - high
+     - The release commits a digest of the base layers (master, place and
+       orientation of every instance, taps, fill and spares) with the
+       versions of the tools that placed them. ``make signoff`` fails when a
+       rebuild differs, and the ECO method starts only from a matching one.
+     - ``check-base-layers`` in the own sign-off, against
+       ``views/porphyry_fac.base_layers``. Its self-test fails on a copy with
+       one cell moved a site.
+   * - S2
+     - The revision tie cells are kept, but synthesis passes their constants
+       into the ID logic, so the ties drive nothing and every run still reads
+       version 2. The fault shows only when a metal-only ECO moves a tie.
+     - high
+     - Synthesis keeps the tie nets as well as the cells, and the spare stage
+       keeps both through repair.
+     - ``revision-ties`` on the final netlist forces each used tie to the
+       other value and reads the ID, which must change in exactly that bit.
+       It fails on a copy whose readers take the constants. See W3.
+   * - S3
+     - The floorplan check holds the placed layout to 54% and each region to
+       50%, and the east end stood at 47.8% placed and 49.3% final. Spares of
+       the densest share in the east end fail, and the outline is frozen.
+     - medium
+     - The spare area is budgeted region by region from the room that the
+       check leaves. The east end gets three clusters (6.6 um2), the syndrome
+       band's clusters stand next to it, and the distance goal still holds.
+     - The floorplan check prints the spare area of each region, and the
+       spare check reports counts, areas and largest distances (plan, Spare
+       field).
+   * - S4
+     - Release 2.0's Liberty differs from 1.1's, so keeping the views copies
+       the LEF too, and the rebuilt check then compares 2.0 with 2.0. A moved
+       pin passes.
+     - low
+     - The abstract check compares the built LEF with release 1.1's, kept in
+       ``views/release_1.1``, header line aside.
+     - ``check-abstract-release``. The abstract check's self-test fails on a
+       LEF with one pin moved.
+   * - W1
+     - The first layouts with spares put the east end at 50.2 to 51.1%
+       against its 50% limit. Its hold buffers had doubled against release
+       1.1: up to four at each data pin of the result SRAM, whose clock the
+       repair stages estimated up to 30 ps later than the extracted layout
+       gave, and many on scan paths that stepped between clock gates' branches
+       with up to 30 ps of skew.
+     - high
+     - The chains keep each clock gate's flops together, and the result SRAM
+       takes its clock beside the clock gate of its write data registers, so
+       it runs ahead of them. The east end came to 48.8%, and its hold
+       buffers fell from 657 to 124 (307 in release 1.1), the block's from
+       4,771 to 3,602 (4,179).
+     - ``check-floorplan-final`` in the own sign-off; runs/ record 014.
+   * - W2
+     - Each spare cluster's tie cell and its output net had one name, which
+       the sign-off's netlist reader refused, so the logic, crossing, power
+       and gate-level checks could not run.
+     - medium
+     - The tie net is named ``spare_<cluster>_low``.
+     - Sign-off ``structure``, ``rtl``, ``gatesim`` on the final netlist.
+   * - W3
+     - S2's fault does not appear with our synthesis: a run that keeps only
+       the tie cells gives ties that still drive the ID logic, and passes the
+       revision run. The net keep itself matched nothing until it searched the
+       hierarchy, and the first netlists came out the same either way.
+     - low
+     - The nets are kept by a hierarchical match. The revision run's failing
+       case is a netlist copy with the constants at the readers, the form
+       that S2 describes.
+     - ``revision-ties-selftest``; runs/ record 014.
+   * - W4
+     - The first cluster plan left pair channel 4 and the scan ports without
+       a cluster. Cells beside that channel, and the scan port buffers on the
+       hub's north edge, which feed lane flops, stood 45 to 76 um from a lane
+       spare flop against the goal of 45 um.
+     - medium
+     - Clusters in channel 4 (both domains) and at the scan ports (lane). A
+       scan output counts in the core domain, where every chain ends.
+     - ``check-spares`` in the own sign-off and on the placed layout in CI.
+

@@ -16,6 +16,31 @@ prints them into ``build/integration/`` from the LEF abstract and the final
 layout (pin map and supplies, scan chains, and clock insertion delays at SS,
 TT and FF).
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the block with the function of release 1.1,
+at the same outline, pins, supplies and macro places. For the cluster it
+changes the following.
+
+* The function and the ID register are those of release 1.1 (version 2).
+* The LEF abstract equals that of release 1.1 but for its header line. Every
+  pin keeps its place, layer and order, and M8 holds the same six supply
+  straps.
+* The Liberty models and the resolved SDC are those of the new layout, kept
+  in ``views/``. The clock insertion delays and the port registers' spread
+  in the Clocks section below are those of 2.0; the cluster balances each
+  clock to the new flop mean (224.2 ps on ``core_clk`` and 175.0 ps on
+  ``lane_clk`` at SS, against 231.1 and 173.7 ps in release 1.0).
+* The scan chains hold 43 spare flops more and keep each clock gate's flops
+  together, so their lengths and inversions change (section Scan). The
+  chains still start on ``lane_clk`` and pass one lockup latch.
+* The block holds 568 spare cells in 35 clusters, and the ID version bits
+  come from tie cells, so later fixes can be made in metal alone. A later
+  release made that way keeps this abstract and the base layers of 2.0. The
+  spare cells and their ties take 80.5 um2 and draw leakage only.
+* Power and static drop are those of the sign-off run in the README.
+
 Release 1.1
 -----------
 
@@ -28,7 +53,8 @@ routed layout. For the cluster it changes the following.
   once. Searches with a clean trial send their setting as before.
 * The ID register reads version 2 in bits 15:8 (release 1.0 reads 1), so the
   host can tell the two releases apart.
-* The views of 1.1 are built from the ECO layout and kept in ``views/eco1/``.
+* The views of 1.1 were built from the ECO layout and kept in ``views/eco1/``
+  of commit 672cc19; its abstract stays in ``views/release_1.1/``.
   The pins, the outline, the supplies, the clock trees and the scan chains
   are those of release 1.0. The LEF abstract differs from that of 1.0 only
   in its header line. The Liberty models differ where the new cells sit,
@@ -38,7 +64,7 @@ routed layout. For the cluster it changes the following.
   again on the new extraction.
 
 The figures in the rest of this note are those of release 1.0, and hold for
-1.1 as well unless stated.
+1.1 and 2.0 as well unless stated.
 
 Pins
 ----
@@ -110,24 +136,27 @@ one sink with the block's mean insertion delay to its flops, because every
 port budget counts from that mean. The table gives the insertion delay from
 each clock port, midway between early and late arrival (the 5% derates widen
 it by about 5% on each side), in the ``func`` mode on the extracted wires.
-``core_clk`` reaches 5,326 flops and 18 SRAM clock pins (16 bank read clocks
-and the two tables), ``lane_clk`` 1,113 flops and the 16 bank write clocks.
+``core_clk`` reaches 5,351 flops and 18 SRAM clock pins (16 bank read clocks
+and the two tables), ``lane_clk`` 1,131 flops and the 16 bank write clocks.
+The figures are those of release 2.0.
 
 ==========  ======  =========================  =========================
 Clock       Corner  Flops (ps)                 SRAM clock pins (ps)
 ==========  ======  =========================  =========================
-core_clk    SS      231.1 (220.6 to 251.6)     246.7 (235.0 to 253.9)
-core_clk    TT      171.0 (160.6 to 190.0)     182.2 (172.0 to 188.5)
-core_clk    FF      137.0 (125.8 to 156.1)     145.7 (136.7 to 153.5)
-lane_clk    SS      173.7 (167.6 to 178.4)     191.4 (186.8 to 195.5)
-lane_clk    TT      128.1 (121.2 to 133.2)     142.0 (139.2 to 145.9)
-lane_clk    FF      102.3 (94.5 to 107.9)      114.1 (110.7 to 118.2)
+core_clk    SS      224.2 (208.7 to 238.4)     229.5 (183.7 to 239.6)
+core_clk    TT      165.1 (152.6 to 176.1)     167.7 (135.5 to 174.8)
+core_clk    FF      131.8 (120.5 to 141.7)     132.5 (108.4 to 138.4)
+lane_clk    SS      175.0 (168.3 to 184.0)     193.1 (189.5 to 199.6)
+lane_clk    TT      129.4 (123.3 to 137.0)     143.1 (140.5 to 148.6)
+lane_clk    FF      103.9 (97.2 to 110.6)      114.9 (111.5 to 120.0)
 ==========  ======  =========================  =========================
 
 Figures are the mean, with the least and the most in parentheses. The bank
-SRAMs are clocked through clock gates of their own and the two tables through
-leaf buffers of their own, so their clock pins arrive 8.7 to 17.7 ps after
-the flop mean.
+SRAMs are clocked through clock gates of their own, so their clock pins
+arrive after the flop mean. The result table's clock is taken beside the
+clock gate of its write data registers and arrives up to 40 ps before the
+flop mean; the trial table's hangs beside a leaf. Release 1.0 had a flop mean
+of 231.1 ps on ``core_clk`` and 173.7 ps on ``lane_clk`` at SS.
 
 The port registers are the flops that a port feeds or that feed a port.
 Sign-off times the port paths to these registers, so their spread around the
@@ -136,19 +165,19 @@ flop mean is already inside the budgets:
 ==========  ======  =========  ==========  ======================
 Clock       Corner  Registers  Skew (ps)   Farthest from mean (ps)
 ==========  ======  =========  ==========  ======================
-core_clk    SS      160        25.6        15.1
-core_clk    TT      160        20.9        11.8
-core_clk    FF      160        19.9        10.2
-lane_clk    SS      523        10.8        6.1
-lane_clk    TT      523        11.4        6.9
-lane_clk    FF      523        11.9        7.9
+core_clk    SS      161        25.0        15.3
+core_clk    TT      161        20.8        11.2
+core_clk    FF      161        19.0        9.9
+lane_clk    SS      526        11.6        6.7
+lane_clk    TT      526        10.8        6.2
+lane_clk    FF      526        11.6        6.7
 ==========  ======  =========  ==========  ======================
 
 The widest spread on ``core_clk`` is at the last flops of the scan chains,
-which drive ``scan_out`` (222.8 to 246.2 ps at SS). The setting and
-configuration registers alone span 220.6 to 233.5 ps at SS. One clock gate
-also ends a port path (``cfg_out_ready`` reaches the load enable of the
-response output), with its clock pin at 181.3 ps at SS.
+which drive ``scan_out`` (212.0 to 233.9 ps at SS in release 2.0). The
+setting and configuration registers span 208.9 to 226.7 ps at SS. One clock
+gate also ends a port path (``cfg_out_ready`` reaches the load enable of the
+response output), with its clock pin at 168.4 ps at SS.
 
 In scan shift the tester drives both clock ports from one 10 ns clock.
 Sign-off times that mode with the clock reaching both ports at the same
@@ -406,32 +435,34 @@ readback and configuration go on.
 Scan
 ----
 
-The block has 16 scan chains of 402 or 403 flops, 6,439 flops in all, from
-``scan_in[k]`` to ``scan_out[k]``. Each chain starts with its ``lane_clk``
+The block has 16 scan chains of 405 or 406 flops, 6,482 flops in all (the
+6,439 of the RTL and 43 spare flops), from ``scan_in[k]`` to ``scan_out[k]``.
+Each chain starts with its ``lane_clk``
 flops, passes one lockup latch (``scan_lockup_k``) on ``lane_clk``, and ends
 with its ``core_clk`` flops. The latch is open while ``lane_clk`` is low, so
 the first core flop takes the bit half a tester cycle after the last lane flop
-launches it. Chains 0 to 6 deliver the inverse of what they were given.
+launches it. Chains 2 to 15 deliver the inverse of what they were given. The
+flops behind one clock gate follow each other in a chain.
 
 =====  =====  ========  ========  ===============  =======
 Chain  Flops  lane_clk  core_clk  Flops at x (um)  Inverts
 =====  =====  ========  ========  ===============  =======
-0      403    70        333       23.3 to 81.9     yes
-1      403    70        333       35.0 to 104.9    yes
-2      403    70        333       50.7 to 125.0    yes
-3      403    70        333       55.0 to 146.3    yes
-4      403    70        333       75.1 to 154.9    yes
-5      403    70        333       85.0 to 169.8    yes
-6      403    70        333       100.2 to 180.8   yes
-7      402    70        332       110.2 to 195.1   no
-8      402    70        332       131.9 to 215.0   no
-9      402    69        333       210.8 to 240.0   no
-10     402    69        333       221.6 to 270.0   no
-11     402    69        333       235.7 to 304.8   no
-12     402    69        333       247.6 to 310.0   no
-13     402    69        333       260.9 to 319.2   no
-14     402    69        333       270.1 to 330.7   no
-15     402    69        333       285.2 to 345.3   no
+0      406    71        335       12.5 to 95.3     no
+1      406    71        335       26.6 to 104.9    no
+2      405    71        334       51.9 to 123.2    yes
+3      405    71        334       49.4 to 141.5    yes
+4      405    71        334       74.1 to 155.1    yes
+5      405    71        334       77.0 to 169.9    yes
+6      405    71        334       100.1 to 186.8   yes
+7      405    71        334       102.5 to 195.0   yes
+8      405    71        334       131.6 to 223.9   yes
+9      405    71        334       204.6 to 279.9   yes
+10     405    71        334       210.8 to 297.1   yes
+11     405    70        335       227.3 to 306.4   yes
+12     405    70        335       240.6 to 313.7   yes
+13     405    70        335       255.7 to 320.8   yes
+14     405    70        335       260.9 to 337.2   yes
+15     405    70        335       277.2 to 343.7   yes
 =====  =====  ========  ========  ===============  =======
 
 In shift ``scan_en`` is timed like every core input, with 3.0 ns of the 10 ns

@@ -290,8 +290,8 @@ Bits     Field               Meaning
 31:24    trial_index         trial last fetched, ``N - 1`` after a search of ``N``, 0 after reset
 =======  ==================  ================================================================
 
-Release 1.0 reads version 1 in the ID register, and release 1.1 reads version
-2. ``search_done`` and ``no_clean_trial`` change at the edge that writes the
+Release 1.0 reads version 1 in the ID register, and releases 1.1 and 2.0 read
+version 2. Release 2.0 has the function of release 1.1. ``search_done`` and ``no_clean_trial`` change at the edge that writes the
 last result, and ``setting_pending`` rises at that edge only after a search
 with a clean trial, so a STATUS read whose header is sent in the first cycle
 after a search ends sees all three together.

@@ -375,12 +375,13 @@ their nets. The new cells stand in fill sites next to the cells that they
 connect. Only the nets whose pins changed are routed again, and the fill
 of the row gaps that the new cells take is written again.
 
-The RTL and testbench changes (the top-level bench and the four-state reset
-bench) are patches in ``eco/``, which make applies to a copy of the frozen
-sources. The model and its cases needed no change. The layout change is the
-script stage ``eco/eco1.tcl`` on the routed database of release 1.0. Its own
-sign-off configuration holds the same limits, a frozen table against release
-1.0, and the ECO's own targets.
+In release 1.1 the RTL and testbench changes (the top-level bench and the
+four-state reset bench) were patches in ``eco/``, which make applied to a copy
+of the frozen sources, and the layout change was the script stage
+``eco/eco1.tcl`` on the routed database of release 1.0, with its own sign-off
+configuration. The model and its cases needed no change. Release 2.0 carries
+the changes in the RTL and the benches. The patches, the stage and the
+configuration stay in commit 672cc19, from which release 1.1 rebuilds.
 
 Release 2.0
 -----------

@@ -155,6 +155,11 @@ packet parser and responder, the registers, the core side of the capture
 handshake (the ``arm_request`` register, the ``capture_done`` synchronizer, the
 eight-cycle minimum low time, the capture state and lane) and the interlocks.
 
+* The version bits of the ID register (bits 15:8) come from
+  ``revision_id``, which has a tie cell of each value for every bit and
+  connects the one that its ``VERSION`` parameter names. Synthesis and the
+  layout flow keep both cells and their nets, so a metal-only change can move
+  a bit to the other tie.
 * ``cfg_in_data`` and ``cfg_in_valid`` enter an input register, followed by a
   two-entry skid buffer, so ``cfg_in_ready`` can come from a register.
   ``cfg_in_ready`` and ``cfg_out_valid`` are registers gated by
