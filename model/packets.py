@@ -48,7 +48,7 @@ def trial_write(address, trial_words):
 
 
 def id_register(parallel=8):
-    return 0x5046 << 16 | 1 << 8 | parallel
+    return 0x5046 << 16 | 2 << 8 | parallel
 
 
 def status_register(armed=False, complete=False, lane=0, busy=False, done=False,

@@ -17,7 +17,7 @@ def test_trial_write_sends_low_half_first():
 
 
 def test_id_register():
-    assert packets.id_register(8) == 0x5046_0108
+    assert packets.id_register(8) == 0x5046_0208
 
 
 def test_header_checks():

@@ -728,18 +728,19 @@ module control_tb;
     foreach (words[entry]) begin
       check(words[entry] === result_word(entry, program_counts[entry]), $sformatf("result entry %0d reads %h", entry, words[entry]));
     end
+    // A search without a clean trial sends no setting.
     waited = 0;
     while (set_queue.size() == 0 && waited < 2000) begin
       @(posedge core_clk);
       waited++;
     end
-    check(set_queue.size() == 1, $sformatf("%0d settings sent", set_queue.size()));
+    check(set_queue.size() == !no_clean, $sformatf("%0d settings sent, no_clean_trial %0b", set_queue.size(), no_clean));
     if (set_queue.size() > 0) begin
       check(set_queue[0][63:0] === received_words[best], $sformatf("set_data %h, expected %h", set_queue[0][63:0], received_words[best]));
       check(int'(set_queue[0][66:64]) == lane, "set_lane");
     end
     wait_cycles(5);
-    check(set_queue.size() == 1, "setting repeated");
+    check(set_queue.size() == !no_clean, "setting repeated");
     set_queue.delete();
   endtask
 

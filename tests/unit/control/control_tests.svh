@@ -33,7 +33,7 @@
     logic [31:0] value;
     begin_test("reset values and registers");
     read_register(int'(REG_ID), value);
-    check(value === 32'h5046_0108, $sformatf("ID %h", value));
+    check(value === 32'h5046_0208, $sformatf("ID %h", value));
     read_register(int'(REG_STATUS), value);
     check(value === 32'd0, $sformatf("STATUS after reset %h", value));
     read_register(int'(REG_SEARCH_CYCLES), value);
@@ -66,7 +66,7 @@
     send(header(OP_REG_READ, 0, 0));
     expect_word(response(header(OP_TRIAL_WRITE, 0, 4) | 32'h0001_0000, STATUS_BAD_HEADER), "bad trial write");
     expect_word(response(header(OP_REG_READ, 0, 0), STATUS_OK), "payload parsed as header");
-    expect_word(32'h5046_0108, "ID after bad trial write");
+    expect_word(32'h5046_0208, "ID after bad trial write");
     check_status_fields('1, 32'd0, "status after malformed headers");
     end_test();
   endtask
@@ -78,7 +78,7 @@
     command(header(OP_REG_READ, 0, 16'h0100), STATUS_BAD_RANGE);
     command(header(OP_REG_READ, 0, 16'hFFFF), STATUS_BAD_RANGE);
     read_register(int'(REG_ID), value);
-    check(value === 32'h5046_0108, "ID after range errors");
+    check(value === 32'h5046_0208, "ID after range errors");
     end_test();
   endtask
 
@@ -107,7 +107,7 @@
     end
     write_trials(16'hFFFF, words, STATUS_BAD_RANGE);
     command(header(OP_REG_READ, 0, 0), STATUS_OK);
-    expect_word(32'h5046_0108, "ID after refused writes");
+    expect_word(32'h5046_0208, "ID after refused writes");
     check(saved == trial_mirror, "refused trial write changed the table");
     check_table(OP_TRIAL_READ, 0, 256);
 
@@ -128,7 +128,7 @@
     expect_word(response(header(OP_REG_READ, 0, 1), STATUS_OK), "status header");
     expect_word(32'd0, "status");
     expect_word(response(header(OP_REG_READ, 0, 0), STATUS_OK), "extra word as header");
-    expect_word(32'h5046_0108, "ID");
+    expect_word(32'h5046_0208, "ID");
     send(header(OP_REG_READ, 0, 2));
     send(32'h1234_5678);
     expect_word(response(header(OP_REG_READ, 0, 2), STATUS_OK), "cycles header");
@@ -499,7 +499,7 @@
     core_reset(4);
     out_ready_percent = 70;
     read_register(int'(REG_ID), value);
-    check(value === 32'h5046_0108, "ID after reset in a response");
+    check(value === 32'h5046_0208, "ID after reset in a response");
 
     // Reset while a word waits on the input.
     in_gap_percent = 0;
@@ -540,7 +540,8 @@
     program_random(10, 20);
     run_search(10, 2, -1);
 
-    // Reset while a setting waits for the host.
+    // Reset while a setting waits for the host. Every trial is clean, so the search sends one.
+    program_random(10, 0);
     set_ready_percent = 0;
     command(header(OP_SEARCH_START, 9, 0), STATUS_OK);
     wait_search_done(value);
@@ -644,7 +645,7 @@
             send(head);
             expected.push_back(response(head, STATUS_OK));
             if (head[15:0] == 16'd0) begin
-              expected.push_back(32'h5046_0108);
+              expected.push_back(32'h5046_0208);
             end
             else if (head[15:0] == 16'd1) begin
               expected.push_back(status_now);
