@@ -12,7 +12,8 @@ constraints, flow, views and run records of the first full pass added F1 to
 F4, and the cases that ECO 1 touches (no setting after a search without a
 clean trial, version 2 in the ID register) added E1 to E6. A reading of the
 plan for release 2.0 (spare field, revision cells, same outline and pins)
-added S1 to S4, and the layouts of release 2.0 added W1 to W4.
+added S1 to S4, and the layouts of release 2.0 and their checks added W1 to
+W6.
 
 Runs of the top-level testbench are named by their plusargs (``test=NAME``).
 
@@ -338,4 +339,27 @@ Runs of the top-level testbench are named by their plusargs (``test=NAME``).
      - Clusters in channel 4 (both domains) and at the scan ports (lane). A
        scan output counts in the core domain, where every chain ends.
      - ``check-spares`` in the own sign-off and on the placed layout in CI.
+   * - W5
+     - The own Liberty check failed on one arc of release 2.0: the model asks
+       0.11 ps more hold of ``cfg_out_ready`` at SS than the block's own
+       timing. On that path an AO32 has two inputs of one product term on one
+       net, and the model writer gives its output a faster slew than the
+       timer does with its rule for inputs that switch together.
+     - low
+     - The boundary report names such gates on each worst check path, and the
+       comparison takes a model that asks at most 0.25 ps more there as a
+       known cause. A smaller model value, or pins in different terms, stays a
+       mismatch.
+     - ``liberty-check``; its self-test has a case for each side of the rule.
+       Runs/ record 015.
+   * - W6
+     - The control unit bench still built without ``revision_id``, expected ID
+       version 1 and a setting after every search, and the model's ID
+       register read version 1, since ECO 1 patched only the top-level and
+       four-state benches. The first CI run of the folded RTL failed there.
+     - medium
+     - The unit bench and the model follow release 1.1: version 2, no setting
+       after a search without a clean trial, and a search of clean trials
+       where the reset test needs a waiting setting.
+     - ``unit-tests`` and ``model-test`` in CI.
 

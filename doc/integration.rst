@@ -39,7 +39,10 @@ changes the following.
   come from tie cells, so later fixes can be made in metal alone. A later
   release made that way keeps this abstract and the base layers of 2.0. The
   spare cells and their ties take 80.5 um2 and draw leakage only.
-* Power and static drop are those of the sign-off run in the README.
+* In scan shift ``lane_clk`` may reach its port at most 32 ps after
+  ``core_clk`` at FF, against 68 ps in release 1.0 (section Clocks).
+* Power is 59.7 mW on the bench workload with the stated macro powers, and
+  the static drop 1.03% (7.2 mV), against 59.5 mW and 1.15% in release 1.0.
 
 Release 1.1
 -----------
@@ -183,19 +186,23 @@ In scan shift the tester drives both clock ports from one 10 ns clock.
 Sign-off times that mode with the clock reaching both ports at the same
 instant, so the cluster must deliver it to ``core_clk`` and ``lane_clk`` with
 matched delay. The least hold slack between the two clocks in ``shift`` bounds
-the skew that the ports may take (``make routed-timing`` on the layout of run
-15, 8 ps of hold uncertainty included). Setup between them has at least
-4.8 ns.
+the skew that the ports may take (``make routed-timing`` on the layout of
+release 2.0, 8 ps of hold uncertainty included; release 1.0 in parentheses).
+Setup between them has at least 4.7 ns.
 
-============================================  =======  =======  =======
-Port skew in shift, least hold slack (ps)     SS       TT       FF
-============================================  =======  =======  =======
-``core_clk`` later than ``lane_clk`` by       112.3    65.8     37.5
-``lane_clk`` later than ``core_clk`` by       154.3    101.6    68.2
-============================================  =======  =======  =======
+============================================  ==============  =============  =============
+Port skew in shift, least hold slack (ps)     SS              TT             FF
+============================================  ==============  =============  =============
+``core_clk`` later than ``lane_clk`` by       93.1 (112.3)    55.5 (65.8)    34.4 (37.5)
+``lane_clk`` later than ``core_clk`` by       69.0 (154.3)    46.6 (101.6)   32.5 (68.2)
+============================================  ==============  =============  =============
 
-At the fast corner ``core_clk`` may therefore reach its port at most 37 ps
-after ``lane_clk``, and ``lane_clk`` at most 68 ps after ``core_clk``.
+At the fast corner ``core_clk`` may therefore reach its port at most 34 ps
+after ``lane_clk``, and ``lane_clk`` at most 32 ps after ``core_clk``, half
+of what release 1.0 allowed. In 2.0 the second bound is set by ``scan_en``,
+timed against ``core_clk``, at the SE pin of the spare lane flop beside the
+scan ports (32.5 ps at FF); the capture request synchronizer, which set it
+in 1.0, comes next at 52.4 ps.
 
 Timing at the boundary
 ----------------------

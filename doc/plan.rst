@@ -465,6 +465,13 @@ against the placed cells of release 1.1, where the largest distance came to
 room for legalization. The spare check reports the count of each kind by
 region and domain, the area by region and the largest distance of each kind.
 
+In the final layout of release 2.0 (runs 26 and 27) every cluster is
+complete and every spare sits within 2.5 um of its cluster's centre. The
+largest distance from a logic cell to a spare of each combinational kind is
+28.4 to 30.3 um, to a core flop 37.8 um and to a lane flop 41.6 um, against
+the goal of 45 um. The east end stands at 48.8% with its 6.7 um2 of spares,
+and utilization at placement at 53.8% against 54%.
+
 Revision cells
 ~~~~~~~~~~~~~~
 

@@ -161,6 +161,76 @@ estimates.
      - 0
      - 5,244.6 cells (4 added)
      - `Release 1.1 <013-release-1.1.rst>`_
+   * - 19
+     - 4c2e1eb and the spare stage
+     - final layout, 33 clusters
+     - +39.6 (SS, extracted)
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - east end 51.1% FAIL
+     - `Spare field <014-spare-field.rst>`_
+   * - 20 to 21
+     - same, table SRAM clock changes
+     - final layout
+     - not timed
+     - n/a
+     - not timed
+     - 0
+     - 0
+     - east end 50.9%, 50.2% FAIL
+     - `Spare field <014-spare-field.rst>`_
+   * - 22
+     - same, scan order by clock gate
+     - final layout, equivalence
+     - +59.0 (SS, extracted)
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0
+     - east end 48.7%
+     - `Spare field <014-spare-field.rst>`_
+   * - 23 to 24
+     - 19acdb7, revision nets kept
+     - final layout
+     - not timed
+     - n/a
+     - not timed
+     - 0
+     - 0
+     - east end 49.9%, 50.7% FAIL
+     - `Spare field <014-spare-field.rst>`_
+   * - 25
+     - 9ef98f9
+     - final layout, sign-off of 22 checks
+     - +35.9 (SS, extracted)
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 5,263.3 cells, east end 49.1%
+     - `Spare field <014-spare-field.rst>`_
+   * - 26
+     - d204c12, Liberty check of 0b4a666
+     - whole sign-off, recorded
+     - +63.0 / +409.5 (SS, extracted)
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 5,280.6 cells, east end 48.8%
+     - `Release 2.0 <015-release-2.0.rst>`_
+   * - 27
+     - 32801c5
+     - clean rebuild, whole sign-off, release
+     - +63.0 (SS, extracted)
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 5,280.6 cells
+     - `Release 2.0 <015-release-2.0.rst>`_
 
 Verification runs
 -----------------

@@ -8,24 +8,94 @@ six codewords per trial, and sends the setting with the most margin to the
 15-error limit back to the lane. It is one flat block, `porphyry_fac`, in
 ASAP7, with a 1.0 GHz core clock and an 830 MHz lane clock.
 
-The current release is 1.1, which is release 1.0 with ECO 1: a search in
-which every trial has an uncorrectable codeword sends no setting, and the ID
-register reads version 2.
+The current release is 2.0, commit 32801c5: the function of release 1.1
+(a search in which every trial has an uncorrectable codeword sends no
+setting, and the ID register reads version 2) in a new layout at the same
+outline and pins, with a field of spare cells and ID version bits on tie
+cells, so that later fixes can be made in metal alone.
 
-![Routed layout](doc/routed.png)
+![Spare cells and revision ties](doc/spares.png)
 
-Routed layout of release 1.0 (commit 1f9d7ac, run 15; signal wires on M4 to M7,
-by `make picture-routed`, scaled to 1,200 pixels): the trial table at the west end, the bank pairs of
-the two clusters, the FFE in the hub and the result table at the east end. The
-placed cells are in [the placed picture](doc/placed.png) (`make picture`).
+Final layout of release 2.0 (run 27, `make picture-spares`): the 568
+spare cells and their ties in 35 clusters are highlighted, with the trial
+table at the west end, the bank pairs of the two clusters, the FFE in the hub
+and the result table at the east end. [The revision picture](doc/revision.png)
+shows the 16 revision tie cells (yellow) beside a spare cluster in the
+configuration band. The routed wires are in [the routed picture](doc/routed.png)
+(`make picture-routed`, signal wires on M4 to M7, scaled to 1,200 pixels) and
+the placed cells in [the placed picture](doc/placed.png) (`make picture`).
+
+## Release 2.0
+
+Release 2.0 is commit 32801c5. From a clean checkout of it,
+`make signoff` rebuilt the block from the RTL to GDS and the views, and
+sign-off ended
+
+    SIGNOFF PASS porphyry_fac: 31 passed; not applicable: frozen, antenna, levels
+
+with every own check passing: floorplan and scan targets, SLVT share, routed
+read latency, abstract (and against release 1.1's), Liberty models against
+the block's own timing, scan shift and four-state runs on the final netlist,
+the revision ties, the spare field and the base-layer digest. Then
+`signoff run signoff/porphyry_fac.toml --release` ended
+
+    SIGNOFF PASS porphyry_fac: 31 passed; not applicable: frozen, antenna, levels
+
+(run 27, [release record](runs/015-release-2.0.rst), [spare field
+record](runs/014-spare-field.rst)). The plan's section Release 2.0 gives the
+spare budget, mix, goal and the method of a metal-only ECO, and the
+integration notes say what changed for the cluster. CI passed on a clean
+clone of the release commit with an empty HOME in 10.7 minutes. Later commits
+change documents only.
+
+| Target | Limit or goal | Measured (run 27) | Release 1.1 |
+|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 | +63.0 ps `func`, +4.73 ns `shift` | +45.5 ps, +4.80 ns |
+| Hold at SS, TT and FF | >= 0 | +31.0 ps at SS, +21.1 at TT, +11.9 at FF | +31.3, +19.5, +11.4 |
+| Port budgets | 480, 450, 500 ps | met (sign-off `sdc`, `slack`, `clocks`) | met |
+| SLVT share | <= 25% of cells | 5.4% of logic cells (own check) | 4.3% |
+| Static IR drop | <= 3% a rail | 1.03% (7.2 mV) at 59.7 mW | 1.15% at 59.5 mW |
+| Scan chains | 16, balanced | 16 chains of 405 or 406 flops, 43 spare flops among them (own check and shift simulation) | 402 or 403 |
+| Replica read latency | equal, <= 7 | 5 cycles from every bank, least margin 23.0 ps of hold at FF (own check) | 5, 17.3 ps |
+| Mean cycles a trial | <= 2,100 | 2,062 (bench workload) | 2,062 |
+| Cells | <= 52,000 | 25,887 synthesized, 35,479 placed | 25,885, 35,381 |
+| Cell area | goal <= 5,340 um2 | 5,280.6 um2 | 5,244.6 |
+| Outline and abstract | die 22,046 to 22,047 um2, LEF of 1.1 | 22,046.4 um2; LEF equal to 1.1's but its header line | |
+| Spare field | 1.5% of placed cells; each kind within 45 um of every logic cell of its domain | 568 spares and 35 ties in 35 clusters (1.6%), 80.5 um2; largest distance 30.3 um (combinational kinds), 37.8 um (core flops), 41.6 um (lane flops) | none |
+| Region density | <= 50% | east end 48.8% (spares 6.7 um2), hub 42.3%, east cluster 34.6%, west cluster 31.3%, west end 2.6% | east end 49.3% |
+| Revision ties | each tie drives its bit | ID changes in exactly the forced bit, 8 of 8 (gate-level, final netlist) | |
+| Base layers | equal to the committed digest | 95,251 instances, SHA-256 8a1dc8d3a37d8e0f... equal | |
+| Views | equal to the rebuilt ones | 9 of 9 (sign-off `rebuilt`) | 9 of 9 |
+
+SRAM timing rests on typical-only views and is an estimate. The worst paths
+of 2.0 against 1.1, each one that moved by more than 10 ps with its cause, are
+in the release record.
+
+The cluster takes these views of 2.0. Those in `views/` are kept in the
+repository and compared by sign-off with the ones that `make views` builds;
+the others are built into `build/views/` and never committed.
+`views/porphyry_fac.base_layers` is the digest of the base layers, written by
+`make base-layers` and checked by `make check-base-layers`.
+
+| View | Size (bytes) | Where |
+|---|---|---|
+| `porphyry_fac.lef`, abstract in port order, M8 open between the straps | 105,368 | `views/` |
+| `porphyry_fac_func_{ss,tt,ff}.lib`, functional timing models | 1,702,294 to 1,714,333 | `views/` |
+| `porphyry_fac_shift_{ss,tt,ff}.lib`, scan shift timing models | 1,711,436 to 1,723,140 | `views/` |
+| `porphyry_fac_func.sdc`, `porphyry_fac_shift.sdc`, resolved constraints | 330,829 and 329,345 | `views/` |
+| `porphyry_fac.base_layers`, digest of the base layers | 757 | `views/` |
+| `porphyry_fac.gds` | 54,308,376 | built |
+| `porphyry_fac.v`, final netlist | 8,293,188 | built |
+| `porphyry_fac_{ss,tt,ff}.spef`, one extraction for every corner | 60,830,323 each | built |
 
 ## Release 1.1
 
-Release 1.1 is commit 672cc19. ECO 1 is a change of four cells on the
-routed database of release 1.0, made by the script stage `eco/eco1.tcl`, with
-its RTL and bench changes kept as patches in `eco/` (plan, section ECO 1).
-From a clean checkout of it, `make signoff` rebuilt and signed off release 1.0
-and then the ECO, ending with
+Release 1.1 is commit 672cc19, and `make signoff` on a clean checkout of it
+rebuilds it. ECO 1 is a change of four cells on the routed database of
+release 1.0, made by the script stage `eco/eco1.tcl`, with its RTL and bench
+changes kept as patches in `eco/` (plan, section ECO 1). From a clean
+checkout of it, `make signoff` rebuilt and signed off release 1.0 and then the
+ECO, ending with
 
     SIGNOFF PASS porphyry_fac: 31 passed; not applicable: frozen, antenna, levels
     SIGNOFF PASS porphyry_fac_eco1: 32 passed; not applicable: antenna, levels
@@ -38,12 +108,10 @@ ended
 
 (run 18, [release record](runs/013-release-1.1.rst), [ECO record](runs/012-eco1.rst)). The new cells and the nets routed
 again are in [the valid register picture](doc/eco1_valid.png) and [the ID
-bits picture](doc/eco1_id.png) (`make eco-picture`). The views of 1.1 are kept
-in `views/eco1/` (the LEF abstract of 105,380 bytes, six Liberty models of
-1,721,736 to 1,736,283 and the two SDC files of 336,712 and 335,247), and
-`make eco-views` also builds the GDS, netlist and SPEF into `build/eco/views/`.
-The integration notes say what changed for the cluster: the function, the ID
-version and the views, with the pins unchanged.
+bits picture](doc/eco1_id.png). The abstract of 1.1 is kept in
+`views/release_1.1/`; its other views are in `views/eco1/` of commit 672cc19.
+Release 2.0 carries ECO 1 in the RTL, and the patches, stage and
+configuration of the ECO stay in that commit.
 
 Figures of release 1.1 are from run 18, the release run of the ECO on a
 clean checkout of commit 672cc19. Run 17 gave the same. SRAM timing rests on
@@ -64,12 +132,13 @@ typical-only views and is an estimate.
 | Mean cycles a trial | <= 2,100 | 2,062 (patched bench workload) |
 | Outline | die 22,046 to 22,047 um2 | 22,046.4 um2, unchanged |
 | Equivalence | proved | resynthesis against the patched RTL, ECO netlist against the resynthesis (own proofs and sign-off `equiv`, `rtl`) |
-| Views | equal to the rebuilt ones | 9 of 9 in `views/eco1/` (sign-off `rebuilt`) |
+| Views | equal to the rebuilt ones | 9 of 9 in `views/eco1/` of 672cc19 (sign-off `rebuilt`) |
 
 ## Release 1.0
 
-Release 1.0 is commit 1f9d7ac. From a clean checkout of it, `make signoff`
-rebuilt the block from the RTL to GDS and the views, and sign-off ended
+Release 1.0 is commit 1f9d7ac, and `make signoff` on a clean checkout of it
+rebuilds it. From a clean checkout, `make signoff` rebuilt the block from the
+RTL to GDS and the views, and sign-off ended
 
     SIGNOFF PASS porphyry_fac: 31 passed; not applicable: frozen, antenna, levels
 
@@ -80,9 +149,7 @@ with every own check passing. Then `signoff run signoff/porphyry_fac.toml
 
 (run 15, [release record](runs/011-release.rst)). The pending list is empty.
 
-The cluster takes these views. Those in `views/` are kept in the repository
-and compared by sign-off with the ones that `make views` builds. The others are
-built by `make views` into `build/views/` and never committed.
+The cluster took these views of 1.0, kept in `views/` of commit 1f9d7ac.
 
 | View | Size (bytes) | Where |
 |---|---|---|
@@ -122,10 +189,13 @@ Runs are recorded in the [runs table](runs/README.rst).
 
 ## RTL freeze
 
-The RTL is frozen as it stands at commit da06678, its last change, and the
-outline was fixed from it at commit 897f9ea (core 353.808 x 57.24 um at 52%
-utilization, die 358.128 x 61.56 um). Later RTL changes need a reason from a
-report, a review or a failing test.
+The RTL was frozen at commit da06678, and the outline was fixed from it at
+commit 897f9ea (core 353.808 x 57.24 um at 52% utilization, die 358.128 x
+61.56 um). Release 2.0 changed the RTL twice, each for a reason on record:
+ECO 1 (no setting after a search without a clean trial, ID version 2; review
+rows E1 to E6) and the revision wrapper of the ID version bits (review rows S2
+and W3). Later RTL changes need a reason from a report, a review or a failing
+test.
 
 ## State
 
@@ -133,25 +203,25 @@ Closed:
 
 - Specification ([interface](doc/interface.rst), [units](doc/units.rst),
   [plan](doc/plan.rst)), [design review](doc/design_review.rst) with rows R1
-  to R9, C1 to C5 and F1 to F4, and [integration notes](doc/integration.rst).
+  to R9, C1 to C5, F1 to F4, E1 to E6, S1 to S4 and W1 to W6, and
+  [integration notes](doc/integration.rst).
 - Reference model and generated test cases ([reference model](doc/model.rst)).
-- Full-size RTL at P = 8, unit benches, and the top-level testbench: 11 runs,
-  coverage 99.3% of lines and 98.8% of branches, mutants 27 of 30 and 20 of 20
-  (first draw), three planted faults caught. All runs also pass in the
-  four-state simulator.
-- Flow from synthesis to GDS and the hand-off views, and the whole sign-off
-  with the own checks (floorplan and scan targets, SLVT share, routed read
-  latency, abstract, Liberty models against the block's own timing, scan shift
-  and four-state runs on the final netlist), from a clean checkout of the
+- Full-size RTL at P = 8 with ECO 1 and the revision wrapper, unit benches,
+  and the top-level testbench: 12 runs, coverage 99.3% of lines and 98.8% of
+  branches, mutants 27 of 30 and 20 of 20 (first draw), four planted faults
+  caught. All runs also pass in the four-state simulator.
+- Flow from synthesis to GDS and the hand-off views, with the spare stage, the
+  scan chains kept together by clock gate and the table SRAM clocks of run
+  25, and the whole sign-off with the own checks from a clean checkout of the
   release commit.
+- Spare field (568 spares, 35 ties, 35 clusters), revision ties, base-layer
+  digest and the abstract check against release 1.1, each with its own check
+  and a self-test that shows it failing.
 - Our routed timing reports equal sign-off's slack at every endpoint
   ([routed timing against sign-off](runs/009-routed-timing-correlation.rst)).
 - Scan shift writes the SRAMs. This is kept, for the reasons in the plan, and
   the integration notes say what the cluster does after scan test.
-- ECO 1 and release 1.1: specification, patches in `eco/`, the ECO stage on
-  the routed database of 1.0, its own sign-off configuration with the frozen
-  table and goals, review rows E1 to E6, the views of 1.1, and the own checks
-  and equivalence proofs on the ECO layout.
+- Releases 1.0 and 1.1, each rebuilt by `make signoff` from its commit.
 
 Open:
 
@@ -161,22 +231,30 @@ Open:
   35.5 ps less slack than sign-off's at single endpoints (at most 0.82 ps
   more), so they are pessimistic there. Their minimum pulse width arcs were not
   compared with the block's own figures.
+- The Liberty check takes one arc, `cfg_out_ready` hold, as a known cause: the
+  model writer gives a gate with two inputs of one product term on one net a
+  faster output slew than the timer, and asks 0.06 to 0.11 ps more hold. The
+  tool difference is recognised, not removed, and the rule rests on one gate.
+- Review row S2's fault does not show with our synthesis: a netlist
+  synthesized without the kept nets still passes the revision run. The run's
+  failing case is a netlist copy with the constants at the readers.
+- The east end's density follows the hold buffers that each run places: 48.8%
+  in release 2.0, 49.1 to 51.1% in runs 19 to 25. A flow change can bring it
+  back to its 50% limit.
+- The metal-only ECO method of the plan is written but not yet tried.
+- The integration notes give release 2.0's clocks, port registers, scan
+  chains and shift port skew; their boundary timing and pin figures are
+  release 1.0's, which the abstract check and the Liberty check cover.
 - The scan shift simulation does not look at the SRAM contents.
 - The bench finds the end of a search without a clean trial only by new values
   on `set_data` or `set_lane`. A sequence in which such a search ends with the
   word and lane that the outputs already held stops the bench with an error,
   so it is not tested.
-- The ECO stage has no hold or slew repair, since none was needed (worst slack
-  unchanged, hold at most 1.2 ps less). A later ECO that needs repair must add
-  it to the stage.
-- The resolved SDC of 1.1 names another reference register for the port
-  budgets than that of 1.0 (the register nearest the mean clock arrival is
-  chosen again). The difference between the two registers' arrivals was not
-  measured.
-- An equivalence proof of the 1.0 netlist against the ECO's resynthesis, meant
-  to show that the proofs see the change, had no verdict after 900 s and was
-  stopped. The bench run that fails on 1.0 and the planted fault show it
-  instead.
+- Left open at release 1.1, in its commit: the ECO stage had no hold or slew
+  repair, the resolved SDC of 1.1 named another reference register for the
+  port budgets (the arrival difference was not measured), and an equivalence
+  proof of the 1.0 netlist against the ECO's resynthesis had no verdict after
+  900 s.
 
 ## Use
 
@@ -188,21 +266,21 @@ It runs the model's self-tests, the unit benches, the self-tests of the own
 checks, the sign-off checks `lock`, `design`, `bench`, `coverage` and
 `mutants`, every bench run in the four-state simulator, the flow through
 placement repair, the equivalence proofs, `signoff run --early` on the placed
-DEF, the floorplan check, the four-state reset check and the scan shift
-simulation of the placed netlist. For ECO 1 it also runs the patched bench in
-the sign-off's simulator and in the four-state one, and checks that the run
-added by the ECO fails on the RTL of release 1.0.
+DEF, the floorplan check, the four-state reset check, the scan shift
+simulation of the placed netlist, and the spare check and the revision tie
+run on the placed layout, each with its self-test.
 
 `make signoff` rebuilds from the RTL to GDS and the views, and runs
 `signoff run signoff/porphyry_fac.toml` (every check, both modes, SS, TT and
-FF) and the own checks. It then applies ECO 1 to the routed database, builds
-the views of 1.1, and runs `signoff run signoff/porphyry_fac_eco1.toml`, the
-own checks on the ECO layout and the equivalence proofs of the ECO netlist
-(`make eco-signoff`). `make views` builds the hand-off views and
-`make views-keep` copies the kept ones into `views/`. Other targets:
+FF) and the own checks (`make signoff-own`), which end with the spare check,
+the abstract against release 1.1 and the base-layer digest. `make views`
+builds the hand-off views and `make views-keep` copies the kept ones into
+`views/`; `make base-layers` writes the digest of a release. Other targets:
 `make cases`, `make sim TEST=name`, `make place`, `make picture`,
-`make routed-timing`, `make endpoint-slacks`, `make liberty-check`,
-`make integration-figures`.
+`make picture-spares`, `make routed-timing`, `make endpoint-slacks`,
+`make liberty-check`, `make integration-figures`, `make revision-ties`,
+`make check-spares`. Releases 1.0 and 1.1 rebuild with `make signoff` on a
+clean checkout of commits 1f9d7ac and 672cc19.
 
 Build output goes to `build/`. The team's tools, their versions and which one
 runs each step are listed in [the team tools note](tools/README.rst) in tools/.
@@ -214,5 +292,5 @@ python3-tk, which the floorplan check uses and `.ci/run` installs), and the team
 tools named in tools/. Without tkinter the floorplan check of `make signoff`
 stops with `No module named 'tkinter'`, though sign-off itself passes. Only
 `SIGNOFF PASS` from `signoff run` counts as signed off: with
-`signoff/porphyry_fac.toml` for release 1.0 and with
-`signoff/porphyry_fac_eco1.toml` for release 1.1.
+`signoff/porphyry_fac.toml` for releases 2.0 and 1.0, and with
+`signoff/porphyry_fac_eco1.toml` of commit 672cc19 for release 1.1.
