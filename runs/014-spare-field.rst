@@ -54,17 +54,19 @@ Run    Change                                                       East end    
        beside the nearest leaf
 =====  ===========================================================  ===========  ==========  ===========
 
-Run 22 showed the scan order at work: the east end's hold buffers fell to 44
-and the block's to 3,524. Run 23 changed the netlist slightly and the result
-SRAM's data pins got their buffer chains again (257 buffers), because the
-clock joined one level up still crossed a long wire that global route
-estimated late. Run 24 hung both SRAMs beside their data registers' clock
-gate, but the trial SRAM's data registers stand in the search controller at
-the other end of the strip, so its clock crossed the whole block (setup
--104 ps after the tree). Run 25 keeps that rule for the result SRAM, whose
-data registers stand beside it, and the nearest-leaf rule for the trial
-SRAM, whose data arrive late from across the strip anyway. The east end
-then came to 49.1% with 124 hold buffers.
+Run 22 showed the scan order at work: the east end's hold buffers took 3.4
+um2, against 61.6 um2 in run 19 and 25.2 um2 in release 1.1, and the repair
+stages inserted 3,390 hold buffers in all (run 19's final layout held
+4,771). Run 23 changed the netlist slightly and the result SRAM's data pins
+got their buffer chains again (257 buffers), because the clock joined one
+level up still crossed a long wire that global route estimated late. Run 24
+hung both SRAMs beside their data registers' clock gate, but the trial
+SRAM's data registers stand in the search controller at the other end of the
+strip, so its clock crossed the whole block (setup -104 ps after the tree).
+Run 25 keeps that rule for the result SRAM, whose data registers stand
+beside it, and the nearest-leaf rule for the trial SRAM, whose data arrive
+late from across the strip anyway. The east end then came to 49.1%, with 191
+hold buffers in the east end and 3,524 in the block.
 
 Run 25, with the spare tie nets renamed (see below), passed 22 sign-off
 checks with ``--only`` (all but the bench, coverage, mutants, rebuilt, goals,
