@@ -86,8 +86,8 @@ Core reset alone
   writes the last result, the table still takes that entry at the end of
   the cycle, and ``set_data`` and ``set_lane`` still load, but neither
   ``search_done`` nor ``set_valid`` rises, and the status register reads 0
-  afterwards. Asserted one cycle earlier, it stops the search before that
-  write. Asserted in the cycle after it, it drops the setting before
+  afterwards, ``results_current`` included. Asserted one cycle earlier, it
+  stops the search before that write. Asserted in the cycle after it, it drops the setting before
   ``set_valid`` is seen, because the port is gated by the reset.
 * A ``TRIAL_WRITE`` cut by the reset may or may not have written the entries
   whose two words were taken before the reset. The later entries keep their
@@ -97,8 +97,10 @@ Core reset alone
   capture that the core no longer treats as valid. A search needs a new
   capture after a core reset.
 * The first access after the reset sees the reset values: the status register
-  reads 0 (no capture, no search), the ID register reads as usual, and the
-  tables read back what they held.
+  reads 0 (no capture, no search, ``results_current`` 0), the ID register
+  reads as usual, and the tables read back what they held. A search after the
+  reset needs a new capture, so ``results_current`` next rises at the end of
+  a search on a capture armed after the reset.
 
 Lane reset alone
 ~~~~~~~~~~~~~~~~
@@ -113,7 +115,9 @@ Lane reset alone
   has already seen stays valid, because the core has lowered its request.
 * Searches, readback and the configuration stream go on unaffected, because a
   capture cannot be armed during a search and the banks are read on the core
-  clock.
+  clock. The status register does not change: ``results_current`` keeps its
+  value, although a capture that the core has asked for again may now
+  complete later.
 
 Capture
 -------
@@ -246,7 +250,9 @@ Command outcomes
 * ``CAPTURE_ARM`` is refused with BUSY while a search runs. Otherwise it
   cancels any capture that is armed or in progress, marks the banks as holding
   no complete capture, records the lane index and raises the request as soon
-  as the handshake allows.
+  as the handshake allows. An accepted ``CAPTURE_ARM`` clears
+  ``results_current`` at the edge at which ``capture_armed`` rises (in
+  release 2.1). A refused one, whatever its status, changes neither.
 * ``CAPTURE_READ`` is refused with BUSY while a capture is armed or in
   progress. During a search it is allowed, the replica's reads go first, and
   the host's reads are served in cycles that the replica leaves free, at the
@@ -256,7 +262,12 @@ Command outcomes
   the capture is complete.
 * ``SEARCH_START`` is refused with BUSY while a search runs or while
   ``set_valid`` is 1, and with NO_CAPTURE when no complete capture is held. It
-  latches the capture's lane index for ``set_lane``.
+  latches the capture's lane index for ``set_lane``. An accepted
+  ``SEARCH_START`` sets ``search_busy`` at the edge that ends its decode, and
+  clears ``search_done``, and with it ``results_current``, at the next edge.
+  A refused one changes neither. No STATUS read can fall between these two
+  edges, because its header is taken only after the response to the
+  ``SEARCH_START``.
 * Packets are handled one at a time, so a capture cannot be armed during a
   readback, and a readback cannot start while another packet is parsed.
 
@@ -268,7 +279,7 @@ All registers are read only, through ``REG_READ``.
 =======  ==============  ===========================================================
 Index    Register        Contents
 =======  ==============  ===========================================================
-0x0000   ID              ``0x5046`` in bits 31:16, version 2 in bits 15:8, P (8) in bits 7:0
+0x0000   ID              ``0x5046`` in bits 31:16, version 3 in bits 15:8, P (8) in bits 7:0
 0x0001   STATUS          see below
 0x0002   SEARCH_CYCLES   core cycles of the last search, bits 23:0
 =======  ==============  ===========================================================
@@ -285,16 +296,55 @@ Bits     Field               Meaning
 6        search_done         the last search finished and its results are in the table
 7        no_clean_trial      every trial of the last search had an uncorrectable codeword
 8        setting_pending     ``set_valid`` is 1
-15:9     zero
+9        results_current     ``search_done`` is 1 and no ``CAPTURE_ARM`` has been accepted since
+                             that search was accepted (release 2.1; 0 in earlier releases)
+15:10    zero
 23:16    best_index          best trial of the last search
 31:24    trial_index         trial last fetched, ``N - 1`` after a search of ``N``, 0 after reset
 =======  ==================  ================================================================
 
-Release 1.0 reads version 1 in the ID register, and releases 1.1 and 2.0 read
-version 2. Release 2.0 has the function of release 1.1. ``search_done`` and ``no_clean_trial`` change at the edge that writes the
+Release 1.0 reads version 1 in the ID register, releases 1.1 and 2.0 read
+version 2, and release 2.1 reads version 3. Release 2.0 has the function of
+release 1.1, and release 2.1 adds STATUS bit 9, ``results_current``, and
+nothing else. ``search_done`` and ``no_clean_trial`` change at the edge that writes the
 last result, and ``setting_pending`` rises at that edge only after a search
 with a clean trial, so a STATUS read whose header is sent in the first cycle
 after a search ends sees all three together.
+
+``results_current`` tells the host whether the results in the table belong
+to the capture that the banks now hold. After a ``CAPTURE_ARM`` and a new
+capture, ``search_done`` and ``capture_complete`` may both read 1 while they
+belong to different captures, so a host that restarts its software without a
+core reset must read bit 9, not bit 6 with bit 1. The bit is 1 exactly when
+``search_done`` is 1 and no ``CAPTURE_ARM`` has been accepted since the search
+that set ``search_done`` was accepted, so it never reads 1 without bit 6:
+
+=============================================  ==========================================================
+Event                                          ``results_current``
+=============================================  ==========================================================
+last result of a search written                rises with ``search_done``, at the edge that writes it
+                                               (``CAPTURE_ARM`` is refused while the search runs)
+``SEARCH_START`` accepted                      falls with ``search_done``, at the edge after the one that
+                                               ends the command's decode (the table then holds results
+                                               of two searches until the new one ends)
+``CAPTURE_ARM`` accepted                       falls at the edge at which ``capture_armed`` rises, and
+                                               stays 0 until a search started after it ends
+refused command (any status)                   unchanged
+core reset                                     0 from the edge at which the synchronized reset asserts,
+                                               also when that edge writes the last result
+lane reset                                     unchanged
+capture completes or is cut                    unchanged
+=============================================  ==========================================================
+
+A STATUS read returns the value held in the cycle in which its response
+header is queued. A read queued in the cycle whose end writes the last result
+sees bits 6 and 9 still 0, and a read queued in the next cycle sees both 1,
+as for the other bits that change at that edge. A ``CAPTURE_ARM`` or a
+``SEARCH_START`` cannot meet a STATUS read in one cycle, because packets are
+handled one at a time. A core reset that meets a STATUS read cuts its packet,
+and the read after the reset sees 0. A lane reset that meets it changes
+nothing. A second search on the same capture clears the bit while it runs
+and sets it again at its end.
 
 SEARCH_CYCLES counts from the cycle in which the search starts to the cycle
 in which its last result is written. At P = 8 a trial takes 2,042 reads, and
