@@ -89,3 +89,4 @@ clean:
 
 print-tool-commands:
 	@echo $(SYNTH_TOOL) $(ROUTER_TOOL) $(EQUIV_TOOL) $(PICTURE_TOOL)
+include eco/eco.mk

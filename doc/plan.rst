@@ -511,6 +511,117 @@ A later fix is a script stage on the routed database of the release:
   and fill is untouched.
 * Sign off with a ``[frozen]`` table that keeps ``base_layers``.
 
+ECO 2
+-----
+
+Release 2.1 adds STATUS bit 9, ``results_current``, and reads version 3 in
+the ID register. It is the first metal-only ECO: spare cells of the
+configuration band and one revision tie are wired into the routed database
+of release 2.0, and every base layer stays as it is.
+
+* ``results_current`` is 1 when ``search_done`` is 1 and no ``CAPTURE_ARM``
+  has been accepted since that search was accepted. One flop holds "a search
+  was accepted since the last accepted ``CAPTURE_ARM``": the core reset and
+  an accepted ``CAPTURE_ARM`` clear it, and the registered ``search_start``
+  sets it at the edge at which ``search_done`` falls. STATUS bit 9 is that
+  flop ANDed with ``search_done``, so it falls with ``search_done`` when a
+  second search starts on the same capture.
+* ID bit 8 (version bit 0) moves from its TIELO to its TIEHI.
+
+The RTL, the model, the top-level bench, the control unit bench and the
+four-state bench are patches in ``eco/`` against release 2.0, applied by
+make to a copy, as for ECO 1.
+
+Gates
+~~~~~
+
+The gates are written from the netlist of release 2.0. STATUS bits 15:9 are
+constant there, so bit 9 has no net of its own. The register mux is merged
+into ``push_second[9]`` (net ``u_config._1246_``, an AO221 that also carries
+ID bit 9 and bit 41 of table and capture read data), which feeds the AO32 in
+front of each of the ten response queue entries. The STATUS term of bit 6
+(``search_done``) is gated by ``net2117``, which is the response push with
+address 1 (an inverter after ``~push | a[1] | ~a[0]``), so the new term takes
+the same net. An accepted ``REG_READ`` is the only command whose response
+pushes two words, and the queue takes ``push_second`` only then. Gated so,
+the term cannot touch bit 41 of a result, trial or capture word read from an
+address 4k+1.
+
+The spare flop has only QN, so it holds the flag itself (D is the next
+state) and an inverter gives the flag to the STATUS term. Its D function is
+``(search_start | flag) & rst_n & ~arm``, written for the nets at hand:
+``search_start`` is available only inverted (QN of ``u_config.search_start``),
+and the capture handshake already has ``rst_n`` (``net5``) and ``~arm``
+(``net2213``) at the configuration band's cluster 4.
+
+==============================  ===========  ==============================================================
+Spare (cluster 4 of the         Cell         Connection
+configuration band)
+==============================  ===========  ==============================================================
+``spare_config_4_nand2``        NAND2x1      A = ``net5`` (``rst_n``), B = ``net2213`` (``~arm``),
+                                             Y = ``eco2_clear`` (``~rst_n | arm``)
+``spare_config_4_aoi21``        AOI21x1      A1 = ``u_config._0697_`` (``~search_start``), A2 = QN of the
+                                             flop, B = ``eco2_clear``, Y = ``eco2_flag_next``
+``spare_config_4_flop_core``    SDFHx1       D = ``eco2_flag_next``; CLK (``clknet_leaf_23_core_clk``),
+                                             SE, SI and the QN load on the chain
+                                             (``u_config.u_capture.arm_request`` SI) unchanged
+``spare_config_4_inv``          INVx1        A = QN of the flop, Y = ``eco2_flag``
+``spare_config_4_ao31``         AO31x2       A1 = ``net2117``, A2 = ``net5260`` (``search_done``),
+                                             A3 = ``eco2_flag``, B = ``u_config._1246_``,
+                                             Y = ``eco2_push_second_9`` to A1 of the ten AO32 in front
+                                             of the queue entries
+==============================  ===========  ==============================================================
+
+The revision tie of version bit 0 moves by one connection: pin B3 of
+``u_config._2579_`` leaves ``u_config.u_revision.g_bit[0].low`` (TIELO) for
+``u_config._1950_``, the open net of ``u_config.u_revision.g_bit[0].u_high``
+(TIEHI).
+
+Cluster 4 stands at x = 111 to 113.5 um, y = 53 to 54.5 um, within 3 um of
+the capture handshake's drivers, the tie pair and the old driver of
+``push_second[9]``. The AO31x2 drives the same 45 um net to the queue entries
+(x = 61 to 71 um) that the AO221x2 drives now, so no spare buffer is used.
+The entry paths of bit 9 gain one gate (ECO 1 left 212 ps of setup slack at
+``entry_word[9]`` at SS), and the flop's D path is one gate longer than that
+of ``capture_complete``, which reads the same two nets.
+
+Nets
+~~~~
+
+Fourteen nets change their pins and are routed again:
+
+=====  ==============================================  ==============================================
+Count  Net                                             Change
+=====  ==============================================  ==============================================
+4      ``eco2_clear``, ``eco2_flag_next``,             new
+       ``eco2_flag``, ``eco2_push_second_9``
+1      ``spare_config_4_low``                          loses the inputs of the five spares used
+1      ``spare_config_4_flop_core_QN``                 gains the AOI21 and the inverter
+5      ``net5``, ``net2213``, ``u_config._0697_``,     gains one input each
+       ``net2117``, ``net5260``
+1      ``u_config._1246_``                             loses the ten AO32 inputs, gains the AO31
+2      ``u_config.u_revision.g_bit[0].low``,           loses and gains pin B3 of ``u_config._2579_``
+       ``u_config._1950_``
+=====  ==============================================  ==============================================
+
+The sign-off goal for ``nets_rerouted`` is at most 20: the 14 nets and a
+margin of 6. ECO 1 rerouted one neighbour more than its 16 nets, moved by
+the detailed router to clear a spacing fault. This ECO's nets run among the
+configuration engine's cells, and the router may move a few more such
+neighbours. The other goals are zero cells added, removed,
+resized or moved, with ``[frozen]`` keeping ports, pins, pin order, outline,
+base layers and clock tree against the rebuilt release 2.0.
+
+Clock nets
+~~~~~~~~~~
+
+The router may move wires of nets that it does not route, clock trunks
+among them, and ``[frozen] clock_tree`` compares only the tree's cells,
+places and sinks. An own comparison of the start and ECO DEFs shows that the
+wiring of every clock net is unchanged. Where the router moves one, the ECO
+routes only the changed nets, with every other net held as special wiring,
+and splices their wires into the database.
+
 Risks
 -----
 
