@@ -58,6 +58,23 @@ def expected_cells(kinds, clusters, flop, tie):
     return cells
 
 
+def read_used(path):
+    """Spare names of a used list, one a line, with # comments."""
+    names = []
+    with open(path) as handle:
+        for line_number, line in enumerate(handle, 1):
+            entry = line.split("#", 1)[0].strip()
+            if not entry:
+                continue
+            if len(entry.split()) != 1:
+                raise ValueError(f"{path}:{line_number}: one instance name a line, not '{entry}'")
+            names.append(plain(entry))
+    repeated = sorted({name for name in names if names.count(name) > 1})
+    if repeated:
+        raise ValueError(f"{path}: {', '.join(repeated)} listed more than once")
+    return names
+
+
 # LIBRARIES
 def read_lef_pins(paths):
     """{master: {pin: (direction, use)}} from the cell and macro LEF files."""
@@ -280,8 +297,9 @@ def cell_domains(netlist, carried, sinks, sram_sides):
 
 
 # CHECK
-def check(def_path, settings_path=SETTINGS):
+def check(def_path, settings_path=SETTINGS, used_path=None):
     report = Report()
+    used = read_used(used_path) if used_path else []
     settings = read_settings(settings_path)
     kinds, clusters, flop_master, tie_master = spare_plan(settings)
     expected = expected_cells(kinds, clusters, flop_master, tie_master)
@@ -329,60 +347,87 @@ def check(def_path, settings_path=SETTINGS):
     stray = sorted(name for name in netlist.by_plain if name.startswith("spare_") and name not in expected)
     report.check(not stray, f"no spare cells beyond the settings ({len(stray)}{', e.g. ' + stray[0] if stray else ''})")
 
-    # TIES AND OPEN OUTPUTS
+    # CONNECTIONS
+    # Every spare keeps the connections of release 2.0 until an ECO wires it into logic. A spare
+    # that has left them must be on the used list, and a listed spare must have left them.
     tie_net = {}
-    misnamed = []
     for cluster, *_ in clusters:
         tie = found.get(f"spare_{cluster}_tie")
         outputs = netlist.pins_of(tie, "OUTPUT") if tie else []
         net = netlist.pin_net.get((tie, outputs[0])) if outputs else None
         if net is not None:
             tie_net[cluster] = net
-        if tie and (net is None or plain(net) != f"spare_{cluster}_low"):
-            misnamed.append(f"{cluster} ({plain(net) if net else 'open'})")
-    report.check(not misnamed, f"each tie drives a net spare_<cluster>_low "
-                               f"({len(misnamed)} not{', e.g. ' + misnamed[0] if misnamed else ''})")
-    loose_inputs, driven_outputs = [], []
-    for name, component in found.items():
-        cluster, role, _ = expected[name]
-        if role not in kinds:
-            continue
-        for pin in netlist.pins_of(component, "INPUT"):
-            net = netlist.pin_net.get((component, pin))
-            if net is None or net != tie_net.get(cluster):
-                loose_inputs.append(f"{name}/{pin}")
-        for pin in netlist.pins_of(component, "OUTPUT"):
-            net = netlist.pin_net.get((component, pin))
-            if net is not None and len(netlist.layout.nets[net]) > 1:
-                driven_outputs.append(f"{name}/{pin}")
-    report.check(not loose_inputs, f"every input of a logic spare on its cluster's tie net "
-                                   f"({len(loose_inputs)} not{', e.g. ' + loose_inputs[0] if loose_inputs else ''})")
-    report.check(not driven_outputs, f"every logic spare's output open "
-                                     f"({len(driven_outputs)} not{', e.g. ' + driven_outputs[0] if driven_outputs else ''})")
-    reach = [f"{plain(net)}: {plain(component)}" for net in tie_net.values() for component, _ in netlist.layout.nets[net]
-             if component == "PIN" or not plain(component).startswith("spare_")]
-    report.check(not reach, f"tie nets reach spares only ({len(reach)} other loads{', e.g. ' + reach[0] if reach else ''})")
 
-    # SPARE FLOPS
-    flop_faults = []
-    for name, component in found.items():
+    def wiring_faults(name):
+        """(rule, text) for each way in which a spare's connections differ from an unused spare's."""
+        component = found[name]
         cluster, role, _ = expected[name]
-        if role not in DOMAINS:
-            continue
-        if netlist.pin_net.get((component, "D")) != tie_net.get(cluster):
-            flop_faults.append(f"{name} D not on the tie net")
-        clocks = sinks.get((component, "CLK"), set())
-        if clocks != {role}:
-            flop_faults.append(f"{name} clocked by {' and '.join(sorted(clocks)) or 'no port'}")
-        scan_in = netlist.pin_net.get((component, "SI"))
-        scan_enable = netlist.pin_net.get((component, "SE"))
-        scan_out = netlist.pin_net.get((component, "QN"))
-        if not scan_in or not netlist.drivers[scan_in] or not scan_enable or not netlist.drivers[scan_enable]:
-            flop_faults.append(f"{name} SI or SE undriven")
-        if not scan_out or not netlist.loads[scan_out]:
-            flop_faults.append(f"{name} QN drives no chain")
-    report.check(not flop_faults, f"spare flops hold D on the tie, take their own clock and sit in a chain "
-                                  f"({len(flop_faults)} faults{', e.g. ' + flop_faults[0] if flop_faults else ''})")
+        faults = []
+        if role == "tie":
+            net = tie_net.get(cluster)
+            if net is None or plain(net) != f"spare_{cluster}_low":
+                faults.append(("tie_name", f"{cluster} ({plain(net) if net else 'open'})"))
+            for load, _ in netlist.layout.nets[net] if net else []:
+                if load == "PIN" or not plain(load).startswith("spare_"):
+                    faults.append(("reach", f"{plain(net)}: {plain(load)}"))
+        elif role in kinds:
+            for pin in netlist.pins_of(component, "INPUT"):
+                net = netlist.pin_net.get((component, pin))
+                if net is None or net != tie_net.get(cluster):
+                    faults.append(("input", f"{name}/{pin} on {plain(net) if net else 'no net'}"))
+            for pin in netlist.pins_of(component, "OUTPUT"):
+                net = netlist.pin_net.get((component, pin))
+                if net is not None and len(netlist.layout.nets[net]) > 1:
+                    faults.append(("output", f"{name}/{pin} drives {plain(net)}"))
+        else:
+            if netlist.pin_net.get((component, "D")) != tie_net.get(cluster):
+                faults.append(("flop", f"{name} D not on the tie net"))
+            clocks = sinks.get((component, "CLK"), set())
+            if clocks != {role}:
+                faults.append(("flop", f"{name} clocked by {' and '.join(sorted(clocks)) or 'no port'}"))
+            scan_in = netlist.pin_net.get((component, "SI"))
+            scan_enable = netlist.pin_net.get((component, "SE"))
+            scan_out = netlist.pin_net.get((component, "QN"))
+            if not scan_in or not netlist.drivers[scan_in] or not scan_enable or not netlist.drivers[scan_enable]:
+                faults.append(("flop", f"{name} SI or SE undriven"))
+            if not scan_out or not netlist.loads[scan_out]:
+                faults.append(("flop", f"{name} QN drives no chain"))
+        return faults
+
+    wiring = {name: wiring_faults(name) for name in found}
+    listed = set(used)
+    held = defaultdict(list)
+    for name, faults in wiring.items():
+        if name not in listed:
+            for rule, text in faults:
+                held[rule].append(text)
+
+    def example(rule):
+        return f", e.g. {held[rule][0]}" if held[rule] else ""
+
+    report.check(not held["tie_name"], f"each tie drives a net spare_<cluster>_low ({len(held['tie_name'])} not{example('tie_name')})")
+    report.check(not held["input"], f"every input of a logic spare on its cluster's tie net ({len(held['input'])} not{example('input')})")
+    report.check(not held["output"], f"every logic spare's output open ({len(held['output'])} not{example('output')})")
+    report.check(not held["reach"], f"tie nets reach spares only ({len(held['reach'])} other loads{example('reach')})")
+    report.check(not held["flop"], f"spare flops hold D on the tie, take their own clock and sit in a chain "
+                                   f"({len(held['flop'])} faults{example('flop')})")
+
+    # USED SPARES
+    off_rules = sorted(name for name, faults in wiring.items() if faults)
+    unlisted = [name for name in off_rules if name not in listed]
+    for name in unlisted:
+        report.check(False, f"{name} has left the spare connections but is not on the used list "
+                            f"({'; '.join(text for _, text in wiring[name])})")
+    wrong_names = [name for name in used if name not in expected or name not in found]
+    for name in wrong_names:
+        report.check(False, f"{name} is on the used list but is "
+                            + ("no spare cell" if name not in expected else "not in the layout"))
+    idle = [name for name in used if name in found and not wiring[name]]
+    for name in idle:
+        report.check(False, f"{name} is on the used list but still has the connections of an unused spare")
+    report.check(not (unlisted or wrong_names or idle),
+                 f"spares off the spare connections all on the used list ({len(off_rules)} off the rules, "
+                 f"{len(used)} listed{' in ' + used_path if used_path else ''})")
 
     # SUPPLY
     unpowered = []
@@ -398,6 +443,18 @@ def check(def_path, settings_path=SETTINGS):
                 unpowered.append(f"{name}/{pin}")
     report.check(not unpowered, f"spare supply pins on VDD and VSS ({len(unpowered)} not{', e.g. ' + unpowered[0] if unpowered else ''})")
 
+    if used:
+        print(f"used spares: {len(used)}")
+        for name in used:
+            component = found.get(name)
+            if component is None:
+                print(f"  {name}  not a spare of the layout")
+                continue
+            pins = netlist.pins[netlist.master(component)]
+            connections = " ".join(f"{pin}={plain(netlist.component_pins[component].get(pin, '-'))}"
+                                   for pin, (_, use) in pins.items() if use in ("SIGNAL", "CLOCK"))
+            print(f"  {name}  {netlist.master(component)}  {connections}")
+
     # LOGIC CELLS AND THEIR DOMAINS
     logic = [component for component, entry in netlist.components.items()
              if entry[0] not in MACROS and not PHYSICAL.match(entry[0]) and not plain(component).startswith("spare_")]
@@ -408,11 +465,13 @@ def check(def_path, settings_path=SETTINGS):
     positions = {component: centre(component) for component in logic}
 
     # DISTANCES
+    # Used spares serve logic now, so the field is what remains without them.
+    field = {name: component for name, component in found.items() if name not in listed}
     rows = []
     role_domain = {f"flop_{domain.split('_')[0]}": domain for domain in DOMAINS}
     for role in list(kinds) + list(role_domain) + ["tie"]:
-        cells = [name for name in found if expected[name][1] == role_domain.get(role, role)]
-        points = [centre(found[name]) for name in cells]
+        cells = [name for name in field if expected[name][1] == role_domain.get(role, role)]
+        points = [centre(field[name]) for name in cells]
         row = {"role": role, "largest": None, "worst": None, "beyond": 0,
                "regions": {region: sum(1 for point in points if region_of(point[0]) == region) for region in regions},
                "domains": {domain: len(cells) if role in kinds or role_domain.get(role) == domain else 0 for domain in DOMAINS}}
@@ -430,7 +489,7 @@ def check(def_path, settings_path=SETTINGS):
                 row["largest"], row["worst"] = nearest, component
 
     areas = {region: 0.0 for region in regions}
-    for name, component in found.items():
+    for name, component in field.items():
         box = bounding_box(netlist.components[component], sizes)
         region = region_of((box[0] + box[2]) / 2)
         if region:
@@ -495,7 +554,46 @@ def remove_cluster(source, target, cluster):
     open(target, "w").write(text)
 
 
-def self_test(def_path, settings_path):
+def move_input(source, target, spare, pin, beside):
+    """Copies a DEF with one spare input taken off its net and put on the net of another pin."""
+    text = open(source).read()
+    nets = re.search(r"^NETS \d+ ;\n.*?^END NETS", text, re.M | re.S)
+    body = nets.group(0)
+    body, count = re.subn(rf"\s*\(\s*{re.escape(spare)}\s+{re.escape(pin)}\s*\)", "", body)
+    if count != 1:
+        raise ValueError(f"{source}: {spare}/{pin} is on {count} nets")
+    component, other = beside
+    terminal = re.search(rf"\(\s*{re.escape(component)}\s+{re.escape(other)}\s*\)", body)
+    heads = [match for match in re.finditer(r"^\s*-\s+\S+", body, re.M) if match.start() < (terminal.start() if terminal else -1)]
+    if not heads:
+        raise ValueError(f"{source}: {component}/{other} is on no net")
+    head = heads[-1]
+    body = body[:head.end()] + f" ( {spare} {pin} )" + body[head.end():]
+    open(target, "w").write(text[:nets.start()] + body + text[nets.end():])
+    return plain(head.group(0).split()[-1])
+
+
+def first_component(path, wanted):
+    """Plain name of the first component that passes a test, read line by line."""
+    inside = False
+    with open(path) as layout:
+        for line in layout:
+            if line.startswith("COMPONENTS "):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and line.lstrip().startswith("- ") and wanted(plain(line.split()[1])):
+                return plain(line.split()[1])
+    raise ValueError(f"{path}: no component to list")
+
+
+def write_list(path, names):
+    with open(path, "w") as handle:
+        handle.write("# spares put to use\n" + "".join(f"{name}\n" for name in names))
+    return path
+
+
+def self_test(def_path, settings_path, used_path=None):
     shutil.rmtree(SELF_TEST_DIR, ignore_errors=True)
     os.makedirs(SELF_TEST_DIR)
     failed = []
@@ -507,30 +605,72 @@ def self_test(def_path, settings_path):
         good = os.path.join(SELF_TEST_DIR, "with_spares.def")
         print(f"== {def_path} holds no spares, so {GENERATOR} adds them")
         subprocess.run([sys.executable, GENERATOR, "--base", def_path, "--settings", settings_path, "-o", good], check=True)
-    _, clusters, _, _ = spare_plan(read_settings(settings_path))
+    kinds, clusters, flop, tie = spare_plan(read_settings(settings_path))
     cluster = clusters[len(clusters) // 2][0]
+    used = read_used(used_path) if used_path else []
 
     # The unchanged layout must hold every cluster, so that the cut copy fails on the one cut
     # and not on a fault of the layout. Its other results are the check's own.
     print(f"== case complete: {good}")
-    faults = check(good, settings_path)
-    if any("cells found" in fault for fault in faults):
+    baseline = check(good, settings_path, used_path)
+    if any("cells found" in fault for fault in baseline):
         failed.append("complete")
 
     print(f"== case without cluster {cluster}")
     cut = os.path.join(SELF_TEST_DIR, f"without_{cluster}.def")
     remove_cluster(good, cut, cluster)
-    faults = check(cut, settings_path)
+    faults = check(cut, settings_path, used_path)
     if not any(f"missing in {cluster}" in fault for fault in faults):
         failed.append(f"without_{cluster}")
 
+    # USED SPARES
+    # One input of an unused logic spare goes onto the scan enable net of its cluster's flop, as
+    # an ECO would take it into logic. Unlisted, the spare must fail by name. Listed, it must
+    # add no failure to the complete case's, apart from distances, since the field loses it.
+    cells = expected_cells(kinds, clusters, flop, tie)
+    spare = next(name for name, (owner, role, _) in cells.items() if owner == cluster and role in kinds and name not in used)
+    idle = next(name for name, (owner, role, _) in cells.items()
+                if owner == cluster and role in kinds and name not in used and name != spare)
+    flop_name = next(name for name, (owner, role, _) in cells.items() if owner == cluster and role in DOMAINS)
+    pins = read_lef_pins(read_settings(settings_path)["lef_files"].split())[cells[spare][2]]
+    pin = next(name for name, (direction, use) in pins.items() if direction == "INPUT" and use == "SIGNAL")
+    moved = os.path.join(SELF_TEST_DIR, f"{spare}_moved.def")
+    net = move_input(good, moved, spare, pin, (flop_name, "SE"))
+    not_spare = first_component(good, lambda name: not name.startswith("spare_"))
+
+    print(f"== case {spare}/{pin} moved to {net}, not on the used list")
+    faults = check(moved, settings_path, write_list(os.path.join(SELF_TEST_DIR, "used_none.txt"), used))
+    if not any(fault.startswith(f"{spare} has left the spare connections but is not on the used list") for fault in faults):
+        failed.append("moved_unlisted")
+
+    print(f"== case {spare}/{pin} moved to {net}, on the used list")
+    listed = write_list(os.path.join(SELF_TEST_DIR, "used_moved.txt"), used + [spare])
+    faults = check(moved, settings_path, listed)
+    added = [fault for fault in faults if fault not in baseline and "logic cells within" not in fault]
+    if added:
+        failed.append("moved_listed")
+
+    print(f"== case used list naming {not_spare}, which is no spare")
+    faults = check(moved, settings_path, write_list(os.path.join(SELF_TEST_DIR, "used_not_spare.txt"),
+                                                    used + [spare, not_spare]))
+    if not any(fault == f"{not_spare} is on the used list but is no spare cell" for fault in faults):
+        failed.append("not_a_spare")
+
+    print(f"== case used list naming {idle}, which is still unused")
+    faults = check(moved, settings_path, write_list(os.path.join(SELF_TEST_DIR, "used_idle.txt"), used + [spare, idle]))
+    if not any(fault.startswith(f"{idle} is on the used list but still has the connections") for fault in faults):
+        failed.append("listed_unused")
+
     print("== case missing file")
-    try:
-        check(os.path.join(SELF_TEST_DIR, "missing.def"), settings_path)
-        failed.append("missing_file")
-    except (OSError, ValueError) as error:
-        print(f"FAIL  cannot read the layout: {error}")
-    print(f"self-test: {3 - len(failed)} passed, {len(failed)} failed {failed if failed else ''}")
+    for name, arguments in (("missing_file", (os.path.join(SELF_TEST_DIR, "missing.def"), settings_path)),
+                            ("missing_used_list", (good, settings_path, os.path.join(SELF_TEST_DIR, "missing.txt")))):
+        try:
+            check(*arguments)
+            failed.append(name)
+        except (OSError, ValueError) as error:
+            print(f"FAIL  cannot read the input: {error}")
+    total = 8
+    print(f"self-test: {total - len(failed)} passed, {len(failed)} failed {failed if failed else ''}")
     return 1 if failed else 0
 
 
@@ -538,14 +678,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", help="routed DEF")
     parser.add_argument("--settings", default=SETTINGS)
+    parser.add_argument("--used", help="spares that an ECO has put to use, one name a line")
     parser.add_argument("--self-test", action="store_true")
     arguments = parser.parse_args()
     if arguments.self_test:
-        return self_test(arguments.def_path or FINAL_DEF, arguments.settings)
+        return self_test(arguments.def_path or FINAL_DEF, arguments.settings, arguments.used)
     if not arguments.def_path:
         parser.error("name --def, or give --self-test")
     try:
-        faults = check(arguments.def_path, arguments.settings)
+        faults = check(arguments.def_path, arguments.settings, arguments.used)
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL  cannot check the spares: {error}")
         return 1

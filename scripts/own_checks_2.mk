@@ -6,12 +6,14 @@ BASE_LAYERS_DIR := build/base_layers
 BASE_LAYERS_VERSIONS = $(BASE_LAYERS_DIR)/versions.txt
 RELEASED_LEF = views/release_1.1/$(VIEW_CELL).lef
 SPARES_DEF ?= $(FINAL_DEF)
+SPARES_USED ?=
 
 .PHONY: check-spares base-layers check-base-layers check-abstract-release check-spares-selftest
 
 # SPARE FIELD
+# After an ECO, SPARES_USED names the list of the spares that it has put to use.
 check-spares: $(SPARES_DEF)
-	$(PYTHON) scripts/check_spares.py --def $(SPARES_DEF)
+	$(PYTHON) scripts/check_spares.py --def $(SPARES_DEF) $(if $(SPARES_USED),--used $(SPARES_USED))
 
 # BASE LAYERS
 # The versions are taken afresh on every call, so a check shows the tools at hand beside those
@@ -34,4 +36,4 @@ check-abstract-release: $(VIEWS_DIR)/$(VIEW_CELL).lef $(FINAL_DEF)
 # The spare check's self-test cuts a cluster out of a layout with spares, so it needs one. It
 # does not ask make to build it. The other two checks test themselves in signoff-own-selftest.
 check-spares-selftest:
-	$(PYTHON) scripts/check_spares.py --self-test --def $(SPARES_DEF)
+	$(PYTHON) scripts/check_spares.py --self-test --def $(SPARES_DEF) $(if $(SPARES_USED),--used $(SPARES_USED))

@@ -10,12 +10,12 @@ import sys
 import time
 
 import generate
+import version
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 TESTBENCH = os.path.join(HERE, "revision_ties_tb.sv")
 TOP = "revision_ties_tb"
-EXPECTED_ID = 0x5046_0208
 READ_HEADER = 0x2000_0000
 THREADS = 4
 
@@ -70,8 +70,8 @@ def build(work, sources, timeout):
     probe = subprocess.run(["verilator", "--version"], stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     if probe.returncode != 0:
         raise CheckFailed(f"verilator --version failed: {probe.stdout.strip()}")
-    version = probe.stdout
-    stamp = digest(sources + [os.path.join(work, "forces.svh")], version + " ".join(command))
+    tool_version = probe.stdout
+    stamp = digest(sources + [os.path.join(work, "forces.svh")], tool_version + " ".join(command))
     if os.path.exists(binary) and os.path.exists(stamp_path) and open(stamp_path).read() == stamp:
         print("build: unchanged sources, binary reused")
         return binary
@@ -86,7 +86,7 @@ def build(work, sources, timeout):
         raise CheckFailed(f"build failed (exit {status}), see {log}\n{tail(log)}")
     with open(stamp_path, "w") as handle:
         handle.write(stamp)
-    print(f"build: {time.time() - start:.0f} s, {version.strip()}")
+    print(f"build: {time.time() - start:.0f} s, {tool_version.strip()}")
     return binary
 
 
@@ -118,6 +118,8 @@ def simulate(binary, work, force_bit, timeout):
 def main():
     parser = argparse.ArgumentParser(description="Gate-level check that each ID version bit comes from its tie cell.")
     parser.add_argument("--netlist", default=os.path.join(ROOT, "build/flow/final.v"))
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl/config_engine.sv"),
+                        help="config_engine.sv of the design, whose VERSION gives the expected ID")
     parser.add_argument("--work", default=os.path.join(ROOT, "build/revision_ties/final"))
     parser.add_argument("--top", default="porphyry_fac")
     parser.add_argument("--build-timeout", type=int, default=1800)
@@ -126,13 +128,16 @@ def main():
 
     try:
         return check(arguments)
-    except (CheckFailed, OSError, generate.liberty.LibertyError, generate.netlist.NetlistError) as error:
+    except (CheckFailed, OSError, version.VersionError, generate.liberty.LibertyError,
+            generate.netlist.NetlistError) as error:
         print(f"revision ties: FAIL: {error}")
         return 1
 
 
 def check(arguments):
     start = time.time()
+    expected_id = version.expected_id(version.read_version(arguments.rtl))
+    print(f"expected ID: {expected_id:08x}, from the VERSION in {arguments.rtl}")
     if not os.path.isfile(arguments.netlist):
         raise CheckFailed(f"no netlist at {arguments.netlist}")
     os.makedirs(arguments.work, exist_ok=True)
@@ -167,22 +172,22 @@ def check(arguments):
     # RESULTS
     failures = 0
     value, error = results[-1]
-    ok = error is None and value == EXPECTED_ID
+    ok = error is None and value == expected_id
     failures += not ok
-    detail = error if error else f"ID {value:08x}, expected {EXPECTED_ID:08x}"
+    detail = error if error else f"ID {value:08x}, expected {expected_id:08x}"
     print(f"run base: no force, {detail}, {'pass' if ok else 'FAIL'}")
     for bit in bits:
         if bit.used is None:
             failures += 1
             print(f"run bit {bit.index}: no tie to force, FAIL")
             continue
-        expected = EXPECTED_ID ^ (1 << (8 + bit.index))
+        expected = expected_id ^ (1 << (8 + bit.index))
         value, error = results[bit.index]
         ok = error is None and value == expected
         failures += not ok
         detail = error if error else f"ID {value:08x}, expected {expected:08x}"
         if not ok and error is None:
-            changed = value ^ EXPECTED_ID
+            changed = value ^ expected_id
             detail += f", bits changed {changed:08x}" if changed else ", ID unchanged"
         print(f"run bit {bit.index}: {bit.used.instance} forced to {1 - bit.used.value}, {detail}, "
               f"{'pass' if ok else 'FAIL'}")

@@ -5,6 +5,7 @@ import subprocess
 import sys
 
 import generate
+import version
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
@@ -55,8 +56,8 @@ def dangling_loads(text, used):
     return text[:end] + "".join(loads) + text[end:]
 
 
-def run_check(netlist_path, work):
-    process = subprocess.run([sys.executable, RUN, "--netlist", netlist_path, "--work", work],
+def run_check(netlist_path, rtl_path, work):
+    process = subprocess.run([sys.executable, RUN, "--netlist", netlist_path, "--rtl", rtl_path, "--work", work],
                              stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     return process.returncode, process.stdout
 
@@ -79,6 +80,11 @@ def judge(name, status, output):
         return "check passed a broken netlist"
     if name == "missing":
         return None if "revision ties: FAIL: no netlist" in output else "no failure message for the missing netlist"
+    if name == "no_rtl":
+        return None if "revision ties: FAIL: no RTL" in output else "no failure message for the missing RTL"
+    if name == "version":
+        wrong = lines(output, r"^run base: no force, ID [0-9a-f]{8}, expected [0-9a-f]{8}, FAIL$")
+        return None if wrong else "the run without forces did not fail on the ID"
     if not base_pass:
         return "the run without forces failed as well"
     if name == "constant" and len(tie_failures) != 8:
@@ -91,6 +97,7 @@ def judge(name, status, output):
 def main():
     parser = argparse.ArgumentParser(description="Shows that the revision tie check fails when logic ignores the ties.")
     parser.add_argument("--netlist", default=os.path.join(ROOT, "build/flow/final.v"))
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl/config_engine.sv"))
     parser.add_argument("--work", default=os.path.join(ROOT, "build/revision_ties/selftest"))
     arguments = parser.parse_args()
 
@@ -107,23 +114,35 @@ def main():
         used = used_ties(original_copy, os.path.join(arguments.work, "search"))
         constant = constant_readers(original, used)
         dangling = dangling_loads(constant, used)
-    except (RuntimeError, OSError, generate.liberty.LibertyError, generate.netlist.NetlistError) as error:
+        with open(arguments.rtl) as handle:
+            rtl = handle.read()
+        wrong_version = (version.read_version(arguments.rtl) + 1) % 256
+        wrong_rtl = os.path.join(arguments.work, "config_engine_wrong_version.sv")
+        with open(wrong_rtl, "w") as handle:
+            handle.write(version.with_version(rtl, wrong_version, arguments.rtl))
+    except (RuntimeError, OSError, version.VersionError, generate.liberty.LibertyError,
+            generate.netlist.NetlistError) as error:
         print(f"revision ties self-test: FAIL: {error}")
         return 1
 
     # CASES
     # The constant at the readers must fail the tie search. With a buffer that leads nowhere on each
-    # tie, the search passes and the forced runs must fail. The original must pass.
+    # tie, the search passes and the forced runs must fail. The original must pass, and fail once
+    # its RTL gives another VERSION. That case runs in the original's folder, because only the
+    # expected ID differs and the binary can be reused.
+    missing_rtl = os.path.join(arguments.work, "no_rtl", "config_engine.sv")
     cases = [
-        ("original netlist", "original", original),
-        ("readers take the constant, ties drive nothing", "constant", constant),
-        ("readers take the constant, each tie drives an open buffer", "dangling", dangling),
-        ("missing netlist", "missing", None),
+        ("original netlist", "original", original, arguments.rtl),
+        ("readers take the constant, ties drive nothing", "constant", constant, arguments.rtl),
+        ("readers take the constant, each tie drives an open buffer", "dangling", dangling, arguments.rtl),
+        ("missing netlist", "missing", None, arguments.rtl),
+        (f"original netlist, RTL with VERSION 8'h{wrong_version:02x}", "version", original, wrong_rtl),
+        ("original netlist, missing RTL", "no_rtl", original, missing_rtl),
     ]
 
     verdicts = []
-    for title, name, text in cases:
-        work = os.path.join(arguments.work, name)
+    for title, name, text, rtl_path in cases:
+        work = os.path.join(arguments.work, "original" if name == "version" else name)
         os.makedirs(work, exist_ok=True)
         path = os.path.join(work, "netlist_under_test.v")
         if text is None:
@@ -132,7 +151,7 @@ def main():
         else:
             with open(path, "w") as handle:
                 handle.write(text)
-        status, output = run_check(path, os.path.join(work, "check"))
+        status, output = run_check(path, rtl_path, os.path.join(work, "check"))
         print(f"--- {title}")
         print(output.rstrip())
         verdicts.append((title, name, judge(name, status, output)))

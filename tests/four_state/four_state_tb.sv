@@ -170,13 +170,18 @@ module four_state_tb;
 
   // SEQUENCE
   // After the release: idle cycles, REG_READ of ID, REG_READ of STATUS (0 after reset), and
-  // idle again until the check window ends.
+  // idle again until the check window ends. The ID follows the VERSION of the design under test,
+  // so it must be given as +expected_id=<hex>, and a run without it fails.
+  logic [31:0] expected_id = 'x;
+
   initial begin
     void'($value$plusargs("cycles=%d", check_cycles));
+    if (!$value$plusargs("expected_id=%h", expected_id) || $isunknown(expected_id))
+      fail("no expected ID, give +expected_id=<hex>");
     wait (released);
     repeat (20) @(posedge core_clk);
     send(32'h2000_0000);
-    expect_response("ID", 32'h2000_0000, 32'h5046_0208);
+    expect_response("ID", 32'h2000_0000, expected_id);
     send(32'h2000_0001);
     expect_response("STATUS", 32'h2000_0001, 32'h0000_0000);
     wait (checked_cycles >= check_cycles);
