@@ -33,6 +33,24 @@ def without_scan_outputs(source, target):
         out.write(header + ";" + body)
 
 
+def rename_cells(path, table):
+    """Gives cells of the candidate the names of their registers in the reference, as pairing hints."""
+    text = open(path).read()
+    for line in open(table):
+        fields = line.split("#", 1)[0].split()
+        if not fields:
+            continue
+        if len(fields) != 2:
+            raise SystemExit(f"{table}: unreadable line: {line.strip()}")
+        old, new = fields
+        pattern = re.compile(rf"(^\s*\w+\s+){re.escape(old)}(\s+\()", re.M)
+        text, count = pattern.subn(lambda match: match.group(1) + "\\" + new + " " + match.group(2), text)
+        if count != 1:
+            raise SystemExit(f"{table}: {old} names {count} cells in {path}")
+    with open(path, "w") as out:
+        out.write(text)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flow-dir", required=True)
@@ -40,6 +58,7 @@ def main():
     parser.add_argument("--golden-netlist", help="an earlier netlist as the reference, in place of the RTL")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--stages", help="synthesis stages, as hints")
+    parser.add_argument("--rename", help="file of candidate cells and the reference registers that they stand for")
     parser.add_argument("--budget", type=int, default=int(os.environ.get("EQUIV_BUDGET_S", "3600")))
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--work", default="eqcheck", help="job folder inside the flow folder")
@@ -65,6 +84,8 @@ def main():
         golden, candidate = "['in/ref.v', 'in/ref.v.boxes']", "['in/net.v', 'in/ref.v.boxes']"
         cells = "coarse_cells: true\n"
     without_scan_outputs(arguments.netlist, os.path.join(inputs, "net.v"))
+    if arguments.rename:
+        rename_cells(os.path.join(inputs, "net.v"), arguments.rename)
 
     hints = ""
     if arguments.stages:

@@ -134,6 +134,7 @@ def main():
     parser.add_argument("--design", default="design.json", help="design description, from the project's root")
     parser.add_argument("--testbench", default=TESTBENCH, help="reset bench, from the project's root")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--plusargs", nargs="*", default=[], help="plusargs of the run, such as +expected_id=<hex>")
     parser.add_argument("--timeout", type=int, default=1800)
     arguments = parser.parse_args()
     name = arguments.netlist or "RTL"
@@ -145,6 +146,7 @@ def main():
         list_path, options = file_list(arguments, work)
         log = os.path.join(work, "sim.log")
         command = [tool, "sim", "-f", list_path, "--top", "four_state_tb", "--seed", str(arguments.seed)] + options
+        command += arguments.plusargs
         status = run_logged(command, log, arguments.timeout)
     except (CheckFailed, OSError) as error:
         print(f"four-state {name}: FAIL: {error}")

@@ -28,16 +28,18 @@ def rtl_without_set_valid_reset(work):
 
 
 def rtl_with_wrong_version(work):
-    """Copy of the configuration engine whose ID register gives version 2."""
+    """Copy of the configuration engine whose VERSION is one higher."""
     source = "rtl/config_engine.sv"
     with open(os.path.join(ROOT, source)) as handle:
         text = handle.read()
-    version = "{16'h5046, 8'h01, 8'(P)}"
-    if text.count(version) != 1:
-        raise RuntimeError(f"the ID value is not found in {source}")
+    versions = list(re.finditer(r"(\.VERSION\s*\(\s*8'h)([0-9a-fA-F]{2})(\s*\))", text))
+    if len(versions) != 1:
+        raise RuntimeError(f"the VERSION parameter is not found in {source}")
+    found = versions[0]
+    wrong = f"{found.group(1)}{(int(found.group(2), 16) + 1) % 256:02x}{found.group(3)}"
     copy = os.path.join(work, "config_engine.sv")
     with open(copy, "w") as handle:
-        handle.write(text.replace(version, "{16'h5046, 8'h02, 8'(P)}"))
+        handle.write(text[:found.start()] + wrong + text[found.end():])
     return f"{source}={os.path.relpath(copy, ROOT)}"
 
 
@@ -68,7 +70,10 @@ def main():
     parser = argparse.ArgumentParser(description="Shows that the four-state checks fail on bad inputs.")
     parser.add_argument("--netlist", default="build/flow/synth/synth.v")
     parser.add_argument("--work", default="build/four_state/selftest")
+    parser.add_argument("--expected-id", required=True, help="ID register value of the RTL, in hex")
     arguments = parser.parse_args()
+    expected = f"+expected_id={arguments.expected_id}"
+    wrong_id = f"+expected_id={int(arguments.expected_id, 16) + 0x100:08x}"
     work = os.path.join(ROOT, arguments.work)
     os.makedirs(work, exist_ok=True)
 
@@ -86,12 +91,16 @@ def main():
     # Each case must fail, and its output must show the expected cause.
     cases = [
         ("RTL with set_valid_reg not reset", "set_valid unknown in",
-         ("run.py", "--work", f"{arguments.work}/rtl", "--replace", replacement)),
+         ("run.py", "--work", f"{arguments.work}/rtl", "--replace", replacement, "--plusargs", expected)),
         (f"{arguments.netlist} with the core reset synchronizer tied high", "cfg_in_ready unknown in",
-         ("run.py", "--netlist", broken_netlist, "--work", f"{arguments.work}/netlist")),
+         ("run.py", "--netlist", broken_netlist, "--work", f"{arguments.work}/netlist", "--plusargs", expected)),
         ("missing netlist", "no netlist at",
-         ("run.py", "--netlist", missing, "--work", f"{arguments.work}/missing")),
-        ("bench run +test=clean on the RTL with ID version 2", "bench_four_state: 0 passed, 1 failed",
+         ("run.py", "--netlist", missing, "--work", f"{arguments.work}/missing", "--plusargs", expected)),
+        ("RTL without an expected ID", "no expected ID",
+         ("run.py", "--work", f"{arguments.work}/no_id")),
+        ("RTL against the ID of the next VERSION", "ID: read data",
+         ("run.py", "--work", f"{arguments.work}/wrong_id", "--plusargs", wrong_id)),
+        ("bench run +test=clean on the RTL with VERSION one higher", "bench_four_state: 0 passed, 1 failed",
          ("bench.py", "--work", f"{arguments.work}/bench", "--replace", wrong_version, "--only", "+test=clean")),
     ]
 
