@@ -175,13 +175,14 @@ signoff: signoff-run signoff-own
 # Two proofs, both with scan held off and the scan outputs left out: the synthesized netlist
 # against the RTL, then the placed and stitched netlist against the synthesized one.
 EQUIV_LAYOUT_NETLIST := $(FLOW_DIR)/3_4_repair.v
+EQUIV_LAYOUT_OPTIONS ?=
 
 equivalence: $(FLOW_NETLIST) $(EQUIV_LAYOUT_NETLIST)
 	$(EQUIV_PREPARE) --flow-dir $(FLOW_DIR) --work equivalence --rtl "$(FLOW_RTL_FILES)" \
 	  --netlist $(FLOW_NETLIST) --stages $(FLOW_DIR)/synth/stages
 	$(call EQUIV_RUN,equivalence)
 	$(EQUIV_PREPARE) --flow-dir $(FLOW_DIR) --work equivalence_layout --golden-netlist $(FLOW_NETLIST) \
-	  --netlist $(EQUIV_LAYOUT_NETLIST)
+	  --netlist $(EQUIV_LAYOUT_NETLIST) $(EQUIV_LAYOUT_OPTIONS)
 	$(call EQUIV_RUN,equivalence_layout)
 
 # SPARE PICTURE

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Slack change at every endpoint between two endpoint dumps of make endpoint-slacks."""
 import argparse
+import fnmatch
 import sys
 
 
@@ -21,14 +22,26 @@ def main():
     parser.add_argument("before")
     parser.add_argument("after")
     parser.add_argument("--show", type=int, default=5, help="endpoints listed for each side")
+    parser.add_argument("--new", action="append", default=[], help="pattern of endpoints that only the second dump may hold")
+    parser.add_argument("--list", action="append", default=[], help="pattern of endpoints listed in full")
     args = parser.parse_args()
     before, after = read(args.before), read(args.after)
-    if set(before) != set(after):
-        missing = sorted(set(before) ^ set(after))
-        print(f"endpoints differ: {len(missing)}, first {missing[0]}")
+    added = sorted(key for key in set(after) - set(before)
+                   if any(fnmatch.fnmatchcase(key[1], pattern) for pattern in args.new))
+    unmatched = sorted((set(before) ^ set(after)) - set(added))
+    if unmatched:
+        print(f"endpoints differ: {len(unmatched)}, first {unmatched[0]}")
         return 1
+    for pattern in args.new:
+        if not any(fnmatch.fnmatchcase(key[1], pattern) for key in added):
+            print(f"no new endpoint matches {pattern}")
+            return 1
+    for side, name in added:
+        print(f"new {side}: {name}  {after[(side, name)]:.2f} ps")
     for side in ("max", "min"):
         keys = [key for key in before if key[0] == side]
+        for name in sorted(key[1] for key in keys if any(fnmatch.fnmatchcase(key[1], pattern) for pattern in args.list)):
+            print(f"{side}: {name}  {before[(side, name)]:.2f} -> {after[(side, name)]:.2f} ps")
         changes = sorted((after[key] - before[key], key[1]) for key in keys)
         moved = sum(1 for change, _ in changes if abs(change) > 1.0)
         print(f"{side}: {len(keys)} endpoints, {moved} moved by more than 1 ps, "
