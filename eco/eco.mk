@@ -9,18 +9,19 @@ ECO_LOGS := $(ECO_FLOW)/logs
 ECO_CONFIG := signoff/porphyry_fac_eco2.toml
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_SOURCES := $(shell ls rtl/*.sv tb/*.sv model/*.py tests/four_state/*.sv tests/unit/control/* 2>/dev/null) design.json
+ECO_SOURCES := $(shell ls rtl/*.sv tb/*.sv model/*.py tests/model/*.py tests/four_state/*.sv tests/unit/control/* 2>/dev/null) design.json
 
 .PHONY: eco-src eco-bench
 
 # PATCHED COPY
 # The cases are written again from the patched model, so that they follow its changes. The copy
-# also holds the four-state reset bench and the control unit bench, which read the ID register.
+# also holds the model's tests, the four-state reset bench and the control unit bench, which read
+# the ID register.
 $(ECO_DESIGN): $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_design.py
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests/unit
 	cp -r rtl tb model design.json $(ECO_SRC)/
-	cp -r tests/cases tests/four_state $(ECO_SRC)/tests/
+	cp -r tests/cases tests/four_state tests/model $(ECO_SRC)/tests/
 	cp -r tests/unit/control $(ECO_SRC)/tests/unit/
 	for patch in $(ECO_PATCHES); do \
 	  echo "applying $$patch"; \
