@@ -82,7 +82,7 @@ spares-placed: place
 revision-ties-placed: place
 	$(MAKE) --no-print-directory revision-ties revision-ties-selftest REVISION_NETLIST=$(FLOW_DIR)/3_4_repair.v
 
-ci: model-test unit-tests signoff-own-selftest bench bench-four-state mutants flow-ci equivalence early check-floorplan four-state scan-shift \
+ci: model-test unit-tests signoff-own-selftest bench bench-four-state mutants flow-ci equivalence early check-floorplan four-state scan-shift eco-ci \
   spares-placed revision-ties-placed
 
 clean:

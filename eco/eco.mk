@@ -32,6 +32,10 @@ $(ECO_DESIGN): $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_design.py
 
 eco-src: $(ECO_DESIGN)
 
+.PHONY: eco-model-test
+eco-model-test: eco-src
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests/model
+
 # The patched bench in the sign-off's simulator.
 eco-bench: eco-src
 	$(PYTHON) scripts/eco_design.py --self-test
@@ -154,3 +158,20 @@ $(ECO_PICTURES) &: $(ECO_FLOW)/final.def eco/picture_eco2.tcl eco/used_spares.tx
 
 .PHONY: eco-picture
 eco-picture: $(ECO_PICTURES)
+
+# INTEGRATION FIGURES OF RELEASE 2.1
+.PHONY: eco-integration-figures
+eco-integration-figures: eco-views
+	$(ECO_MAKE) INTEGRATION_DIR=$(ECO_DIR)/integration INTEGRATION_LEF=$(ECO_DIR)/views/$(VIEW_CELL).lef integration-figures
+
+# CONTINUOUS INTEGRATION
+# The ECO's patched copy, its benches and their failing cases, then the ECO stage on the routed
+# layout of release 2.0 with the clock wiring, spare and equivalence checks.
+.PHONY: eco-ci eco-ci-layout
+
+eco-ci-layout: eco-layout
+	$(MAKE) --no-print-directory CLOCK_START_DEF=$(ECO_START_DEF) CLOCK_ECO_DEF=$(ECO_FLOW)/final.def \
+	  CLOCK_WORK=$(ECO_DIR)/clock_wiring compare-clock-wiring compare-clock-wiring-selftest
+	$(MAKE) --no-print-directory SPARES_DEF=$(ECO_FLOW)/final.def SPARES_USED=$(ECO_USED_SPARES) check-spares
+
+eco-ci: eco-model-test eco-unit-control eco-bench eco-bench-release20 eco-fault-selftest eco-ci-layout eco-equivalence
