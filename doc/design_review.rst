@@ -13,7 +13,9 @@ F4, and the cases that ECO 1 touches (no setting after a search without a
 clean trial, version 2 in the ID register) added E1 to E6. A reading of the
 plan for release 2.0 (spare field, revision cells, same outline and pins)
 added S1 to S4, and the layouts of release 2.0 and their checks added W1 to
-W6.
+W6. A reading of the plan for release 2.1 (ECO 2, STATUS bit 9 and ID
+version 3 made in metal on the layout of 2.0) added T1 to T5, and the ECO's
+runs added M1 to M5.
 
 Runs of the top-level testbench are named by their plusargs (``test=NAME``).
 
@@ -362,4 +364,108 @@ Runs of the top-level testbench are named by their plusargs (``test=NAME``).
        after a search without a clean trial, and a search of clean trials
        where the reset test needs a waiting setting.
      - ``unit-tests`` and ``model-test`` in CI.
-
+   * - T1
+     - The rule said ``results_current`` is unchanged by a ``SEARCH_START``,
+       but the gates AND a flop with ``search_done``, which the search
+       controller clears when a search is accepted. A STATUS read during a
+       second search on the same capture returns 0 where the rule says 1, so
+       the bench or the equivalence proof fails.
+     - high
+     - The bit is ``search_done`` and no ``CAPTURE_ARM`` accepted since that
+       search was accepted, so it falls with ``search_done`` when a search is
+       accepted. The specification's event table says so.
+     - ``test=noclean,then=results``: STATUS during and after a second search
+       on the same capture (0, then 1).
+   * - T2
+     - STATUS bits 15:9 are constant, so the netlist has no STATUS bit 9. Its
+       mux is merged into ``push_second[9]``, which also carries ID bit 9 and
+       bit 41 of table and capture read data. A term ANDed only with the
+       register address forces bit 41 of every entry read from an address
+       4k+1.
+     - medium
+     - The term takes ``net2117``, the response push with address 1 that
+       already gates bit 6, and sits between the old driver and the ten queue
+       entries. The queue takes ``push_second`` only for a ``REG_READ``.
+     - ``test=noclean,then=results``: result, trial and capture reads from
+       1, 5, 9 and a random 4k+1 while bit 9 is 1, word for word, each seen
+       to catch a flipped bit 41; both equivalence proofs.
+   * - T3
+     - ECO 1 rerouted one net more than it planned, and the router also moves
+       clock trunks. ``[frozen] clock_tree`` compares only the tree's cells,
+       places and sinks, so a moved clock wire passes while arrivals change,
+       with 11.9 ps of hold at FF and no new cells to repair it.
+     - medium
+     - ``nets_rerouted`` has the goal of the 14 listed nets and a margin of 6.
+       An own comparison shows every clock net's pins and wiring equal to
+       those of 2.0. The fallback (other nets held as special wiring) was not
+       needed.
+     - ``compare-clock-wiring`` (475 clock nets equal) and its self-test (a
+       moved wire and a dropped pin fail); hold at FF on the ECO layout.
+   * - T4
+     - The own checks run on both releases in one ``make signoff``, but the
+       revision run and the four-state bench expected ID version 2, the
+       control unit bench expected it in seven places, and the spare check
+       fails any spare whose inputs leave the tie net.
+     - medium
+     - The revision run and the four-state bench take the expected ID from the
+       ``VERSION`` of the design that they check. The control unit bench is
+       patched. The spare check takes the ECO's list of used spares
+       (``eco/used_spares.txt``) and holds the rest to the 2.0 rules.
+     - ``make signoff`` on both releases; ``check-spares-selftest`` (a spare
+       off the tie and off the list fails, a listed non-spare fails);
+       ``revision-ties-selftest`` (a VERSION one off fails).
+   * - T5
+     - With version 3 expected in every run, the new run fails on 2.0 at its
+       first ID read, whether or not its STATUS bit 9 checks can fail.
+     - low
+     - The run is repeated on the RTL of 2.0 with the ID expectation at
+       version 2, and every failure line must name STATUS bit 9. A planted
+       fault (the flag not cleared by an accepted ``CAPTURE_ARM``) must fail
+       the bench.
+     - ``eco-bench-release20`` (24 failures, all of bit 9);
+       ``eco-fault-selftest``; sign-off ``faults`` with
+       ``eco2_arm_kept.patch``.
+   * - M1
+     - The own proof of the ECO netlist against the resynthesis ended without
+       a verdict after 521 s of search: the checker found no partner for the
+       spare flop, whose name differs from that of the resynthesized register,
+       and so no relation for the ten queue entries that it feeds.
+     - medium
+     - The proof's copy of the ECO netlist gives the spare flop the name of
+       its register (``eco/register_names.txt``), as a pairing hint. The
+       checker still proves every next state. The proof then ended
+       EQUIVALENT in 10 s.
+     - ``eco-equivalence``; sign-off ``equiv`` and ``rtl``.
+   * - M2
+     - The bench may hold twelve runs, and the new run made thirteen.
+     - low
+     - The results run follows the noclean run in one simulation, from a new
+       power-up (``+test=noclean +then=results``). Standalone it runs as
+       ``+test=results`` in the 2.0 and planted-fault targets.
+     - Sign-off ``design`` and ``bench`` on the ECO's configuration.
+   * - M3
+     - The model patch could not change the model's own tests, because the
+       patched copy did not hold them, and a first patch created the test file
+       anew.
+     - low
+     - The copy holds ``tests/model``, and the patch changes the ID test and
+       adds a STATUS bit 9 test there.
+     - The model tests in the patched copy (``eco-model-test``).
+   * - M4
+     - The detailed router moved four nets that the ECO did not touch
+       (``_2068_``, ``_2072_``, ``net2118``, ``u_config._1291_``), by one or
+       two tracks near the pins of ``u_config._2635_`` and ``_2659_``, to
+       clear the one spacing fault that its first pass found after
+       ``net2117`` was routed again in full.
+     - low
+     - Within the margin of the ``nets_rerouted`` goal (18 of 20). None is a
+       clock net, and the endpoint comparison of runs/ record 016 shows every
+       endpoint whose slack moved.
+     - Sign-off ``frozen``; runs/ record 016.
+   * - M5
+     - The four-state self-test's case of a wrong version searched
+       ``config_engine.sv`` for a text that release 2.0 no longer has, and
+       crashed.
+     - low
+     - The case changes ``VERSION`` in a copy.
+     - ``four-state-selftest`` in CI.

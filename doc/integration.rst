@@ -16,6 +16,42 @@ prints them into ``build/integration/`` from the LEF abstract and the final
 layout (pin map and supplies, scan chains, and clock insertion delays at SS,
 TT and FF).
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with ECO 2, made in metal alone on the routed
+layout of 2.0: five spare cells of the configuration band and one revision
+tie are rewired, and no cell is added, removed, resized or moved. For the
+cluster it changes the following.
+
+* STATUS bit 9, ``results_current``, tells whether the results in the table
+  belong to the capture that the banks now hold (*Porphyry-FAC interface*,
+  section Registers). A host that restarts its software without a core reset
+  reads bit 9, not ``search_done`` with ``capture_complete``.
+* The ID register reads version 3 in bits 15:8.
+* The LEF abstract and the resolved SDC of both modes equal those of 2.0 but
+  for their header lines. The LEF abstract still equals that of release 1.1
+  below its header. The Liberty models are those of the ECO layout, in
+  ``views/release_2.1/``. Their table entries differ from 2.0's by at most
+  0.05 ps (at SS).
+* The base layers (master, place and orientation of every instance, spares
+  and fill included) equal the digest of 2.0. The change is in the wiring
+  alone.
+
+The figures of this note were read again on the layout of release 2.1
+(run 29). The pin map, the capture slices, the scan chains and the clock
+insertion delays and port register spread at SS, TT and FF
+(``make eco-integration-figures``) equal those of 2.0 line for line, and so
+do the shift port skew bounds (34.4 and 32.5 ps at FF, ``make
+eco-routed-timing``). Sign-off records 11 exceptions on 40 endpoints, as in
+2.0. The own Liberty check on the models of 2.1 found every setup and hold
+arc equal to the block's own timing within 0.01 ps in both modes at all three
+corners (2,260 arcs in ``func`` at SS), the one ``cfg_out_ready`` hold arc of
+2.0's known cause 0.11 ps above it at SS, and the delay arcs without the
+derates at most 25.8 ps from the block's own timing (``scan_out[14]`` at SS).
+Power is 59.7 mW on the bench workload and the static drop 1.03% (7.2 mV),
+as in 2.0.
+
 Release 2.0
 -----------
 

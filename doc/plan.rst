@@ -622,6 +622,40 @@ wiring of every clock net is unchanged. Where the router moves one, the ECO
 routes only the changed nets, with every other net held as special wiring,
 and splices their wires into the database.
 
+As run
+~~~~~~
+
+The stage is ``eco/eco2.tcl`` (``make eco-layout``). It starts only after the
+rebuilt release 2.0 passes its base-layer digest, reads the routed database
+with the final SPEF at SS and FF, and follows the metal-only method above:
+no fill is removed, the global route is incremental, ``dont_touch`` is
+lifted on the five spares, the tie net and the two revision nets, the pins
+move as listed, the 14 nets lose their wires, and the detailed route runs.
+The stage fails if any cell differs from the start in master, place,
+orientation or status, or if the router's check finds a violation. The gates
+and connections are those of the tables above, unchanged from the first
+run. The names of the revision nets hold escaped brackets in the database,
+which stopped the first run before it wrote a database.
+
+The sign-off of the ECO (runs 28 and 29, ``signoff/porphyry_fac_eco2.toml``)
+gave these frozen figures:
+
+=====================  ==========  ========
+Figure                 Goal        Measured
+=====================  ==========  ========
+``cells_added``        0           0
+``cells_removed``      0           0
+``cells_resized``      0           0
+``cells_moved``        0           0
+``nets_rerouted``      at most 20  18
+=====================  ==========  ========
+
+Ports, pins, pin order, outline, base layers and clock tree are unchanged.
+The four nets beyond the list are neighbours that the detailed router moved
+by a track or two near the pins of ``net2117`` (review row M4). The clock
+nets' pins and wiring equal those of release 2.0 (475 nets), so the held
+special wiring was not needed.
+
 Risks
 -----
 

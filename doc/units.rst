@@ -160,6 +160,11 @@ eight-cycle minimum low time, the capture state and lane) and the interlocks.
   connects the one that its ``VERSION`` parameter names. Synthesis and the
   layout flow keep both cells and their nets, so a metal-only change can move
   a bit to the other tie.
+* From release 2.1 the ``search_since_arm`` register records that a search
+  was accepted since the last accepted ``CAPTURE_ARM``. The registered
+  ``search_start`` sets it, and an accepted ``CAPTURE_ARM`` and the core reset
+  clear it. STATUS bit 9 reads it ANDed with ``search_done``. In the layout
+  of 2.1 it is a spare flop of the configuration band (plan, section ECO 2).
 * ``cfg_in_data`` and ``cfg_in_valid`` enter an input register, followed by a
   two-entry skid buffer, so ``cfg_in_ready`` can come from a register.
   ``cfg_in_ready`` and ``cfg_out_valid`` are registers gated by

@@ -231,6 +231,26 @@ estimates.
      - 0
      - 5,280.6 cells
      - `Release 2.0 <015-release-2.0.rst>`_
+   * - 28
+     - e69de20
+     - ECO 2 on the rebuilt 2.0 layout, first whole sign-off of the ECO
+     - +63.0 (SS, extracted)
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 5,280.6 cells, 18 nets rerouted
+     - `ECO 2 <016-eco2.rst>`_
+   * - 29
+     - e69de20
+     - the same, with ``--record``
+     - +63.0 (SS, extracted)
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 5,280.6 cells
+     - `ECO 2 <016-eco2.rst>`_
 
 Verification runs
 -----------------
@@ -239,6 +259,9 @@ Verification runs
   simulation in all. ``trial_cycles`` is 2,062.
 * Coverage, commit 5bbefd4: 99.25% of lines (795 of 801) and 98.75% of branches
   (316 of 320).
+* Patched bench of ECO 2, run 29: 12 runs pass in the sign-off bench check.
+  Coverage 99.26% of lines and 98.77% of branches, mutants 27 of 30 and 20 of
+  20 (first draw).
 * Patched bench of ECO 1, run 17: 12 runs pass in the sign-off bench check and
   in the four-state simulator. Coverage 99.25% of lines and 98.75% of
   branches, mutants 27 of 30 and 20 of 20 (first draw).

@@ -13,3 +13,17 @@ porphyry_fac,setup_slack_ns,0.063026
 porphyry_fac,synth_cells,25887
 porphyry_fac,timed_endpoints,35698
 porphyry_fac,wire_length_um,358388
+porphyry_fac_eco2,bench_trial_cycles,2062
+porphyry_fac_eco2,cell_area_um2,5280.61
+porphyry_fac_eco2,core_area_um2,20252
+porphyry_fac_eco2,die_area_um2,22046.4
+porphyry_fac_eco2,excepted_endpoints,40
+porphyry_fac_eco2,exceptions,11
+porphyry_fac_eco2,hold_slack_ns,0.011906
+porphyry_fac_eco2,max_delays_ns,1
+porphyry_fac_eco2,period_ns,1
+porphyry_fac_eco2,power_mw,59.7393
+porphyry_fac_eco2,setup_slack_ns,0.063026
+porphyry_fac_eco2,synth_cells,26140
+porphyry_fac_eco2,timed_endpoints,35700
+porphyry_fac_eco2,wire_length_um,358423
