@@ -39,7 +39,7 @@ cluster it changes the following.
   alone.
 
 The figures of this note were read again on the layout of release 2.1
-(run 29). The pin map, the capture slices, the scan chains and the clock
+(run 29, which the release run 30 rebuilt byte for byte). The pin map, the capture slices, the scan chains and the clock
 insertion delays and port register spread at SS, TT and FF
 (``make eco-integration-figures``) equal those of 2.0 line for line, and so
 do the shift port skew bounds (34.4 and 32.5 ps at FF, ``make

@@ -251,6 +251,16 @@ estimates.
      - 0
      - 5,280.6 cells
      - `ECO 2 <016-eco2.rst>`_
+   * - 30
+     - 307e4ba
+     - clean rebuild of 2.0 and ECO 2, whole sign-off of both, release
+     - +63.0 (SS, extracted)
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 5,280.6 cells, 18 nets rerouted
+     - `Release 2.1 <017-release-2.1.rst>`_
 
 Verification runs
 -----------------

@@ -8,22 +8,78 @@ six codewords per trial, and sends the setting with the most margin to the
 15-error limit back to the lane. It is one flat block, `porphyry_fac`, in
 ASAP7, with a 1.0 GHz core clock and an 830 MHz lane clock.
 
-The current release is 2.0, commit 32801c5: the function of release 1.1
-(a search in which every trial has an uncorrectable codeword sends no
-setting, and the ID register reads version 2) in a new layout at the same
-outline and pins, with a field of spare cells and ID version bits on tie
-cells, so that later fixes can be made in metal alone.
+The current release is 2.1, commit 307e4ba: release 2.0 with ECO 2,
+made in metal alone on the routed layout of 2.0. STATUS bit 9
+(`results_current`) tells the host whether the results in the table belong
+to the capture that the banks now hold, and the ID register reads version 3.
+Five spare cells of the configuration band and one revision tie were
+rewired; no cell was added, removed, resized or moved.
 
-![Spare cells and revision ties](doc/spares.png)
+![Spares used by ECO 2](doc/eco2_cluster.png)
 
-Final layout of release 2.0 (run 27, `make picture-spares`): the 568
-spare cells and their ties in 35 clusters are highlighted, with the trial
-table at the west end, the bank pairs of the two clusters, the FFE in the hub
-and the result table at the east end. [The revision picture](doc/revision.png)
-shows the 16 revision tie cells (yellow) beside a spare cluster in the
-configuration band. The routed wires are in [the routed picture](doc/routed.png)
-(`make picture-routed`, signal wires on M4 to M7, scaled to 1,200 pixels) and
-the placed cells in [the placed picture](doc/placed.png) (`make picture`).
+Final layout of release 2.1 (run 30, `make eco-picture`): the five spares
+that ECO 2 uses and the revision tie pair of version bit 0 (highlighted), the
+unused spares of their cluster, and the 14 nets routed again (yellow), in
+cluster 4 of the configuration band. [The band picture](doc/eco2_band.png)
+shows the same nets from the queue entries in the west to the `search_done`
+buffer in the hub. The spare field and the revision ties of release 2.0 are
+in [the spare picture](doc/spares.png) and [the revision
+picture](doc/revision.png), the routed wires in [the routed
+picture](doc/routed.png) and the placed cells in [the placed
+picture](doc/placed.png).
+
+## Release 2.1
+
+Release 2.1 is commit 307e4ba. ECO 2 is the script stage `eco/eco2.tcl` on
+the routed database of release 2.0, with its RTL, model and bench changes
+kept as patches in `eco/` (plan, section ECO 2; specification in the
+interface note, section Registers). From a clean checkout of it,
+`make signoff` rebuilt and signed off release 2.0, checked its base-layer
+digest, made the ECO and signed it off, ending with
+
+    SIGNOFF PASS porphyry_fac: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS porphyry_fac_eco2: 32 passed; not applicable: antenna, levels
+
+with every own check passing on both layouts, the clock wiring comparison
+(475 clock nets with the same pins and wiring) and both equivalence proofs of
+the ECO. Then `signoff run signoff/porphyry_fac_eco2.toml --release` ended
+
+    SIGNOFF PASS porphyry_fac_eco2: 32 passed; not applicable: antenna, levels
+
+(run 30, [release record](runs/017-release-2.1.rst), [ECO
+record](runs/016-eco2.rst)). CI passed on a clean clone of 307e4ba with an
+empty HOME in 987 s. Later commits change documents only.
+
+Figures are from run 30. SRAM timing rests on typical-only views and is an
+estimate.
+
+| Target | Limit or goal | Measured (run 30) |
+|---|---|---|
+| STATUS bit 9 `results_current` | as specified | bench run `test=noclean,then=results` (28 named checks) passes; on the RTL of 2.0 it fails at 24 checks, all of bit 9 |
+| ID register | version 3 | read in every bench run, the four-state reset runs and the revision tie run (ID 50460308) |
+| Cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 (sign-off `frozen`, keeping ports, pins, pin order, outline, base layers, clock tree) |
+| Nets routed again | <= 20 | 18 (the 14 of the plan, four neighbours moved by the router) |
+| Clock nets | wiring unchanged | 475 of 475 equal in pins and wiring (own comparison) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 | +63.0 ps `func`, +4.73 ns `shift`, as in 2.0; the new endpoint (spare flop D) has +215.9 ps, the other touched paths at least +224.2 ps |
+| Hold at SS, TT and FF | >= 0 | +31.0, +21.1, +11.9 ps, as in 2.0 (at most 1.0 ps less at any endpoint) |
+| Port budgets | 480, 450, 500 ps | met (sign-off `sdc`, `slack`, `clocks`) |
+| SLVT share | <= 25% of cells | 5.4% of logic cells (own check) |
+| Static IR drop | <= 3% a rail | 1.03% (7.2 mV) at 59.7 mW |
+| Scan chains | 16, balanced | 16 chains of 405 or 406 flops, shifted through on the ECO netlist (own check) |
+| Replica read latency | equal, <= 7 | 5 cycles from every bank (own check) |
+| Mean cycles a trial | <= 2,100 | 2,062 (patched bench workload) |
+| Cells | <= 52,000; goal <= 36,000 placed | 26,140 in the resynthesis, 35,479 placed |
+| Abstract | equal to 1.1's but its header | 0 of 5,566 lines differ |
+| Base layers | equal to 2.0's digest | 95,251 instances, SHA-256 8a1dc8d3a37d8e0f... equal |
+| Spare field left | each kind within 45 um | 5 spares used; largest distance 33.3 um (combinational kinds), 37.8 um (core flops), 41.6 um (lane flops) |
+| Equivalence | proved | resynthesis against the patched RTL, ECO netlist against the resynthesis (own proofs), sign-off `equiv` and `rtl` |
+| Coverage and mutants | as for 2.0 | 99.26% of lines, 98.77% of branches; 27 of 30 and 20 of 20 |
+| Views | equal to the rebuilt ones | 9 of 9 in `views/release_2.1/` (sign-off `rebuilt`) |
+
+The views of 2.1 are kept in `views/release_2.1/`: the LEF abstract and the
+resolved SDC equal those of 2.0 below their header lines, and the Liberty
+models differ by at most 0.05 ps in table entries. The GDS, netlist and SPEF
+are built into `build/eco2/views/`.
 
 ## Release 2.0
 
@@ -203,8 +259,8 @@ Closed:
 
 - Specification ([interface](doc/interface.rst), [units](doc/units.rst),
   [plan](doc/plan.rst)), [design review](doc/design_review.rst) with rows R1
-  to R9, C1 to C5, F1 to F4, E1 to E6, S1 to S4 and W1 to W6, and
-  [integration notes](doc/integration.rst).
+  to R9, C1 to C5, F1 to F4, E1 to E6, S1 to S4, W1 to W6, T1 to T5 and M1
+  to M5, and [integration notes](doc/integration.rst).
 - Reference model and generated test cases ([reference model](doc/model.rst)).
 - Full-size RTL at P = 8 with ECO 1 and the revision wrapper, unit benches,
   and the top-level testbench: 12 runs, coverage 99.3% of lines and 98.8% of
@@ -221,7 +277,13 @@ Closed:
   ([routed timing against sign-off](runs/009-routed-timing-correlation.rst)).
 - Scan shift writes the SRAMs. This is kept, for the reasons in the plan, and
   the integration notes say what the cluster does after scan test.
-- Releases 1.0 and 1.1, each rebuilt by `make signoff` from its commit.
+- Releases 1.0, 1.1 and 2.0, each rebuilt by `make signoff` from its commit.
+- ECO 2 (release 2.1): the first metal-only ECO, on five spares of the
+  configuration band and one revision tie, with its own sign-off
+  configuration, the clock wiring comparison, the spare check with the used
+  spares, the revision and four-state runs taking the ID from the design's
+  VERSION, and both equivalence proofs. The integration notes give the pin,
+  clock, scan and boundary-timing figures read again on the 2.1 layout.
 
 Open:
 
@@ -241,10 +303,19 @@ Open:
 - The east end's density follows the hold buffers that each run places: 48.8%
   in release 2.0, 49.1 to 51.1% in runs 19 to 25. A flow change can bring it
   back to its 50% limit.
-- The metal-only ECO method of the plan is written but not yet tried.
-- The integration notes give release 2.0's clocks, port registers, scan
-  chains and shift port skew; their boundary timing and pin figures are
-  release 1.0's, which the abstract check and the Liberty check cover.
+- The own proof of an ECO netlist pairs a used spare flop with its register
+  only through a name hint (`eco/register_names.txt`); without it the proof
+  of ECO 2 ended with no verdict after 521 s (review row M1).
+- The routing fallback for a moved clock net (the other nets held as special
+  wiring) is in the plan but was not built, since ECO 2 moved none.
+- ECO 2's detailed route moved four neighbour nets, within the margin of the
+  `nets_rerouted` goal (18 of 20, review row M4).
+- The bench takes twelve runs, so ECO 2's run follows ECO 1's in one
+  simulation (review row M2). The control unit bench's check of bit 9 after a
+  core reset was never seen failing.
+- The spare field has five spares fewer in cluster 4 of the configuration
+  band; the largest distance to an INV, NAND2, AOI21 or AO31 rose to 32.9 to
+  33.3 um, within the 45 um goal.
 - The scan shift simulation does not look at the SRAM contents.
 - The bench finds the end of a search without a clean trial only by new values
   on `set_data` or `set_lane`. A sequence in which such a search ends with the
@@ -268,19 +339,32 @@ checks, the sign-off checks `lock`, `design`, `bench`, `coverage` and
 placement repair, the equivalence proofs, `signoff run --early` on the placed
 DEF, the floorplan check, the four-state reset check, the scan shift
 simulation of the placed netlist, and the spare check and the revision tie
-run on the placed layout, each with its self-test.
+run on the placed layout, each with its self-test. For ECO 2 it also runs
+the patched model tests, the patched control unit bench and top-level bench
+(sign-off `lock`, `design`, `bench`), the new run on the RTL of 2.0 and the
+planted fault, each of which must fail at STATUS bit 9, the flow through
+routing and the ECO stage, the clock wiring comparison and the spare check
+with the used spares, each with its self-test, and both equivalence proofs
+of the ECO.
 
-`make signoff` rebuilds from the RTL to GDS and the views, and runs
-`signoff run signoff/porphyry_fac.toml` (every check, both modes, SS, TT and
-FF) and the own checks (`make signoff-own`), which end with the spare check,
-the abstract against release 1.1 and the base-layer digest. `make views`
+`make signoff` rebuilds release 2.0 from the RTL to GDS and the views, and
+runs `signoff run signoff/porphyry_fac.toml` (every check, both modes, SS, TT
+and FF) and the own checks (`make signoff-own`), which end with the spare
+check, the abstract against release 1.1 and the base-layer digest. It then
+makes ECO 2 on that layout (`make eco-layout`, which first checks the
+base-layer digest), builds the views of 2.1, and runs `signoff run
+signoff/porphyry_fac_eco2.toml`, the own checks on the ECO layout with the
+clock wiring comparison (`make eco-signoff-own`) and both equivalence proofs
+(`make eco-equivalence`). `make views`
 builds the hand-off views and `make views-keep` copies the kept ones into
 `views/`; `make base-layers` writes the digest of a release. Other targets:
 `make cases`, `make sim TEST=name`, `make place`, `make picture`,
 `make picture-spares`, `make routed-timing`, `make endpoint-slacks`,
 `make liberty-check`, `make integration-figures`, `make revision-ties`,
-`make check-spares`. Releases 1.0 and 1.1 rebuild with `make signoff` on a
-clean checkout of commits 1f9d7ac and 672cc19.
+`make check-spares`, and for ECO 2 `make eco-src`, `make eco-bench-sim`,
+`make eco-bench-release20`, `make eco-timing-change`, `make eco-picture` and
+`make eco-integration-figures`. Releases 2.0, 1.1 and 1.0 rebuild with
+`make signoff` on a clean checkout of commits 32801c5, 672cc19 and 1f9d7ac.
 
 Build output goes to `build/`. The team's tools, their versions and which one
 runs each step are listed in [the team tools note](tools/README.rst) in tools/.
@@ -292,5 +376,6 @@ python3-tk, which the floorplan check uses and `.ci/run` installs), and the team
 tools named in tools/. Without tkinter the floorplan check of `make signoff`
 stops with `No module named 'tkinter'`, though sign-off itself passes. Only
 `SIGNOFF PASS` from `signoff run` counts as signed off: with
+`signoff/porphyry_fac_eco2.toml` for release 2.1, with
 `signoff/porphyry_fac.toml` for releases 2.0 and 1.0, and with
 `signoff/porphyry_fac_eco1.toml` of commit 672cc19 for release 1.1.
