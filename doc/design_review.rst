@@ -15,7 +15,7 @@ plan for release 2.0 (spare field, revision cells, same outline and pins)
 added S1 to S4, and the layouts of release 2.0 and their checks added W1 to
 W6. A reading of the plan for release 2.1 (ECO 2, STATUS bit 9 and ID
 version 3 made in metal on the layout of 2.0) added T1 to T5, and the ECO's
-runs added M1 to M5.
+runs added M1 to M6.
 
 Runs of the top-level testbench are named by their plusargs (``test=NAME``).
 
@@ -469,3 +469,16 @@ Runs of the top-level testbench are named by their plusargs (``test=NAME``).
      - low
      - The case changes ``VERSION`` in a copy.
      - ``four-state-selftest`` in CI.
+   * - M6
+     - The clear of ``search_since_arm`` by the core reset cannot be seen at
+       the ports: after a core reset no capture is complete, so no search
+       starts before an accepted ``CAPTURE_ARM``, which clears the flag
+       anyway. A copy of the patched RTL without the reset term passed all 12
+       bench runs, and the control unit bench's check of bit 9 after a core
+       reset was never seen failing.
+     - low
+     - The reset term stays, as the specification states the reset value and
+       every other register of the band is reset. The bench's checks after a
+       core reset catch faults that keep ``search_done`` or bit 9 itself
+       high.
+     - None: no test at the ports can fail on the flag's reset term alone.

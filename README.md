@@ -260,7 +260,7 @@ Closed:
 - Specification ([interface](doc/interface.rst), [units](doc/units.rst),
   [plan](doc/plan.rst)), [design review](doc/design_review.rst) with rows R1
   to R9, C1 to C5, F1 to F4, E1 to E6, S1 to S4, W1 to W6, T1 to T5 and M1
-  to M5, and [integration notes](doc/integration.rst).
+  to M6, and [integration notes](doc/integration.rst).
 - Reference model and generated test cases ([reference model](doc/model.rst)).
 - Full-size RTL at P = 8 with ECO 1 and the revision wrapper, unit benches,
   and the top-level testbench: 12 runs, coverage 99.3% of lines and 98.8% of
@@ -311,8 +311,10 @@ Open:
 - ECO 2's detailed route moved four neighbour nets, within the margin of the
   `nets_rerouted` goal (18 of 20, review row M4).
 - The bench takes twelve runs, so ECO 2's run follows ECO 1's in one
-  simulation (review row M2). The control unit bench's check of bit 9 after a
-  core reset was never seen failing.
+  simulation (review row M2).
+- The core reset's clear of the new flag cannot be seen at the ports, since
+  no search can start after a core reset before an accepted `CAPTURE_ARM`
+  clears it; no test fails on that term alone (review row M6).
 - The spare field has five spares fewer in cluster 4 of the configuration
   band; the largest distance to an INV, NAND2, AOI21 or AO31 rose to 32.9 to
   33.3 um, within the 45 um goal.
