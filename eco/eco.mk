@@ -175,3 +175,21 @@ eco-ci-layout: eco-layout
 	$(MAKE) --no-print-directory SPARES_DEF=$(ECO_FLOW)/final.def SPARES_USED=$(ECO_USED_SPARES) check-spares
 
 eco-ci: eco-model-test eco-unit-control eco-bench eco-bench-release20 eco-fault-selftest eco-ci-layout eco-equivalence
+
+# The proof must see the change: the netlist of release 2.0 against the resynthesized patched
+# RTL, with the same name hint, must come out not equivalent (exit 1). 10 to 16 minutes on
+# eight threads, so CI leaves it out.
+# Given the ECO's own netlist as ECO_OLD_NETLIST, the target must fail.
+ECO_OLD_NETLIST ?= $(ECO_BASE_DIR)/final.v
+
+.PHONY: eco-equivalence-release20
+eco-equivalence-release20: eco-synth
+	$(EQUIV_PREPARE) --flow-dir $(ECO_DIR) --work equivalence_release20 --golden-netlist $(ECO_FLOW)/synth/synth.v \
+	  --netlist $(ECO_OLD_NETLIST) --rename eco/register_names.txt
+	@work=$$(realpath $(ECO_DIR))/equivalence_release20; cd $$work || exit 1; \
+	status=0; $(EQUIV_TOOL) --config job.yaml > $$work/run.log 2>&1 || status=$$?; \
+	grep -E "Verdict|why" $$work/run.log | cut -c1-300; \
+	if [ $$status -ne 1 ] || ! grep -q "Verdict: NOT-EQUIVALENT" $$work/run.log; then \
+	  echo "the release 2.0 netlist was not found different from the ECO's resynthesis (exit $$status)"; exit 1; \
+	fi; \
+	echo "the release 2.0 netlist differs from the ECO's resynthesis, as it must"
