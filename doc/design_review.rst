@@ -435,7 +435,9 @@ Runs of the top-level testbench are named by their plusargs (``test=NAME``).
        its register (``eco/register_names.txt``), as a pairing hint. The
        checker still proves every next state. The proof then ended
        EQUIVALENT in 10 s.
-     - ``eco-equivalence``; sign-off ``equiv`` and ``rtl``.
+     - ``eco-equivalence``; ``eco-equivalence-release20`` (the netlist of
+       2.0 with the same hint is NOT-EQUIVALENT); sign-off ``equiv`` and
+       ``rtl``.
    * - M2
      - The bench may hold twelve runs, and the new run made thirteen.
      - low

@@ -157,6 +157,19 @@ resynthesis, and ``rtl`` 5,693 of 6,535 against the patched RTL, with 842
 compare points in the error locator's datapath resting on 64 random runs of
 20,000 cycles, as in 2.0 (841 of 22,001).
 
+The proof sees the change. The netlist of release 2.0 against the ECO's
+resynthesis, with the same name hint (``make eco-equivalence-release20``,
+after the release run), ended NOT-EQUIVALENT in 10 to 16 minutes on eight
+threads, with 21 differing points, all of those it names at bits 8 and 9 of
+the queue entries and at ``cfg_out_data[8]``:
+
+::
+
+    why : the designs differ at cfg_out_data[8] in frame 24; suspect cell u_config._2582_ (AO332x1_ASAP7_75t_R)
+    Verdict: NOT-EQUIVALENT (exit 1)
+
+Given the ECO's own netlist in its place, the target fails, as it must.
+
 Bench
 -----
 
