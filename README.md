@@ -48,7 +48,7 @@ the ECO. Then `signoff run signoff/porphyry_fac_eco2.toml --release` ended
 
 (run 30, [release record](runs/017-release-2.1.rst), [ECO
 record](runs/016-eco2.rst)). CI passed on a clean clone of 307e4ba with an
-empty HOME in 987 s. Later commits change documents and add
+empty HOME in 987 s, and on 39e8b6a in 816 s. Later commits change documents and add
 `make eco-equivalence-release20`, which shows the ECO's proof failing on the
 netlist of 2.0 (10 to 16 minutes, left out of CI).
 
