@@ -88,6 +88,20 @@ max = 36000
 figure = "cell_area_um2"
 max = 5340
 
+# GOALS OF RELEASE 3.0
+# Release 2.1 (run 30, sign-off's power check of the ECO 2 layout, workload run at TT in func)
+# drew power_mw 59.739 with macro_power_mw 47.467, so 12.273 mW in cells. Release 3.0 must draw
+# at least 10% less in cells on the same run, corner, mode, constraints and SRAM assumption.
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 11.045
+
+# A slower search would draw less power for each cycle and is no saving.
+[[goal]]
+figure = "bench_trial_cycles"
+max = 2062
+
 # PLANTED FAULTS
 [[fault]]
 patch = "tests/cases/faults/ungated_cfg_in_ready.patch"
