@@ -13,7 +13,6 @@ include flow/integration.mk
 include scripts/signoff_own.mk
 include scripts/revision_ties/revision.mk
 include scripts/own_checks_2.mk
-include scripts/own_checks_eco.mk
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TB_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -82,7 +81,7 @@ spares-placed: place
 revision-ties-placed: place
 	$(MAKE) --no-print-directory revision-ties revision-ties-selftest REVISION_NETLIST=$(FLOW_DIR)/3_4_repair.v
 
-ci: model-test unit-tests signoff-own-selftest bench bench-four-state mutants flow-ci equivalence early check-floorplan four-state scan-shift eco-ci \
+ci: model-test unit-tests signoff-own-selftest bench bench-four-state mutants flow-ci equivalence early check-floorplan four-state scan-shift \
   spares-placed revision-ties-placed
 
 clean:
@@ -90,4 +89,3 @@ clean:
 
 print-tool-commands:
 	@echo $(SYNTH_TOOL) $(ROUTER_TOOL) $(EQUIV_TOOL) $(PICTURE_TOOL)
-include eco/eco.mk

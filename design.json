@@ -76,7 +76,7 @@
       "+test=interlocks",
       "+test=phases",
       "+test=readback",
-      "+test=noclean"
+      "+test=noclean +then=results"
     ]
   },
   "spec": "doc/interface.rst",

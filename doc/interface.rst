@@ -304,9 +304,9 @@ Bits     Field               Meaning
 =======  ==================  ================================================================
 
 Release 1.0 reads version 1 in the ID register, releases 1.1 and 2.0 read
-version 2, and release 2.1 reads version 3. Release 2.0 has the function of
-release 1.1, and release 2.1 adds STATUS bit 9, ``results_current``, and
-nothing else. ``search_done`` and ``no_clean_trial`` change at the edge that writes the
+version 2, and releases 2.1 and 3.0 read version 3. Release 2.0 has the
+function of release 1.1, release 2.1 adds STATUS bit 9, ``results_current``,
+and nothing else, and release 3.0 has the function of 2.1. ``search_done`` and ``no_clean_trial`` change at the edge that writes the
 last result, and ``setting_pending`` rises at that edge only after a search
 with a clean trial, so a STATUS read whose header is sent in the first cycle
 after a search ends sees all three together.

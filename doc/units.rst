@@ -164,7 +164,8 @@ eight-cycle minimum low time, the capture state and lane) and the interlocks.
   was accepted since the last accepted ``CAPTURE_ARM``. The registered
   ``search_start`` sets it, and an accepted ``CAPTURE_ARM`` and the core reset
   clear it. STATUS bit 9 reads it ANDed with ``search_done``. In the layout
-  of 2.1 it is a spare flop of the configuration band (plan, section ECO 2).
+  of 2.1 it is a spare flop of the configuration band (plan, section ECO 2),
+  and from release 3.0 a register of the RTL.
 * ``cfg_in_data`` and ``cfg_in_valid`` enter an input register, followed by a
   two-entry skid buffer, so ``cfg_in_ready`` can come from a register.
   ``cfg_in_ready`` and ``cfg_out_valid`` are registers gated by

@@ -48,13 +48,13 @@ def trial_write(address, trial_words):
 
 
 def id_register(parallel=8):
-    return 0x5046 << 16 | 2 << 8 | parallel
+    return 0x5046 << 16 | 3 << 8 | parallel
 
 
 def status_register(armed=False, complete=False, lane=0, busy=False, done=False,
-                    no_clean=False, pending=False, best=0, trial=0):
+                    no_clean=False, pending=False, results_current=False, best=0, trial=0):
     return (armed | complete << 1 | lane << 2 | busy << 5 | done << 6 | no_clean << 7
-            | pending << 8 | best << 16 | trial << 24)
+            | pending << 8 | results_current << 9 | best << 16 | trial << 24)
 
 
 def name_of(header):

@@ -118,3 +118,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/valid_ungated.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/eco2_arm_kept.patch"
+fails = "bench"

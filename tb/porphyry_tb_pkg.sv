@@ -22,7 +22,11 @@ package porphyry_tb_pkg;
   localparam int REG_ID            = 0;
   localparam int REG_STATUS        = 1;
   localparam int REG_SEARCH_CYCLES = 2;
-  localparam logic [31:0] ID_VALUE = 32'h5046_0208;  // version 2, P = 8
+  // ID_VERSION 2 lets the bench read release 2.0, so that only its missing STATUS bit 9 fails.
+`ifndef ID_VERSION
+  `define ID_VERSION 3
+`endif
+  localparam logic [31:0] ID_VALUE = {16'h5046, 8'(`ID_VERSION), 8'h08};  // P = 8
 
   // STATUS REGISTER FIELDS
   localparam int STATUS_ARMED    = 0;
@@ -31,6 +35,7 @@ package porphyry_tb_pkg;
   localparam int STATUS_DONE     = 6;
   localparam int STATUS_NO_CLEAN = 7;
   localparam int STATUS_PENDING  = 8;
+  localparam int STATUS_CURRENT  = 9;
 
   // EXPECTATION KINDS
   localparam int EXPECT_EXACT       = 0;  // header and data under mask

@@ -17,7 +17,12 @@ def test_trial_write_sends_low_half_first():
 
 
 def test_id_register():
-    assert packets.id_register(8) == 0x5046_0208
+    assert packets.id_register(8) == 0x5046_0308
+
+
+def test_status_register():
+    assert packets.status_register(done=True, results_current=True) == 0x0000_0240
+    assert packets.status_register(lane=7, pending=True, best=3, trial=9) == 0x0903_011C
 
 
 def test_header_checks():

@@ -715,6 +715,7 @@ module control_tb;
     command(header(OP_SEARCH_START, count - 1, 0), STATUS_OK);
     wait_search_done(value);
     check(value[5] === 1'b0, "status busy after the search");
+    check(value[9] === 1'b1, "status bit 9 (results_current) after the search");
     check(value[7] === no_clean, "status no_clean_trial");
     check(int'(value[23:16]) == best, $sformatf("status best_index %0d, expected %0d", value[23:16], best));
     check(int'(value[31:24]) == count - 1, $sformatf("status trial_index %0d, expected %0d", value[31:24], count - 1));

@@ -15,25 +15,38 @@ to the capture that the banks now hold, and the ID register reads version 3.
 Five spare cells of the configuration band and one revision tie were
 rewired; no cell was added, removed, resized or moved.
 
+Main now holds the function of 2.1 in its sources and works toward release
+3.0, the same function laid out again with less cell power (plan, section
+Release 3.0). ECO 2's RTL, model, unit bench, four-state bench and top-level
+bench changes are folded into `rtl/`, `model/`, `tests/` and `tb/`, and the
+bench of 2.1 is locked. The ECO's patches, stage, make targets, CI steps and
+sign-off configuration have left main, so 2.1 rebuilds only from commit
+307e4ba. Releases before 3.0 still rebuild from their commits to their
+layouts, views and digests, but their sign-off now fails `lock` against the
+locked bench of 2.1, by design: their `tb/` is older. The integration notes
+tell the releases apart by their base-layer digests, since 2.1 and 3.0 both
+read ID version 3.
+
 ![Spares used by ECO 2](doc/eco2_cluster.png)
 
-Final layout of release 2.1 (run 30, `make eco-picture`): the five spares
-that ECO 2 uses and the revision tie pair of version bit 0 (highlighted), the
-unused spares of their cluster, and the 14 nets routed again (yellow), in
-cluster 4 of the configuration band. [The band picture](doc/eco2_band.png)
-shows the same nets from the queue entries in the west to the `search_done`
-buffer in the hub. The spare field and the revision ties of release 2.0 are
-in [the spare picture](doc/spares.png) and [the revision
-picture](doc/revision.png), the routed wires in [the routed
+Final layout of release 2.1 (run 30, `make eco-picture` of commit 307e4ba):
+the five spares that ECO 2 uses and the revision tie pair of version bit 0
+(highlighted), the unused spares of their cluster, and the 14 nets routed
+again (yellow), in cluster 4 of the configuration band. [The band
+picture](doc/eco2_band.png) shows the same nets from the queue entries in
+the west to the `search_done` buffer in the hub. The spare field and the
+revision ties of release 2.0 are in [the spare picture](doc/spares.png) and
+[the revision picture](doc/revision.png), the routed wires in [the routed
 picture](doc/routed.png) and the placed cells in [the placed
 picture](doc/placed.png).
 
 ## Release 2.1
 
-Release 2.1 is commit 307e4ba. ECO 2 is the script stage `eco/eco2.tcl` on
-the routed database of release 2.0, with its RTL, model and bench changes
-kept as patches in `eco/` (plan, section ECO 2; specification in the
-interface note, section Registers). From a clean checkout of it,
+Release 2.1 is commit 307e4ba. ECO 2 is the script stage `eco/eco2.tcl` of
+that commit on the routed database of release 2.0, with its RTL, model and
+bench changes kept there as patches in `eco/` (plan, section ECO 2;
+specification in the interface note, section Registers). From a clean
+checkout of it,
 `make signoff` rebuilt and signed off release 2.0, checked its base-layer
 digest, made the ECO and signed it off, ending with
 
@@ -343,32 +356,21 @@ checks, the sign-off checks `lock`, `design`, `bench`, `coverage` and
 placement repair, the equivalence proofs, `signoff run --early` on the placed
 DEF, the floorplan check, the four-state reset check, the scan shift
 simulation of the placed netlist, and the spare check and the revision tie
-run on the placed layout, each with its self-test. For ECO 2 it also runs
-the patched model tests, the patched control unit bench and top-level bench
-(sign-off `lock`, `design`, `bench`), the new run on the RTL of 2.0 and the
-planted fault, each of which must fail at STATUS bit 9, the flow through
-routing and the ECO stage, the clock wiring comparison and the spare check
-with the used spares, each with its self-test, and both equivalence proofs
-of the ECO.
+run on the placed layout, each with its self-test.
 
-`make signoff` rebuilds release 2.0 from the RTL to GDS and the views, and
+`make signoff` rebuilds the block from the RTL to GDS and the views, and
 runs `signoff run signoff/porphyry_fac.toml` (every check, both modes, SS, TT
 and FF) and the own checks (`make signoff-own`), which end with the spare
-check, the abstract against release 1.1 and the base-layer digest. It then
-makes ECO 2 on that layout (`make eco-layout`, which first checks the
-base-layer digest), builds the views of 2.1, and runs `signoff run
-signoff/porphyry_fac_eco2.toml`, the own checks on the ECO layout with the
-clock wiring comparison (`make eco-signoff-own`) and both equivalence proofs
-(`make eco-equivalence`). `make views`
+check, the abstract against release 1.1 and the base-layer digest. `make views`
 builds the hand-off views and `make views-keep` copies the kept ones into
 `views/`; `make base-layers` writes the digest of a release. Other targets:
 `make cases`, `make sim TEST=name`, `make place`, `make picture`,
 `make picture-spares`, `make routed-timing`, `make endpoint-slacks`,
 `make liberty-check`, `make integration-figures`, `make revision-ties`,
-`make check-spares`, and for ECO 2 `make eco-src`, `make eco-bench-sim`,
-`make eco-bench-release20`, `make eco-timing-change`, `make eco-picture` and
-`make eco-integration-figures`. Releases 2.0, 1.1 and 1.0 rebuild with
-`make signoff` on a clean checkout of commits 32801c5, 672cc19 and 1f9d7ac.
+and `make check-spares`. Releases 2.1, 2.0, 1.1 and 1.0 rebuild with
+`make signoff` on a clean checkout of commits 307e4ba, 32801c5, 672cc19 and
+1f9d7ac; each of them now fails sign-off's `lock` against the locked bench of
+2.1, as said above.
 
 Build output goes to `build/`. The team's tools, their versions and which one
 runs each step are listed in [the team tools note](tools/README.rst) in tools/.
@@ -380,6 +382,6 @@ python3-tk, which the floorplan check uses and `.ci/run` installs), and the team
 tools named in tools/. Without tkinter the floorplan check of `make signoff`
 stops with `No module named 'tkinter'`, though sign-off itself passes. Only
 `SIGNOFF PASS` from `signoff run` counts as signed off: with
-`signoff/porphyry_fac_eco2.toml` for release 2.1, with
-`signoff/porphyry_fac.toml` for releases 2.0 and 1.0, and with
+`signoff/porphyry_fac.toml` for main and releases 2.0 and 1.0, and with
+`signoff/porphyry_fac_eco2.toml` of commit 307e4ba for release 2.1 and
 `signoff/porphyry_fac_eco1.toml` of commit 672cc19 for release 1.1.
