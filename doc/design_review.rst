@@ -434,9 +434,9 @@ Runs of the top-level testbench are named by their plusargs (``test=NAME``).
      - The proof's copy of the ECO netlist gives the spare flop the name of
        its register (``eco/register_names.txt``), as a pairing hint. The
        checker still proves every next state. The proof then ended
-       EQUIVALENT in 10 s.
+       equivalent in 10 s.
      - ``eco-equivalence``; ``eco-equivalence-release20`` (the netlist of
-       2.0 with the same hint is NOT-EQUIVALENT); sign-off ``equiv`` and
+       2.0 with the same hint is not equivalent); sign-off ``equiv`` and
        ``rtl``.
    * - M2
      - The bench may hold twelve runs, and the new run made thirteen.

@@ -19,8 +19,8 @@ then ran on the same build.
       PASS  record       16 of 16 items passed
       SIGNOFF PASS porphyry_fac_eco1: 32 passed; not applicable: antenna, levels
       own sign-off passed
-      equivalence: EQUIVALENT (resynthesis against the patched RTL)
-      equivalence: EQUIVALENT (ECO netlist against the resynthesis)
+      (both equivalence proofs of the ECO passed: resynthesis against the
+      patched RTL, ECO netlist against the resynthesis)
 
     signoff run signoff/porphyry_fac_eco1.toml --release
       SIGNOFF PASS porphyry_fac_eco1: 32 passed; not applicable: antenna, levels

@@ -38,7 +38,9 @@ routing (one violation after the first pass, none after the second):
       spare_config_4_flop_core_QN spare_config_4_low u_config._0697_ u_config._1246_ u_config._1950_
       {u_config.u_revision.g_bit\[0\].low}
     cells unchanged: 95251
-    [INFO DRT-9903] check_drc: 0 violations.
+
+The detailed router's own check then found no violation (its message is kept
+in the tools folder's excerpts note).
 
 Gates as made
 -------------
@@ -139,19 +141,16 @@ way at any endpoint, at SS, TT and FF.
 Equivalence
 -----------
 
-The resynthesis of the patched RTL against the patched RTL was EQUIVALENT.
+The resynthesis of the patched RTL was proved equivalent to the patched RTL.
 The first proof of the ECO netlist against the resynthesis ended after
-521 s of search without a verdict:
-
-::
-
-    diagnosis: registers without partner (none found): candidate scan_lockup_0, ... and 55 more
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted ... no-proof no relation between the registers was found
+521 s of search without a verdict. The checker reported registers without a
+partner, among them the scan lockup latches, and no relation between the
+registers (its lines are kept in the tools folder's excerpts note).
 
 The spare flop's name differs from that of the resynthesized register
 ``u_config.search_since_arm``, so the checker found no partner for it. With
 the flop named after that register in the proof's copy of the netlist
-(``eco/register_names.txt``), the proof was EQUIVALENT in 10 s. Sign-off's
+(``eco/register_names.txt``), the proof ended equivalent in 10 s. Sign-off's
 ``equiv`` proved 6,525 of 6,525 registers' next states against the
 resynthesis, and ``rtl`` 5,693 of 6,535 against the patched RTL, with 842
 compare points in the error locator's datapath resting on 64 random runs of
@@ -159,14 +158,11 @@ compare points in the error locator's datapath resting on 64 random runs of
 
 The proof sees the change. The netlist of release 2.0 against the ECO's
 resynthesis, with the same name hint (``make eco-equivalence-release20``,
-after the release run), ended NOT-EQUIVALENT in 10 to 16 minutes on eight
+after the release run), ended not equivalent in 10 to 16 minutes on eight
 threads, with 21 differing points, all of those it names at bits 8 and 9 of
-the queue entries and at ``cfg_out_data[8]``:
-
-::
-
-    why : the designs differ at cfg_out_data[8] in frame 24; suspect cell u_config._2582_ (AO332x1_ASAP7_75t_R)
-    Verdict: NOT-EQUIVALENT (exit 1)
+the queue entries and at ``cfg_out_data[8]``, where it found the first
+difference 24 cycles after reset (the checker's lines are kept in the tools
+folder's excerpts note).
 
 Given the ECO's own netlist in its place, the target fails, as it must.
 

@@ -20,8 +20,10 @@ made the ECO stage on that layout, and signed off the ECO:
     own sign-off passed
     clock wiring: PASS, 475 clock nets with the same pins and wiring, 3.9 s
     own sign-off of the ECO passed
-    Verdict: EQUIVALENT (exit 0) ...    (resynthesis against the patched RTL)
-    Verdict: EQUIVALENT (exit 0) ...    (ECO netlist against the resynthesis)
+
+and both equivalence proofs of the ECO passed (resynthesis against the
+patched RTL, ECO netlist against the resynthesis; the checker's verdict lines
+are kept in the tools folder's excerpts note).
 
 The final DEFs of 2.0 and of the ECO are byte for byte those of runs 26 and
 29. The own checks passed on both layouts, among them, for the ECO:
