@@ -7,7 +7,7 @@ INTEGRATION_LEF := build/views/porphyry_fac.lef
 INTEGRATION_CORNERS := ss tt ff
 INTEGRATION_FIGURES := $(addprefix $(INTEGRATION_DIR)/,pin_map.txt scan_chains.txt clock_insertion.txt)
 
-.PHONY: integration-figures integration-selftest
+.PHONY: integration-figures integration-selftest check-clock-bounds check-clock-bounds-selftest
 
 $(INTEGRATION_DIR)/pin_map.txt: $(INTEGRATION_LEF) $(FINAL_DEF) scripts/pin_map.py flow/pdn.tcl flow/settings.tcl
 	@mkdir -p $(INTEGRATION_DIR)
@@ -50,3 +50,21 @@ integration-selftest:
 	  fi; \
 	  echo "clock insertion self-test: corner $$1 in $$2 fails as expected"; \
 	done
+
+# CLOCK BOUNDS
+# The flop means of both clocks at every corner must stay within 5 ps of the reference release,
+# and the shift port skew bounds at FF must be no tighter, so the cluster takes the layout
+# without re-balancing. SS and TT skew bounds are printed against the reference but do not fail.
+CLOCK_BOUNDS_REFERENCE := scripts/clock_bounds_release21.txt
+CLOCK_BOUNDS_INSERTION ?= $(INTEGRATION_DIR)/clock_insertion.txt
+CLOCK_BOUNDS_SHIFT_LOG ?= $(FLOW_LOGS)/routed_shift.log
+CLOCK_BOUNDS_INPUTS := $(CLOCK_BOUNDS_INSERTION) $(CLOCK_BOUNDS_SHIFT_LOG) scripts/check_clock_bounds.py \
+  $(CLOCK_BOUNDS_REFERENCE)
+
+check-clock-bounds: $(CLOCK_BOUNDS_INPUTS)
+	$(PYTHON) scripts/check_clock_bounds.py --reference $(CLOCK_BOUNDS_REFERENCE) \
+	  $(CLOCK_BOUNDS_INSERTION) $(CLOCK_BOUNDS_SHIFT_LOG)
+
+check-clock-bounds-selftest: $(CLOCK_BOUNDS_INPUTS)
+	$(PYTHON) scripts/check_clock_bounds.py --reference $(CLOCK_BOUNDS_REFERENCE) \
+	  --self-test $(INTEGRATION_DIR)/clock_bounds_selftest $(CLOCK_BOUNDS_INSERTION) $(CLOCK_BOUNDS_SHIFT_LOG)
