@@ -92,8 +92,14 @@ Replica equalizer
   (``2P-1:2P-2``), first Gray bit on top. ``demap_valid`` marks a beat.
   ``demap_codeword_last`` marks the last beat of each codeword (every
   ``2720/P`` beats) and ``demap_trial_last`` the last beat of codeword 5.
-* Multipliers and adder trees are pipelined so that no stage holds more than
-  one multiplier or two adder levels.
+* The pipeline has five stages after the slice window: cursor select, the
+  eight products with their sums in two groups of four, the final sum with
+  the slicer compare and Gray map, and two stages that hold the 16 demap
+  bits. From release 3.0 the products and the final sum have no registers
+  of their own, since the registers drew more power than any other group of
+  the block (plan, section Release 3.0). The delay stages keep the demap
+  outputs, the control pipeline and the stage at which each trial's
+  threshold applies where they were.
 
 Syndrome unit
 -------------

@@ -1,4 +1,4 @@
-// Sum of the eight tap products of one equalizer output, in two register stages.
+// Sum of the eight tap products of one equalizer output, over one register stage.
 module ffe_adder_tree (
   input  logic               clock,
   input  logic [8*14-1:0]    products,          // tap k in bits 14k+13:14k
@@ -28,8 +28,6 @@ module ffe_adder_tree (
   end
 
   // LEVEL THREE
-  always_ff @(posedge clock) begin
-    sum <= 17'(quad_held[0]) + 17'(quad_held[1]);
-  end
+  assign sum = 17'(quad_held[0]) + 17'(quad_held[1]);
 
 endmodule

@@ -1,13 +1,10 @@
-// One equalizer product of a signed sample and a signed tap, registered.
+// One equalizer product of a signed sample and a signed tap.
 module ffe_multiplier (
-  input  logic               clock,
   input  logic signed [7:0]  sample,
   input  logic signed [5:0]  tap,
   output logic signed [13:0] product
 );
 
-  always_ff @(posedge clock) begin
-    product <= sample * tap;
-  end
+  assign product = sample * tap;
 
 endmodule

@@ -32,7 +32,7 @@ module replica_equalizer
   localparam int PHASE_BITS = (PHASES > 1) ? $clog2(PHASES) : 1;
   localparam int SPAN = P + TAPS - 1;           // samples behind P outputs
   localparam int CODEWORD_BEATS = CODEWORD_SYMBOLS * SYMBOL_BITS / 2 / P;
-  localparam int STAGES = 5;                    // select, product, partial sum, sum, demap
+  localparam int STAGES = 5;                    // select, partial sum, demap, two delays
 
   // READ SEQUENCER
   logic [63:0] current_word;
@@ -124,7 +124,7 @@ module replica_equalizer
   end
 
   always_ff @(posedge core_clk) begin
-    if (first_stage[2]) begin
+    if (first_stage[0]) begin
       threshold <= current_word[63:51];
     end
   end
@@ -217,13 +217,14 @@ module replica_equalizer
   assign demap_trial_last = trial_stage[STAGES-1];
 
   // EQUALIZER OUTPUTS
+  logic [2*P-1:0] demap_sliced;
+
   for (genvar j = 0; j < P; j++) begin : g_output
     logic [8*14-1:0]    products;
     logic signed [16:0] level;
 
     for (genvar k = 0; k < TAPS; k++) begin : g_tap
       ffe_multiplier u_multiplier (
-        .clock   (core_clk),
         .sample  (span[8*(TAPS-1+j-k) +: 8]),
         .tap     (taps[6*k +: 6]),
         .product (products[14*k +: 14])
@@ -240,8 +241,18 @@ module replica_equalizer
       .clock     (core_clk),
       .level     (level),
       .threshold (threshold),
-      .bits      (demap_bits[2*(P-1-j) +: 2])
+      .bits      (demap_sliced[2*(P-1-j) +: 2])
     );
+  end
+
+  // DEMAP DELAY
+  // The products and the final sum take no stage of their own, so the demap
+  // bits are held two cycles more to keep the port timing of the control pipeline.
+  logic [2*P-1:0] demap_held;
+
+  always_ff @(posedge core_clk) begin
+    demap_held <= demap_sliced;
+    demap_bits <= demap_held;
   end
 
 endmodule
