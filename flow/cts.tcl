@@ -23,9 +23,12 @@ foreach inst [$block getInsts] {
 
 # TREES
 # LVT buffers keep the insertion delay, and with it the derated part of the clock paths,
-# short. Skew and slew bounds are options of the router's own tree builder and come with it.
+# short. The leaf drivers are SLVT: without the replica's product registers the core tree
+# needs a level more in the hub, and its flop mean must stay within 5 ps of release 2.1's,
+# which the cluster is balanced to. Skew, slew and sink cluster bounds are options of the
+# router's own tree builder and come with it.
 clock_tree_synthesis \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -root_buf BUFx12_ASAP7_75t_L \
     {*}$::env(ROUTER_CTS_ARGS)
 
