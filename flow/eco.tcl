@@ -61,6 +61,6 @@ puts -nonewline $drc
 if {![regexp {check_drc: 0 violations} $drc]} { error "the final layout has router violations" }
 
 # The database and DEF are written ahead of any extraction, which drops the router's patches.
-write_db $flow_dir/final.odb
-write_def $flow_dir/final.def
-write_verilog $flow_dir/final.v
+write_db $flow_dir/5_3_eco.odb
+write_def $flow_dir/5_3_eco.def
+write_verilog $flow_dir/5_3_eco.v

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 foreach lef $lef_files { read_lef $lef }
-read_def $flow_dir/final.def
+read_def $flow_dir/5_3_eco.def
 
 # VIA RESISTANCE
 # The technology LEF gives the cuts no resistance. The platform's RC settings give them in

@@ -103,15 +103,46 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_global_route.odb flow/detailed_route.
 route: $(FLOW_DIR)/5_2_route.odb
 
 # FINAL DATABASE
-# The ECO stage works on the routed database and hands on the final database, DEF and netlist.
+# The ECO stage works on the routed database. Its wires are extracted, and the clock trim stage
+# changes the threshold voltage of whole clock tree levels on them to hand on the final
+# database, DEF and netlist. Cells keep their size, pins and place, so the extraction of the
+# ECO stage's wires serves the final layout.
 FINAL_DEF := $(FLOW_DIR)/final.def
 FINAL_GDS := $(FLOW_DIR)/final.gds
+CLOCK_TRIM_REFERENCE ?= scripts/clock_bounds_release21.txt
+export CLOCK_TRIM_REFERENCE
 
 $(FLOW_DIR)/5_2_route.spef: $(FLOW_DIR)/5_2_route.odb flow/extract.tcl
 	$(call flow_stage,extract)
 
-$(FLOW_DIR)/final.odb $(FINAL_DEF) $(FLOW_DIR)/final.v: $(FLOW_DIR)/5_2_route.spef flow/eco.tcl $(FLOW_SETTINGS)
+$(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_3_eco.def: $(FLOW_DIR)/5_2_route.spef flow/eco.tcl $(FLOW_SETTINGS)
 	$(call flow_stage,eco)
+
+# The reports and the timing views read the final wires as OpenROAD's extractor gives them, and
+# the reports time them in OpenROAD's timer, as sign-off does. The router's own extractor gave
+# 7.5% more wire capacitance on the same layout and rules, and its timer up to 35 ps less slack
+# at single endpoints (runs/ record 009).
+OPENROAD_RUN ?= openroad -exit -no_splash
+FINAL_SPEF := $(FLOW_DIR)/final.spef
+
+$(FINAL_SPEF): $(FLOW_DIR)/5_3_eco.def flow/extract_final.tcl
+	@mkdir -p $(FLOW_LOGS)
+	FLOW_DIR=$(FLOW_DIR) $(OPENROAD_RUN) flow/extract_final.tcl > $(FLOW_LOGS)/extract_final.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/extract_final.log; exit 1; }
+
+$(FLOW_DIR)/final.odb $(FINAL_DEF) $(FLOW_DIR)/final.v: $(FLOW_DIR)/5_3_eco.odb $(FINAL_SPEF) flow/clock_trim.tcl \
+  $(CLOCK_TRIM_REFERENCE) $(FLOW_SETTINGS)
+	@mkdir -p $(FLOW_LOGS)
+	@for corner in ss tt ff; do \
+	  echo "stage clock_trim measure $$corner"; \
+	  FLOW_DIR=$(FLOW_DIR) FLOW_CORNER=$$corner CLOCK_TRIM_STEP=measure $(ROUTER_RUN) flow/clock_trim.tcl \
+	    > $(FLOW_LOGS)/clock_trim_$$corner.log 2>&1 || { tail -20 $(FLOW_LOGS)/clock_trim_$$corner.log; exit 1; }; \
+	  grep -q "^clock trim measured" $(FLOW_LOGS)/clock_trim_$$corner.log || { echo "clock trim at $$corner ends early"; exit 1; }; \
+	done
+	@echo "stage clock_trim apply"
+	@FLOW_DIR=$(FLOW_DIR) CLOCK_TRIM_STEP=apply $(ROUTER_RUN) flow/clock_trim.tcl > $(FLOW_LOGS)/clock_trim.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/clock_trim.log; exit 1; }
+	@grep "^clock trim" $(FLOW_LOGS)/clock_trim.log
 
 final: $(FLOW_DIR)/final.odb
 
@@ -123,18 +154,6 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 	  || { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }
 
 gds: $(FINAL_GDS)
-
-# The reports and the timing views read the final wires as OpenROAD's extractor gives them, and
-# the reports time them in OpenROAD's timer, as sign-off does. The router's own extractor gave
-# 7.5% more wire capacitance on the same layout and rules, and its timer up to 35 ps less slack
-# at single endpoints (runs/ record 009).
-OPENROAD_RUN ?= openroad -exit -no_splash
-FINAL_SPEF := $(FLOW_DIR)/final.spef
-
-$(FINAL_SPEF): $(FINAL_DEF) flow/extract_final.tcl
-	@mkdir -p $(FLOW_LOGS)
-	FLOW_DIR=$(FLOW_DIR) $(OPENROAD_RUN) flow/extract_final.tcl > $(FLOW_LOGS)/extract_final.log 2>&1 \
-	  || { tail -20 $(FLOW_LOGS)/extract_final.log; exit 1; }
 
 # Timing of the routed layout, extracted, in each mode.
 $(FLOW_LOGS)/routed_%.log: $(FINAL_DEF) $(FINAL_SPEF) flow/report_routed.tcl flow/final_timing.tcl constraints/%.sdc
