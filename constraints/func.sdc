@@ -103,6 +103,11 @@ set done_sync [first_stage u_config]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks lane_clk] -to $done_sync ;# crossing bound, both views
 if {!$scan_free} {
     set_false_path -hold -from [get_clocks lane_clk] -to $done_sync ;# bounded above
+} else {
+    # In shift this input's hold sets how late the cluster may bring core_clk after lane_clk.
+    # The layout asks 20 ps more of it, so that bound stays no tighter than release 2.1's
+    # while the core tree's mean lies up to 5 ps later than 2.1's.
+    set_min_delay 20 -from [get_clocks lane_clk] -to $done_sync
 }
 
 # RESETS
