@@ -6,7 +6,7 @@ FINAL_NETLIST = $(FLOW_DIR)/final.v
 READ_LATENCY_DIR := build/read_latency
 READ_LATENCY_LOG := $(READ_LATENCY_DIR)/read_latency.log
 SIGNOFF_OWN_CHECKS := check-floorplan-final vt-share read-latency check-abstract liberty-check scan-shift-final four-state-final \
-  revision-ties-final check-spares check-abstract-release check-base-layers
+  revision-ties-final check-spares check-abstract-release check-base-layers check-clock-bounds check-clock-bounds-selftest
 # Files named in KEEP_BUILT are taken as built and never remade, in these calls too, since make
 # does not hand its -o options down.
 KEEP_BUILT ?=
@@ -71,3 +71,4 @@ signoff-own-selftest:
 	$(PYTHON) scripts/scan_chains.py --self-test
 	$(PYTHON) scripts/base_layers.py --self-test
 	$(PYTHON) scripts/compare_worst_paths.py --self-test
+	$(MAKE) --no-print-directory power-split-selftest
