@@ -15,7 +15,8 @@ plan for release 2.0 (spare field, revision cells, same outline and pins)
 added S1 to S4, and the layouts of release 2.0 and their checks added W1 to
 W6. A reading of the plan for release 2.1 (ECO 2, STATUS bit 9 and ID
 version 3 made in metal on the layout of 2.0) added T1 to T5, and the ECO's
-runs added M1 to M6.
+runs added M1 to M6. A reading of the plan for release 3.0 (power recovery
+with the bench of 2.1 locked) added U1 to U5, and its runs added P1 onward.
 
 Runs of the top-level testbench are named by their plusargs (``test=NAME``).
 
@@ -484,3 +485,106 @@ Runs of the top-level testbench are named by their plusargs (``test=NAME``).
        core reset catch faults that keep ``search_done`` or bit 9 itself
        high.
      - None: no test at the ports can fail on the flag's reset term alone.
+   * - U1
+     - The plan let the clock trees take RVT buffers and moved gates where
+       the insertion delay allows, while the cluster is to take 3.0 without
+       change. RVT BUFx12 and BUFx4 are 26 to 27% slower at SS than LVT, so
+       the flop mean would move by 35 to 40 ps at SS. Sign-off times the
+       ports from 3.0's own mean and passes, but a cluster balanced to 2.1's
+       mean would see ``set_*`` and ``cfg_out_*`` about 35 ps late and lose
+       about 15 ps of hold at the ``cap_*`` and ``cfg_in_*`` registers at FF.
+     - high
+     - Each clock's flop mean stays within 5 ps of 2.1's at SS, TT and FF,
+       and the shift port skew bounds at FF stay no tighter than 2.1's.
+       Tree changes for power are taken only within these bounds.
+     - ``check-clock-bounds`` in the own sign-off, on the routed layout
+       against 2.1's table; its self-test fails on a mean moved 6 ps, a
+       tighter FF bound and missing lines.
+   * - U2
+     - The plan took cell power as 59.7 - 37 = 22.7 mW, but
+       ``macro_power_mw`` also holds the SRAMs' Liberty power. Cells drew
+       12.273 mW in 2.1, and a goal of 0.9 x 22.7 mW would have been met by
+       2.1 unchanged.
+     - high
+     - The baseline is ``power_mw - macro_power_mw`` as measured on 2.1, and
+       the goal is 0.9 times that figure. SRAM power is reported apart.
+     - The split of run 30 in the plan, section Release 3.0; the goal
+       ``cell_power_mw`` committed before the first design change.
+   * - U3
+     - Locking 2.1's bench makes every older release fail sign-off's
+       ``lock``, and a partial fold-in fails too (bench folded without the
+       RTL fails at the ID read, ECO targets fail once their patches no
+       longer apply).
+     - medium
+     - The fold-in of ECO 2 (RTL, model, unit and four-state benches,
+       ``tb/``, design runs, removal of ``eco/``, its targets, CI steps and
+       configuration) is one commit. The README says older releases rebuild
+       but fail ``lock``.
+     - Sign-off ``lock``, ``design``, ``bench``, ``coverage``, ``mutants``
+       and ``faults`` on the folded tree; CI.
+   * - U4
+     - Fixes judged at placement or CTS miss the clock tree, the extracted
+       wires and the repair after global route, which can undo a downsizing
+       or add hold buffers back.
+     - medium
+     - Each fix is accepted only on sign-off's power check of a routed,
+       extracted layout. No pre-route estimate was used to rank fixes.
+     - Runs records of 3.0, with routed power before and after each fix.
+   * - U5
+     - ECO 2's planted fault patched ``eco/rtl.patch`` and was listed only in
+       the ECO's configuration, so it would have no target once ``eco/``
+       left main.
+     - low
+     - The fault is rewritten against ``rtl/config_engine.sv`` and listed in
+       the block's configuration.
+     - Sign-off ``faults`` (caught by the ranking run at STATUS bit 9).
+   * - P1
+     - Without the replica's product registers the tree builder gave the
+       core tree 6 to 8 levels where 2.1 had 5 to 6, and the flop means
+       came 21.7 ps (``core_clk``) and 10.2 ps (``lane_clk``) later than
+       2.1's at SS (run 32). The lane tree moved although its registers did
+       not change.
+     - high
+     - Sink clusters of up to 64 registers within 80 um and SLVT leaf
+       drivers bring the core tree back to 5 to 7 levels.
+     - ``check-clock-bounds``; runs/ record 018.
+   * - P2
+     - A tree setting alone holds the means only to a few ps: the global
+       route, repair and routing after the tree builder moved the core mean
+       by 2.8 ps on one change of constraints, from 4.8 ps inside the bound
+       to 7.6 ps outside it (runs 33 and 34).
+     - high
+     - A clock trim stage measures each clock's flop mean on the extracted
+       final wires, at SS, TT and FF in sessions of their own, with the
+       first levels of the tree in each threshold voltage, and keeps the
+       state nearest the reference at its worst corner. It changes only the
+       threshold voltage, so wires and extraction stay valid.
+     - ``check-clock-bounds`` on every layout; the trim's log gives every
+       state it measured.
+   * - P3
+     - An SLVT clock buffer gains about four times as much over LVT at SS as
+       at FF. A trim judged at SS alone moved ``core_clk`` by 4.0 ps at SS
+       and 0.9 ps at FF, and left it 4.8 ps late at FF, 0.2 ps inside the
+       bound.
+     - medium
+     - The trim takes the largest distance over the three corners.
+     - ``check-clock-bounds`` at SS, TT and FF.
+   * - P4
+     - The capture done synchronizer input sets the shift bound of
+       ``core_clk`` after ``lane_clk``. With the core mean 3.4 ps later
+       relative to the lane at FF, it was 0.09 ps tighter than 2.1's
+       34.4 ps (run 33).
+     - medium
+     - The layout's view of the constraints asks 20 ps more hold of that
+       input (``set_min_delay``); sign-off's view keeps its false path.
+     - ``check-clock-bounds`` (65.2 ps at FF in run 35).
+   * - P5
+     - After the replica change, registers on an ungated clock that load
+       while holding their value still draw about 0.7 mW in some 190 small
+       groups (largest ``u_config.table_data``, 0.077 mW in 2.1), and the
+       repair buffers about 1 mW.
+     - low
+     - Not changed in 3.0: the goal is met with margin by the replica
+       change, and each group is small. They are the next causes by size.
+     - The power split of the release run (plan, section Release 3.0).
+

@@ -10,11 +10,70 @@ north. What the ports, packets and resets do is specified in *Porphyry-FAC
 interface*.
 
 The layout figures in this note are from the final layout of run 12 (commit
-9163206). The release run 15 (commit 1f9d7ac) rebuilt that layout unchanged,
+9163206), and those of each later release from its own runs, as its section
+says. The release run 15 (commit 1f9d7ac) rebuilt that layout unchanged,
 with the same sign-off figures. ``make integration-figures``
 prints them into ``build/integration/`` from the LEF abstract and the final
 layout (pin map and supplies, scan chains, and clock insertion delays at SS,
 TT and FF).
+
+Release 3.0
+-----------
+
+Release 3.0 is the function of release 2.1 laid out again for less power, at
+the same outline, pins, supplies and macro places. The replica equalizer
+lost its product and output-sum registers, so the block holds 5,438
+registers in place of 6,440, and the cells draw 10.057 mW on the bench
+workload against 12.273 mW in 2.1 (plan, section Release 3.0). For the
+cluster it changes the following.
+
+* Nothing at the pins. The function, the registers, the command outcomes
+  and the ID register (version 3) are those of 2.1, and the LEF abstract
+  equals 2.1's below its header line.
+* The Liberty models, the resolved SDC and the base layers are those of the
+  new layout, in ``views/``.
+* Each clock's flop mean stays within 5 ps of 2.1's, so a cluster balanced
+  to 2.1 takes 3.0 as it is. The port registers' spread around the mean is
+  inside the budgets, as before.
+* Power is 57.5 mW on the bench workload with the stated macro powers (59.7
+  in 2.1), and the static drop 1.03% (7.2 mV). Cell leakage at SS, 100 C is
+  0.240 mW (0.195 mW in 2.1), and the SRAMs' 2.320 mW is unchanged.
+
+==========  ======  ===========  ===========  ==============================
+Clock       Corner  2.1 (ps)     3.0 (ps)     3.0 SRAM clock pins (ps)
+==========  ======  ===========  ===========  ==============================
+core_clk    SS      224.2        220.5        236.7 (219.8 to 241.8)
+core_clk    TT      165.1        165.5        175.7 (166.2 to 180.5)
+core_clk    FF      131.8        134.5        141.2 (136.2 to 145.9)
+lane_clk    SS      175.0        175.1        194.7 (190.2 to 199.0)
+lane_clk    TT      129.4        129.9        144.7 (140.7 to 148.3)
+lane_clk    FF      103.9        104.7        116.7 (112.9 to 120.6)
+==========  ======  ===========  ===========  ==============================
+
+The flop means and the SRAM clock pins are from the final layout of run 35
+(``make integration-figures``), and ``make check-clock-bounds`` compares
+the means and the shift bounds with 2.1's. The SRAM clock pins of
+``core_clk`` arrive on average 16 ps after the flop mean at SS, against 5 ps
+in 2.1, and the SRAM timing is in the Liberty models. In scan shift ``core_clk`` may reach its port at most 65 ps after
+``lane_clk`` at FF (34 ps in 2.1), and ``lane_clk`` at most 71 ps after
+``core_clk`` (32 ps in 2.1).
+
+Releases 2.1 and 3.0 both read ID version 3. They are told apart by the
+digest of their base layers (``views/porphyry_fac.base_layers``, first 16
+digits of its SHA-256):
+
+=======  ==========  =========  ==================
+Release  ID version  Instances  Base-layer digest
+=======  ==========  =========  ==================
+1.0      1           none kept  none kept
+1.1      2           none kept  none kept
+2.0      2           95,251     8a1dc8d3a37d8e0f
+2.1      3           95,251     8a1dc8d3a37d8e0f
+3.0      3           91,547     c990c2661232c1fc
+=======  ==========  =========  ==================
+
+2.0 and 2.1 share their base layers, since ECO 2 changed the wiring alone,
+and differ in the ID version.
 
 Release 2.1
 -----------

@@ -656,6 +656,149 @@ by a track or two near the pins of ``net2117`` (review row M4). The clock
 nets' pins and wiring equal those of release 2.0 (475 nets), so the held
 special wiring was not needed.
 
+Release 3.0: power recovery
+---------------------------
+
+Release 3.0 is the function of release 2.1 laid out again at the same
+outline, pins and clock timing at the ports, with at least 10% less power in
+the cells. Cell power is sign-off's ``power_mw`` less ``macro_power_mw`` on
+the bench's workload run (``test=workload``, no window, TT, ``func``, the
+constraints, port loads and SRAM assumption of 2.1). ``macro_power_mw`` holds
+the SRAMs' own Liberty power beside the 37 mW assumption of the limits, so the
+earlier estimate of 59.7 - 37 = 22.7 mW for the cells was wrong by the SRAMs'
+10.5 mW. The goal ``cell_power_mw`` in the block's sign-off configuration is
+0.9 times the figure measured on 2.1, and a trial may take no more than the
+2,062 cycles of 2.1.
+
+The split below is from sign-off's power check of the release run of 2.1
+(run 30), made by ``make power-split`` from its ``power/instances.tsv`` and
+the final DEF. The table sums to ``power_mw`` less the 37 mW assumption.
+Combinational cells are given to the domain of the registers they feed.
+
+==================  ===========  ==============  =============  ============  ==========
+Class               Cells        Internal (mW)   Switching      Leakage       Share
+==================  ===========  ==============  =============  ============  ==========
+Clock tree          473          0.666           1.343          0.003         16.4%
+Sequential          6,498        4.800           0.734          0.006         45.1%
+Combinational       28,508       1.689           3.008          0.022         38.5%
+Cells               35,479       7.156           5.085          0.031         12.273 mW
+SRAMs (apart)       18           8.138           0.008          2.320         10.467 mW
+==================  ===========  ==============  =============  ============  ==========
+
+======================  =========  ======
+Unit or group           mW         Share
+======================  =========  ======
+``u_replica``           5.260      42.9%
+Clock tree              2.013      16.4%
+``u_syndrome``          1.313      10.7%
+Repair buffers          1.020      8.3%
+``u_locator``           0.982      8.0%
+``u_crossbar``          0.727      5.9%
+``u_config``            0.516      4.2%
+``u_search``            0.217      1.8%
+Hold buffers            0.089      0.7%
+``u_capture``           0.076      0.6%
+Spares and others       0.059      0.5%
+======================  =========  ======
+
+* The ``core_clk`` tree draws 1.783 mW (14.5%), of which its 60 clock gates
+  draw 0.049 mW. The ``lane_clk`` tree draws 0.230 mW (1.9%).
+* The ``core_clk`` domain draws 11.844 mW (96.5%) and the ``lane_clk``
+  domain 0.415 mW (3.4%). The capture side is gated by the capture request
+  and costs little.
+* The 2,179 ``core_clk`` registers on an ungated clock draw 3.834 mW (31.2%),
+  the 3,172 behind clock gates 1.614 mW. An ungated SDFHx1 draws about
+  1.2 uW at TT from its clock pin alone, whatever its data does.
+* Registers on an ungated clock whose output toggles in fewer than 1% of the
+  cycles, so that they load while holding their value, draw 0.948 mW (7.7%)
+  in 799 registers of 206 groups. The largest are ``u_config.table_data``
+  (0.077 mW), ``u_config.u_input.input_data`` (0.039), ``u_search.counts``
+  (0.034), ``u_search.cycles`` (0.020) and ``u_search.best_key`` (0.017),
+  and the products of taps 4 and 7, which the workload's settings leave at
+  0 (16 groups, 0.272 mW).
+* The 3,602 hold buffers draw 0.089 mW (0.7%), and the 1,967 of them that
+  reach an SRAM input 0.014 mW. They are ruled out as a cause.
+* Leakage is 0.031 mW of the cells at TT. At SS, 100 C it is 0.195 mW of
+  the cells and 2.320 mW of the SRAMs, whose views are typical only
+  (``make leakage-hot`` on the database of run 30).
+* SRAM power is reported and not counted: the two tables on the ungated
+  ``core_clk`` draw 5.638 mW and the 16 banks 4.829 mW, since the kit's
+  models charge every clock edge whatever the enable.
+
+The replica equalizer is busy in 95% of the workload's cycles (a search of
+16 trials takes 32,989 of its 34,576 cycles), so gating it by idle time
+saves little. Its register groups are the largest cause:
+
+====================================================  =========  =========
+Register group                                        Registers  mW
+====================================================  =========  =========
+Products, ``g_output.g_tap.u_multiplier.product``     896        1.581
+Four-product sums, ``u_tree.quad_held``               256        0.580
+Syndrome accumulators, ``u_syndrome.accumulator``     300        0.483
+Slice window, ``u_replica.window``                    184        0.361
+Cursor select, ``u_replica.span``                     120        0.322
+Output sums, ``u_tree.sum``                           136        0.294
+====================================================  =========  =========
+
+Fixes are taken by the size of their measured cause, and each is accepted
+only on sign-off's power check of a routed, extracted layout. No pre-route
+estimate was used.
+
+* Replica pipeline (run 32). Each group of four products is formed and
+  summed in one stage, and the final sum shares a stage with the slicer
+  compare. Two stages of the 16 demap bits keep every output of the replica
+  in its cycle, and the threshold loads two stages earlier so that each
+  trial's setting still meets its first block. This takes out 896 product
+  and 136 sum registers and adds 32. Cell power fell from 12.284 mW (run 31,
+  the fold-in of ECO 2 laid out with the flow of 2.0) to 10.105 mW.
+* Clock trees (runs 33 to 35). Without those registers the core tree came
+  21.7 ps later than 2.1's at SS, so the tree builder's sink clusters are
+  bounded (64 registers, 80 um), the leaf drivers are SLVT, and a clock trim
+  stage takes whole levels of the tree to another threshold voltage after
+  the final extraction until each clock's flop mean is nearest 2.1's at its
+  worst corner. The smaller tree draws 1.539 mW against 2.013.
+* Not taken: registers on an ungated clock that load while holding their
+  value (about 0.7 mW left, in some 190 groups of 0.08 mW or less), the
+  repair buffers (0.985 mW), and the hold buffers, which draw 0.09 mW.
+
+Release 3.0 (run 35, ``make power-split`` on the sign-off run of the final
+layout) against 2.1 (run 30):
+
+==================  ===========  ===========  ==========
+Class (mW)          2.1          3.0          Change
+==================  ===========  ===========  ==========
+Clock tree          2.013        1.539        -0.474
+Sequential          5.540        3.733        -1.807
+Combinational       4.719        4.785        +0.066
+Cells               12.273       10.057       -2.216 (-18.1%)
+SRAMs (apart)       10.467       10.466
+==================  ===========  ===========  ==========
+
+==================  ===========  ===========
+Unit (mW)           2.1          3.0
+==================  ===========  ===========
+``u_replica``       5.260        3.586
+Clock tree          2.013        1.539
+``u_syndrome``      1.313        1.320
+Repair buffers      1.020        0.985
+``u_locator``       0.982        0.972
+``u_crossbar``      0.727        0.721
+``u_config``        0.516        0.497
+``u_search``        0.217        0.217
+Hold buffers        0.089        0.090
+``u_capture``       0.076        0.076
+Spares and others   0.059        0.056
+==================  ===========  ===========
+
+The ``core_clk`` domain draws 9.607 mW and the ``lane_clk`` domain
+0.435 mW. Its 1,178 registers on an ungated clock draw 2.033 mW against
+3.834 in 2.1. Leakage of the cells is 0.041 mW at TT and 0.240 mW at SS,
+100 C (0.195 mW in 2.1), since the SLVT share rose from 5.4% to 7.7% of the
+cells. The SRAMs leak 2.320 mW in both. Sign-off's activity comes from a run
+without cell delays, so glitches are not counted. The new replica stage
+holds a multiplier and two adder levels, and its glitch power is not
+measured.
+
 Risks
 -----
 

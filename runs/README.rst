@@ -262,9 +262,74 @@ estimates.
      - 5,280.6 cells, 18 nets rerouted
      - `Release 2.1 <017-release-2.1.rst>`_
 
+   * - 31
+     - 63355e2
+     - fold-in of ECO 2 laid out with the flow of 2.0, ``--only power``
+     - +43.1 (router)
+     - n/a
+     - +11.7 (router)
+     - 0
+     - 0
+     - cell power 12.284 mW
+     - `Power recovery <018-power-recovery.rst>`_
+   * - 32
+     - 1e18893
+     - replica pipeline without product and sum registers, ``--only power``; clock bounds failed
+     - +31.2 (router)
+     - n/a
+     - +9.7 (router)
+     - 0
+     - 0
+     - cell power 10.105 mW
+     - `Power recovery <018-power-recovery.rst>`_
+   * - 33
+     - ce142b4
+     - sink cluster bounds and SLVT leaf drivers, ``--only power``; shift bound 0.09 ps short
+     - +17.6 (router)
+     - n/a
+     - +10.6 (router)
+     - 0
+     - 0
+     - cell power 9.990 mW
+     - `Power recovery <018-power-recovery.rst>`_
+   * - 34
+     - ce142b4
+     - run 33 with 20 ps more hold at the capture done synchronizer; core mean 7.6 ps late
+     - +27.2 (router)
+     - n/a
+     - +10.2 (router)
+     - 0
+     - 0
+     - n/a
+     - `Power recovery <018-power-recovery.rst>`_
+   * - 35
+     - 9acb299
+     - clock trim stage on run 34's routed layout, whole sign-off with ``--record``
+     - +33.5 (SS, extracted)
+     - 0
+     - +11.6 (FF)
+     - 0
+     - 0
+     - cell power 10.057 mW, 4,856.3 cells
+     - `Power recovery <018-power-recovery.rst>`_
+   * - 36
+     - 9acb299
+     - clean rebuild, whole sign-off with own checks, release
+     - +33.5 (SS, extracted)
+     - 0
+     - +11.6 (FF)
+     - 0
+     - 0
+     - cell power 10.057 mW, 4,856.3 cells
+     - `Release 3.0 <019-release-3.0.rst>`_
+
 Verification runs
 -----------------
 
+* Bench and mutants of release 3.0, run 36: 12 runs pass in the sign-off
+  bench check, 2,062 cycles a trial. Coverage 99.26% of lines and 98.77% of
+  branches, mutants 28 of 30 and 20 of 20 (first draw), five planted faults
+  caught.
 * Bench, commit 5bbefd4: 11 runs pass in the sign-off bench check, about 8 s of
   simulation in all. ``trial_cycles`` is 2,062.
 * Coverage, commit 5bbefd4: 99.25% of lines (795 of 801) and 98.75% of branches

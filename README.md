@@ -8,37 +8,86 @@ six codewords per trial, and sends the setting with the most margin to the
 15-error limit back to the lane. It is one flat block, `porphyry_fac`, in
 ASAP7, with a 1.0 GHz core clock and an 830 MHz lane clock.
 
-The current release is 2.1, commit 307e4ba: release 2.0 with ECO 2,
-made in metal alone on the routed layout of 2.0. STATUS bit 9
-(`results_current`) tells the host whether the results in the table belong
-to the capture that the banks now hold, and the ID register reads version 3.
-Five spare cells of the configuration band and one revision tie were
-rewired; no cell was added, removed, resized or moved.
+The current release is 3.0, commit 9acb299: the function of release 2.1
+laid out again with 18.1% less power in the cells, at the same outline,
+pins, abstract and clock timing at the ports, so that a cluster built for
+2.1 takes it unchanged. The replica equalizer's product and output-sum
+registers, the largest cause in the power table of 2.1, are gone, and the
+clock trees are held to 2.1's insertion delays by a trim stage after the
+final extraction (plan, section Release 3.0; [release
+record](runs/019-release-3.0.rst), [power record](runs/018-power-recovery.rst)).
 
-Main now holds the function of 2.1 in its sources and works toward release
-3.0, the same function laid out again with less cell power (plan, section
-Release 3.0). ECO 2's RTL, model, unit bench, four-state bench and top-level
-bench changes are folded into `rtl/`, `model/`, `tests/` and `tb/`, and the
-bench of 2.1 is locked. The ECO's patches, stage, make targets, CI steps and
+ECO 2's RTL, model, unit bench, four-state bench and top-level bench
+changes are folded into `rtl/`, `model/`, `tests/` and `tb/`, and the bench
+of 2.1 is locked. The ECO's patches, stage, make targets, CI steps and
 sign-off configuration have left main, so 2.1 rebuilds only from commit
 307e4ba. Releases before 3.0 still rebuild from their commits to their
 layouts, views and digests, but their sign-off now fails `lock` against the
-locked bench of 2.1, by design: their `tb/` is older. The integration notes
-tell the releases apart by their base-layer digests, since 2.1 and 3.0 both
-read ID version 3.
+locked bench of 2.1, by design: their `tb/` is older. 2.1 and 3.0 both read
+ID version 3, and the integration notes tell the releases apart by their
+base-layer digests.
 
-![Spares used by ECO 2](doc/eco2_cluster.png)
+![Routed layout of release 3.0](doc/routed_release30.png)
 
-Final layout of release 2.1 (run 30, `make eco-picture` of commit 307e4ba):
-the five spares that ECO 2 uses and the revision tie pair of version bit 0
-(highlighted), the unused spares of their cluster, and the 14 nets routed
-again (yellow), in cluster 4 of the configuration band. [The band
-picture](doc/eco2_band.png) shows the same nets from the queue entries in
-the west to the `search_done` buffer in the hub. The spare field and the
-revision ties of release 2.0 are in [the spare picture](doc/spares.png) and
-[the revision picture](doc/revision.png), the routed wires in [the routed
-picture](doc/routed.png) and the placed cells in [the placed
-picture](doc/placed.png).
+Final layout of release 3.0 (run 35, `make picture-routed`): the sixteen
+bank SRAMs in pairs along the strip, the two table SRAMs at the ends, and
+the replica equalizer in the hub at the middle of the strip. The pictures of
+ECO 2 ([cluster](doc/eco2_cluster.png), [band](doc/eco2_band.png)), the
+spare field and revision ties of release 2.0 ([spares](doc/spares.png),
+[revision](doc/revision.png)) and the routed and placed layouts of 2.0
+([routed](doc/routed.png), [placed](doc/placed.png)) are kept.
+
+## Release 3.0
+
+Release 3.0 is commit 9acb299. From a clean checkout of it, `make signoff`
+rebuilt the block from the RTL to GDS and the views in 29 minutes and ended
+
+    SIGNOFF PASS porphyry_fac: 31 passed; not applicable: frozen, antenna, levels
+
+with every own check passing, among them the clock bounds against 2.1 and
+the base-layer digest of 3.0. Then `signoff run signoff/porphyry_fac.toml
+--release` ended
+
+    SIGNOFF PASS porphyry_fac: 31 passed; not applicable: frozen, antenna, levels
+
+(run 36, [release record](runs/019-release-3.0.rst)). CI passed on a clean
+clone of 9acb299 with an empty HOME in 766 s, beside the release build.
+
+Figures are from run 35, which run 36 rebuilt byte for byte. SRAM power and
+timing rest on the kit's typical-only models and are estimates.
+
+| Target | Limit or goal | Measured (run 35) | Release 2.1 (run 30) |
+|---|---|---|---|
+| Cell power, `power_mw - macro_power_mw` | <= 11.045 mW (0.9 of 2.1's) | 10.057 mW | 12.273 mW |
+| Power on the workload (TT, `func`) | reported | 57.523 mW, SRAMs 47.466 mW with the 37 mW assumption | 59.739 mW, 47.467 mW |
+| Cell leakage at SS, 100 C | reported | 0.240 mW (SRAMs 2.320 mW) | 0.195 mW (2.320 mW) |
+| Mean cycles a trial | <= 2,062 | 2,062 | 2,062 |
+| Flop mean insertion, `core_clk` | within 5 ps of 2.1's | 220.5 / 165.5 / 134.5 ps at SS / TT / FF | 224.2 / 165.1 / 131.8 ps |
+| Flop mean insertion, `lane_clk` | within 5 ps of 2.1's | 175.1 / 129.9 / 104.7 ps | 175.0 / 129.4 / 103.9 ps |
+| Shift port skew bounds at FF | no tighter than 2.1's | 65.2 and 71.0 ps | 34.4 and 32.5 ps |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 | +33.5 ps `func`, +4.80 ns `shift` | +63.0 ps, +4.73 ns |
+| Hold at SS, TT and FF | >= 0 | +28.0, +18.9, +11.6 ps | +31.0, +21.1, +11.9 ps |
+| Port budgets | 480, 450, 500 ps | met (sign-off `sdc`, `slack`, `clocks`) | met |
+| SLVT share | <= 25% of cells | 7.7% of logic cells (own check) | 5.4% |
+| Static IR drop | <= 3% a rail | 1.03% (7.2 mV) at 57.5 mW | 1.03% at 59.7 mW |
+| Scan chains | 16, balanced | 16 chains of 342 or 343 flops, shifted through on the final netlist (own check) | 405 or 406 |
+| Replica read latency | equal, <= 7 | 5 cycles from every bank (own check) | 5 |
+| Cells | <= 52,000; goal <= 36,000 placed | 24,551 synthesized, 33,918 placed | 26,140, 35,479 |
+| Cell area | goal <= 5,340 um2 | 4,856.3 um2 | 5,280.6 um2 |
+| Outline | die 22,046 to 22,047 um2 | 22,046.4 um2 | 22,046.4 um2 |
+| Spare field | about 1.5% of placed cells; each kind within 45 um | 603 cells (1.8%); largest 30.5 um (combinational kinds), 40.9 um (core flops), 41.3 um (lane flops) | 33.3, 37.8, 41.6 um |
+| Revision ties | each tie drives its bit, ID from `VERSION` | ID 50460308; 8 of 8 forced bits change only their bit (final netlist) | same |
+| Four-state reset runs | pass | RTL, synthesized and final netlists | same |
+| Abstract | equal to 2.1's below its header | 0 of 5,566 lines differ | |
+| Base layers | digest of 3.0 | 91,547 instances, SHA-256 c990c2661232c1fc... | 95,251, 8a1dc8d3a37d8e0f... |
+| Coverage and mutants | reported against 2.1 | 99.26% of lines, 98.77% of branches; 28 of 30 and 20 of 20 | 99.26%, 98.77%; 27 of 30, 20 of 20 |
+| Planted faults | each fails the bench | 5 of 5, ECO 2's rewritten against the RTL | 4 and 1 in the ECO |
+| Views | equal to the rebuilt ones | 9 of 9 (sign-off `rebuilt`) | 9 of 9 |
+
+The cluster takes the views of 3.0 from `views/` (the LEF abstract, the
+Liberty models of both modes at SS, TT and FF, the resolved SDC of both
+modes and the base-layer digest); the GDS, netlist and SPEF are built into
+`build/views/`. The views of 2.1 are kept in `views/release_2.1/`.
 
 ## Release 2.1
 
@@ -265,7 +314,12 @@ commit 897f9ea (core 353.808 x 57.24 um at 52% utilization, die 358.128 x
 61.56 um). Release 2.0 changed the RTL twice, each for a reason on record:
 ECO 1 (no setting after a search without a clean trial, ID version 2; review
 rows E1 to E6) and the revision wrapper of the ID version bits (review rows S2
-and W3). Later RTL changes need a reason from a report, a review or a failing
+and W3). Release 3.0 folds in ECO 2 (STATUS bit 9, ID version 3) and
+changes the replica equalizer's pipeline for power: the 896 product
+registers drew 1.581 mW, the largest group in sign-off's power table of
+2.1, and go with the 136 output-sum registers, while two stages of 16 demap
+bits keep every output of the unit in the same cycle (plan, section Release
+3.0). Later RTL changes need a reason from a report, a review or a failing
 test.
 
 ## State
@@ -274,36 +328,53 @@ Closed:
 
 - Specification ([interface](doc/interface.rst), [units](doc/units.rst),
   [plan](doc/plan.rst)), [design review](doc/design_review.rst) with rows R1
-  to R9, C1 to C5, F1 to F4, E1 to E6, S1 to S4, W1 to W6, T1 to T5 and M1
-  to M6, and [integration notes](doc/integration.rst).
+  to R9, C1 to C5, F1 to F4, E1 to E6, S1 to S4, W1 to W6, T1 to T5, M1 to
+  M6, U1 to U5 and P1 to P5, and [integration notes](doc/integration.rst).
 - Reference model and generated test cases ([reference model](doc/model.rst)).
-- Full-size RTL at P = 8 with ECO 1 and the revision wrapper, unit benches,
-  and the top-level testbench: 12 runs, coverage 99.3% of lines and 98.8% of
-  branches, mutants 27 of 30 and 20 of 20 (first draw), four planted faults
-  caught. All runs also pass in the four-state simulator.
-- Flow from synthesis to GDS and the hand-off views, with the spare stage, the
-  scan chains kept together by clock gate and the table SRAM clocks of run
-  25, and the whole sign-off with the own checks from a clean checkout of the
-  release commit.
+- Full-size RTL at P = 8 with ECO 1, ECO 2 and the revision wrapper, unit
+  benches, and the locked top-level testbench of 2.1: 12 runs, coverage
+  99.26% of lines and 98.77% of branches, mutants 28 of 30 and 20 of 20
+  (first draw), five planted faults caught. All runs also pass in the
+  four-state simulator.
+- Flow from synthesis to GDS and the hand-off views, with the spare stage,
+  the scan chains kept together by clock gate, the table SRAM clocks, the
+  clock trim stage, and the whole sign-off with the own checks from a clean
+  checkout of the release commit.
+- Power: the split of sign-off's power by class, unit, clock tree, domain,
+  hold buffers and registers that load while holding (`make power-split`),
+  the leakage at SS, 100 C (`make leakage-hot`), and the goal of 3.0 met on
+  the routed, extracted layout.
+- Clock timing at the ports: the flop means and shift bounds of 2.1 checked
+  on every final layout (`make check-clock-bounds`, with a self-test that
+  shows it failing).
 - Spare field (568 spares, 35 ties, 35 clusters), revision ties, base-layer
-  digest and the abstract check against release 1.1, each with its own check
+  digest and the abstract check against release 2.1, each with its own check
   and a self-test that shows it failing.
 - Our routed timing reports equal sign-off's slack at every endpoint
   ([routed timing against sign-off](runs/009-routed-timing-correlation.rst)).
 - Scan shift writes the SRAMs. This is kept, for the reasons in the plan, and
   the integration notes say what the cluster does after scan test.
-- Releases 1.0, 1.1 and 2.0, each rebuilt by `make signoff` from its commit.
-- ECO 2 (release 2.1): the first metal-only ECO, on five spares of the
-  configuration band and one revision tie, with its own sign-off
-  configuration, the clock wiring comparison, the spare check with the used
-  spares, the revision and four-state runs taking the ID from the design's
-  VERSION, and both equivalence proofs. The integration notes give the pin,
-  clock, scan and boundary-timing figures read again on the 2.1 layout.
+- Releases 1.0, 1.1, 2.0, 2.1 and 3.0, each rebuilt by `make signoff` from
+  its commit.
 
 Open:
 
-- Three mutant survivors of the first draw cannot be caught at the ports (see the
-  [mutant survivors](runs/004-mutant-survivors.rst) record).
+- Sign-off's activity comes from a simulation without cell delays, so
+  glitch power is not counted. The replica's new stage holds a multiplier
+  and two adder levels between registers, so it glitches more than the
+  stages it replaced; that power was not measured, and the saving of 3.0 is
+  the sign-off figure without it.
+- `core_clk` reaches its flops 3.7 ps earlier than in 2.1 at SS and 2.7 ps
+  later at FF, 1.3 ps and 2.3 ps inside the 5 ps bound. The trim stage
+  moves whole tree levels, so its steps at SS are 4 to 9 ps.
+- Registers on an ungated clock that load while holding their value still
+  draw about 0.7 mW in some 190 small groups, and the repair buffers about
+  1 mW; neither was changed (review row P5).
+- Cell leakage at SS, 100 C rose from 0.195 to 0.240 mW, with the SLVT leaf
+  drivers of the clock trees (7.7% SLVT against 5.4%).
+- Two mutant survivors of the first draw cannot be caught at the ports (see
+  the [mutant survivors](runs/004-mutant-survivors.rst) record); the third
+  of 2.1's draw is not drawn on the RTL of 3.0.
 - The Liberty models are written by the router's timer, which reads up to
   35.5 ps less slack than sign-off's at single endpoints (at most 0.82 ps
   more), so they are pessimistic there. Their minimum pulse width arcs were not
@@ -315,34 +386,26 @@ Open:
 - Review row S2's fault does not show with our synthesis: a netlist
   synthesized without the kept nets still passes the revision run. The run's
   failing case is a netlist copy with the constants at the readers.
-- The east end's density follows the hold buffers that each run places: 48.8%
-  in release 2.0, 49.1 to 51.1% in runs 19 to 25. A flow change can bring it
-  back to its 50% limit.
-- The own proof of an ECO netlist pairs a used spare flop with its register
-  only through a name hint (`eco/register_names.txt`); without it the proof
-  of ECO 2 ended with no verdict after 521 s (review row M1).
-- The routing fallback for a moved clock net (the other nets held as special
-  wiring) is in the plan but was not built, since ECO 2 moved none.
-- ECO 2's detailed route moved four neighbour nets, within the margin of the
-  `nets_rerouted` goal (18 of 20, review row M4).
+- The east end's density follows the hold buffers that each run places: 48.9%
+  in release 3.0, 48.8% in 2.0 and 49.1 to 51.1% in runs 19 to 25. A flow
+  change can bring it back to its 50% limit.
 - The bench takes twelve runs, so ECO 2's run follows ECO 1's in one
   simulation (review row M2).
-- The core reset's clear of the new flag cannot be seen at the ports, since
-  no search can start after a core reset before an accepted `CAPTURE_ARM`
-  clears it; no test fails on that term alone (review row M6).
-- The spare field has five spares fewer in cluster 4 of the configuration
-  band; the largest distance to an INV, NAND2, AOI21 or AO31 rose to 32.9 to
-  33.3 um, within the 45 um goal.
+- The core reset's clear of `search_since_arm` cannot be seen at the ports,
+  since no search can start after a core reset before an accepted
+  `CAPTURE_ARM` clears it; no test fails on that term alone (review row M6).
 - The scan shift simulation does not look at the SRAM contents.
 - The bench finds the end of a search without a clean trial only by new values
   on `set_data` or `set_lane`. A sequence in which such a search ends with the
   word and lane that the outputs already held stops the bench with an error,
   so it is not tested.
-- Left open at release 1.1, in its commit: the ECO stage had no hold or slew
-  repair, the resolved SDC of 1.1 named another reference register for the
-  port budgets (the arrival difference was not measured), and an equivalence
-  proof of the 1.0 netlist against the ECO's resynthesis had no verdict after
-  900 s.
+- Left open at releases 1.1 and 2.1, in their commits: the ECO stage of 1.1
+  had no hold or slew repair, the resolved SDC of 1.1 named another
+  reference register for the port budgets, an equivalence proof of the 1.0
+  netlist against ECO 1's resynthesis had no verdict after 900 s, the own
+  proof of ECO 2's netlist needed a name hint for the used spare flop
+  (review row M1), the routing fallback for a moved clock net was not built,
+  and ECO 2's detailed route moved four neighbour nets (review row M4).
 
 ## Use
 
@@ -361,13 +424,15 @@ run on the placed layout, each with its self-test.
 `make signoff` rebuilds the block from the RTL to GDS and the views, and
 runs `signoff run signoff/porphyry_fac.toml` (every check, both modes, SS, TT
 and FF) and the own checks (`make signoff-own`), which end with the spare
-check, the abstract against release 1.1 and the base-layer digest. `make views`
+check, the abstract against release 2.1, the base-layer digest and the clock
+bounds against 2.1 with their self-test. `make views`
 builds the hand-off views and `make views-keep` copies the kept ones into
 `views/`; `make base-layers` writes the digest of a release. Other targets:
 `make cases`, `make sim TEST=name`, `make place`, `make picture`,
 `make picture-spares`, `make routed-timing`, `make endpoint-slacks`,
 `make liberty-check`, `make integration-figures`, `make revision-ties`,
-and `make check-spares`. Releases 2.1, 2.0, 1.1 and 1.0 rebuild with
+`make check-spares`, `make check-clock-bounds`, `make power-split`
+(`POWER_RUN` names a sign-off run folder) and `make leakage-hot`. Releases 2.1, 2.0, 1.1 and 1.0 rebuild with
 `make signoff` on a clean checkout of commits 307e4ba, 32801c5, 672cc19 and
 1f9d7ac; each of them now fails sign-off's `lock` against the locked bench of
 2.1, as said above.
