@@ -52,6 +52,7 @@ the base-layer digest of 3.0. Then `signoff run signoff/porphyry_fac.toml
 
 (run 36, [release record](runs/019-release-3.0.rst)). CI passed on a clean
 clone of 9acb299 with an empty HOME in 766 s, beside the release build.
+Later commits change documents only.
 
 Figures are from run 35, which run 36 rebuilt byte for byte. SRAM power and
 timing rest on the kit's typical-only models and are estimates.
@@ -143,7 +144,7 @@ estimate.
 The views of 2.1 are kept in `views/release_2.1/`: the LEF abstract and the
 resolved SDC equal those of 2.0 below their header lines, and the Liberty
 models differ by at most 0.05 ps in table entries. The GDS, netlist and SPEF
-are built into `build/eco2/views/`.
+were built into `build/eco2/views/` by commit 307e4ba.
 
 ## Release 2.0
 
