@@ -715,7 +715,11 @@ Spares and others       0.059      0.5%
   (0.077 mW), ``u_config.u_input.input_data`` (0.039), ``u_search.counts``
   (0.034), ``u_search.cycles`` (0.020) and ``u_search.best_key`` (0.017),
   and the products of taps 4 and 7, which the workload's settings leave at
-  0 (16 groups, 0.272 mW).
+  0 (16 groups, 0.272 mW). Whether a register loads a new value that
+  nothing reads was not measured register by register. Outside the trials
+  the replica's pipeline holds its data, so its registers count among the
+  holding ones, and the capture input slices load only behind the capture
+  request's gates.
 * The 3,602 hold buffers draw 0.089 mW (0.7%), and the 1,967 of them that
   reach an SRAM input 0.014 mW. They are ruled out as a cause.
 * Leakage is 0.031 mW of the cells at TT. At SS, 100 C it is 0.195 mW of
