@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period 800 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -62,7 +62,7 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 # the flops behind them stay timed with scan_en held at 0, so the bound applies in both views.
 set lockup_out [get_pins -quiet scan_lockup_*/Q]
 if {[llength $lockup_out]} {
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks lane_clk] -through $lockup_out -to [get_clocks core_clk]
+    set_max_delay 800 -ignore_clock_latency -from [get_clocks lane_clk] -through $lockup_out -to [get_clocks core_clk]
     set_false_path -hold -from [get_clocks lane_clk] -through $lockup_out -to [get_clocks core_clk] ;# bounded above
 }
 
@@ -92,7 +92,7 @@ proc first_stage {unit} {
 # The capture request is a core level held for at least eight core cycles, taken into the
 # lane domain by the two-flop synchronizer in the capture writer.
 set request_sync [first_stage u_capture]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $request_sync ;# crossing bound, both views
+set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to $request_sync ;# crossing bound, both views
 if {!$scan_free} {
     set_false_path -hold -from [get_clocks core_clk] -to $request_sync ;# bounded above
 }
@@ -100,7 +100,7 @@ if {!$scan_free} {
 # Capture done is a lane level held until the request falls, taken into the core domain by
 # the two-flop synchronizer in the configuration engine.
 set done_sync [first_stage u_config]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks lane_clk] -to $done_sync ;# crossing bound, both views
+set_max_delay 800 -ignore_clock_latency -from [get_clocks lane_clk] -to $done_sync ;# crossing bound, both views
 if {!$scan_free} {
     set_false_path -hold -from [get_clocks lane_clk] -to $done_sync ;# bounded above
 } else {
@@ -116,7 +116,7 @@ set_input_delay {*}$lane_outside 0 [get_ports lane_rst_n]
 
 # core_rst_n is asynchronous and enters only the first stage of the core reset synchronizer.
 set core_reset_sync [first_stage u_core_reset]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_sync ;# asynchronous input bound
+set_max_delay 800 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_sync ;# asynchronous input bound
 if {!$scan_free} {
     # No hold check on the asynchronous core reset input. The layout keeps the check, which
     # shift makes on the reset port as a clocked input.
@@ -125,7 +125,7 @@ if {!$scan_free} {
 
 # lane_rst_n is asynchronous and enters only the first stage of the lane reset synchronizer.
 set lane_reset_sync [first_stage u_lane_reset]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports lane_rst_n] -to $lane_reset_sync ;# asynchronous input bound
+set_max_delay 800 -ignore_clock_latency -from [get_ports lane_rst_n] -to $lane_reset_sync ;# asynchronous input bound
 if {!$scan_free} {
     # No hold check on the asynchronous lane reset input. The layout keeps the check, which
     # shift makes on the reset port as a clocked input.

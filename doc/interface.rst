@@ -19,7 +19,7 @@ the three handshake outputs, which are gated by their domain's reset.
 ========================  =====  ===========  ==========================================
 Port                      Dir    Clock        Use
 ========================  =====  ===========  ==========================================
-``core_clk``              in                  core clock, 1.0 GHz
+``core_clk``              in                  core clock, 1.25 GHz (800 ps)
 ``core_rst_n``            in     async        core reset, active low
 ``lane_clk``              in                  lane clock, 830 MHz, asynchronous to core
 ``lane_rst_n``            in     async        lane reset, active low
@@ -134,9 +134,18 @@ lowers the request, and the lane side lowers done once it sees the request
 low.
 
 The core raises a new request only after done has been seen low and the
-request has been low for at least eight core cycles. Eight core cycles are
-6.6 lane cycles, so the lane synchronizer always sees the request low and
-aborts any capture in progress, however the clocks are phased.
+request has been low for at least eight core cycles. At 1.25 GHz eight core
+cycles are 6.4 ns, 5.3 lane cycles of 1.204 ns, so the lane synchronizer
+always sees the request low and aborts any capture in progress, however the
+clocks are phased.
+
+Each level of the handshake is seen on the other side at the second or
+third rising edge of the receiving clock after it changes: the request
+reaches the capture writer 1.2 to 3.6 ns after the core edge that raises or
+lowers it, and done reaches the configuration engine 0.8 to 2.4 ns after the
+lane edge that changes it (1.0 to 3.0 ns at the 1.0 GHz grade of releases
+before 4.0). The block bounds each crossing's path to its synchronizer at
+0.8 ns, one core period.
 
 Samples are signed 8-bit two's complement. ``cap_start`` flags a word whose
 sample 32 is the first sample of a codeword. Codeword ``c`` (0 to 5) of the

@@ -8,18 +8,18 @@ ir_drop_pct = 3                     # static drop on each rail
 [routing]
 top_layer = "M7"                    # signal layers M1 to M7
 
-[power.macro_mw]                    # IR assumption for the SRAMs
-fakeregfile_128x64 = 2.0            # each capture bank, one port active
-fakeram_256x64 = 2.5                # trial and result SRAMs
+[power.macro_mw]                    # IR assumption for the SRAMs, 2.0 and 2.5 mW at 1.0 GHz scaled to 1.25 GHz
+fakeregfile_128x64 = 2.5            # each capture bank, one port active; the lane-side writes are counted high
+fakeram_256x64 = 3.125              # trial and result SRAMs
 
 [timing]
-max_delay_ns = 1.0                  # bound on each crossing and asynchronous input
+max_delay_ns = 0.8                  # bound on each crossing and asynchronous input: one core period
 
 # CLOCKS, FUNCTIONAL MODE
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.8                     # 1.25 GHz grade
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
