@@ -7,7 +7,8 @@ source flow/settings.tcl
 #
 # A session for each corner measures every state (no change, or the first 1 to 4 levels taken
 # to SLVT or to RVT), and a last session takes for each clock the state whose largest distance
-# from the reference over the three corners is least.
+# from the reference over the three corners is least. A clock that the reference leaves out
+# (core_clk from release 4.0, whose grade changed) is measured and left as built.
 set step $::env(CLOCK_TRIM_STEP)
 set reference_file $::env(CLOCK_TRIM_REFERENCE)
 set depth_limit 4
@@ -127,6 +128,11 @@ foreach corner {ss tt ff} {
 load_libraries ss
 read_db $flow_dir/5_3_eco.odb
 foreach clock {core_clk lane_clk} {
+    # A clock without reference means holds no bound on its mean and keeps its tree as built.
+    if {![dict exists $reference ss $clock]} {
+        puts "clock trim $clock: no reference means, tree left as built"
+        continue
+    }
     set best ""
     set best_error 1e9
     dict for {state by_corner} [dict get $means $clock] {

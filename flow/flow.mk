@@ -109,7 +109,7 @@ route: $(FLOW_DIR)/5_2_route.odb
 # ECO stage's wires serves the final layout.
 FINAL_DEF := $(FLOW_DIR)/final.def
 FINAL_GDS := $(FLOW_DIR)/final.gds
-CLOCK_TRIM_REFERENCE ?= scripts/clock_bounds_release21.txt
+CLOCK_TRIM_REFERENCE ?= scripts/clock_bounds_release40.txt
 export CLOCK_TRIM_REFERENCE
 
 $(FLOW_DIR)/5_2_route.spef: $(FLOW_DIR)/5_2_route.odb flow/extract.tcl

@@ -55,7 +55,7 @@ integration-selftest:
 # The flop means of both clocks at every corner must stay within 5 ps of the reference release,
 # and the shift port skew bounds at FF must be no tighter, so the cluster takes the layout
 # without re-balancing. SS and TT skew bounds are printed against the reference but do not fail.
-CLOCK_BOUNDS_REFERENCE := scripts/clock_bounds_release21.txt
+CLOCK_BOUNDS_REFERENCE := scripts/clock_bounds_release40.txt
 CLOCK_BOUNDS_INSERTION ?= $(INTEGRATION_DIR)/clock_insertion.txt
 CLOCK_BOUNDS_SHIFT_LOG ?= $(FLOW_LOGS)/routed_shift.log
 CLOCK_BOUNDS_INPUTS := $(CLOCK_BOUNDS_INSERTION) $(CLOCK_BOUNDS_SHIFT_LOG) scripts/check_clock_bounds.py \

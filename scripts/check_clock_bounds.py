@@ -162,6 +162,10 @@ def run(arguments):
             failed = True
     lines, missed = compare(reference, measured, arguments.enforce_skew)
     print("\n".join(lines))
+    # Means that the reference leaves out are reported and hold no bound.
+    for key in sorted(measured):
+        if key[0] == "mean" and key not in reference:
+            print(f"INFO  {describe(key)}: {measured[key]} ps, no bound")
     failed |= missed
     print(f"clock bounds {'FAIL' if failed else 'PASS'}: {sum(line.startswith('PASS') for line in lines)} "
           f"of {len(lines)} figures pass, skew bounds enforced at {' '.join(arguments.enforce_skew)}")
@@ -192,7 +196,7 @@ def self_test(arguments):
                            shift_log, 1),
         "tighter_ff_bound": (insertion, edit(shift_log, r"^(clock to clock core_clk to lane_clk min ff: )\S+",
                                              rf"\g<1>{tighter}"), 1),
-        "missing_corner_line": (edit(insertion, r"^sinks ss core_clk flops: .*\n", ""), shift_log, 1),
+        "missing_corner_line": (edit(insertion, r"^sinks ss lane_clk flops: .*\n", ""), shift_log, 1),
         "missing_shift_corner": (insertion, edit(shift_log, r"^mode shift corner ff\n(.*\n)*", ""), 1),
         "no_slack": (insertion, edit(shift_log, r"^(clock to clock lane_clk to core_clk min tt: )\S+",
                                      r"\g<1>none"), 1),
@@ -234,7 +238,7 @@ def main():
                                                  "of a layout against a reference release.")
     parser.add_argument("insertion", help="clock insertion figures (sinks lines)")
     parser.add_argument("shift_log", help="routed timing log of mode shift")
-    parser.add_argument("--reference", default="scripts/clock_bounds_release21.txt")
+    parser.add_argument("--reference", default="scripts/clock_bounds_release40.txt")
     parser.add_argument("--enforce-skew", type=corner_list, default=["ff"],
                         help="corners whose skew bounds fail the check, comma separated (default: ff)")
     parser.add_argument("--self-test", metavar="FOLDER",
