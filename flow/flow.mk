@@ -20,7 +20,8 @@ define flow_stage
 	echo "stage $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: synth floorplan place flow-ci equivalence picture cts route final gds signoff-run routed-timing endpoint-slacks
+.PHONY: synth floorplan place flow-ci equivalence picture cts route final gds signoff-run routed-timing endpoint-slacks \
+  placed-paths port-paths
 
 # SYNTHESIS
 $(FLOW_NETLIST): $(FLOW_RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT)
@@ -214,3 +215,30 @@ $(SPARES_PICTURE): $(FINAL_DEF) flow/picture_spares.tcl
 	  || { tail -20 $(FLOW_LOGS)/picture_spares.log; exit 1; }
 
 picture-spares: $(SPARES_PICTURE)
+
+# PATH CLASSES OF A PLACED LAYOUT
+# Setup slack of every endpoint at SS with ideal clocks, before and after the placement repair,
+# by kind and unit.
+PLACED_PATHS_DIR := $(FLOW_DIR)/paths
+PLACED_PATHS_STAGES := 3_3_scan_stitch 3_4_repair
+
+$(PLACED_PATHS_DIR)/%.tsv: $(FLOW_DIR)/%.odb flow/report_placed_endpoints.tcl constraints/func.sdc
+	@mkdir -p $(PLACED_PATHS_DIR)
+	FLOW_DIR=$(FLOW_DIR) FLOW_STAGE=$* ENDPOINTS_FILE=$@.tmp $(ROUTER_RUN) flow/report_placed_endpoints.tcl \
+	  > $(PLACED_PATHS_DIR)/$*.log 2>&1 || { tail -20 $(PLACED_PATHS_DIR)/$*.log; exit 1; }
+	@mv $@.tmp $@
+
+placed-paths: $(foreach stage,$(PLACED_PATHS_STAGES),$(PLACED_PATHS_DIR)/$(stage).tsv) scripts/path_classes.py
+	@for stage in $(PLACED_PATHS_STAGES); do \
+	  echo "== $$stage"; $(PYTHON) scripts/path_classes.py $(PLACED_PATHS_DIR)/$$stage.tsv || exit 1; \
+	done
+
+# PORT PATHS OF THE FINAL LAYOUT
+$(FLOW_LOGS)/port_paths.log: $(FINAL_DEF) $(FINAL_SPEF) flow/report_port_paths.tcl flow/final_timing.tcl constraints/func.sdc
+	@mkdir -p $(FLOW_LOGS)
+	FLOW_DIR=$(FLOW_DIR) $(OPENROAD_RUN) flow/report_port_paths.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	@test $$(grep -c "^port group" $@.tmp) -eq 6 || { echo "port groups missing in $@.tmp"; exit 1; }
+	@mv $@.tmp $@
+
+port-paths: $(FLOW_LOGS)/port_paths.log
+	@grep "^port group" $<
