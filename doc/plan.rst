@@ -803,6 +803,100 @@ without cell delays, so glitches are not counted. The new replica stage
 holds a multiplier and two adder levels, and its glitch power is not
 measured.
 
+Release 4.0: a 1.25 GHz grade
+-----------------------------
+
+Release 4.0 is the function of release 3.0 with ``core_clk`` at 800 ps, at
+the same outline, pins, pin order and abstract. ``lane_clk`` stays at
+1,204 ps and the shift clock at 10 ns. The crossing and asynchronous input
+bounds become 0.8 ns. The port budgets keep the requirements' figures in ps,
+so at 800 ps the block has 320 ps from the flop mean to a setting output or
+through ``set_ready`` to its load enable, and 270 ps on the configuration
+and scan ports in ``func`` (review row V1).
+
+Trial at 800 ps
+~~~~~~~~~~~~~~~
+
+Run 37 took the RTL of 3.0 with the constraints at 800 ps through synthesis
+and placement with scan flops, clock gates, the 5% OCV derates and the clock
+uncertainties in, and then on to the routed, extracted layout and sign-off's
+power check. Synthesis put 25,117 cells and 5,438 registers into its netlist.
+Placed slack at SS is from ``flow/report_placed_endpoints.tcl`` on the
+placed database with ideal clocks, before the placement repair
+(``3_3_scan_stitch``) and after it (``3_4_repair``), grouped by
+``scripts/path_classes.py``:
+
+====================  =========  ============  ================  ====================
+Kind                  Endpoints  Below 0 ps    Worst slack (ps)  Worst endpoint
+                                 before/after  before / after    before repair
+====================  =========  ============  ================  ====================
+Locator               570        5 / 1         -246.6 / -1.5     ``u_locator.roots``
+Port paths            724        13 / 6        -189.4 / -21.5    ``scan_out[14]``
+Reset fanout          124        23 / 0        -152.6 / +151.8   ``u_search.cycles``
+Search                657        5 / 0         -97.9 / +125.4    ``u_search.last_index``
+Configuration         675        1 / 0         -47.0 / +71.9     ``search_trial_count``
+Replica arithmetic    685        14 / 2        -9.2 / -3.4       ``u_tree.quad_held``
+Syndrome              660        0 / 0         +49.6 / +106.7
+SRAM read return      805        0 / 0         +56.7 / +66.6
+Replica control       143        0 / 0         +181.8 / +178.8
+SRAM inputs           1,460      0 / 0         +253.2 / +131.7
+Scan inputs           5,445      0 / 0         +345.2 / +487.9
+Capture (lane)        610        0 / 0         +565.5 / +583.1
+Crossings             8          0 / 0         +582.2 / +582.3
+====================  =========  ============  ================  ====================
+
+After the placement repair 9 endpoints fail, by at most 21.5 ps (2.7% of the
+period): four scan outputs, ``cfg_in_ready`` and ``cfg_out_valid``, two
+slicer inputs of the replica and one locator root. The placed layout had
+30,471 cells in 4,561.6 um2 (3.0: 29,947 and 4,470.6). The trial's routed
+layout reached +18.5 ps of setup at SS and +30.2, +19.4 and +11.7 ps of hold
+at SS, TT and FF in OpenROAD's timer on the final extraction, with 34,452
+placed cells in 4,960.5 um2. Sign-off's power check gave ``power_mw``
+71.648 and ``macro_power_mw`` 58.747, so 12.902 mW in the cells, 10.32 pJ a
+core cycle against 10.057 pJ in 3.0 (run 35).
+
+Fixes
+~~~~~
+
+No group needs a pipeline stage, so no fix adds a cycle and a trial keeps
+its 2,062 cycles, 1,650 ns at 800 ps against 2,062 ns at 1,000 ps. The read
+latency stays at 5 cycles from every bank, the syndrome accumulators close
+their update in one cycle, and the locator keeps its budget of 340 cycles a
+codeword.
+
+* Locator, search, configuration and reset fanout: no change in the RTL.
+  Each worst path starts at a register whose net fans out widely before
+  repair, and the placement repair buffers and sizes it. No cycle.
+* Replica arithmetic: no change in the RTL. The repair's sizing and Vt swaps
+  bring the four-product sums and slicer inputs to within 3.4 ps placed, and
+  the trial route to +18.5 ps. The product registers of 2.1 come back only
+  if a routed run misses on this group, and then only in the outputs that
+  miss. No cycle.
+* Handshake outputs (``set_valid``, ``cfg_in_ready``, ``cfg_out_valid``):
+  one kit AND cell between the register and the pin, placed at the pin and
+  driving it directly. The synchronized core reset reaches the gates by
+  branches of their own from the synchronizer's second stage, one to the
+  configuration pins and one to the setting pins, and the rest of the core
+  reset tree hangs behind a third buffer. No cycle.
+* Setting and configuration outputs and the ready inputs: output registers
+  are placed in a band along their pins. ``set_ready`` enables one register,
+  placed beside its pin. ``cfg_out_ready`` selects between next values of
+  the response queue's pop count, read pointer, output valid and output
+  clock gate enable that are formed from registers alone, so the port passes
+  one multiplexer level to each of them. No cycle.
+* Scan outputs: the core part of each chain ends at its end nearer its
+  ``scan_out`` pin, so the chains east of the pins are stitched east to
+  west. No cycle.
+
+In the trial the handshake outputs were the worst routed port paths
+(``set_valid`` 217 ps from the flop mean, 225.5 ps from its own flop's
+clock: 48.8 ps in the reset synchronizer's flop, 15.2 ps in an inverter
+shared with the syndrome unit's resets, 44.3 ps in a repair buffer, 53.3 ps
+in the AND gate and 62.3 ps in the port buffer). ``cfg_out_ready`` passed
+eight cells to ``u_response.popped`` with +18.5 ps, the least slack of any
+routed port path, and ``scan_out[14]`` came from a locator register in the
+east end, about 90 um from its pin.
+
 Risks
 -----
 

@@ -77,27 +77,26 @@ built = "build/views/*.lib"
 committed = "views/*.sdc"
 built = "build/views/*.sdc"
 
-# GOALS OF RELEASE 2.0
-# Release 1.1 placed 35,381 cells in 5,244.6 um2. The spare field adds 568 cells and ties in
-# 75.7 um2, and hold buffers may come and go with the new placement.
+# GOALS OF RELEASE 4.0
+# The trial at 800 ps (run 37: the RTL of 3.0, routed) placed 34,452 cells in 4,960.5 um2,
+# against 33,918 and 4,856.3 um2 in 3.0. The plan brings back no product registers and adds a
+# few cells at the ports, so each goal leaves about 3% over the trial for repair and hold buffers.
 [[goal]]
 figure = "placed_cells"
-max = 36000
+max = 35500
 
 [[goal]]
 figure = "cell_area_um2"
-max = 5340
+max = 5110
 
-# GOALS OF RELEASE 3.0
-# Release 2.1 (run 30, sign-off's power check of the ECO 2 layout, workload run at TT in func)
-# drew power_mw 59.739 with macro_power_mw 47.467, so 12.273 mW in cells. Release 3.0 must draw
-# at least 10% less in cells on the same run, corner, mode, constraints and SRAM assumption.
+# No more cell energy a core cycle than release 2.1: 12.273 mW at 1,000 ps (run 30) is
+# 15.341 mW at 800 ps, on the same run, corner, mode and port loads.
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 11.045
+max = 15.341
 
-# A slower search would draw less power for each cycle and is no saving.
+# The plan's fixes add no cycle to a trial.
 [[goal]]
 figure = "bench_trial_cycles"
 max = 2062
