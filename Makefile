@@ -34,6 +34,7 @@ model-test:
 # UNIT BENCHES
 unit-tests:
 	bash tests/unit/replica/run.sh
+	bash tests/unit/replica_compare/run.sh
 	bash tests/unit/capture/run.sh
 	bash tests/unit/control/run.sh
 	$(MAKE) -C tests/unit/locator PYTHON=$(PYTHON)
