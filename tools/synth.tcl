@@ -52,6 +52,10 @@ read_rtl -top porphyry_fac -parameter P=$::env(SYNTH_P) {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set_dont_touch [get_cells *u_icg]
 
+# PORT GATES
+# Each handshake output's reset gate stays one cell, which the layout places at its pin.
+set_dont_touch [get_cells *u_port_and]
+
 # REVISION TIES
 # The tie cells and their nets are both kept. With the cells alone, the constant still reaches
 # the ID multiplexer and the ties drive nothing (review row S2).
