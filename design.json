@@ -3,6 +3,7 @@
   "files": [
     "rtl/porphyry_pkg.sv",
     "rtl/clock_gate.sv",
+    "rtl/port_gate.sv",
     "rtl/revision_id.sv",
     "rtl/bit_synchronizer.sv",
     "rtl/reset_synchronizer.sv",

@@ -17,8 +17,14 @@ module config_input (
   logic        input_valid_next;
   logic [31:0] input_data;
 
-  assign cfg_in_ready = ready & core_reset_n;
-  assign input_valid_next = cfg_in_valid & cfg_in_ready;
+  port_gate u_ready_gate (
+    .value   (ready),
+    .reset_n (core_reset_n),
+    .gated   (cfg_in_ready)
+  );
+
+  // The port gate stays at its pin, so the input register forms its own copy.
+  assign input_valid_next = cfg_in_valid & ready & core_reset_n;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin

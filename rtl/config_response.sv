@@ -39,17 +39,10 @@ module config_response #(
                             ? POINTER_BITS'(write_sum - (POINTER_BITS + 1)'(DEPTH))
                             : POINTER_BITS'(write_sum);
 
-  always_comb begin
-    if (!pop) begin
-      read_pointer_next = read_pointer;
-    end
-    else if (read_pointer == POINTER_BITS'(DEPTH - 1)) begin
-      read_pointer_next = '0;
-    end
-    else begin
-      read_pointer_next = read_pointer + POINTER_BITS'(1);
-    end
-  end
+  logic [POINTER_BITS-1:0] read_pointer_step;
+
+  assign read_pointer_step = (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + POINTER_BITS'(1);
+  assign read_pointer_next = pop ? read_pointer_step : read_pointer;
 
   // QUEUE ENTRIES
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_queue
@@ -84,6 +77,10 @@ module config_response #(
   logic [SPACE_BITS-1:0] promised;
   logic [SPACE_BITS-1:0] popped;
 
+  logic [SPACE_BITS-1:0] popped_next;
+  logic [SPACE_BITS-1:0] popped_ready;
+  logic [SPACE_BITS-1:0] popped_waiting;
+
   assign queued = pushed - popped;
   assign used = promised - popped;
 
@@ -102,7 +99,7 @@ module config_response #(
       promised <= promised
                 + (reserve ? SPACE_BITS'(2) : '0)
                 + (push_reserved ? '0 : SPACE_BITS'(push_words));
-      popped <= pop ? popped + SPACE_BITS'(1) : popped;
+      popped <= popped_next;
     end
   end
 
@@ -111,20 +108,28 @@ module config_response #(
 
   // OUTPUT REGISTER
   // cfg_out_ready drives the load enable directly, because a registered
-  // ready would lose or repeat a word.
+  // ready would lose or repeat a word. It only selects between values formed
+  // from registers, so it passes one multiplexer level to each register.
   logic output_valid;
-  logic output_load;
+  logic output_valid_next;
   logic output_clock;
+  logic has_words;
+  logic pop_waiting;
 
-  assign output_load = cfg_out_ready | ~output_valid;
-  assign pop = output_load & (queued != '0);
+  assign has_words = queued != '0;
+  assign pop_waiting = ~output_valid & has_words;
+  assign pop = cfg_out_ready ? has_words : pop_waiting;
+  assign popped_ready = has_words ? popped + SPACE_BITS'(1) : popped;
+  assign popped_waiting = pop_waiting ? popped + SPACE_BITS'(1) : popped;
+  assign popped_next = cfg_out_ready ? popped_ready : popped_waiting;
+  assign output_valid_next = cfg_out_ready ? has_words : (output_valid | has_words);
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       output_valid <= 1'b0;
     end
-    else if (output_load) begin
-      output_valid <= queued != '0;
+    else begin
+      output_valid <= output_valid_next;
     end
   end
 
@@ -150,7 +155,11 @@ module config_response #(
     cfg_out_data <= queue_head;
   end
 
-  assign cfg_out_valid = output_valid & core_reset_n;
+  port_gate u_valid_gate (
+    .value   (output_valid),
+    .reset_n (core_reset_n),
+    .gated   (cfg_out_valid)
+  );
 
   // CHECKS
   assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)

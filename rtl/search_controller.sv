@@ -539,7 +539,11 @@ module search_controller
     set_lane <= lane;
   end
 
-  assign set_valid = set_valid_reg & core_reset_n;
+  port_gate u_valid_gate (
+    .value   (set_valid_reg),
+    .reset_n (core_reset_n),
+    .gated   (set_valid)
+  );
 
   // STATUS OUTPUTS
   assign search_busy = busy;

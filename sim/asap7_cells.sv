@@ -33,3 +33,13 @@ module TIELOx1_ASAP7_75t_R (
   assign L = 1'b0;
 
 endmodule
+
+module AND2x4_ASAP7_75t_R (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+
+  assign Y = A & B;
+
+endmodule

@@ -4,7 +4,7 @@ module control_tb;
   import porphyry_pkg::*;
   import control_tb_pkg::*;
 
-  localparam int CORE_HALF = 500;               // ps, 1.0 GHz
+  localparam int CORE_HALF = 400;               // ps, 1.25 GHz
   localparam int LANE_HALF = 602;               // ps, 830 MHz
   localparam int TIMEOUT = 400000;              // cycles for any single wait
 

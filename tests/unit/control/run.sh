@@ -12,6 +12,7 @@ sources=(
   "$root/sim/asap7_cells.sv"
   "$root/sim/fakeram_256x64.sv"
   "$root/rtl/clock_gate.sv"
+  "$root/rtl/port_gate.sv"
   "$root/rtl/revision_id.sv"
   "$root/rtl/bit_synchronizer.sv"
   "$root/rtl/table_sram.sv"
