@@ -237,7 +237,7 @@ placed-paths: $(foreach stage,$(PLACED_PATHS_STAGES),$(PLACED_PATHS_DIR)/$(stage
 $(FLOW_LOGS)/port_paths.log: $(FINAL_DEF) $(FINAL_SPEF) flow/report_port_paths.tcl flow/final_timing.tcl constraints/func.sdc
 	@mkdir -p $(FLOW_LOGS)
 	FLOW_DIR=$(FLOW_DIR) $(OPENROAD_RUN) flow/report_port_paths.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
-	@test $$(grep -c "^port group" $@.tmp) -eq 6 || { echo "port groups missing in $@.tmp"; exit 1; }
+	@test $$(grep -c "^port group" $@.tmp) -eq 9 || { echo "port groups missing in $@.tmp"; exit 1; }
 	@mv $@.tmp $@
 
 port-paths: $(FLOW_LOGS)/port_paths.log

@@ -1,10 +1,41 @@
 source flow/settings.tcl
 load_stage 2_6_scan_swap
 
-# UNIT REGIONS
-# The unit's cells stay inside an inclusive region, and other cells may share its room.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# PORT RESET BRANCHES
+# The reset gate of each handshake output takes the synchronized core reset from an inverter of
+# its own branch on the synchronizer's second stage: one for the configuration pins, one for the
+# setting pin. That stage's output net keeps these and the core tree's inverter, and is left
+# alone by repair, so no shared buffer stands in a port path.
+set reset_net [[[$block findInst {u_core_reset.stage_second$_DFF_P_}] findITerm QN] getNet]
+set branches {}
+foreach inst [$block getInsts] {
+    if {![string match *u_port_and [$inst getName]]} continue
+    set port [lindex [[[$inst findITerm Y] getNet] getBTerms] 0]
+    if {$port eq ""} { error "[$inst getName] drives no port" }
+    set branch [expr {[string match cfg_* [$port getName]] ? "config" : "setting"}]
+    dict lappend branches $branch $inst
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+}
+if {[dict size $branches] != 2} { error "port gates found for [dict keys $branches] only" }
+dict for {branch gates} $branches {
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $port_reset_master] port_reset_$branch]
+    set net [odb::dbNet_create $block port_reset_$branch]
+    [$inverter findITerm A] connect $reset_net
+    [$inverter findITerm Y] connect $net
+    foreach gate $gates {
+        set term [$gate findITerm B]
+        $term disconnect
+        $term connect $net
+    }
+    puts "port reset branch $branch: [llength $gates] gates"
+}
+$reset_net setDoNotTouch 1
+
+# UNIT REGIONS
+# The unit's cells stay inside an inclusive region, and other cells may share its room.
 foreach {name patterns box} $unit_regions {
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
@@ -12,6 +43,7 @@ foreach {name patterns box} $unit_regions {
     set group [odb::dbGroup_create $region $name]
     set members 0
     foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL"} continue
         foreach pattern $patterns {
             if {[string match $pattern [$inst getName]]} {
                 $group addInst $inst
@@ -27,6 +59,21 @@ foreach {name patterns box} $unit_regions {
 # GLOBAL PLACEMENT
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 global_placement -timing_driven -density $place_density -random_seed 1
+
+# PORT GATES AT THEIR PINS
+# Detailed placement takes each gate to the nearest free site.
+foreach inst [$block getInsts] {
+    if {![string match *u_port_and [$inst getName]]} continue
+    set pin [lindex [[[$inst findITerm Y] getNet] getBTerms] 0]
+    set box [[lindex [$pin getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set height [[$inst getMaster] getHeight]
+    set core [$block getCoreArea]
+    set y [expr {$y > [$core yMax] - $height ? [$core yMax] - $height : max($y, [$core yMin])}]
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    puts "port gate [$inst getName] at $x $y beside [$pin getName]"
+}
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -13,6 +13,9 @@ set groups {
     cfg_inputs    {cfg_in_valid cfg_in_data[*] cfg_out_ready}
     scan_outputs  {scan_out[*]}
     capture       {cap_valid cap_start cap_data[*]}
+    set_valid     {set_valid}
+    cfg_in_ready  {cfg_in_ready}
+    cfg_out_valid {cfg_out_valid}
 }
 
 foreach {name patterns} $groups {

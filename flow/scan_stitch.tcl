@@ -146,6 +146,15 @@ proc port_net {name} {
     return $net
 }
 
+# A net that repair must leave alone, such as the core reset synchronizer's output, still takes
+# its scan load.
+proc connect_scan {term net} {
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $term connect $net
+    $net setDoNotTouch $kept
+}
+
 # STITCHING
 # Each chain runs scan_in, its lane flops, a lockup latch on the lane clock, its core flops,
 # scan_out. No chain ends on a synchronizer's first stage.
@@ -153,19 +162,31 @@ set lockup [$db findMaster $lockup_master]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set lane [lindex $lane_groups $chain]
     set core [lindex $core_groups $chain]
+
+    # The chain ends at the end of its core flops nearer its scan_out pin, which keeps the
+    # last flop's path to the pin short in func.
+    set box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [[lindex $core 0] getLocation] first_x first_y
+    lassign [[lindex $core end] getLocation] last_x last_y
+    if {abs($first_x - $pin_x) + abs($first_y - $pin_y) < abs($last_x - $pin_x) + abs($last_y - $pin_y)} {
+        set core [lreverse $core]
+    }
+
     if {[string match *stage_first* [[lindex $core end] getName]]} {
         set core [linsert [lrange $core 0 end-2] end [lindex $core end] [lindex $core end-1]]
     }
 
     set previous [port_net "scan_in\[$chain\]"]
     foreach inst $lane {
-        [$inst findITerm SI] connect $previous
+        connect_scan [$inst findITerm SI] $previous
         set previous [output_net $inst QN]
     }
 
     set last [lindex $lane end]
     set latch [odb::dbInst_create $block $lockup "scan_lockup_$chain"]
-    [$latch findITerm D] connect $previous
+    connect_scan [$latch findITerm D] $previous
     [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
     lassign [$last getLocation] x y
     $latch setLocation $x $y
@@ -173,7 +194,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous [output_net $latch Q]
 
     foreach inst $core {
-        [$inst findITerm SI] connect $previous
+        connect_scan [$inst findITerm SI] $previous
         set previous [output_net $inst QN]
     }
 
@@ -191,7 +212,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
     }
     $port connect $previous
-    puts [format "chain %2d: %3d lane + %4d core flops" $chain [llength $lane] [llength $core]]
+    lassign [[lindex $core end] getLocation] end_x end_y
+    puts [format "chain %2d: %3d lane + %4d core flops, last flop %.1f um from scan_out" $chain [llength $lane] \
+        [llength $core] [expr {(abs($end_x - $pin_x) + abs($end_y - $pin_y)) / double([$block getDbUnitsPerMicron])}]]
 }
 
 # The lockup exceptions match only now, so the constraints are read again.

@@ -111,14 +111,22 @@ set tap_distance 25
 set place_density 0.55
 
 # Units with a place of their own in the strip: instance patterns and boxes {x0 y0 x1 y1} in um.
-# The bands north of the bank row hold the configuration engine (west) and the syndrome unit
-# (east); the east end holds the error locator and the search controller.
+# A cell takes the first region that names it. The setting output registers keep to a band of
+# 22 rows along their pins at the south edge of the east end. The bands north of the bank row
+# hold the configuration engine (west, along its pins) and the syndrome unit (east); the east
+# end holds the error locator and the search controller.
 set north_band [list [expr {$bank_y + $bank_height + $macro_halo_y}] [expr {$core_margin + $core_height}]]
+set setting_band [list $core_margin [expr {$core_margin + 5.940}]]
 set unit_regions [list \
+    setting_band {u_search.set_data* u_search.set_lane* u_search.set_valid_reg* u_search.u_valid_gate.* port_reset_setting} \
+        [list [lindex $region_span(east_end) 0] [lindex $setting_band 0] [lindex $region_span(east_end) 1] [lindex $setting_band 1]] \
     config_band {u_config.*} [list [lindex $region_span(west_cluster) 0] [lindex $north_band 0] [lindex $region_span(west_cluster) 1] [lindex $north_band 1]] \
     syndrome_band {u_syndrome.*} [list [lindex $region_span(east_cluster) 0] [lindex $north_band 0] [lindex $region_span(east_cluster) 1] [lindex $north_band 1]] \
     east_end {u_locator.* u_search.*} [list [lindex $region_span(east_end) 0] $core_margin [lindex $region_span(east_end) 1] [expr {$core_margin + $core_height}]]]
 set max_wire_length 80                          ;# um, long unit-to-unit wires get repeaters
+
+# Inverters of the port reset branches
+set port_reset_master INVx4_ASAP7_75t_R
 
 # SPARES
 # Clusters of spare cells for metal-only changes, placed after global placement. Every
