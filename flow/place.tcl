@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $branches] != 2} { error "port gates found for [dict keys $branches] only" }
 dict for {branch gates} $branches {
-    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $port_reset_master] port_reset_$branch]
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $port_reset_master] port_reset_inverter_$branch]
     set net [odb::dbNet_create $block port_reset_$branch]
     [$inverter findITerm A] connect $reset_net
     [$inverter findITerm Y] connect $net

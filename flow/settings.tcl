@@ -118,7 +118,7 @@ set place_density 0.55
 set north_band [list [expr {$bank_y + $bank_height + $macro_halo_y}] [expr {$core_margin + $core_height}]]
 set setting_band [list $core_margin [expr {$core_margin + 5.940}]]
 set unit_regions [list \
-    setting_band {u_search.set_data* u_search.set_lane* u_search.set_valid_reg* u_search.u_valid_gate.* port_reset_setting} \
+    setting_band {u_search.set_data* u_search.set_lane* u_search.set_valid_reg* u_search.u_valid_gate.* port_reset_inverter_setting} \
         [list [lindex $region_span(east_end) 0] [lindex $setting_band 0] [lindex $region_span(east_end) 1] [lindex $setting_band 1]] \
     config_band {u_config.*} [list [lindex $region_span(west_cluster) 0] [lindex $north_band 0] [lindex $region_span(west_cluster) 1] [lindex $north_band 1]] \
     syndrome_band {u_syndrome.*} [list [lindex $region_span(east_cluster) 0] [lindex $north_band 0] [lindex $region_span(east_cluster) 1] [lindex $north_band 1]] \
