@@ -163,16 +163,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set lane [lindex $lane_groups $chain]
     set core [lindex $core_groups $chain]
 
-    # The chain ends at the end of its core flops nearer its scan_out pin, which keeps the
-    # last flop's path to the pin short in func.
     set box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lassign [[lindex $core 0] getLocation] first_x first_y
-    lassign [[lindex $core end] getLocation] last_x last_y
-    if {abs($first_x - $pin_x) + abs($first_y - $pin_y) < abs($last_x - $pin_x) + abs($last_y - $pin_y)} {
-        set core [lreverse $core]
-    }
 
     if {[string match *stage_first* [[lindex $core end] getName]]} {
         set core [linsert [lrange $core 0 end-2] end [lindex $core end] [lindex $core end-1]]
