@@ -21,6 +21,20 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# BANK WRITE CLOCK GATES
+# Each bank SRAM's write clock gate stands at the SRAM's pins, north of the capture registers.
+# On the lane tree they drew its first level into the bank row, which moved the lane flop mean
+# by up to 20 ps between layouts that differ only in core cells. They leave the tree here and
+# take their clock beside the capture write gate of the registers that feed their SRAM.
+set bank_gate_pins {}
+foreach inst [$block getInsts] {
+    if {![string match *u_bank.u_write_gate.u_icg [$inst getName]]} continue
+    set pin [$inst findITerm CLK]
+    lappend bank_gate_pins $pin
+    $pin disconnect
+}
+if {[llength $bank_gate_pins] != 16} { error "[llength $bank_gate_pins] bank write gates, not 16" }
+
 # TREES
 # LVT buffers keep the insertion delay, and with it the derated part of the clock paths,
 # short. The leaf drivers are SLVT: without the replica's product registers the core tree
@@ -31,6 +45,23 @@ clock_tree_synthesis \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -root_buf BUFx12_ASAP7_75t_L \
     {*}$::env(ROUTER_CTS_ARGS)
+
+# LANE CLOCK ROOT
+# The tree builder may put the root buffer well inside the core, which leaves up to 25 um of
+# trunk on the cluster's driver and moved the lane flop mean by up to 13 ps between layouts
+# that differ only in core cells. The lane mux is balanced to 3.0's lane mean, so the root
+# goes next to its pin.
+set lane_pin [[$block findBTerm lane_clk] getBPins]
+set box [[lindex $lane_pin 0] getBBox]
+foreach iterm [[[$block findBTerm lane_clk] getNet] getITerms] {
+    set root [$iterm getInst]
+    set width [[$root getMaster] getWidth]
+    set height [[$root getMaster] getHeight]
+    set core [$block getCoreArea]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $height)}]
+    $root setLocation [expr {([$box xMin] + [$box xMax] - $width) / 2}] $y
+    puts "lane_clk root [$root getName] moved beside its pin"
+}
 
 # SRAM CLOCK PINS
 # The bank SRAMs hang behind their own clock gates, which the tree balances with the
@@ -139,6 +170,22 @@ foreach {pin net} $table_clock_pins {
     puts [format "%s/clk has a buffer on %s beside %s; its data come from %s" [$sram getName] [$join getName] [$anchor getName] [$register getName]]
     incr table
 }
+
+foreach pin $bank_gate_pins {
+    set gate [$pin getInst]
+    set sram ""
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "fakeregfile_128x64"} { set sram [$iterm getInst] }
+    }
+    if {$sram eq ""} { error "[$gate getName] clocks no bank SRAM" }
+    set register [data_register [$sram findITerm {wdata_in[0]}]]
+    if {$register eq ""} { error "no register drives [$sram getName]/wdata_in\[0\]" }
+    set capture_gate [register_gate $register]
+    if {$capture_gate eq ""} { error "[$register getName] has no clock gate" }
+    $pin connect [[$capture_gate findITerm CLK] getNet]
+    puts "[$gate getName] takes its clock beside [$capture_gate getName]"
+}
+
 global_connect
 detailed_placement
 check_placement -verbose
