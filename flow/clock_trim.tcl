@@ -1,13 +1,13 @@
 source flow/settings.tcl
 
 # Each clock's mean arrival at its flops is brought back near the reference release's by a
-# change of threshold voltage in whole levels of its tree, root first. The cells keep their
+# change of threshold voltage in the first levels of its tree. The cells keep their
 # size, pins and place, so the routed wires and their extraction stay valid. The cluster is
 # balanced to the reference means, and sign-off times the ports from the block's own.
 #
-# A session for each corner measures every state (no change, or the first 1 to 4 levels taken
-# to SLVT or to RVT), and a last session takes for each clock the state whose largest distance
-# from the reference over the three corners is least. A clock that the reference leaves out
+# A session for each corner measures every state, and a last session takes for each clock the
+# state whose largest distance from the reference over the three corners is least, with the
+# fewest levels changed among equals. A clock that the reference leaves out
 # (core_clk from release 4.0, whose grade changed) is measured and left as built.
 set step $::env(CLOCK_TRIM_STEP)
 set reference_file $::env(CLOCK_TRIM_REFERENCE)
@@ -78,7 +78,28 @@ proc set_flavour {insts vt} {
 }
 
 # MEASURE
+# A state gives each of the first levels its own threshold voltage: L as built, SL or R. A
+# level alone moves the mean by 3 to 17 ps at SS, so combinations land nearer the reference
+# than whole runs of levels do.
+proc states {depth} {
+    if {$depth == 0} { return [list {}] }
+    set out {}
+    foreach rest [states [expr {$depth - 1}]] {
+        foreach vt {L SL R} { lappend out [linsert $rest 0 $vt] }
+    }
+    return $out
+}
+
+proc apply_state {levels state} {
+    foreach level $levels vt $state {
+        if {$vt ne ""} { set_flavour $level $vt }
+    }
+}
+
 if {$step eq "measure"} {
+    set stream [open $reference_file]
+    set reference_text [read $stream]
+    close $stream
     set corner $::env(FLOW_CORNER)
     load_libraries [list $corner]
     read_db $flow_dir/5_3_eco.odb
@@ -87,18 +108,15 @@ if {$step eq "measure"} {
     foreach clock {core_clk lane_clk} {
         set pins [flop_pins $clock]
         set levels [tree_levels $clock]
-        puts [format "trim %s %s none 0 %.2f" $corner $clock [flop_mean $pins]]
-        foreach vt {SL R} {
-            set changed {}
-            set depth 0
-            foreach level $levels {
-                incr depth
-                set_flavour $level $vt
-                lappend changed {*}$level
-                puts [format "trim %s %s %s %d %.2f" $corner $clock $vt $depth [flop_mean $pins]]
-            }
-            set_flavour $changed L
+        if {![regexp "\\mmean $corner $clock " $reference_text]} {
+            puts [format "trim %s %s %s %.2f" $corner $clock [join [lrepeat [llength $levels] L] .] [flop_mean $pins]]
+            continue
         }
+        foreach state [states [llength $levels]] {
+            apply_state $levels $state
+            puts [format "trim %s %s %s %.2f" $corner $clock [join $state .] [flop_mean $pins]]
+        }
+        apply_state $levels [lrepeat [llength $levels] L]
     }
     puts "clock trim measured"
     exit
@@ -118,8 +136,8 @@ set means {}
 foreach corner {ss tt ff} {
     set stream [open $flow_dir/logs/clock_trim_$corner.log]
     foreach line [split [read $stream] \n] {
-        if {[regexp {^trim (\S+) (\S+) (\S+) (\d+) ([0-9.]+)$} $line -> at clock vt depth mean]} {
-            dict set means $clock "$vt $depth" $corner $mean
+        if {[regexp {^trim (\S+) (\S+) (\S+) ([0-9.]+)$} $line -> at clock state mean]} {
+            dict set means $clock $state $corner $mean
         }
     }
     close $stream
@@ -135,6 +153,7 @@ foreach clock {core_clk lane_clk} {
     }
     set best ""
     set best_error 1e9
+    set best_changes 99
     dict for {state by_corner} [dict get $means $clock] {
         set error 0.0
         foreach corner {ss tt ff} {
@@ -143,21 +162,20 @@ foreach clock {core_clk lane_clk} {
             }
             set error [expr {max($error, abs([dict get $by_corner $corner] - [dict get $reference $corner $clock]))}]
         }
-        if {$error < $best_error - 0.05 || ($state eq "none 0" && $error <= $best_error + 0.05)} {
+        set changes [llength [lsearch -all -not [split $state .] L]]
+        if {$error < $best_error - 0.05 || (abs($error - $best_error) <= 0.05 && $changes < $best_changes)} {
             set best $state
             set best_error $error
+            set best_changes $changes
         }
     }
-    lassign $best vt depth
     set figures [lmap corner {ss tt ff} { format %.1f [dict get $means $clock $best $corner] }]
-    puts [format "clock trim %s: %s %s, means %s ps at SS, TT, FF, at most %.1f ps from the reference" \
-        $clock $vt $depth [join $figures " / "] $best_error]
-    if {$vt ne "none"} {
-        set levels [tree_levels $clock]
-        foreach level [lrange $levels 0 [expr {$depth - 1}]] {
-            puts "clock trim $clock: [llength $level] buffers to $vt"
-            set_flavour $level $vt
-        }
+    puts [format "clock trim %s: levels %s, means %s ps at SS, TT, FF, at most %.1f ps from the reference" \
+        $clock $best [join $figures " / "] $best_error]
+    foreach level [tree_levels $clock] vt [split $best .] {
+        if {$vt eq "" || $vt eq "L" || ![llength $level]} continue
+        puts "clock trim $clock: [llength $level] buffers to $vt"
+        set_flavour $level $vt
     }
 }
 
