@@ -32,6 +32,9 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash
 # SIMULATOR
 SIM_TOOL ?= poppy
 
+# GLITCH SIMULATION
+include tools/glitch_sim.mk
+
 # EQUIVALENCE
 EQUIV_TOOL ?= eqcheck
 EQUIV_PREPARE = $(PYTHON) tools/eqcheck_job.py
