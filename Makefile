@@ -14,6 +14,7 @@ include scripts/signoff_own.mk
 include scripts/revision_ties/revision.mk
 include scripts/own_checks_2.mk
 include scripts/power/power.mk
+include scripts/glitch/glitch.mk
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TB_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')

@@ -1,0 +1,130 @@
+# GLITCH POWER
+# Power of a routed layout from a simulation of a window of the workload with the layout's delays,
+# against a zero-delay simulation of the same netlist and stimulus, by unit, at TT in func. The
+# difference is the glitch power, reported beside the power goal and not counted in it. The
+# layout folder holds final.v, final.def and final.spef.
+PYTHON ?= /usr/bin/python3
+OPENROAD_RUN ?= openroad -exit -no_splash
+GLITCH_LAYOUT ?= build/flow
+GLITCH_SKIP ?= 1000
+GLITCH_CYCLES ?= 4000
+GLITCH_INPUT_DELAY_PS ?= 300
+GLITCH_THREADS ?= 2
+GLITCH_WORK := build/glitch
+GLITCH_NAME = $(notdir $(patsubst %/,%,$(GLITCH_LAYOUT)))
+GLITCH_OUT = $(GLITCH_WORK)/$(GLITCH_NAME)
+GLITCH_RECORD = $(GLITCH_OUT)/rtl
+GLITCH_KIT = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+GLITCH_LEF = $(GLITCH_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(GLITCH_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(GLITCH_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(GLITCH_KIT)/lef/fakeregfile_128x64.lef \
+  $(GLITCH_KIT)/lef/fakeram_256x64.lef
+GLITCH_DESIGN_FILES = $(PYTHON) -c 'import json; d = json.load(open("design.json")); \
+  print("\n".join(d["files"] + ["sim/fakeregfile_128x64.sv", "sim/fakeram_256x64.sv", "sim/asap7_cells.sv"] \
+  + d["bench"]["files"] + ["scripts/glitch/port_recorder.sv"]))'
+GLITCH_CORE_PERIOD = $(PYTHON) -c 'import json; \
+  print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "core_clk"))'
+GLITCH_WINDOW = $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))[sys.argv[2]])' \
+  $(GLITCH_OUT)/window.json
+GLITCH_FAIL = { echo "glitch power: FAIL: $(1), see $(2)"; tail -5 $(2); exit 1; }
+
+.PHONY: glitch-power glitch-power-selftest
+
+glitch-power:
+	@test -n "$(GLITCH_SIM_RTL)" || { echo "glitch power: FAIL: no simulator commands (tools/glitch_sim.mk)"; exit 1; }
+	@for file in final.v final.def final.spef; do \
+	  test -f $(GLITCH_LAYOUT)/$$file || { echo "glitch power: FAIL: no $(GLITCH_LAYOUT)/$$file"; exit 1; }; \
+	done
+	@rm -rf $(GLITCH_OUT)
+	@mkdir -p $(GLITCH_OUT)/logs $(GLITCH_RECORD)
+	@date +%s > $(GLITCH_OUT)/logs/start
+
+	@# Workload on the RTL
+	@$(GLITCH_DESIGN_FILES) > $(GLITCH_RECORD)/files.f
+	@period=$$($(GLITCH_CORE_PERIOD)) && \
+	$(call GLITCH_SIM_RTL,$(GLITCH_RECORD)/files.f,$$period,+glitch_inputs=$(GLITCH_RECORD)/inputs.txt \
+	  +glitch_outputs=$(GLITCH_RECORD)/outputs.txt) > $(GLITCH_RECORD)/sim.log 2>&1 \
+	  || $(call GLITCH_FAIL,the workload failed on the RTL,$(GLITCH_RECORD)/sim.log)
+	@grep -q "^BENCH PASS" $(GLITCH_RECORD)/sim.log \
+	  || $(call GLITCH_FAIL,the workload did not pass,$(GLITCH_RECORD)/sim.log)
+
+	@# Window and replay stimulus
+	$(PYTHON) scripts/glitch/stimulus.py --inputs $(GLITCH_RECORD)/inputs.txt --outputs $(GLITCH_RECORD)/outputs.txt \
+	  --skip $(GLITCH_SKIP) --cycles $(GLITCH_CYCLES) --input-delay-ps $(GLITCH_INPUT_DELAY_PS) \
+	  --stimulus $(GLITCH_OUT)/stimulus.txt --window $(GLITCH_OUT)/window.json
+
+	@# Netlist, cell models and SDF at TT
+	$(PYTHON) scripts/glitch/netlist.py --netlist $(GLITCH_LAYOUT)/final.v --kit $(GLITCH_KIT)/verilog/stdcell \
+	  --work $(GLITCH_OUT)
+	@printf '%s\n' $(GLITCH_OUT)/netlist.v sim/fakeregfile_128x64.sv sim/fakeram_256x64.sv \
+	  scripts/glitch/replay_tb.sv > $(GLITCH_OUT)/files.f
+	@cat $(GLITCH_OUT)/cells.f >> $(GLITCH_OUT)/files.f
+	FLOW_DIR=$(GLITCH_LAYOUT) GLITCH_THREADS=$(GLITCH_THREADS) GLITCH_SDF=$(GLITCH_OUT)/layout.sdf \
+	  $(OPENROAD_RUN) scripts/glitch/write_sdf.tcl > $(GLITCH_OUT)/logs/sdf.log 2>&1 \
+	  || $(call GLITCH_FAIL,no SDF,$(GLITCH_OUT)/logs/sdf.log)
+
+	@# Replays, zero-delay and annotated side by side
+	@from=$$($(GLITCH_WINDOW) from_ps) || exit 1; \
+	to=$$($(GLITCH_WINDOW) to_ps) || exit 1; \
+	record=$$($(GLITCH_WINDOW) record_start_ps) || exit 1; \
+	window="+glitch_stimulus=$(GLITCH_OUT)/stimulus.txt +glitch_record_ps=$$record +glitch_from_ps=$$from"; \
+	window="$$window +glitch_to_ps=$$to"; \
+	$(call GLITCH_SIM_NETLIST,$(GLITCH_OUT)/files.f,$(GLITCH_OUT)/zero.saif,$$from,,$$window \
+	  +glitch_samples=$(GLITCH_OUT)/zero_samples.txt) > $(GLITCH_OUT)/logs/zero_sim.log 2>&1 & zero=$$!; \
+	$(call GLITCH_SIM_NETLIST,$(GLITCH_OUT)/files.f,$(GLITCH_OUT)/annotated.saif,$$from,$(GLITCH_OUT)/layout.sdf, \
+	  $$window +glitch_samples=$(GLITCH_OUT)/annotated_samples.txt) \
+	  > $(GLITCH_OUT)/logs/annotated_sim.log 2>&1 & annotated=$$!; \
+	wait $$zero; zero=$$?; wait $$annotated; annotated=$$?; \
+	test $$zero = 0 || $(call GLITCH_FAIL,the zero-delay replay failed,$(GLITCH_OUT)/logs/zero_sim.log); \
+	test $$annotated = 0 || $(call GLITCH_FAIL,the annotated replay failed,$(GLITCH_OUT)/logs/annotated_sim.log)
+	@for run in zero annotated; do \
+	  $(call GLITCH_SIM_SUMMARY,$(GLITCH_OUT)/logs/$${run}_sim.log) > $(GLITCH_OUT)/$${run}_annotation.txt; \
+	done
+
+	@# Power of each run
+	for run in zero annotated; do \
+	  $(PYTHON) scripts/glitch/pin_saif.py --saif $(GLITCH_OUT)/$$run.saif --def $(GLITCH_LAYOUT)/final.def \
+	    --scope glitch_replay/dut --out $(GLITCH_OUT)/$${run}_pins.saif || exit 1; \
+	done
+	@for run in zero annotated; do \
+	  FLOW_DIR=$(GLITCH_LAYOUT) GLITCH_THREADS=$(GLITCH_THREADS) GLITCH_SCOPE=glitch_replay/dut \
+	    GLITCH_SAIF=$(GLITCH_OUT)/$${run}_pins.saif GLITCH_POWER=$(GLITCH_OUT)/$${run}_power.tsv \
+	    $(OPENROAD_RUN) scripts/glitch/power.tcl > $(GLITCH_OUT)/logs/$${run}_power.log 2>&1 & \
+	  eval "pid_$$run=$$!"; \
+	done; \
+	wait $$pid_zero; zero=$$?; wait $$pid_annotated; annotated=$$?; \
+	test $$zero = 0 || $(call GLITCH_FAIL,no zero-delay power,$(GLITCH_OUT)/logs/zero_power.log); \
+	test $$annotated = 0 || $(call GLITCH_FAIL,no annotated power,$(GLITCH_OUT)/logs/annotated_power.log)
+
+	@# Table
+	$(PYTHON) scripts/glitch/table.py --window $(GLITCH_OUT)/window.json --record $(GLITCH_RECORD)/outputs.txt \
+	  $(foreach run,zero annotated,--$(run)-log $(GLITCH_OUT)/logs/$(run)_sim.log \
+	  --$(run)-annotation $(GLITCH_OUT)/$(run)_annotation.txt --$(run)-samples $(GLITCH_OUT)/$(run)_samples.txt \
+	  --$(run)-saif $(GLITCH_OUT)/$(run)_pins.saif --$(run)-power $(GLITCH_OUT)/$(run)_power.tsv \
+	  --$(run)-power-log $(GLITCH_OUT)/logs/$(run)_power.log) \
+	  --def $(GLITCH_LAYOUT)/final.def --lef $(GLITCH_LEF) --rtl rtl/porphyry_fac.sv --out $(GLITCH_OUT)
+	@echo "glitch power: $(GLITCH_OUT)/glitch.md, $$(( $$(date +%s) - $$(cat $(GLITCH_OUT)/logs/start) )) s"
+
+# The table of the last glitch-power run of GLITCH_LAYOUT must pass as made and fail on each
+# faulty copy of its inputs. One of them is a real zero-delay replay whose stimulus stops half-way
+# through the window.
+GLITCH_SELFTEST = $(GLITCH_OUT)/selftest
+
+glitch-power-selftest:
+	@test -f $(GLITCH_OUT)/glitch.tsv || { echo "glitch power selftest: FAIL: no run in $(GLITCH_OUT)"; exit 1; }
+	@rm -rf $(GLITCH_SELFTEST)
+	@mkdir -p $(GLITCH_SELFTEST)
+	@date +%s > $(GLITCH_SELFTEST)/start
+	@from=$$($(GLITCH_WINDOW) from_ps) && \
+	to=$$($(GLITCH_WINDOW) to_ps) && \
+	record=$$($(GLITCH_WINDOW) record_start_ps) && \
+	awk -v half=$$(( (from + to) / 2 )) '$$1 < half' $(GLITCH_OUT)/stimulus.txt \
+	  > $(GLITCH_SELFTEST)/short_stimulus.txt && \
+	$(call GLITCH_SIM_NETLIST,$(GLITCH_OUT)/files.f,$(GLITCH_SELFTEST)/short.saif,$$from,, \
+	  +glitch_stimulus=$(GLITCH_SELFTEST)/short_stimulus.txt +glitch_record_ps=$$record +glitch_from_ps=$$from \
+	  +glitch_to_ps=$$to \
+	  +glitch_samples=$(GLITCH_SELFTEST)/short_samples.txt) > $(GLITCH_SELFTEST)/short_sim.log 2>&1 \
+	  || $(call GLITCH_FAIL,the short replay failed,$(GLITCH_SELFTEST)/short_sim.log)
+	$(PYTHON) scripts/glitch/selftest.py --run $(GLITCH_OUT) --short-log $(GLITCH_SELFTEST)/short_sim.log \
+	  --short-samples $(GLITCH_SELFTEST)/short_samples.txt --def $(GLITCH_LAYOUT)/final.def --lef $(GLITCH_LEF) \
+	  --rtl rtl/porphyry_fac.sv --work $(GLITCH_SELFTEST)
+	@echo "glitch power selftest: $$(( $$(date +%s) - $$(cat $(GLITCH_SELFTEST)/start) )) s"
