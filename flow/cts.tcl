@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 }
 
 # BANK WRITE CLOCK GATES
-# Each bank SRAM's write clock gate stands at the SRAM's pins, north of the capture registers.
+# Each bank SRAM's write clock gate stood at the SRAM's pins, north of the capture registers.
 # On the lane tree they drew its first level into the bank row, which moved the lane flop mean
 # by up to 20 ps between layouts that differ only in core cells. They leave the tree here and
 # take their clock beside the capture write gate of the registers that feed their SRAM.
@@ -171,6 +171,7 @@ foreach {pin net} $table_clock_pins {
     incr table
 }
 
+set bank 0
 foreach pin $bank_gate_pins {
     set gate [$pin getInst]
     set sram ""
@@ -183,7 +184,25 @@ foreach pin $bank_gate_pins {
     set capture_gate [register_gate $register]
     if {$capture_gate eq ""} { error "[$register getName] has no clock gate" }
     $pin connect [[$capture_gate findITerm CLK] getNet]
+
+    # The gate moves beside the capture write gate, and a buffer of its own drives the wire to
+    # the SRAM's clock pin: left at the SRAM, the gate reached it 30 ps after 3.0's tree did at
+    # FF, with 389 ps of slew at SS, and hold repair at the SRAM inputs took 2,000 buffers more.
+    set sram_net [[$gate findITerm GCLK] getNet]
+    set gated_net [odb::dbNet_create $block "bank_gated_clock_$bank"]
+    $gated_net setSigType CLOCK
+    $sram_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] "bank_clock_buffer_$bank"]
+    [$gate findITerm GCLK] disconnect
+    [$gate findITerm GCLK] connect $gated_net
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $sram_net
+    foreach inst [list $gate $buffer] {
+        $inst setLocation {*}[$capture_gate getLocation]
+        $inst setPlacementStatus PLACED
+    }
     puts "[$gate getName] takes its clock beside [$capture_gate getName]"
+    incr bank
 }
 
 global_connect
