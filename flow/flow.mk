@@ -21,7 +21,7 @@ define flow_stage
 endef
 
 .PHONY: synth floorplan place flow-ci equivalence picture cts route final gds signoff-run routed-timing endpoint-slacks \
-  placed-paths port-paths
+  placed-paths port-paths routed-paths
 
 # SYNTHESIS
 $(FLOW_NETLIST): $(FLOW_RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT)
@@ -242,3 +242,9 @@ $(FLOW_LOGS)/port_paths.log: $(FINAL_DEF) $(FINAL_SPEF) flow/report_port_paths.t
 
 port-paths: $(FLOW_LOGS)/port_paths.log
 	@grep "^port group" $<
+
+# PATH CLASSES OF THE FINAL LAYOUT
+# The setup endpoints of the final layout at SS, by kind and unit.
+routed-paths: $(ENDPOINTS_DIR)/func_ss.tsv scripts/path_classes.py
+	@awk -F'\t' '$$1 == "max" { printf "%.2f\t%s\t%s\n", $$2 * 1000, $$3, $$4 }' $< > $(ENDPOINTS_DIR)/func_ss_setup.tsv
+	$(PYTHON) scripts/path_classes.py $(ENDPOINTS_DIR)/func_ss_setup.tsv --below 40

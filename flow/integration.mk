@@ -7,7 +7,7 @@ INTEGRATION_LEF := build/views/porphyry_fac.lef
 INTEGRATION_CORNERS := ss tt ff
 INTEGRATION_FIGURES := $(addprefix $(INTEGRATION_DIR)/,pin_map.txt scan_chains.txt clock_insertion.txt)
 
-.PHONY: integration-figures integration-selftest check-clock-bounds check-clock-bounds-selftest
+.PHONY: integration-figures integration-selftest check-clock-bounds check-clock-bounds-selftest reset-inputs
 
 $(INTEGRATION_DIR)/pin_map.txt: $(INTEGRATION_LEF) $(FINAL_DEF) scripts/pin_map.py flow/pdn.tcl flow/settings.tcl
 	@mkdir -p $(INTEGRATION_DIR)
@@ -68,3 +68,14 @@ check-clock-bounds: $(CLOCK_BOUNDS_INPUTS)
 check-clock-bounds-selftest: $(CLOCK_BOUNDS_INPUTS)
 	$(PYTHON) scripts/check_clock_bounds.py --reference $(CLOCK_BOUNDS_REFERENCE) \
 	  --self-test $(INTEGRATION_DIR)/clock_bounds_selftest $(CLOCK_BOUNDS_INSERTION) $(CLOCK_BOUNDS_SHIFT_LOG)
+
+# RESET INPUTS
+# The block's own delay from each reset port to its synchronizer, for the bounds at the level above.
+reset-inputs: $(FINAL_DEF) $(FINAL_SPEF) flow/report_reset_inputs.tcl flow/final_timing.tcl constraints/func.sdc
+	@mkdir -p $(INTEGRATION_DIR)
+	@for corner in ss tt ff; do \
+	  FLOW_DIR=$(FLOW_DIR) FLOW_CORNER=$$corner $(OPENROAD_RUN) flow/report_reset_inputs.tcl \
+	    > $(INTEGRATION_DIR)/reset_inputs_$$corner.log 2>&1 || { tail -20 $(INTEGRATION_DIR)/reset_inputs_$$corner.log; exit 1; }; \
+	  test $$(grep -c "^reset input" $(INTEGRATION_DIR)/reset_inputs_$$corner.log) -eq 2 || { echo "reset inputs missing at $$corner"; exit 1; }; \
+	  grep "^reset input" $(INTEGRATION_DIR)/reset_inputs_$$corner.log; \
+	done
