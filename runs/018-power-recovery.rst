@@ -27,9 +27,13 @@ one stage and the final sum with the slicer compare, and holds the 16 demap
 bits two stages, so that every output of the replica keeps its cycle. The
 replica unit bench (9 of 9) and the top-level bench (16 of 16, 2,062 cycles
 a trial) pass. A side-by-side simulation of the old and new replica on the
-unit bench's stimulus, outside the repository, found no output differing in
-any cycle over eight runs (P = 8 and 4, four seeds), and found differences in
-every run when the threshold was loaded at the old stage.
+unit bench's stimulus, first run outside the repository, found no output
+differing in any cycle over eight runs (P = 8 and 4, four seeds), and found
+differences in every run when the threshold was loaded at the old stage.
+That comparison was committed with release 4.0 as the unit test
+``tests/unit/replica_compare`` (``make unit-tests``), which repeats both
+results: 8 of 8 runs without a differing cycle, and 8 of 8 runs reported
+with ``tests/cases/faults/replica_threshold_old_stage.patch``.
 
 ==============================  ==========  ==========
 Figure                          Run 31      Run 32
