@@ -15,9 +15,11 @@ report_worst_slack -min
 # SETUP AND HOLD
 # Hold is repaired at both corners with 10 ps in hand: 5 ps for the SRAM inputs, whose 50 ps
 # hold is read 10% longer for their typical-only views, and the rest for extraction.
+keep_spare_flops 1
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+keep_spare_flops 0
 
 # LEGALIZATION
 detailed_placement

@@ -15,9 +15,11 @@ report_tns
 
 # REPAIR ON ROUTED WIRES
 global_route -start_incremental
+keep_spare_flops 1
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+keep_spare_flops 0
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $flow_dir/logs/congestion_repair.rpt

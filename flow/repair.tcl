@@ -19,6 +19,7 @@ buffer_ports -inputs -outputs
 # ELECTRICAL REPAIR
 # Slew, capacitance and fanout, which also gives scan_en its buffer tree.
 estimate_parasitics -placement
+keep_spare_flops 1
 repair_design -max_wire_length $max_wire_length
 
 # TIMING REPAIR
@@ -26,6 +27,7 @@ repair_design -max_wire_length $max_wire_length
 # that the electrical repair put on long wires, so that repair runs once more behind it.
 repair_timing -setup -skip_pin_swap
 repair_design -max_wire_length $max_wire_length
+keep_spare_flops 0
 
 # LEGALIZATION
 detailed_placement

@@ -239,6 +239,20 @@ proc load_stage_corners {name args} {
     load_constraints {*}$args
 }
 
+# The spare flops stay free for the tree builder, which refuses kept sinks, but repair must not
+# size them: at 800 ps the placement repair took two of them, each at the end of a chain's wire,
+# to SDFHx2 (run 44), off the spare mix. Each repair stage keeps them while it runs.
+proc keep_spare_flops {keep} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_*_flop_* [$inst getName]]} {
+            $inst setDoNotTouch $keep
+            incr count
+        }
+    }
+    if {$count == 0} { error "no spare flops found" }
+}
+
 proc save_stage {name {def 0}} {
     write_db $::flow_dir/$name.odb
     if {$def} { write_def $::flow_dir/$name.def }
