@@ -63,6 +63,40 @@ foreach iterm [[[$block findBTerm lane_clk] getNet] getITerms] {
     puts "lane_clk root [$root getName] moved beside its pin"
 }
 
+# CORE TRUNK
+# The tree builder may put a buffer on the trunk below the core root that drives one buffer
+# only. It is common to every sink, so it balances nothing and adds a level: with it the core
+# flop mean was 248.9 ps at SS, without it 225.4 ps, in two layouts that differ only in two
+# spare flops' size (runs 44 and 47). Such buffers leave, and the root drives their loads.
+set core_root ""
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+    if {$core_root ne ""} { error "core_clk drives more than its root buffer" }
+    set core_root [$iterm getInst]
+}
+if {$core_root eq "" || ![string match BUF* [[$core_root getMaster] getName]]} { error "core_clk has no root buffer" }
+set trunk_net [[$core_root findITerm Y] getNet]
+while 1 {
+    set loads {}
+    foreach iterm [$trunk_net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} break
+    set trunk [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$trunk getMaster] getName]]} break
+    set below [[$trunk findITerm Y] getNet]
+    set moved {}
+    foreach iterm [$below getITerms] {
+        if {![$iterm isOutputSignal]} { lappend moved $iterm }
+    }
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $trunk_net
+    }
+    puts "core_clk trunk buffer [$trunk getName] removed, [llength $moved] loads on [$trunk_net getName]"
+    odb::dbInst_destroy $trunk
+    odb::dbNet_destroy $below
+}
+
 # SRAM CLOCK PINS
 # The bank SRAMs hang behind their own clock gates, which the tree balances with the
 # registers of the same domain. A table SRAM whose write data registers sit near it takes its
