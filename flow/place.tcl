@@ -36,6 +36,14 @@ $reset_net setDoNotTouch 1
 
 # UNIT REGIONS
 # The unit's cells stay inside an inclusive region, and other cells may share its room.
+set free_cells 0
+foreach inst [$block getInsts] {
+    foreach pattern $unit_region_free {
+        if {[string match $pattern [$inst getName]]} { incr free_cells; break }
+    }
+}
+if {!$free_cells} { error "no cells match the patterns left out of the unit regions" }
+puts "$free_cells cells left out of the unit regions"
 foreach {name patterns box} $unit_regions {
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
@@ -44,6 +52,11 @@ foreach {name patterns box} $unit_regions {
     set members 0
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL"} continue
+        set free 0
+        foreach pattern $unit_region_free {
+            if {[string match $pattern [$inst getName]]} { set free 1 }
+        }
+        if {$free} continue
         foreach pattern $patterns {
             if {[string match $pattern [$inst getName]]} {
                 $group addInst $inst

@@ -123,6 +123,13 @@ set unit_regions [list \
     config_band {u_config.*} [list [lindex $region_span(west_cluster) 0] [lindex $north_band 0] [lindex $region_span(west_cluster) 1] [lindex $north_band 1]] \
     syndrome_band {u_syndrome.*} [list [lindex $region_span(east_cluster) 0] [lindex $north_band 0] [lindex $region_span(east_cluster) 1] [lindex $north_band 1]] \
     east_end {u_locator.* u_search.*} [list [lindex $region_span(east_end) 0] $core_margin [lindex $region_span(east_end) 1] [expr {$core_margin + $core_height}]]]
+# Registers of the search controller whose data come from and go to the west of the strip stay
+# out of the east end: the trial SRAM's write data, address and enables (from the configuration
+# engine's host table writes and the search's fetch index, to the trial SRAM in the west end),
+# and the host table's read data and valid (to the configuration engine). Held in the east end
+# they brought 50 um2 there and ran their wires twice along the strip; with the locator grown at
+# 800 ps the east end reached 51.1% (run 48).
+set unit_region_free {u_search.trial_ram_* u_search.host_table_read_*}
 set max_wire_length 80                          ;# um, long unit-to-unit wires get repeaters
 
 # Inverters of the port reset branches
