@@ -209,5 +209,13 @@ set periods [regexp -all -inline {(\S+) period_min = (-?[\d.]+)} $text]
 if {![llength $periods]} { error "no least period read" }
 foreach {whole clock period} $periods { puts $report "period $clock $period" }
 
+# The same without reconvergence pessimism removal, the most that a model of the block may ask.
+sta::set_crpr_enabled 0
+with_output_to_variable text { report_clock_min_period }
+set periods [regexp -all -inline {(\S+) period_min = (-?[\d.]+)} $text]
+if {![llength $periods]} { error "no least period without reconvergence read" }
+foreach {whole clock period} $periods { puts $report "period_pessimistic $clock $period" }
+sta::set_crpr_enabled 1
+
 puts $report "end inputs $input_count outputs $output_count"
 close $report

@@ -193,7 +193,7 @@ def read_model(path):
 # OWN REPORT
 RECORDS = {
     "setup": 6, "hold": 6, "bound": 9, "unchecked": 2, "clock_to_output": 7,
-    "clock": 3, "latency": 5, "period": 3, "joint": 9,
+    "clock": 3, "latency": 5, "period": 3, "period_pessimistic": 3, "joint": 9,
 }
 
 
@@ -201,7 +201,7 @@ def read_report(path, mode, corner):
     if not os.path.isfile(path):
         raise CheckError(f"{path}: no such report")
     report = {"checks": {}, "bounds": {}, "unchecked": set(), "outputs": {}, "clocks": {},
-              "latency": {}, "period": {}, "inputs": set(), "joint": {}}
+              "latency": {}, "period": {}, "period_pessimistic": {}, "inputs": set(), "joint": {}}
     header = ended = None
     with open(path) as handle:
         lines = handle.read().split("\n")
@@ -256,6 +256,8 @@ def read_report(path, mode, corner):
                 report["latency"][(clock, delay, edge)] = float(value)
             elif kind == "period":
                 report["period"][fields[1]] = float(fields[2])
+            elif kind == "period_pessimistic":
+                report["period_pessimistic"][fields[1]] = float(fields[2])
         except ValueError:
             raise CheckError(f"{where}: unparsed line: {line}")
     if not header or not ended:
@@ -294,6 +296,8 @@ CAUSES = {
     "bound as check": "reset bound shown as a setup check on the clock, since the model writer leaves out exceptions with -to",
     "untimed": "no timed path in this mode (scan_en held at 0), and no arc in the model",
     "least period": "least period within 1 ps; the timer estimates the one through the lockup latches",
+    "least period, reconvergence": "least period of the model above the block's own, and no higher than the block's own "
+                                   "without reconvergence pessimism removal, which the model writer applies in part",
     "not measured": "minimum pulse width is not measured by the own report",
     "model only": "arc in the model with no figure in the own report",
     "report only": "figure in the own report with no arc in the model",
@@ -433,8 +437,15 @@ def compare(mode, corner, pins, report, constraints):
                 if own is None:
                     add(port, kind, model, None, "model only")
                     continue
-                cause = "equal" if abs(own - model) <= CHECK_TOLERANCE else (
-                    "least period" if abs(own - model) <= PERIOD_TOLERANCE else "mismatch")
+                pessimistic = report["period_pessimistic"].get(clock)
+                if abs(own - model) <= CHECK_TOLERANCE:
+                    cause = "equal"
+                elif abs(own - model) <= PERIOD_TOLERANCE:
+                    cause = "least period"
+                elif pessimistic is not None and own < model <= pessimistic + CHECK_TOLERANCE:
+                    cause = "least period, reconvergence"
+                else:
+                    cause = "mismatch"
                 add(port, kind, model, own, cause)
             elif kind == "min_pulse_width":
                 for edge, table in EDGES.items():
@@ -568,6 +579,33 @@ def self_test(case_dir):
                                                                       text, flags=re.M))
         outcome = attempt(folder, folder)
         results.append(("arc off by 5 ps", "mismatch" in outcome, outcome))
+
+        # Least period of the model 1.8 ps above the block's own: known only up to the figure without
+        # reconvergence pessimism removal.
+        def period(own_shift, pessimistic_shift):
+            def edit(text):
+                match = re.search(r"^period core_clk (\S+)$", text, flags=re.M)
+                value = float(match.group(1))
+                line = f"period core_clk {value + own_shift:.2f}"
+                if pessimistic_shift is not None:
+                    line += f"\nperiod_pessimistic core_clk {value + pessimistic_shift:.2f}"
+                return text[:match.start()] + line + text[match.end():]
+            return edit
+        folder = variant("period_reconvergence", edit_report=period(-1.8, 5.0))
+        outcome = attempt(folder, folder)
+        results.append(("least period 1.8 ps below the model, pessimistic bound above it", outcome == "pass", outcome))
+
+        folder = variant("period_beyond", edit_report=period(-1.8, -1.0))
+        outcome = attempt(folder, folder)
+        results.append(("least period 1.8 ps below the model, pessimistic bound below it", "mismatch" in outcome, outcome))
+
+        folder = variant("period_no_bound", edit_report=period(-1.8, None))
+        outcome = attempt(folder, folder)
+        results.append(("least period 1.8 ps below the model, no pessimistic bound", "mismatch" in outcome, outcome))
+
+        folder = variant("period_above", edit_report=period(1.8, 5.0))
+        outcome = attempt(folder, folder)
+        results.append(("least period 1.8 ps above the model", "mismatch" in outcome, outcome))
 
         # Hold arc of cfg_in_valid asked 0.11 ps more by the model, beside a gate with joint inputs
         def joint(shift, term):
