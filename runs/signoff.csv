@@ -1,19 +1,19 @@
 name,figure,value
 porphyry_fac,bench_trial_cycles,2062
-porphyry_fac,cell_area_um2,4856.28
-porphyry_fac,cell_power_mw,10.0566
+porphyry_fac,cell_area_um2,5001.79
+porphyry_fac,cell_power_mw,13.2307
 porphyry_fac,core_area_um2,20252
 porphyry_fac,die_area_um2,22046.4
 porphyry_fac,excepted_endpoints,40
 porphyry_fac,exceptions,11
-porphyry_fac,hold_slack_ns,0.011585
-porphyry_fac,max_delays_ns,1
-porphyry_fac,period_ns,1
-porphyry_fac,power_mw,57.5231
-porphyry_fac,setup_slack_ns,0.033512
-porphyry_fac,synth_cells,24551
+porphyry_fac,hold_slack_ns,0.009683
+porphyry_fac,max_delays_ns,0.8
+porphyry_fac,period_ns,0.8
+porphyry_fac,power_mw,71.9773
+porphyry_fac,setup_slack_ns,0.020736
+porphyry_fac,synth_cells,26477
 porphyry_fac,timed_endpoints,30693
-porphyry_fac,wire_length_um,344499
+porphyry_fac,wire_length_um,356617
 porphyry_fac_eco2,bench_trial_cycles,2062
 porphyry_fac_eco2,cell_area_um2,5280.61
 porphyry_fac_eco2,core_area_um2,20252
