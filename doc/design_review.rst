@@ -16,7 +16,9 @@ added S1 to S4, and the layouts of release 2.0 and their checks added W1 to
 W6. A reading of the plan for release 2.1 (ECO 2, STATUS bit 9 and ID
 version 3 made in metal on the layout of 2.0) added T1 to T5, and the ECO's
 runs added M1 to M6. A reading of the plan for release 3.0 (power recovery
-with the bench of 2.1 locked) added U1 to U5, and its runs added P1 onward.
+with the bench of 2.1 locked) added U1 to U5, and its runs added P1 to P5. A
+reading of the plan for release 4.0 (a 1.25 GHz grade of 3.0 at the same
+outline and pins) added V1 to V4, and its runs added Q1 onward.
 
 Runs of the top-level testbench are named by their plusargs (``test=NAME``).
 
@@ -587,4 +589,164 @@ Runs of the top-level testbench are named by their plusargs (``test=NAME``).
      - Not changed in 3.0: the goal is met with margin by the replica
        change, and each group is small. They are the next causes by size.
      - The power split of the release run (plan, section Release 3.0).
-
+   * - V1
+     - Budgets given as shares of the period would give the setting and
+       configuration ports 360 and 400 ps at 800 ps, below the
+       requirements' 450 and 500 ps. ``set_valid`` took about 351 ps from
+       the flop mean at SS in release 1.0's models, which passes 360 ps but
+       misses the 320 ps that 450 ps leaves at 800 ps.
+     - high
+     - The budgets stay in ps. The port paths are laid out by design: a kit
+       AND cell at each handshake output's pin, reset branches of their own
+       from the synchronizer, setting registers along their pins, the
+       response queue's next values formed from registers so that
+       ``cfg_out_ready`` only selects. Ending each scan chain toward its pin
+       was tried and taken out (Q4).
+     - Sign-off ``sdc``, ``slack`` and ``clocks`` at 800 ps; ``make
+       port-paths`` gives each group's worst path before and after (plan,
+       section Release 4.0; runs/ record 020).
+   * - V2
+     - Retiring both clocks' insertion bounds would free ``lane_clk`` too,
+       although the lane mux stays at 830 MHz and is balanced to 3.0's lane
+       mean. A rebuilt core tree moved the lane mean by 10.2 ps at SS in 3.0
+       with no lane register changed (P1).
+     - medium
+     - Only the ``core_clk`` bound is retired. The lane mean stays within
+       5 ps of 3.0's at SS, TT and FF, and the shift bounds at FF no tighter
+       than 2.1's. The clock trim stage trims only the lane tree.
+     - ``check-clock-bounds`` with 3.0's lane means as its reference; its
+       self-test fails on a lane mean moved 6 ps.
+   * - V3
+     - ``scan_in`` is timed on ``lane_clk``, so a budget given as a share of
+       each port's own clock would mean 602 ps where 400 ps was meant.
+     - low
+     - The scan ports keep 500 ps in ``func``.
+     - Sign-off ``sdc`` at 800 ps.
+   * - V4
+     - The goals of 36,000 placed cells and 5,340 um2 were set for 2.0 with
+       the product registers that 4.0 may restore, and the power goal alone
+       would let 4.0 give back all of 3.0's saving unseen.
+     - low
+     - The area goals are restated from the 800 ps trial before the first
+       change run, and the energy a cycle is reported against 3.0's with
+       each register group that comes back.
+     - The goals' commit (ahead of run 38); the power split of the release
+       run.
+   * - Q1
+     - Without the response queue change, synthesis took the pop as the
+       carry-in of the pop count's increment, so ``cfg_out_ready`` passed
+       four AND cells to the count and its routed path kept +4.3 ps of the
+       270 ps budget (run 39).
+     - medium
+     - The queue's next values (pop count, read pointer, output valid and
+       the output clock gate's enable) are formed from registers alone and
+       ``cfg_out_ready`` selects between them.
+     - ``make port-paths`` (+25.7 ps on ``cfg_inputs`` in run 44); the
+       control unit bench and the locked bench unchanged.
+   * - Q2
+     - The lane tree's first level served both the capture write gates in
+       the south band and the 16 bank write gates at the SRAM pins, so
+       layouts that differed only in core cells moved the lane flop mean by
+       up to 20 ps, and the clock trim could not bring it back at FF
+       (10.3 ps late in run 40).
+     - high
+     - The bank write gates leave the lane tree before it is built and take
+       their clock beside the capture write gate of their SRAM's data
+       registers; the lane tree's root stands beside the ``lane_clk`` pin.
+     - ``check-clock-bounds`` on every layout (0.5 ps from 3.0's lane mean
+       in run 44); runs/ record 020.
+   * - Q3
+     - An inverter and a net of the same name (``port_reset_setting``) made
+       the timer read the net's extraction nodes as pins of the instance
+       and drop them (run 40's final extraction).
+     - medium
+     - The inverters are named ``port_reset_inverter_*``, apart from their
+       nets.
+     - The routed timing reports of runs 41 onward read the extraction
+       without that message.
+   * - Q4
+     - Ending each scan chain toward its ``scan_out`` pin did not shorten
+       the east chains' last hop: their core flops lie wholly in the east
+       end, 138 to 172 um from the pin, and the worst ``scan_out`` path
+       moved from +57.9 to +58.6 ps (runs 37 and 38).
+     - low
+     - The change was taken out. The scan outputs keep +76.2 ps (run 44).
+     - ``make port-paths``.
+   * - Q5
+     - Taken off the lane tree but left at the SRAM pins, each bank write
+       gate drove the wire back to the SRAM with 389 ps of slew at SS and
+       clocked the SRAM 30 ps late at FF. Sign-off's ``electrical`` check
+       failed, and hold repair at the SRAM inputs took about 2,000 more
+       buffers, so the layout had 37,593 placed cells and 5,215.2 um2 against
+       goals of 35,500 and 5,110 um2 (run 42).
+     - high
+     - The bank write gate stands beside the capture write gate with a
+       BUFx12 of its own that drives the wire to the SRAM's clock pin.
+     - Sign-off ``electrical`` and ``goals`` on the release run; the core
+       flop mean of run 44 (225.4 ps at SS) against run 42's 241.4 ps.
+   * - Q6
+     - The plan let each handshake output's reset gate drive its pin
+       directly, but sign-off's electrical check wants a port buffer on every
+       port; with the gates' nets kept from repair it failed on the three
+       handshake outputs (run 42).
+     - medium
+     - The gate stands at the pin and drives it through the port buffer.
+       ``set_valid`` keeps +110.2 ps, ``cfg_in_ready`` +93.6 ps and
+       ``cfg_out_valid`` +91.1 ps at SS (run 44).
+     - Sign-off ``electrical``; ``make port-paths``.
+   * - Q7
+     - The inverters on the core reset synchronizer's second stage were
+       placed beside their loads, since repair leaves that net alone: the
+       net had 25 fF and the flop 75 ps, and ``cfg_in_ready`` fell to
+       +49.8 ps (run 43).
+     - medium
+     - The inverters stand beside the synchronizer's flop.
+     - ``make port-paths`` (+93.6 ps in run 44).
+   * - Q8
+     - The core flop mean has no bound in 4.0, and the first layouts at
+       800 ps put it 21 ps later than 3.0's at SS (241.4 ps in run 42), which
+       a cluster balanced to 3.0 would see on every core port.
+     - medium
+     - Not bounded. The mean is reported at three corners beside 3.0's in
+       the integration notes; with the bank write gates off the SRAM pins it
+       came back to within 4.9 ps of 3.0's at SS (run 44).
+     - ``check-clock-bounds`` reports it as information.
+   * - Q9
+     - The spare flops are left free for the tree builder, which refuses
+       kept sinks, so repair may size them. At 800 ps the placement repair
+       took two of them, each driving a long scan wire, to SDFHx2, and the
+       spare check failed on the mix (run 45).
+     - medium
+     - Each repair stage keeps the spare flops from sizing while it runs
+       and frees them after it.
+     - ``make check-spares`` in the own sign-off (every spare on its
+       master).
+   * - Q10
+     - The delay-annotated replay of the glitch estimate starts some
+       registers and latches unknown, which the scan preamble flushes from
+       the registers but not from the SRAMs. On run 44's layout the result
+       SRAM was read during the preamble with an unknown write enable and
+       kept 14 unknown read data bits through the window, and the estimate
+       stopped; 3.0's layout and run 49's read a known word later in the
+       preamble and ran through. The zero-delay replay has none.
+     - low
+     - Not fixed: whether a layout's replay runs through depends on its
+       scan order. Five nanoseconds of settling before the stimulus did not
+       remove the unknown values. The estimate refuses unknown pins, so a
+       layout that keeps them gets no figure rather than a wrong one.
+     - ``make glitch-power`` (stops with the unknown pins named); runs/
+       record 020.
+   * - Q11
+     - The own Liberty check allowed the model's least period of a clock
+       1 ps from the block's own, for the lockup latch path. On run 49's
+       layout the model asked 1.82 ps (TT) and 1.57 ps (FF) more on
+       ``core_clk``: the block's own figure is 570.33 ps at TT with
+       reconvergence pessimism removal and 577.82 ps without it, and the
+       model writer's 572.15 ps lies between.
+     - low
+     - A model period above the block's own is a known cause only up to the
+       block's own figure without reconvergence pessimism removal, which
+       the boundary report now gives; a model below the own figure, or a
+       report without that bound, still fails.
+     - ``make liberty-check`` and its self-test (four new cases, three of
+       them failing).

@@ -17,6 +17,123 @@ prints them into ``build/integration/`` from the LEF abstract and the final
 layout (pin map and supplies, scan chains, and clock insertion delays at SS,
 TT and FF).
 
+Release 4.0
+-----------
+
+Release 4.0 is the function of release 3.0 at a 1.25 GHz grade: ``core_clk``
+has a period of 800 ps, while ``lane_clk`` stays at 1,204 ps and the shift
+clock at 10 ns. The outline, pins, pin order, supplies and macro places are
+those of 3.0, and the LEF abstract equals 3.0's below its header line. The
+figures of this section are from the release layout (run 49, rebuilt in
+the release run 50). For the cluster it changes the following.
+
+* ``core_clk`` runs at 800 ps. The port budgets keep their figures in ps
+  (480 ps on the capture inputs, 450 ps on the setting port, 500 ps on the
+  configuration port and on the scan ports in ``func``), so the block keeps
+  320 ps from the flop mean for the setting port and 270 ps for the
+  configuration and scan ports, each less 30 ps of clock uncertainty. The
+  crossing bounds and the reset bounds are 0.8 ns.
+* The Liberty models of both modes at SS, TT and FF and the resolved SDC of
+  both modes in ``views/`` are those of the 4.0 layout at 800 ps. The views
+  of 3.0 are kept in ``views/release_3.0/``.
+* The lane flop mean stays within 0.8 ps of 3.0's, so the lane mux takes 4.0
+  as it took 3.0. The core flop mean has no bound in 4.0; on the release
+  layout it is 2.8 ps earlier than 3.0's at SS and 1.3 ps earlier at FF.
+  Layouts at 800 ps that differed only in core cells gave core means from
+  217.7 to 248.9 ps at SS (runs 42 to 49), so a change of the block's
+  layout may move it by a tree level, about 25 ps at SS: a cluster that
+  rebalances ``core_clk`` takes the figure of the views it uses.
+* The shift port skew bounds at FF are 47 ps (``core_clk`` after
+  ``lane_clk``) and 41 ps (``lane_clk`` after ``core_clk``), against 65 and
+  71 ps in 3.0 and 34.4 and 32.5 ps in 2.1.
+* Power is 71.98 mW on the bench workload at TT with the stated macro
+  powers at 1.25 GHz (2.5 mW a capture bank, 3.125 mW a table), of which
+  the cells draw 13.231 mW (10.585 pJ a core cycle, 10.057 pJ in 3.0). The
+  static drop is 1.26% (8.8 mV) a rail. Cell leakage at SS, 100 C is
+  0.404 mW (0.240 mW in 3.0), and the SRAMs' 2.320 mW is unchanged.
+  Glitch power, which sign-off does not count, adds about 13% of the cells'
+  power in a delay-annotated replay (plan, section Release 4.0).
+
+==========  ======  ===========  ===========  ==============================
+Clock       Corner  3.0 (ps)     4.0 (ps)     4.0 SRAM clock pins (ps)
+==========  ======  ===========  ===========  ==============================
+core_clk    SS      220.5        217.7        222.3 (197.6 to 234.3)
+core_clk    TT      165.5        163.5        164.6 (152.3 to 176.9)
+core_clk    FF      134.5        133.2        132.1 (125.5 to 144.6)
+lane_clk    SS      175.1        175.8        178.3 (170.5 to 184.5)
+lane_clk    TT      129.9        130.2        131.8 (124.7 to 137.9)
+lane_clk    FF      104.7        105.5        106.1 (99.2 to 112.3)
+==========  ======  ===========  ===========  ==============================
+
+The flop means and the SRAM clock pins are from ``make
+integration-figures``, and ``make check-clock-bounds`` compares the lane
+means and the shift bounds with their references. The bank SRAMs' write
+clocks now come from a buffer beside the capture write gate of their data
+registers, so they arrive within 3 ps of the lane flop mean on average
+(19.6 ps after it in 3.0).
+
+The port registers' spread around the flop mean is inside the budgets, as
+before. On ``core_clk`` the configuration registers sit 15.7 ps before the
+mean at SS (197.2 to 206.7 ps), and the scan outputs' last flops spread
+from 203.9 to 236.8 ps:
+
+==========  ======  =========  ==========  ======================
+Clock       Corner  Registers  Skew (ps)   Farthest from mean (ps)
+==========  ======  =========  ==========  ======================
+core_clk    SS      160        39.6        20.6
+core_clk    TT      161        34.0        18.3
+core_clk    FF      161        31.2        16.9
+lane_clk    SS      526        9.3         5.0
+lane_clk    TT      526        8.5         4.6
+lane_clk    FF      526        10.2        5.2
+==========  ======  =========  ==========  ======================
+
+The report finds 160 port registers on ``core_clk`` at SS and 161 at TT
+and FF; the one it misses at SS was not looked into.
+
+Port timing of the ``func`` models, as the cluster's timer reads it from
+the clock port (insertion delay included; worst over the port group):
+
+=====================================  =============  =============  =============
+Input group, setup / hold (ps)         SS             TT             FF
+=====================================  =============  =============  =============
+``cap_*`` to ``lane_clk``              32.4 / 94.4    2.7 / 82.2     -7.3 / 76.4
+``set_ready``                          21.6 / 64.8    -7.6 / 67.8    -17.9 / 70.0
+``cfg_in_valid``, ``cfg_in_data``      -42.3 / 144.9  -42.9 / 112.5  -37.9 / 95.0
+``cfg_out_ready``                      11.4 / 145.1   2.8 / 112.2    3.0 / 93.8
+=====================================  =============  =============  =============
+
+=====================================  =============  =============  =============
+Output group, delay max / min (ps)     SS             TT             FF
+=====================================  =============  =============  =============
+``set_valid``, ``set_data``,           410.4 / 346.8  305.6 / 255.8  246.6 / 204.2
+``set_lane``
+``cfg_in_ready``                       385.4 / 353.4  282.8 / 254.7  226.2 / 198.9
+``cfg_out_valid``,                     377.1 / 310.0  277.0 / 226.6  221.6 / 179.0
+``cfg_out_data``
+``scan_out``                           395.2 / 298.9  297.2 / 220.7  241.6 / 177.1
+=====================================  =============  =============  =============
+
+The figures are the models' own (``make liberty-check``, ``arcs.tsv``),
+which the check found equal to the block's own timing within 0.01 ps, or
+above it by the derates on output delays. The models carry no arcs on the
+resets: the level above bounds each reset port by ``set_max_delay`` with
+800 ps less the block's own delay to its synchronizer (``make
+reset-inputs``):
+
+==============  ========  ========  ========
+Inside (ps)     SS        TT        FF
+==============  ========  ========  ========
+``core_rst_n``  168.0     106.3     80.3
+``lane_rst_n``  159.9     101.4     77.3
+==============  ========  ========  ========
+
+.. code-block:: tcl
+
+    # Release 4.0: asynchronous reset inputs of the block, bounded to its synchronizer input
+    set_max_delay 632 -ignore_clock_latency -to [get_pins u_fac/core_rst_n]
+    set_max_delay 640 -ignore_clock_latency -to [get_pins u_fac/lane_rst_n]
+
 Release 3.0
 -----------
 
@@ -58,7 +175,7 @@ in 2.1, and the SRAM timing is in the Liberty models. In scan shift ``core_clk``
 ``lane_clk`` at FF (34 ps in 2.1), and ``lane_clk`` at most 71 ps after
 ``core_clk`` (32 ps in 2.1).
 
-Releases 2.1 and 3.0 both read ID version 3. They are told apart by the
+Releases 2.1, 3.0 and 4.0 all read ID version 3. They are told apart by the
 digest of their base layers (``views/porphyry_fac.base_layers``, first 16
 digits of its SHA-256):
 
@@ -70,6 +187,7 @@ Release  ID version  Instances  Base-layer digest
 2.0      2           95,251     8a1dc8d3a37d8e0f
 2.1      3           95,251     8a1dc8d3a37d8e0f
 3.0      3           91,547     c990c2661232c1fc
+4.0      3           93,488     bee8c307efd53150
 =======  ==========  =========  ==================
 
 2.0 and 2.1 share their base layers, since ECO 2 changed the wiring alone,
@@ -320,9 +438,10 @@ Resets              own clock  ``core_rst_n``, ``lane_rst_n``       0, bounded
 ==================  =========  ===================================  ==========  ==========
 
 Outside the block the level above has these delays. Inside, the capture path
-keeps 1,204 - 480 - 35 = 689 ps to the input register, and the setting output
-1,000 - 450 - 30 = 520 ps from its register. ``scan_en`` is held at 0 in
-``func``.
+keeps 1,204 - 480 - 35 = 689 ps to the input register, the setting ports
+800 - 450 - 30 = 320 ps and the configuration and scan ports 800 - 500 - 30 =
+270 ps at the 1.25 GHz grade of release 4.0 (520 and 470 ps at 1.0 GHz).
+``scan_en`` is held at 0 in ``func``.
 
 In ``shift`` every port has 3.0 ns in and out of the 10 ns tester clock. The
 lane inputs (``lane_rst_n``, ``cap_*``, ``scan_in``) count from ``lane_clk``,
@@ -342,18 +461,18 @@ has none, since both clocks are one.
      - Reason
    * - ``scan_en`` at 0 by case analysis
      - In functional use the tester never raises ``scan_en``.
-   * - 1.0 ns, no hold, from ``lane_clk`` to ``core_clk`` through
-       ``scan_lockup_*/Q``
+   * - 0.8 ns (1.0 ns before release 4.0), no hold, from ``lane_clk`` to
+       ``core_clk`` through ``scan_lockup_*/Q``
      - The lockup latches carry data only in shift, where both clocks are one
        tester clock.
-   * - 1.0 ns, no hold, from ``core_clk`` to the first stage of the capture
+   * - 0.8 ns, no hold, from ``core_clk`` to the first stage of the capture
        writer's synchronizer
      - The capture request is a core level held for at least eight core
        cycles.
-   * - 1.0 ns, no hold, from ``lane_clk`` to the first stage of the
+   * - 0.8 ns, no hold, from ``lane_clk`` to the first stage of the
        configuration engine's synchronizer
      - Capture done is a lane level held until the request falls.
-   * - 1.0 ns from ``core_rst_n`` and from ``lane_rst_n`` to the first stage
+   * - 0.8 ns from ``core_rst_n`` and from ``lane_rst_n`` to the first stage
        of its synchronizer, no hold from either port
      - Each reset is asynchronous and enters only the first stage of its
        reset synchronizer.
@@ -433,8 +552,9 @@ Resets
 ~~~~~~
 
 ``core_rst_n`` and ``lane_rst_n`` enter only the first flop of a two-flop
-reset synchronizer. The block's constraints bound each by ``set_max_delay 1000
--ignore_clock_latency`` to that flop and check no hold in ``func``. The model
+reset synchronizer. The block's constraints bound each by ``set_max_delay 800
+-ignore_clock_latency`` to that flop (1000 before release 4.0) and check no
+hold in ``func``. The model
 writer cannot express such a bound, so the ``func`` models carry no arc on
 the resets, and the level above must bound them itself:
 
@@ -444,8 +564,10 @@ the resets, and the level above must bound them itself:
     set_max_delay 837 -ignore_clock_latency -to [get_pins u_fac/core_rst_n]
     set_max_delay 866 -ignore_clock_latency -to [get_pins u_fac/lane_rst_n]
 
-Each limit is 1,000 ps less the block's own delay from the pin to the first
-flop with its setup time, at SS in the run above:
+These limits are those of release 1.0; release 4.0's, 800 ps less its own
+delays, are in its section. Each limit of 1.0 is 1,000 ps less the block's
+own delay from the pin to the first flop with its setup time, at SS in the
+run above:
 
 ==============  ========  ========  ========
 Inside (ps)     SS        TT        FF
@@ -509,7 +631,7 @@ clock.
 ============  ========  ======================  ==================================================
 Reset         Clock     Least low time          After the release
 ============  ========  ======================  ==================================================
-core_rst_n    core_clk  4 cycles (4.0 ns)       ``cfg_in_ready`` is 1 from the second edge, so the
+core_rst_n    core_clk  4 cycles (3.2 ns)       ``cfg_in_ready`` is 1 from the second edge, so the
                                                 third edge can take a word
 lane_rst_n    lane_clk  4 cycles (4.816 ns)     capture words are taken from the third edge, and
                                                 those at the first two are dropped

@@ -47,6 +47,16 @@ is taken. The block may lower ``cfg_in_ready`` at any time, and the host may
 lower ``set_ready`` or ``cfg_out_ready`` at any time, for any number of
 cycles. No word is lost or repeated.
 
+The level above has these delays outside the block, each counted from its
+clock's mean arrival at the block's flops: 480 ps on the capture inputs,
+450 ps on the setting port (``set_ready`` and the setting outputs), and
+500 ps on the configuration port and, in functional use, on the scan ports.
+From release 4.0 on, at 800 ps, that leaves the block 320 ps on the setting
+port and 270 ps on the configuration and scan ports, after 30 ps of clock
+uncertainty (520 and 470 ps at the 1.0 GHz grade). The block meets them in
+every corner, and its Liberty models give the port timing from the clock
+ports; the figures of each release are in *Porphyry-FAC integration notes*.
+
 Clocks and resets
 -----------------
 

@@ -897,6 +897,116 @@ eight cells to ``u_response.popped`` with +18.5 ps, the least slack of any
 routed port path, and ``scan_out[14]`` came from a locator register in the
 east end, about 90 um from its pin.
 
+Outcome
+~~~~~~~
+
+The fixes went in as planned, with changes found on the way (runs/ record
+020; review rows Q1 to Q11). Ending each scan chain toward its pin gained
+nothing and was taken out (Q4). The handshake gates stand at their pins but
+drive them through the port buffer that sign-off's electrical check wants on
+every port (Q6). The lane tree needed a fix of its own: the 16 bank write
+gates had pulled its first level into the bank row, so the lane flop mean
+moved with the core cells of each layout; they now take their clock beside
+their SRAM's capture write gate, with a BUFx12 of their own to the SRAM's
+clock pin (Q2, Q5). A trunk buffer that the tree builder may put below the
+core root, common to every sink, is taken out (runs 47 and 48). The search
+controller's registers toward the trial SRAM and the host table leave the
+east end's unit region, which had reached 51.1% with the locator grown at
+800 ps (run 48). Repair keeps the spare flops from sizing (Q9). No RTL
+change touched the arithmetic, and no register came back: the block holds
+5,438 registers, as in 3.0.
+
+The release layout is that of run 49 (commit 0bd8b23), signed off with
+``--record`` in the same run and rebuilt in the release run 50. Its worst
+setup paths by group at SS are from OpenROAD's timer on the final
+extraction (``make routed-paths``, ``make port-paths``):
+
+====================  ==========  ==========  ===============  ===============================================
+Kind                  Endpoints   Below 40    Worst slack      Worst endpoint
+                                  ps          (ps, SS)
+====================  ==========  ==========  ===============  ===============================================
+Replica arithmetic    684         48          +20.7            ``u_tree.quad_held`` (four-product sum)
+Locator               559         4           +27.2            ``u_locator.delta``
+Port paths            725         3           +30.7            ``cfg_out_ready`` to the response read pointer
+Syndrome              664         0           +75.1
+SRAM read return      814         0           +81.8
+Configuration         659         0           +115.4
+SRAM inputs           1,460       0           +116.7
+Search                679         0           +141.5
+Reset fanout          110         0           +171.1
+Replica control       143         0           +198.7
+Crossings             8           0           +398.8
+Scan inputs           5,445       0           +468.7
+Capture (lane)        610         0           +494.9
+====================  ==========  ==========  ===============  ===============================================
+
+===================================  ==============  ==============  ==============
+Port path, worst slack at SS (ps)    Run 37 (trial)  Run 49          Budget inside
+===================================  ==============  ==============  ==============
+``set_valid``                        +102.6          +112.7          320
+``set_ready`` to its register        +100.7          +65.6           320
+``cfg_in_ready``                     +71.4           +88.8           270
+``cfg_out_valid``                    n/a             +97.5           270
+``cfg_in_*`` and ``cfg_out_ready``   +18.5           +30.7           270
+``scan_out``                         +57.9           +78.2           270
+===================================  ==============  ==============  ==============
+
+``set_valid`` now takes 207.3 ps from the constraints' reference clock to
+its pin (flop 98.1 ps, inverter 32.1 ps, the AND cell at the pin 39.4 ps,
+the port buffer 45.8 ps, wire 1.4 ps), against 217.4 ps in the trial and
+about 351 ps in release 1.0's models.
+
+Power, area and cells, before (release 3.0, run 35, at 1,000 ps) and after
+(run 49, at 800 ps), from sign-off's power check on the bench workload at
+TT in ``func`` and ``make power-split``. Energy a core cycle is the cell
+power times the core period:
+
+==============================  ============  ============  ==========
+Figure                          3.0           4.0           Change
+==============================  ============  ============  ==========
+Cell power (mW)                 10.057        13.231        +31.6%
+Energy a core cycle (pJ)        10.057        10.585        +5.2%
+Replica (pJ a cycle)            3.586         4.113         +0.527
+Locator (pJ a cycle)            0.972         1.044         +0.072
+Configuration (pJ a cycle)      0.497         0.519         +0.022
+Syndrome (pJ a cycle)           1.320         1.337         +0.017
+Clock trees (pJ a cycle)        1.539         1.503         -0.036
+Repair buffers (pJ a cycle)     0.985         0.922         -0.063
+Cell leakage at SS, 100 C (mW)  0.240         0.404         +0.164
+SLVT share of logic cells       7.7%          16.7%
+Placed cells                    33,918        34,831        +913
+Cell area (um2)                 4,856.3       5,001.8       +145.5
+Synthesized cells               24,551        26,477        +1,926
+Registers                       5,438         5,438         0
+==============================  ============  ============  ==========
+
+The 0.528 pJ a cycle more lies in the combinational cells (+0.450 pJ), most
+of it in the replica (+0.527 pJ), which synthesis maps to faster and larger
+cells at 800 ps and repair takes further to LVT and SLVT. No register group
+came back. Leakage at SS, 100 C rose with the SLVT share. The goals
+(``cell_power_mw`` at most 15.341 mW, placed cells at most 35,500, cell
+area at most 5,110 um2) pass in sign-off's ``goals``.
+
+Glitch power is not in these figures, since sign-off's activity has no cell
+delays. ``make glitch-power`` (``scripts/glitch``) replays 4,000 core cycles
+of the workload into the routed netlist with and without the layout's SDF,
+at TT and 800 ps, and reports it beside the goal, not counted in it:
+
+=====================  ========================  ========================
+Glitch power at TT     Layout of 3.0 (run 46)    Layout of 4.0 (run 49)
+=====================  ========================  ========================
+All cells              +1.825 mW, +13.6%         +1.884 mW, +13.2%
+Replica                +0.951 mW, +17.6%         +1.118 mW, +18.4%
+Syndrome               +0.633 mW, +32.5%         +0.460 mW, +23.2%
+Locator                +0.182 mW, +15.6%         +0.224 mW, +18.2%
+Crossbar               +0.057 mW, +5.1%          +0.081 mW, +7.2%
+=====================  ========================  ========================
+
+With glitches, 4.0's cells would draw about 13.231 + 1.884 = 15.1 mW, under
+the goal of 15.341 mW; that sum mixes two methods and is not a sign-off
+figure. The replay of run 44's layout stopped on unknown SRAM read data
+(review row Q10).
+
 Risks
 -----
 

@@ -322,10 +322,155 @@ estimates.
      - 0
      - cell power 10.057 mW, 4,856.3 cells
      - `Release 3.0 <019-release-3.0.rst>`_
+   * - 37
+     - e2c4e6f
+     - 3.0's RTL and flow at ``core_clk`` 800 ps, to the routed layout and sign-off's power check
+     - +18.46 (SS, extracted)
+     - n/a
+     - +11.73 (FF)
+     - 0
+     - n/a
+     - 4,960.5, 34,452 placed cells, cell power 12.902 mW
+     - `Release 4.0: paths at 800 ps <020-grade-800ps.rst>`_
+   * - 38
+     - 41326e7
+     - port paths by design: gates at the pins, reset branches, setting band, response queue from registers, chain reversal
+     - +18.18 (SS, extracted)
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - `Release 4.0: paths at 800 ps <020-grade-800ps.rst>`_
+   * - 39
+     - 41326e7 less the response queue change
+     - run 38 without the response queue change; ``cfg_out_ready`` +4.3 ps
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - `Release 4.0: paths at 800 ps <020-grade-800ps.rst>`_
+   * - 40
+     - 41326e7
+     - run 38 rebuilt with views; lane mean 10.3 ps late after trim
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - `Release 4.0: paths at 800 ps <020-grade-800ps.rst>`_
+   * - 41
+     - 8c211b8 with the lane root at the pin
+     - lane tree root beside the ``lane_clk`` pin; lane mean before trim 199.3 ps at SS
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - `Release 4.0: paths at 800 ps <020-grade-800ps.rst>`_
+   * - 42
+     - 702ad4c
+     - bank write gates off the lane tree, trim by level; whole sign-off failed ``electrical``, ``goals``, ``faults``
+     - +22.54 (SS, extracted)
+     - n/a
+     - +12.03 (FF)
+     - 0
+     - n/a
+     - 5,215.2, 37,593 placed cells, cell power 13.399 mW
+     - `Release 4.0: paths at 800 ps <020-grade-800ps.rst>`_
+   * - 43
+     - 702ad4c with the changes of 23d5302 and the port buffers
+     - bank write gate and its buffer beside the capture write gate; port buffers after the gates
+     - +22.5 (SS, extracted)
+     - n/a
+     - +12.0 (FF)
+     - 0
+     - n/a
+     - 34,802 placed cells
+     - `Release 4.0: paths at 800 ps <020-grade-800ps.rst>`_
+   * - 44
+     - 9684f13
+     - reset inverters beside the synchronizer
+     - +19.87 (SS, extracted)
+     - n/a
+     - +8.20 (FF)
+     - 0
+     - n/a
+     - n/a
+     - `Release 4.0: paths at 800 ps <020-grade-800ps.rst>`_
+   * - 45
+     - 3a4abc8
+     - ``make signoff`` on run 44's layout; ``record`` failed as expected, own spare check failed (two spare flops sized), floorplan check could not start
+     - +19.87 (SS, extracted)
+     - 0
+     - +8.20 (FF)
+     - 0
+     - 0
+     - 5,002.8, 34,933 placed cells, cell power 13.199 mW
+     - `Release 4.0: paths at 800 ps <020-grade-800ps.rst>`_
+   * - 46
+     - 3a4abc8 and 9acb299
+     - glitch power of 3.0's layout (+13.6%) and run 44's (stopped on unknown SRAM read data)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Release 4.0: paths at 800 ps <020-grade-800ps.rst>`_
+   * - 47
+     - c8d46f6
+     - repair keeps the spare flops from sizing; core mean 248.9 ps
+     - +13.47 (SS, extracted)
+     - n/a
+     - +10.28 (FF)
+     - 0
+     - n/a
+     - n/a
+     - `Release 4.0: paths at 800 ps <020-grade-800ps.rst>`_
+   * - 48
+     - 4f54f7e
+     - single-load core trunk buffer taken out; ``--record`` sign-off passed, own floorplan check failed (east end 51.1%)
+     - +6.75 (SS, extracted)
+     - 0
+     - +9.95 (FF)
+     - 0
+     - 0
+     - 5,047.5, cell power 13.413 mW
+     - `Release 4.0: paths at 800 ps <020-grade-800ps.rst>`_
+   * - 49
+     - 0bd8b23, views and record 5e20efd
+     - search registers that serve the west out of the east end's region; sign-off with ``--record``, own checks, glitch power
+     - +20.74 (SS, extracted)
+     - 0
+     - +9.68 (FF)
+     - 0
+     - 0
+     - 5,001.8, 34,831 placed cells, cell power 13.231 mW
+     - `Release 4.0: paths at 800 ps <020-grade-800ps.rst>`_
+   * - 50
+     - 5e20efd
+     - clean rebuild, whole sign-off with own checks, release
+     - +20.74 (SS, extracted)
+     - 0
+     - +9.68 (FF)
+     - 0
+     - 0
+     - 5,001.8, cell power 13.231 mW
+     - `Release 4.0 <021-release-4.0.rst>`_
 
 Verification runs
 -----------------
 
+* Bench and mutants of release 4.0, run 49: 12 runs pass in the sign-off
+  bench check, 2,062 cycles a trial. Coverage 99.26% of lines (802 of 808)
+  and 98.80% of branches (330 of 334), mutants 28 of 30 and 20 of 20 (first
+  draw), five planted faults caught. ``tests/unit/replica_compare``: 16 of
+  16 runs.
 * Bench and mutants of release 3.0, run 36: 12 runs pass in the sign-off
   bench check, 2,062 cycles a trial. Coverage 99.26% of lines and 98.77% of
   branches, mutants 28 of 30 and 20 of 20 (first draw), five planted faults
