@@ -6,40 +6,110 @@ two-clock SRAM banks, replays them through a replica of the lane's 8-tap FFE
 and PAM4 slicer for each trial setting, counts the RS(544,514) symbol errors of
 six codewords per trial, and sends the setting with the most margin to the
 15-error limit back to the lane. It is one flat block, `porphyry_fac`, in
-ASAP7, with a 1.0 GHz core clock and an 830 MHz lane clock.
+ASAP7, with a 1.25 GHz core clock (1.0 GHz up to release 3.0) and an 830 MHz
+lane clock.
 
-The current release is 3.0, commit 9acb299: the function of release 2.1
-laid out again with 18.1% less power in the cells, at the same outline,
-pins, abstract and clock timing at the ports, so that a cluster built for
-2.1 takes it unchanged. The replica equalizer's product and output-sum
-registers, the largest cause in the power table of 2.1, are gone, and the
-clock trees are held to 2.1's insertion delays by a trim stage after the
-final extraction (plan, section Release 3.0; [release
-record](runs/019-release-3.0.rst), [power record](runs/018-power-recovery.rst)).
+The current release is 4.0, commit 5e20efd: the function of release 3.0 at
+a 1.25 GHz grade (`core_clk` 800 ps), at the same outline, pins, pin order
+and abstract, with the bench of 2.1 locked. No cycle was added: a trial
+takes 2,062 cycles, 1,649.6 ns against 2,062 ns at 1.0 GHz. The port paths
+are laid out by design (the handshake outputs' reset gates at their pins,
+reset branches of their own, the response queue's next values formed from
+registers), the lane clock tree is held to 3.0's flop mean, and no register
+came back (plan, section Release 4.0; [release
+record](runs/021-release-4.0.rst), [paths and fixes](runs/020-grade-800ps.rst)).
 
-ECO 2's RTL, model, unit bench, four-state bench and top-level bench
-changes are folded into `rtl/`, `model/`, `tests/` and `tb/`, and the bench
-of 2.1 is locked. The ECO's patches, stage, make targets, CI steps and
-sign-off configuration have left main, so 2.1 rebuilds only from commit
-307e4ba. Releases before 3.0 still rebuild from their commits to their
-layouts, views and digests, but their sign-off now fails `lock` against the
-locked bench of 2.1, by design: their `tb/` is older. 2.1 and 3.0 both read
-ID version 3, and the integration notes tell the releases apart by their
-base-layer digests.
+Releases before 4.0 rebuild from their commits to their layouts, views and
+digests, but their sign-off now fails `lock` against the limits of 4.0, by
+design: their constraints are at 1,000 ps. 3.0 rebuilds from 9acb299, 2.1
+from 307e4ba, 2.0 from 32801c5, 1.1 from 672cc19 and 1.0 from 1f9d7ac. 2.1,
+3.0 and 4.0 all read ID version 3, and the integration notes tell the
+releases apart by their base-layer digests.
 
-![Routed layout of release 3.0](doc/routed_release30.png)
+![Routed layout of release 4.0](doc/routed_release40.png)
 
-Final layout of release 3.0 (run 35, `make picture-routed`): the sixteen
+Final layout of release 4.0 (run 49, `make picture-routed`): the sixteen
 bank SRAMs in pairs along the strip, the two table SRAMs at the ends, and
 the replica equalizer in the hub at the middle of the strip. The pictures of
-ECO 2 ([cluster](doc/eco2_cluster.png), [band](doc/eco2_band.png)), the
-spare field and revision ties of release 2.0 ([spares](doc/spares.png),
+3.0 ([routed](doc/routed_release30.png)), ECO 2
+([cluster](doc/eco2_cluster.png), [band](doc/eco2_band.png)), the spare
+field and revision ties of release 2.0 ([spares](doc/spares.png),
 [revision](doc/revision.png)) and the routed and placed layouts of 2.0
 ([routed](doc/routed.png), [placed](doc/placed.png)) are kept.
 
+## Release 4.0
+
+Release 4.0 is commit 5e20efd. From a clean checkout of it, `make signoff`
+rebuilt the block from the RTL to GDS and the views in 44 minutes and
+ended
+
+    SIGNOFF PASS porphyry_fac: 30 passed; not applicable: lock, frozen, antenna, levels
+
+with every own check passing, among them the clock bounds against 3.0's
+lane means and 2.1's shift bounds, the spare field, the region densities,
+the abstract against 3.0's and the base-layer digest of 4.0. Then `signoff
+run signoff/porphyry_fac.toml --release`, on the same build from a checkout
+beside the project's lock, ended
+
+    SIGNOFF PASS porphyry_fac: 31 passed; not applicable: frozen, antenna, levels
+
+(run 50, [release record](runs/021-release-4.0.rst)). The first checkout
+lay where sign-off found no lock to compare, so `lock` was not applicable
+there; the second passed it. CI passed on a clean clone of c776c3b with an
+empty HOME in 1,078 s, beside the release build. Later commits change
+documents only.
+
+Figures are from run 49, which run 50 rebuilt byte for byte, at 800 ps.
+SRAM power and timing rest on the kit's typical-only models and are
+estimates.
+
+| Target | Limit or goal | Measured (run 49) | Release 3.0 (run 35) |
+|---|---|---|---|
+| Core clock | 800 ps | 800 ps | 1,000 ps |
+| Cell power, `power_mw - macro_power_mw` | <= 15.341 mW (2.1's energy a cycle) | 13.231 mW, 10.585 pJ a cycle | 10.057 mW, 10.057 pJ |
+| Glitch power, not in the goal | reported | +1.884 mW, +13.2% of the cells (delay-annotated replay, TT) | +1.825 mW, +13.6% (same replay at 800 ps) |
+| Power on the workload (TT, `func`) | reported | 71.977 mW, SRAMs 58.747 mW with the 1.25 GHz assumption | 57.523 mW, 47.466 mW |
+| Cell leakage at SS, 100 C | reported | 0.404 mW (SRAMs 2.320 mW) | 0.240 mW (2.320 mW) |
+| Mean cycles a trial | <= 2,100 | 2,062, 1,649.6 ns | 2,062, 2,062 ns |
+| Flop mean insertion, `lane_clk` | within 5 ps of 3.0's | 175.8 / 130.2 / 105.5 ps at SS / TT / FF | 175.1 / 129.9 / 104.7 ps |
+| Flop mean insertion, `core_clk` | reported | 217.7 / 163.5 / 133.2 ps | 220.5 / 165.5 / 134.5 ps |
+| Shift port skew bounds at FF | no tighter than 2.1's (34.4 and 32.5 ps) | 47.5 and 41.4 ps | 65.2 and 71.0 ps |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 | +20.7 ps `func`, +4.75 ns `shift` | +33.5 ps, +4.80 ns |
+| Hold at SS, TT and FF | >= 0 | +30.2, +19.4, +9.7 ps | +28.0, +18.9, +11.6 ps |
+| Port budgets | 480, 450, 500 ps (320 and 270 ps inside at 800 ps) | met (sign-off `sdc`, `slack`, `clocks`); worst port path +30.7 ps | met |
+| SLVT share | <= 25% of cells | 16.7% of logic cells (own check) | 7.7% |
+| Static IR drop | <= 3% a rail | 1.26% (8.8 mV) at 72.0 mW | 1.03% at 57.5 mW |
+| Scan chains | 16, balanced | 16 chains of 342 or 343 flops, shifted through on the final netlist (own check) | same |
+| Replica read latency | equal, <= 7 | 5 cycles from every bank (own check) | 5 |
+| Cells | <= 52,000; goal <= 35,500 placed | 26,477 synthesized, 34,831 placed | 24,551, 33,918 |
+| Cell area | goal <= 5,110 um2 | 5,001.8 um2 | 4,856.3 um2 |
+| Region density | <= 50% | east end 48.3%, hub 36.7%, east cluster 34.5%, west cluster 31.2%, west end 2.6% | east end 48.9% |
+| Outline | die 22,046 to 22,047 um2 | 22,046.4 um2 | 22,046.4 um2 |
+| Spare field | about 1.5% of placed cells; each kind within 45 um | 603 cells (1.7%), each on its master; largest 30.8 um (combinational kinds), 34.3 um (core flops), 40.2 um (lane flops) | 603 cells (1.8%); 30.5, 40.9, 41.3 um |
+| Revision ties | each tie drives its bit, ID from `VERSION` | ID 50460308; 8 of 8 forced bits change only their bit (final netlist) | same |
+| Four-state reset runs | pass | RTL, synthesized and final netlists | same |
+| Abstract | equal to 3.0's below its header | 0 of 5,566 lines differ (own check) | equal to 2.1's |
+| Base layers | digest of 4.0 | 93,488 instances, SHA-256 bee8c307efd53150... | 91,547, c990c2661232c1fc... |
+| Coverage and mutants | reported against 3.0 | 99.26% of lines, 98.80% of branches; 28 of 30 and 20 of 20 | 99.26%, 98.77%; 28 of 30, 20 of 20 |
+| Planted faults | each fails the bench | 5 of 5 | 5 of 5 |
+| Views | equal to the rebuilt ones | 9 of 9 (sign-off `rebuilt`) | 9 of 9 |
+
+The cluster takes the views of 4.0 from `views/` (the LEF abstract, the
+Liberty models of both modes at SS, TT and FF, the resolved SDC of both
+modes and the base-layer digest); the GDS, netlist and SPEF are built into
+`build/views/`. The views of 3.0 are kept in `views/release_3.0/`, those of
+2.1 in `views/release_2.1/`. What changed for the cluster (clock means, SRAM
+clock pins, shift bounds, port timing of the models, reset bounds, power)
+is in the [integration notes](doc/integration.rst), section Release 4.0.
+
 ## Release 3.0
 
-Release 3.0 is commit 9acb299. From a clean checkout of it, `make signoff`
+Release 3.0 is commit 9acb299: the function of release 2.1 laid out again
+with 18.1% less power in the cells, at the same outline, pins, abstract and
+clock timing at the ports (plan, section Release 3.0; [release
+record](runs/019-release-3.0.rst), [power record](runs/018-power-recovery.rst)).
+ECO 2's changes are folded into the RTL and the bench of 2.1 is locked since
+3.0. From a clean checkout of it, `make signoff`
 rebuilt the block from the RTL to GDS and the views in 29 minutes and ended
 
     SIGNOFF PASS porphyry_fac: 31 passed; not applicable: frozen, antenna, levels
@@ -320,7 +390,11 @@ changes the replica equalizer's pipeline for power: the 896 product
 registers drew 1.581 mW, the largest group in sign-off's power table of
 2.1, and go with the 136 output-sum registers, while two stages of 16 demap
 bits keep every output of the unit in the same cycle (plan, section Release
-3.0). Later RTL changes need a reason from a report, a review or a failing
+3.0). Release 4.0 changes the RTL at the ports only, for the paths of
+the 800 ps grade (review row V1): each handshake output leaves through one
+kit AND cell (`rtl/port_gate.sv`), and the response queue forms its next
+values from registers so that `cfg_out_ready` only selects (review row Q1).
+Later RTL changes need a reason from a report, a review or a failing
 test.
 
 ## State
@@ -330,66 +404,80 @@ Closed:
 - Specification ([interface](doc/interface.rst), [units](doc/units.rst),
   [plan](doc/plan.rst)), [design review](doc/design_review.rst) with rows R1
   to R9, C1 to C5, F1 to F4, E1 to E6, S1 to S4, W1 to W6, T1 to T5, M1 to
-  M6, U1 to U5 and P1 to P5, and [integration notes](doc/integration.rst).
+  M6, U1 to U5, P1 to P5, V1 to V4 and Q1 to Q11, and [integration
+  notes](doc/integration.rst).
 - Reference model and generated test cases ([reference model](doc/model.rst)).
-- Full-size RTL at P = 8 with ECO 1, ECO 2 and the revision wrapper, unit
-  benches, and the locked top-level testbench of 2.1: 12 runs, coverage
-  99.26% of lines and 98.77% of branches, mutants 28 of 30 and 20 of 20
-  (first draw), five planted faults caught. All runs also pass in the
-  four-state simulator.
-- Flow from synthesis to GDS and the hand-off views, with the spare stage,
-  the scan chains kept together by clock gate, the table SRAM clocks, the
-  clock trim stage, and the whole sign-off with the own checks from a clean
-  checkout of the release commit.
-- Power: the split of sign-off's power by class, unit, clock tree, domain,
-  hold buffers and registers that load while holding (`make power-split`),
-  the leakage at SS, 100 C (`make leakage-hot`), and the goal of 3.0 met on
-  the routed, extracted layout.
-- Clock timing at the ports: the flop means and shift bounds of 2.1 checked
-  on every final layout (`make check-clock-bounds`, with a self-test that
+- Full-size RTL at P = 8 with ECO 1, ECO 2, the revision wrapper and the
+  port gates of 4.0, unit benches, and the locked top-level testbench of
+  2.1: 12 runs, coverage 99.26% of lines and 98.80% of branches, mutants
+  28 of 30 and 20 of 20 (first draw), five planted faults caught. All runs
+  also pass in the four-state simulator.
+- The side-by-side comparison of 2.1's and 3.0's replica, committed as
+  `tests/unit/replica_compare` (16 of 16 runs in `make unit-tests`, 8 of
+  them with the threshold loaded a stage early, which it reports).
+- Flow from synthesis to GDS and the hand-off views at 800 ps, with the
+  port gates at their pins and their reset branches, the bank write gates
+  off the lane tree, the core trunk without single-load buffers, the spare
+  stage, the clock trim stage on the lane tree, and the whole sign-off with
+  the own checks from a clean checkout of the release commit.
+- Path reports by kind and unit at placement and after routing (`make
+  placed-paths`, `make routed-paths`), port paths (`make port-paths`), and
+  the reset inputs' own delays for the bounds above (`make reset-inputs`).
+- Power: the split of sign-off's power (`make power-split`), the leakage at
+  SS, 100 C (`make leakage-hot`), the goal of 4.0 met on the routed,
+  extracted layout, and the glitch power of the layouts of 3.0 and 4.0 from
+  a delay-annotated replay (`make glitch-power`, with a self-test that
   shows it failing).
+- Clock timing at the ports: 3.0's lane flop means and 2.1's shift bounds
+  checked on every final layout (`make check-clock-bounds`, with a
+  self-test that fails on a lane mean moved 6 ps).
 - Spare field (568 spares, 35 ties, 35 clusters), revision ties, base-layer
-  digest and the abstract check against release 2.1, each with its own check
+  digest and the abstract check against release 3.0, each with its own check
   and a self-test that shows it failing.
 - Our routed timing reports equal sign-off's slack at every endpoint
   ([routed timing against sign-off](runs/009-routed-timing-correlation.rst)).
 - Scan shift writes the SRAMs. This is kept, for the reasons in the plan, and
   the integration notes say what the cluster does after scan test.
-- Releases 1.0, 1.1, 2.0, 2.1 and 3.0, each rebuilt by `make signoff` from
-  its commit.
+- Releases 1.0, 1.1, 2.0, 2.1, 3.0 and 4.0, each rebuilt by `make signoff`
+  from its commit.
 
 Open:
 
-- Sign-off's activity comes from a simulation without cell delays, so
-  glitch power is not counted. The replica's new stage holds a multiplier
-  and two adder levels between registers, so it glitches more than the
-  stages it replaced; that power was not measured, and the saving of 3.0 is
-  the sign-off figure without it.
-- `core_clk` reaches its flops 3.7 ps earlier than in 2.1 at SS and 2.7 ps
-  later at FF, 1.3 ps and 2.3 ps inside the 5 ps bound. The trim stage
-  moves whole tree levels, so its steps at SS are 4 to 9 ps.
+- The core flop mean has no bound in 4.0 and moves with the tree builder's
+  levels: 217.7 to 248.9 ps at SS over six layouts at 800 ps that differed
+  only in core cells (runs 42 to 49). The release layout is within 3 ps of
+  3.0's; a later layout of the block may not be, and the integration notes
+  say so.
+- Glitch power is estimated beside sign-off, not in it: +13.2% of the cells
+  on 4.0's layout at TT. The replay stops on a layout whose scan preamble
+  leaves an SRAM's read data unknown, as run 44's did (review row Q10).
+- The energy a core cycle rose 5.2% over 3.0's (10.585 against 10.057 pJ),
+  almost all in the replica's combinational cells, and cell leakage at SS,
+  100 C from 0.240 to 0.404 mW with the SLVT share (16.7% against 7.7%).
+  No power recovery was made at 800 ps.
 - Registers on an ungated clock that load while holding their value still
   draw about 0.7 mW in some 190 small groups, and the repair buffers about
-  1 mW; neither was changed (review row P5).
-- Cell leakage at SS, 100 C rose from 0.195 to 0.240 mW, with the SLVT leaf
-  drivers of the clock trees (7.7% SLVT against 5.4%).
+  1.2 mW; neither was changed (review row P5).
 - Two mutant survivors of the first draw cannot be caught at the ports (see
-  the [mutant survivors](runs/004-mutant-survivors.rst) record); the third
-  of 2.1's draw is not drawn on the RTL of 3.0.
+  the [mutant survivors](runs/004-mutant-survivors.rst) record).
 - The Liberty models are written by the router's timer, which reads up to
   35.5 ps less slack than sign-off's at single endpoints (at most 0.82 ps
   more), so they are pessimistic there. Their minimum pulse width arcs were not
   compared with the block's own figures.
-- The Liberty check takes one arc, `cfg_out_ready` hold, as a known cause: the
-  model writer gives a gate with two inputs of one product term on one net a
-  faster output slew than the timer, and asks 0.06 to 0.11 ps more hold. The
-  tool difference is recognised, not removed, and the rule rests on one gate.
+- The Liberty check takes two known causes that rest on the timer's model
+  writer: the `cfg_out_ready` hold arc of a gate with two inputs of one
+  product term on one net (0.06 to 0.11 ps), and a least period of
+  `core_clk` above the block's own but below its figure without
+  reconvergence pessimism removal (1.82 ps at TT, review row Q11).
+- The clock insertion report finds 160 port registers on `core_clk` at SS
+  and 161 at TT and FF on the release layout; the one missing at SS was not
+  looked into.
 - Review row S2's fault does not show with our synthesis: a netlist
   synthesized without the kept nets still passes the revision run. The run's
   failing case is a netlist copy with the constants at the readers.
-- The east end's density follows the hold buffers that each run places: 48.9%
-  in release 3.0, 48.8% in 2.0 and 49.1 to 51.1% in runs 19 to 25. A flow
-  change can bring it back to its 50% limit.
+- The east end's density follows the locator's size and the hold buffers
+  that each run places: 48.3% in release 4.0, 51.1% in run 48 before the
+  search registers that serve the west left its region.
 - The bench takes twelve runs, so ECO 2's run follows ECO 1's in one
   simulation (review row M2).
 - The core reset's clear of `search_since_arm` cannot be seen at the ports,
@@ -425,18 +513,22 @@ run on the placed layout, each with its self-test.
 `make signoff` rebuilds the block from the RTL to GDS and the views, and
 runs `signoff run signoff/porphyry_fac.toml` (every check, both modes, SS, TT
 and FF) and the own checks (`make signoff-own`), which end with the spare
-check, the abstract against release 2.1, the base-layer digest and the clock
-bounds against 2.1 with their self-test. `make views`
-builds the hand-off views and `make views-keep` copies the kept ones into
-`views/`; `make base-layers` writes the digest of a release. Other targets:
-`make cases`, `make sim TEST=name`, `make place`, `make picture`,
-`make picture-spares`, `make routed-timing`, `make endpoint-slacks`,
-`make liberty-check`, `make integration-figures`, `make revision-ties`,
-`make check-spares`, `make check-clock-bounds`, `make power-split`
-(`POWER_RUN` names a sign-off run folder) and `make leakage-hot`. Releases 2.1, 2.0, 1.1 and 1.0 rebuild with
-`make signoff` on a clean checkout of commits 307e4ba, 32801c5, 672cc19 and
-1f9d7ac; each of them now fails sign-off's `lock` against the locked bench of
-2.1, as said above.
+check, the abstract against release 3.0, the base-layer digest and the clock
+bounds (3.0's lane means, 2.1's shift bounds) with their self-test. `make
+views` builds the hand-off views and `make views-keep` copies the kept ones
+into `views/`; `make base-layers` writes the digest of a release. Other
+targets: `make cases`, `make sim TEST=name`, `make place`, `make picture`,
+`make picture-spares`, `make picture-routed`, `make routed-timing`, `make
+endpoint-slacks`, `make placed-paths`, `make routed-paths`, `make
+port-paths`, `make reset-inputs`, `make liberty-check`, `make
+integration-figures`, `make revision-ties`, `make check-spares`, `make
+check-clock-bounds`, `make power-split` (`POWER_RUN` names a sign-off run
+folder), `make leakage-hot`, and `make glitch-power` (`GLITCH_LAYOUT` names a
+folder with `final.v`, `final.def` and `final.spef`; about 5 minutes) with
+`make glitch-power-selftest`. Releases 3.0, 2.1, 2.0, 1.1 and 1.0 rebuild
+with `make signoff` on a clean checkout of commits 9acb299, 307e4ba,
+32801c5, 672cc19 and 1f9d7ac; each of them now fails sign-off's `lock`
+against the limits of 4.0, as said above.
 
 Build output goes to `build/`. The team's tools, their versions and which one
 runs each step are listed in [the team tools note](tools/README.rst) in tools/.
@@ -448,6 +540,6 @@ python3-tk, which the floorplan check uses and `.ci/run` installs), and the team
 tools named in tools/. Without tkinter the floorplan check of `make signoff`
 stops with `No module named 'tkinter'`, though sign-off itself passes. Only
 `SIGNOFF PASS` from `signoff run` counts as signed off: with
-`signoff/porphyry_fac.toml` for main and releases 2.0 and 1.0, and with
+`signoff/porphyry_fac.toml` for main and releases 4.0, 3.0, 2.0 and 1.0, and with
 `signoff/porphyry_fac_eco2.toml` of commit 307e4ba for release 2.1 and
 `signoff/porphyry_fac_eco1.toml` of commit 672cc19 for release 1.1.
