@@ -48,8 +48,8 @@ ended
 with every own check passing, among them the clock bounds against 3.0's
 lane means and 2.1's shift bounds, the spare field, the region densities,
 the abstract against 3.0's and the base-layer digest of 4.0. Then `signoff
-run signoff/porphyry_fac.toml --release`, on the same build from a checkout
-beside the project's lock, ended
+run signoff/porphyry_fac.toml --release`, on the same build from a second
+checkout where sign-off finds the lock, ended
 
     SIGNOFF PASS porphyry_fac: 31 passed; not applicable: frozen, antenna, levels
 
