@@ -39,10 +39,11 @@ the release run 50). For the cluster it changes the following.
 * The lane flop mean stays within 0.8 ps of 3.0's, so the lane mux takes 4.0
   as it took 3.0. The core flop mean has no bound in 4.0; on the release
   layout it is 2.8 ps earlier than 3.0's at SS and 1.3 ps earlier at FF.
-  Layouts at 800 ps that differed only in core cells gave core means from
-  217.7 to 248.9 ps at SS (runs 42 to 49), so a change of the block's
-  layout may move it by a tree level, about 25 ps at SS: a cluster that
-  rebalances ``core_clk`` takes the figure of the views it uses.
+  The layouts at 800 ps gave core means from 217.7 to 248.9 ps at SS (runs
+  42 to 49), and two that differed only in two spare flops' size gave 225.4
+  and 248.9 ps, so a change of the block's layout may move it by a tree
+  level, about 25 ps at SS: a cluster that rebalances ``core_clk`` takes
+  the figure of the views it uses.
 * The shift port skew bounds at FF are 47 ps (``core_clk`` after
   ``lane_clk``) and 41 ps (``lane_clk`` after ``core_clk``), against 65 and
   71 ps in 3.0 and 34.4 and 32.5 ps in 2.1.

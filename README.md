@@ -444,10 +444,10 @@ Closed:
 Open:
 
 - The core flop mean has no bound in 4.0 and moves with the tree builder's
-  levels: 217.7 to 248.9 ps at SS over six layouts at 800 ps that differed
-  only in core cells (runs 42 to 49). The release layout is within 3 ps of
-  3.0's; a later layout of the block may not be, and the integration notes
-  say so.
+  levels: 217.7 to 248.9 ps at SS over six layouts at 800 ps (runs 42 to
+  49), 225.4 and 248.9 ps in two that differed only in two spare flops'
+  size. The release layout is within 3 ps of 3.0's; a later layout of the
+  block may not be, and the integration notes say so.
 - Glitch power is estimated beside sign-off, not in it: +13.2% of the cells
   on 4.0's layout at TT. The replay stops on a layout whose scan preamble
   leaves an SRAM's read data unknown, as run 44's did (review row Q10).
