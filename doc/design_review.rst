@@ -709,7 +709,10 @@ Runs of the top-level testbench are named by their plusargs (``test=NAME``).
      - medium
      - Not bounded. The mean is reported at three corners beside 3.0's in
        the integration notes; with the bank write gates off the SRAM pins it
-       came back to within 4.9 ps of 3.0's at SS (run 44).
+       came back to within 4.9 ps of 3.0's at SS (run 44), but a trunk
+       buffer more took it to 248.9 ps in run 47. A single-load buffer on
+       the core trunk is now taken out, and the release layout is 2.8 ps
+       earlier than 3.0's at SS (run 49).
      - ``check-clock-bounds`` reports it as information.
    * - Q9
      - The spare flops are left free for the tree builder, which refuses
