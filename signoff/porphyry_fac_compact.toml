@@ -1,0 +1,120 @@
+include = "signoff/porphyry_fac_compact.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/synth.v"
+def = "build/compact/flow/final.def"
+gds = "build/compact/flow/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after the first global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from lane_clk to core_clk"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.u_capture.arm_request"]
+to = ["u_capture.u_request_sync.stage_first"]
+reason = "capture request, a core level held for at least eight core cycles, taken into lane_clk by the two-flop synchronizer of the capture writer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.capture_done"]
+to = ["u_config.u_capture.u_done_sync.stage_first"]
+reason = "capture done, a lane level held until the request falls, taken into core_clk by the two-flop synchronizer of the configuration engine"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage_first"]
+modes = ["func"]
+reason = "asynchronous core reset, taken through the two-flop reset synchronizer of core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n"]
+to = ["u_lane_reset.stage_first"]
+modes = ["func"]
+reason = "asynchronous lane reset, taken through the two-flop reset synchronizer of lane_clk"
+
+# HAND-OFF VIEWS
+# The derivative is built and signed off under the top's own name. Its views, kept in
+# views/compact by make views-keep LAYOUT=compact, carry the cell name porphyry_fac_compact.
+[[rebuilt]]
+committed = "views/compact/*.lef"
+built = "build/compact/views/*.lef"
+
+[[rebuilt]]
+committed = "views/compact/*.lib"
+built = "build/compact/views/*.lib"
+
+[[rebuilt]]
+committed = "views/compact/*.sdc"
+built = "build/compact/views/*.sdc"
+
+# GOALS OF RELEASE 5.0
+# The same netlist as release 4.0 in a smaller outline: no more cells or area than 4.0's goals,
+# and cell power at most 4.0's 13.231 mW (run 49) plus 2%, since the outline gives back none.
+[[goal]]
+figure = "placed_cells"
+max = 35500
+
+[[goal]]
+figure = "cell_area_um2"
+max = 5110
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 13.50
+
+[[goal]]
+figure = "bench_trial_cycles"
+max = 2062
+
+# PLANTED FAULTS
+[[fault]]
+patch = "tests/cases/faults/ungated_cfg_in_ready.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/response_load.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/short_request_low.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/valid_ungated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/eco2_arm_kept.patch"
+fails = "bench"
