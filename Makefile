@@ -1,7 +1,24 @@
 # Porphyry-FAC build, test and implementation targets.
 SHELL := /bin/bash
 PYTHON ?= /usr/bin/python3
+
+# LAYOUTS
+# Two products build from one checkout and one synthesized netlist: the base outline of
+# release 4.0 (LAYOUT=base) and the compact derivative (LAYOUT=compact), each with its own
+# build folder, sign-off configuration and views.
+LAYOUT ?= base
+ifeq ($(LAYOUT),base)
 BUILD := build
+SIGNOFF_CONFIG := signoff/porphyry_fac.toml
+else ifeq ($(LAYOUT),compact)
+BUILD := build/compact
+SIGNOFF_CONFIG := signoff/porphyry_fac_compact.toml
+SYNTH_DIR := build/flow/synth
+else
+$(error LAYOUT is base or compact, not $(LAYOUT))
+endif
+SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
+export FLOW_LAYOUT := $(LAYOUT)
 
 include tools/tools.mk
 include flow/flow.mk
@@ -63,13 +80,13 @@ lock:
 	signoff lock
 
 bench:
-	signoff run signoff/porphyry_fac.toml --only lock,design,bench --out $(BUILD)/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
 
 mutants:
-	signoff run signoff/porphyry_fac.toml --only coverage,mutants --out $(BUILD)/signoff_mutants
+	signoff run $(SIGNOFF_CONFIG) --only coverage,mutants --out $(BUILD)/signoff_mutants
 
 early: place
-	signoff run signoff/porphyry_fac.toml --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --self-test

@@ -1,10 +1,13 @@
 # LAYOUT FLOW
 # Synthesis, then the router's stages through placement. Each stage reads the database of the
 # one before it. FLOW_DIR and FLOW_RTL_FILES may be set on the command line for trial netlists.
-FLOW_DIR ?= build/flow
+# Both layouts take the base's synthesized netlist (SYNTH_DIR), so the compact derivative has no
+# synthesis of its own.
+FLOW_DIR ?= $(BUILD)/flow
+SYNTH_DIR ?= $(FLOW_DIR)/synth
 FLOW_SDC := constraints/func.sdc
 FLOW_RTL_FILES ?= $(shell if [ -f design.json ]; then $(or $(PYTHON),python3) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/porphyry_pkg.sv; ls rtl/*.sv | grep -v porphyry_pkg; fi)
-FLOW_NETLIST := $(FLOW_DIR)/synth/synth.v
+FLOW_NETLIST := $(SYNTH_DIR)/synth.v
 FLOW_LOGS := $(FLOW_DIR)/logs
 PLACED_DEF := $(FLOW_DIR)/3_4_repair.def
 PLACED_PICTURE := $(FLOW_DIR)/placed.png
@@ -20,15 +23,15 @@ define flow_stage
 	echo "stage $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: synth floorplan place flow-ci equivalence picture cts route final gds signoff-run routed-timing endpoint-slacks \
+.PHONY: signoff signoff-layout signoff-base signoff-compact synth floorplan place flow-ci equivalence equivalence-synth equivalence-layout picture cts route final gds signoff-run routed-timing endpoint-slacks \
   placed-paths port-paths routed-paths
 
 # SYNTHESIS
 $(FLOW_NETLIST): $(FLOW_RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT)
-	@mkdir -p $(FLOW_DIR)/synth
-	$(SYNTH_RUN) $(FLOW_DIR)/synth > $(FLOW_DIR)/synth/synth.log 2>&1 \
-	  || { tail -40 $(FLOW_DIR)/synth/synth.log; exit 1; }
-	@grep -A3 "^cells" $(FLOW_DIR)/synth/results.rpt || true
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -A3 "^cells" $(SYNTH_DIR)/results.rpt || true
 
 synth: $(FLOW_NETLIST)
 
@@ -170,7 +173,7 @@ $(FLOW_LOGS)/routed_%.log: $(FINAL_DEF) $(FINAL_SPEF) flow/report_routed.tcl flo
 routed-timing: $(FLOW_LOGS)/routed_func.log $(FLOW_LOGS)/routed_shift.log
 
 # Worst slack at every endpoint, named MODE_CORNER, for a comparison with sign-off's figures.
-ENDPOINTS_DIR := build/endpoints
+ENDPOINTS_DIR := $(BUILD)/endpoints
 
 $(ENDPOINTS_DIR)/%.tsv: $(FINAL_DEF) $(FINAL_SPEF) flow/report_endpoints.tcl flow/final_timing.tcl constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(ENDPOINTS_DIR)
@@ -187,9 +190,17 @@ SIGNOFF_JOBS ?= 8
 
 # The views come first, since sign-off compares the kept ones with them.
 signoff-run: gds views
-	signoff run signoff/porphyry_fac.toml -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
-signoff: signoff-run signoff-own
+signoff-layout: signoff-run signoff-own
+
+# Both products, one whole sign-off at a time.
+signoff:
+	$(MAKE) --no-print-directory LAYOUT=base signoff-layout
+	$(MAKE) --no-print-directory LAYOUT=compact signoff-layout
+
+signoff-base signoff-compact: signoff-%:
+	$(MAKE) --no-print-directory LAYOUT=$* signoff-layout
 
 # EQUIVALENCE
 # Two proofs, both with scan held off and the scan outputs left out: the synthesized netlist
@@ -197,10 +208,15 @@ signoff: signoff-run signoff-own
 EQUIV_LAYOUT_NETLIST := $(FLOW_DIR)/3_4_repair.v
 EQUIV_LAYOUT_OPTIONS ?=
 
-equivalence: $(FLOW_NETLIST) $(EQUIV_LAYOUT_NETLIST)
+# The compact derivative shares the first proof with the base and runs the second on its own.
+equivalence: equivalence-synth equivalence-layout
+
+equivalence-synth: $(FLOW_NETLIST)
 	$(EQUIV_PREPARE) --flow-dir $(FLOW_DIR) --work equivalence --rtl "$(FLOW_RTL_FILES)" \
-	  --netlist $(FLOW_NETLIST) --stages $(FLOW_DIR)/synth/stages
+	  --netlist $(FLOW_NETLIST) --stages $(SYNTH_DIR)/stages
 	$(call EQUIV_RUN,equivalence)
+
+equivalence-layout: $(FLOW_NETLIST) $(EQUIV_LAYOUT_NETLIST)
 	$(EQUIV_PREPARE) --flow-dir $(FLOW_DIR) --work equivalence_layout --golden-netlist $(FLOW_NETLIST) \
 	  --netlist $(EQUIV_LAYOUT_NETLIST) $(EQUIV_LAYOUT_OPTIONS)
 	$(call EQUIV_RUN,equivalence_layout)

@@ -2,8 +2,8 @@
 # The figures of the integration notes, from the LEF abstract and the final layout: pin map and
 # supplies, scan chains, and clock insertion delays at SS, TT and FF on the final wires.
 PYTHON ?= /usr/bin/python3
-INTEGRATION_DIR := build/integration
-INTEGRATION_LEF := build/views/porphyry_fac.lef
+INTEGRATION_DIR := $(BUILD)/integration
+INTEGRATION_LEF = $(VIEWS_DIR)/$(VIEW_CELL).lef
 INTEGRATION_CORNERS := ss tt ff
 INTEGRATION_FIGURES := $(addprefix $(INTEGRATION_DIR)/,pin_map.txt scan_chains.txt clock_insertion.txt)
 

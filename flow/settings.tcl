@@ -30,6 +30,15 @@ set site asap7sc7p5t
 set row_height 0.270
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 
+# LAYOUT
+# Two products share this flow: the base outline of release 4.0 (FLOW_LAYOUT unset or base) and
+# the compact derivative of release 5.0 (FLOW_LAYOUT compact). They differ only in the outline,
+# the regions that follow from it, and what is placed by region. The base's figures below are
+# computed as in release 4.0, so its layout rebuilds unchanged.
+set layout base
+if {[info exists ::env(FLOW_LAYOUT)] && $::env(FLOW_LAYOUT) ne ""} { set layout $::env(FLOW_LAYOUT) }
+if {$layout ni {base compact}} { error "FLOW_LAYOUT is base or compact, not $layout" }
+
 # RUN
 set flow_dir $::env(FLOW_DIR)
 set threads 8
@@ -53,6 +62,12 @@ set aspect 6.2
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {0.432 * round(sqrt($core_area * $aspect) / 0.432)}]
 set core_height [expr {2 * $row_height * round($core_area / $core_width / (2 * $row_height))}]
+# The compact derivative keeps the base's height and takes the second cluster floorplan's strip,
+# 708 sites of 0.432 um: a core of 305.856 x 57.24 um at 60.0% of the same cell and macro area.
+if {$layout eq "compact"} {
+    set core_width [expr {708 * 0.432}]
+    set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+}
 set core_margin 2.160
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -72,6 +87,13 @@ set cluster_width [expr {4 * $pair_pitch}]
 set spare_width [expr {$core_width - 2 * $cluster_width}]
 set west_end_width [expr {0.432 * round($spare_width * 25.0 / 190.0 / 0.432)}]
 set east_end_width [expr {0.432 * round($spare_width * 67.0 / 190.0 / 0.432)}]
+# Trial of the compact derivative: the base's regions scaled into the 105.4 um left beside the
+# clusters. The west end keeps the least that holds the trial SRAM and its halo (40 sites), and
+# the hub and east end share the rest 98:67, as in the base.
+if {$layout eq "compact"} {
+    set west_end_width [expr {0.432 * 40}]
+    set east_end_width [expr {0.432 * round(($spare_width - $west_end_width) * 67.0 / 165.0 / 0.432)}]
+}
 set hub_width [expr {$spare_width - $west_end_width - $east_end_width}]
 
 set region_names {west_end west_cluster hub east_cluster east_end}

@@ -1,8 +1,8 @@
 # SPARES, BASE LAYERS AND THE RELEASED ABSTRACT
 # Checks of the final layout added with release 2.0. The base-layer digest and the abstract of
 # release 3.0, which equals that of 1.1 below its header, are kept in views/.
-BASE_LAYERS = views/$(VIEW_CELL).base_layers
-BASE_LAYERS_DIR := build/base_layers
+BASE_LAYERS = $(VIEWS_KEPT)/$(VIEW_CELL).base_layers
+BASE_LAYERS_DIR := $(BUILD)/base_layers
 BASE_LAYERS_VERSIONS = $(BASE_LAYERS_DIR)/versions.txt
 RELEASED_LEF = views/release_3.0/$(VIEW_CELL).lef
 SPARES_DEF ?= $(FINAL_DEF)

@@ -3,7 +3,7 @@
 # even when an earlier one fails, and the target fails if any did.
 PYTHON ?= /usr/bin/python3
 FINAL_NETLIST = $(FLOW_DIR)/final.v
-READ_LATENCY_DIR := build/read_latency
+READ_LATENCY_DIR := $(BUILD)/read_latency
 READ_LATENCY_LOG := $(READ_LATENCY_DIR)/read_latency.log
 SIGNOFF_OWN_CHECKS := check-floorplan-final vt-share read-latency check-abstract liberty-check scan-shift-final four-state-final \
   revision-ties-final check-spares check-abstract-release check-base-layers check-clock-bounds check-clock-bounds-selftest

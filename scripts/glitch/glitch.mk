@@ -5,12 +5,12 @@
 # layout folder holds final.v, final.def and final.spef.
 PYTHON ?= /usr/bin/python3
 OPENROAD_RUN ?= openroad -exit -no_splash
-GLITCH_LAYOUT ?= build/flow
+GLITCH_LAYOUT ?= $(FLOW_DIR)
 GLITCH_SKIP ?= 1000
 GLITCH_CYCLES ?= 4000
 GLITCH_INPUT_DELAY_PS ?= 300
 GLITCH_THREADS ?= 2
-GLITCH_WORK := build/glitch
+GLITCH_WORK := $(BUILD)/glitch
 GLITCH_NAME = $(notdir $(patsubst %/,%,$(GLITCH_LAYOUT)))
 GLITCH_OUT = $(GLITCH_WORK)/$(GLITCH_NAME)
 GLITCH_RECORD = $(GLITCH_OUT)/rtl

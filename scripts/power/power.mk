@@ -3,10 +3,10 @@
 # folder gives the table, report.json and the activity, and the DEF gives the connectivity.
 PYTHON ?= /usr/bin/python3
 OPENROAD_RUN ?= openroad -exit -no_splash
-POWER_RUN ?= build/signoff/porphyry_fac
-POWER_DEF ?= build/flow/final.def
-POWER_CONFIG ?= signoff/porphyry_fac.toml
-POWER_WORK := build/power_split
+POWER_RUN ?= build/signoff/$(SIGNOFF_NAME)
+POWER_DEF ?= $(FLOW_DIR)/final.def
+POWER_CONFIG ?= $(SIGNOFF_CONFIG)
+POWER_WORK := $(BUILD)/power_split
 POWER_OUT = $(POWER_WORK)/$(notdir $(patsubst %/,%,$(POWER_RUN)))
 POWER_PLATFORM = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 POWER_LEF = $(foreach vt,R L SL,$(POWER_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -26,7 +26,7 @@ power-split-selftest:
 	$(PYTHON) -m pytest -q -p no:cacheprovider --basetemp=$(POWER_WORK)/selftest scripts/power/test_split.py
 
 # LEAKAGE AT THE SLOW CORNER
-LEAKAGE_ODB ?= build/signoff/porphyry_fac/layout/final.odb
+LEAKAGE_ODB ?= build/signoff/$(SIGNOFF_NAME)/layout/final.odb
 LEAKAGE_THREADS ?= 4
 LEAKAGE_DIR := $(POWER_WORK)/leakage_hot
 

@@ -1,9 +1,9 @@
 # REVISION TIES
 # Gate-level check that each ID version bit is read from its tie cell.
 PYTHON ?= /usr/bin/python3
-REVISION_NETLIST ?= build/flow/final.v
+REVISION_NETLIST ?= $(FLOW_DIR)/final.v
 REVISION_RTL ?= rtl/config_engine.sv
-REVISION_WORK := build/revision_ties
+REVISION_WORK := $(BUILD)/revision_ties
 
 .PHONY: revision-ties revision-ties-selftest
 

@@ -2,8 +2,8 @@
 # Shifts every chain of a stitched netlist in Verilator with cell models made from the kit's
 # Liberty. SCAN_NETLIST may name the routed netlist instead of the placed one.
 PYTHON ?= /usr/bin/python3
-SCAN_NETLIST ?= $(or $(FLOW_DIR),build/flow)/3_4_repair.v
-SCAN_WORK := build/scan_shift
+SCAN_NETLIST ?= $(FLOW_DIR)/3_4_repair.v
+SCAN_WORK := $(BUILD)/scan_shift
 
 .PHONY: scan-shift scan-shift-selftest
 
