@@ -5,9 +5,8 @@
 PYTHON ?= /usr/bin/python3
 SIM_TOOL ?= poppy
 export SIM_TOOL
-FOUR_STATE_WORK := build/four_state
-FOUR_STATE_FLOW_DIR := $(or $(FLOW_DIR),build/flow)
-FOUR_STATE_NETLISTS ?= $(FOUR_STATE_FLOW_DIR)/synth/synth.v $(FOUR_STATE_FLOW_DIR)/3_4_repair.v
+FOUR_STATE_WORK := $(BUILD)/four_state
+FOUR_STATE_NETLISTS ?= $(FLOW_NETLIST) $(FLOW_DIR)/3_4_repair.v
 FOUR_STATE_DESIGN ?= design.json
 FOUR_STATE_TESTBENCH ?= tests/four_state/four_state_tb.sv
 FOUR_STATE_ID = $(PYTHON) scripts/revision_ties/version.py --design
