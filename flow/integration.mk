@@ -20,7 +20,8 @@ $(INTEGRATION_DIR)/scan_chains.txt: $(FINAL_DEF) scripts/scan_chains.py
 	@mv $@.tmp $@
 
 # One router session a corner, one after the other.
-$(INTEGRATION_DIR)/clock_insertion.txt: $(FLOW_DIR)/final.odb $(FINAL_SPEF) flow/report_clock_insertion.tcl constraints/func.sdc flow/settings.tcl
+$(INTEGRATION_DIR)/clock_insertion.txt: $(FLOW_DIR)/final.odb $(FINAL_SPEF) flow/report_clock_insertion.tcl \
+  flow/port_registers.tcl constraints/func.sdc flow/settings.tcl
 	@mkdir -p $(INTEGRATION_DIR)
 	@rm -f $@.tmp
 	@for corner in $(INTEGRATION_CORNERS); do \
@@ -37,7 +38,9 @@ integration-figures: $(INTEGRATION_FIGURES)
 	@cat $^
 
 # Each script must fail on a bad input: broken copies for the Python scripts, and for the clock
-# report an unknown corner and a flow folder without the final layout.
+# report an unknown corner and a flow folder without the final layout. In a small design the port
+# registers must come out exactly: both flops that launch to one output, and not the first
+# stage of a reset synchronizer.
 integration-selftest:
 	$(PYTHON) scripts/pin_map.py --self-test
 	$(PYTHON) scripts/scan_chains.py --self-test
@@ -50,6 +53,10 @@ integration-selftest:
 	  fi; \
 	  echo "clock insertion self-test: corner $$1 in $$2 fails as expected"; \
 	done
+	@SELFTEST_DIR=$(INTEGRATION_DIR)/selftest/port_registers FLOW_DIR=$(FLOW_DIR) \
+	  $(ROUTER_RUN) flow/port_registers_selftest.tcl > $(INTEGRATION_DIR)/selftest/port_registers.log 2>&1 \
+	  || { tail -5 $(INTEGRATION_DIR)/selftest/port_registers.log; exit 1; }
+	@grep "^port registers self-test: passed" $(INTEGRATION_DIR)/selftest/port_registers.log
 
 # CLOCK BOUNDS
 # The flop means of both clocks at every corner must stay within 5 ps of the reference release,

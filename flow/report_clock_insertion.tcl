@@ -13,12 +13,13 @@ read_spef $flow_dir/final.spef
 load_constraints constraints/func.sdc 0
 
 set memories {fakeregfile_128x64 fakeram_256x64}
+
+# The resets have no port budget: each is bounded to its synchronizer without clock latency.
 set interfaces {
     capture {cap_valid cap_start cap_data[*]}
     setting {set_valid set_ready set_data[*] set_lane[*]}
     configuration {cfg_in_valid cfg_in_ready cfg_in_data[*] cfg_out_valid cfg_out_ready cfg_out_data[*]}
     scan {scan_in[*] scan_out[*]}
-    reset {core_rst_n lane_rst_n}
 }
 
 # Midway between the early and the late arrival of the rising edge, as the port budgets take it.
@@ -80,41 +81,8 @@ foreach clock {core_clk lane_clk} {
 }
 
 # PORT REGISTERS
-# The flops that the ports feed or that feed the ports, as the port budgets see them: the
-# register at the end of each path from an input and at the start of each path to an output.
 # Clock gates on port paths (cfg_out_ready reaches a load enable) are counted apart.
-proc register_of {pin} {
-    set cell [get_cells -of_objects $pin]
-    set clock_pins [get_pins -of_objects $cell -filter "is_clock == 1"]
-    if {[llength $clock_pins] != 1} { error "[get_full_name $cell] has [llength $clock_pins] clock pins" }
-    return [list [get_property $cell ref_name] [lindex $clock_pins 0]]
-}
-
-proc port_registers {ports} {
-    set found {}
-    set inputs [get_ports -quiet $ports -filter "direction == input"]
-    set outputs [get_ports -quiet $ports -filter "direction == output"]
-    set ends {}
-    if {[llength $inputs]} {
-        foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
-                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
-            lappend ends [get_property $path endpoint] [get_name [get_property $path endpoint_clock]]
-        }
-    }
-    if {[llength $outputs]} {
-        foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 \
-                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
-            lappend ends [get_property $path startpoint] [get_name [get_property $path startpoint_clock]]
-        }
-    }
-    foreach {pin clock} $ends {
-        lassign [register_of $pin] cell clock_pin
-        if {$cell in $::memories} { error "port path ends on the SRAM pin [get_full_name $pin]" }
-        set kind [expr {[string match ICG* $cell] ? "gates" : "flops"}]
-        dict set found $kind [get_full_name $clock_pin] [list $clock $clock_pin]
-    }
-    return $found
-}
+source flow/port_registers.tcl
 
 set all_ports {}
 foreach {interface ports} $interfaces {
