@@ -18,7 +18,7 @@ $(LIBERTY_CHECK_DIR)/boundary_%.rpt: $(FLOW_DIR)/final.odb $(FINAL_SPEF) flow/re
 
 liberty-check: $(LIBERTY_CHECK_MODELS) $(LIBERTY_CHECK_REPORTS) scripts/compare_liberty.py
 	$(PYTHON) scripts/compare_liberty.py --self-test
-	$(PYTHON) scripts/compare_liberty.py --models $(VIEWS_DIR) --reports $(LIBERTY_CHECK_DIR) \
+	$(PYTHON) scripts/compare_liberty.py --models $(VIEWS_DIR) --cell $(VIEW_CELL) --reports $(LIBERTY_CHECK_DIR) \
 	  --constraints $(foreach mode,$(LIBERTY_CHECK_MODES),$(mode)=constraints/$(mode).sdc) \
 	  --modes $(LIBERTY_CHECK_MODES) --corners $(LIBERTY_CHECK_CORNERS) --out $(LIBERTY_CHECK_DIR)/arcs.tsv \
 	  | tee $(LIBERTY_CHECK_DIR)/summary.txt; exit $${PIPESTATUS[0]}

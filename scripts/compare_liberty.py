@@ -8,7 +8,8 @@ import shutil
 import sys
 import tempfile
 
-CELL = "porphyry_fac"
+# The boundary reports name the top. The models can carry another cell name (--cell).
+TOP = "porphyry_fac"
 CHECK_TOLERANCE = 0.02      # ps, both sides print two decimals
 DELAY_TOLERANCE = 1.0       # ps, linear lookup between load points of the model's tables
 PERIOD_TOLERANCE = 1.0      # ps
@@ -152,7 +153,7 @@ def interpolate(index, values, value):
     return values[position] + share * (values[position + 1] - values[position])
 
 
-def read_model(path):
+def read_model(path, cell_name=TOP):
     library = parse_liberty(path)
     if library.attributes.get("time_unit") != "1ps":
         raise CheckError(f"{path}: time unit {library.attributes.get('time_unit')}, expected 1ps")
@@ -164,9 +165,9 @@ def read_model(path):
         variables = [group.attributes[key] for key in ("variable_1", "variable_2") if key in group.attributes]
         indices = [numbers(group.complex[key][0][0]) for key in ("index_1", "index_2") if key in group.complex]
         templates[group.args[0]] = (variables, indices)
-    cells = [cell for cell in library.find("cell") if cell.args == [CELL]]
+    cells = [cell for cell in library.find("cell") if cell.args == [cell_name]]
     if len(cells) != 1:
-        raise CheckError(f"{path}: no cell {CELL}")
+        raise CheckError(f"{path}: no cell {cell_name}")
     pins = {}
     for pin in cells[0].find("pin") + [pin for bus in cells[0].find("bus") for pin in bus.find("pin")]:
         name = pin.args[0]
@@ -186,7 +187,7 @@ def read_model(path):
             "arcs": arcs,
         }
     if not pins:
-        raise CheckError(f"{path}: cell {CELL} has no pins")
+        raise CheckError(f"{path}: cell {cell_name} has no pins")
     return pins
 
 
@@ -215,7 +216,7 @@ def read_report(path, mode, corner):
         if ended:
             raise CheckError(f"{where}: line after the end record")
         if number == 1:
-            if fields != ["boundary", CELL, "mode", mode, "corner", corner]:
+            if fields != ["boundary", TOP, "mode", mode, "corner", corner]:
                 raise CheckError(f"{where}: header is not that of {mode} at {corner}: {line}")
             header = True
             continue
@@ -487,14 +488,14 @@ def summarize(rows, modes, corners):
     return lines
 
 
-def run(model_dir, report_dir, constraints_files, modes, corners, out):
+def run(model_dir, report_dir, constraints_files, modes, corners, out, cell_name=TOP):
     rows = []
     for mode in modes:
         if mode not in constraints_files:
             raise CheckError(f"no constraints given for mode {mode}")
         constraints = read_constraints(constraints_files[mode])
         for corner in corners:
-            pins = read_model(os.path.join(model_dir, f"{CELL}_{mode}_{corner}.lib"))
+            pins = read_model(os.path.join(model_dir, f"{cell_name}_{mode}_{corner}.lib"), cell_name)
             report = read_report(os.path.join(report_dir, f"boundary_{mode}_{corner}.rpt"), mode, corner)
             rows.extend(compare(mode, corner, pins, report, constraints))
     if not rows:
@@ -514,9 +515,9 @@ def self_test(case_dir):
     good = os.path.join(case_dir, "good")
     constraints = {"func": os.path.join(good, "func.sdc")}
 
-    def attempt(model_dir, report_dir, corners=("ss",)):
+    def attempt(model_dir, report_dir, corners=("ss",), cell_name=TOP):
         try:
-            summary, failing = run(model_dir, report_dir, constraints, ["func"], list(corners), None)
+            summary, failing = run(model_dir, report_dir, constraints, ["func"], list(corners), None, cell_name)
             return "fail: " + " ".join(failing) if failing else "pass"
         except CheckError as error:
             return f"error: {error}"
@@ -529,7 +530,7 @@ def self_test(case_dir):
         def variant(name, edit_model=None, edit_report=None):
             folder = os.path.join(scratch, name)
             shutil.copytree(good, folder)
-            for filename, edit in ((f"{CELL}_func_ss.lib", edit_model), ("boundary_func_ss.rpt", edit_report)):
+            for filename, edit in ((f"{TOP}_func_ss.lib", edit_model), ("boundary_func_ss.rpt", edit_report)):
                 if edit:
                     path = os.path.join(folder, filename)
                     with open(path) as handle:
@@ -638,6 +639,31 @@ def self_test(case_dir):
         outcome = attempt(folder, folder)
         results.append(("joint record without its check", "unparsed line" in outcome, outcome))
 
+        # Models of a derivative under its own cell name, beside reports that name the top
+        derivative = f"{TOP}_compact"
+
+        def rename_model(folder, cell_too):
+            source = os.path.join(folder, f"{TOP}_func_ss.lib")
+            with open(source) as handle:
+                text = handle.read()
+            if cell_too:
+                text = text.replace(f'cell ("{TOP}")', f'cell ("{derivative}")')
+            with open(os.path.join(folder, f"{derivative}_func_ss.lib"), "w") as handle:
+                handle.write(text)
+            os.unlink(source)
+            return folder
+
+        folder = rename_model(variant("derivative"), True)
+        outcome = attempt(folder, folder, cell_name=derivative)
+        results.append(("model of the derivative's cell", outcome == "pass", outcome))
+
+        folder = rename_model(variant("derivative_cell_kept"), False)
+        outcome = attempt(folder, folder, cell_name=derivative)
+        results.append(("derivative's model holding the top's cell", f"no cell {derivative}" in outcome, outcome))
+
+        outcome = attempt(good, good, cell_name=derivative)
+        results.append(("top's model taken for the derivative's", "no such model" in outcome, outcome))
+
     for name, passed, outcome in results:
         print(f"{'PASS' if passed else 'FAIL'}  {name}: {outcome}")
     failed = sum(not passed for _, passed, _ in results)
@@ -647,7 +673,8 @@ def self_test(case_dir):
 
 def main():
     parser = argparse.ArgumentParser(description="Liberty timing models against the block's own boundary timing.")
-    parser.add_argument("--models", help="folder of porphyry_fac_MODE_CORNER.lib")
+    parser.add_argument("--models", help="folder of CELL_MODE_CORNER.lib")
+    parser.add_argument("--cell", default=TOP, help="cell of the models, which the reports name by the top's own name")
     parser.add_argument("--reports", help="folder of boundary_MODE_CORNER.rpt")
     parser.add_argument("--constraints", nargs="+", default=[], metavar="MODE=SDC")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
@@ -662,7 +689,7 @@ def main():
         parser.error("--models and --reports are needed")
     constraints = dict(item.split("=", 1) for item in args.constraints)
     try:
-        summary, failing = run(args.models, args.reports, constraints, args.modes, args.corners, args.out)
+        summary, failing = run(args.models, args.reports, constraints, args.modes, args.corners, args.out, args.cell)
     except CheckError as error:
         print(f"liberty check: {error}", file=sys.stderr)
         return 1

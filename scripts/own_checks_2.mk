@@ -29,8 +29,18 @@ check-base-layers: $(FINAL_DEF)
 	$(PYTHON) scripts/base_layers.py check --def $(FINAL_DEF) --digest $(BASE_LAYERS) --versions $(BASE_LAYERS_VERSIONS)
 
 # RELEASED ABSTRACT
+# The compact derivative has no release of its own. Its abstract is held to the base's of
+# release 4.0 instead: the same signal pins in the same order, edge, layer and shape, and the
+# same supply straps with the same margins, while pin x and strap length follow its width.
+ifeq ($(LAYOUT),compact)
+BASE_LEF = views/$(VIEW_TOP).lef
+
+check-abstract-release: $(VIEWS_DIR)/$(VIEW_CELL).lef $(FINAL_DEF) $(BASE_LEF)
+	$(PYTHON) scripts/check_abstract.py --lef $(VIEWS_DIR)/$(VIEW_CELL).lef --def $(FINAL_DEF) --base $(BASE_LEF) --cell $(VIEW_CELL)
+else
 check-abstract-release: $(VIEWS_DIR)/$(VIEW_CELL).lef $(FINAL_DEF)
 	$(PYTHON) scripts/check_abstract.py --lef $(VIEWS_DIR)/$(VIEW_CELL).lef --def $(FINAL_DEF) --reference $(RELEASED_LEF)
+endif
 
 # SELF-TEST
 # The spare check's self-test cuts a cluster out of a layout with spares, so it needs one. It

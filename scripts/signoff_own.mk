@@ -65,6 +65,8 @@ signoff-own-selftest:
 	$(PYTHON) scripts/check_read_latency.py --self-test
 	$(PYTHON) scripts/check_floorplan.py --self-test
 	$(PYTHON) scripts/check_abstract.py --self-test
+	$(PYTHON) scripts/rename_view.py --self-test
+	$(GDS_RUN) -rd self_test=1 -r scripts/rename_gds.py
 	$(PYTHON) scripts/compare_endpoints.py --self-test
 	$(PYTHON) scripts/compare_liberty.py --self-test
 	$(PYTHON) scripts/pin_map.py --self-test
