@@ -37,7 +37,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 TB_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 SIM_MODELS := sim/fakeregfile_128x64.sv sim/fakeram_256x64.sv sim/asap7_cells.sv
 
-.PHONY: all ci cases model-test unit-tests sim bench mutants early lock check-floorplan clean print-tool-commands \
+.PHONY: all ci ci-compact cases model-test unit-tests sim bench mutants early lock check-floorplan clean print-tool-commands \
   spares-placed revision-ties-placed
 
 all: ci
@@ -102,7 +102,12 @@ revision-ties-placed: place
 	$(MAKE) --no-print-directory revision-ties revision-ties-selftest REVISION_NETLIST=$(FLOW_DIR)/3_4_repair.v
 
 ci: model-test unit-tests signoff-own-selftest bench bench-four-state mutants flow-ci equivalence early check-floorplan four-state scan-shift \
-  spares-placed revision-ties-placed
+  spares-placed revision-ties-placed ci-compact
+
+# The compact derivative's layout leg, from the base's synthesized netlist: placement, its early
+# sign-off, the floorplan and chain check, and the proof of its stitched netlist.
+ci-compact: $(FLOW_NETLIST)
+	$(MAKE) --no-print-directory LAYOUT=compact flow-ci early check-floorplan equivalence-layout
 
 clean:
 	rm -rf $(BUILD)/*

@@ -35,7 +35,8 @@ dict for {branch gates} $branches {
 $reset_net setDoNotTouch 1
 
 # UNIT REGIONS
-# The unit's cells stay inside an inclusive region, and other cells may share its room.
+# The unit's cells stay inside an inclusive region. The placer keeps other cells out of it too
+# (run 53: with a region over the east cluster's south band, its capture writers went west).
 set free_cells 0
 foreach inst [$block getInsts] {
     foreach pattern $unit_region_free {
@@ -47,7 +48,10 @@ puts "$free_cells cells left out of the unit regions"
 foreach {name patterns box} $unit_regions {
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+    if {[llength [lindex $box 0]] == 1} { set box [list $box] }
+    foreach rectangle $box {
+        odb::dbBox_create $region {*}[lmap value $rectangle { expr {round($value * $dbu)} }]
+    }
     set group [odb::dbGroup_create $region $name]
     set members 0
     foreach inst [$block getInsts] {

@@ -87,9 +87,11 @@ set cluster_width [expr {4 * $pair_pitch}]
 set spare_width [expr {$core_width - 2 * $cluster_width}]
 set west_end_width [expr {0.432 * round($spare_width * 25.0 / 190.0 / 0.432)}]
 set east_end_width [expr {0.432 * round($spare_width * 67.0 / 190.0 / 0.432)}]
-# Trial of the compact derivative: the base's regions scaled into the 105.4 um left beside the
-# clusters. The west end keeps the least that holds the trial SRAM and its halo (40 sites), and
-# the hub and east end share the rest 98:67, as in the base.
+# The compact derivative keeps the pairs and their pitch, so the 48 um come out of the west end,
+# hub and east end. The west end keeps the least that holds the trial SRAM and its halo (40
+# sites). The hub and east end share the rest 98:67 as in the base: at the base's hub share the
+# FFE places at about 50%, and the locator, which stays in the east end with the setting band,
+# reaches the syndrome band (below).
 if {$layout eq "compact"} {
     set west_end_width [expr {0.432 * 40}]
     set east_end_width [expr {0.432 * round(($spare_width - $west_end_width) * 67.0 / 165.0 / 0.432)}]
@@ -103,6 +105,14 @@ foreach name $region_names width [list $west_end_width $cluster_width $hub_width
     set x [expr {$x + $width}]
 }
 set region_density_limit 0.50
+# The compact derivative's core is at 60% of the frozen cell and macro area, so the hub (FFE,
+# crossbar output stage, read sequencing) and the east end (locator, setting band, result SRAM)
+# cannot stay at 50%. They are held to the global placement's own target density, 55%, past
+# which a region is packed tighter than the placer spreads the rest; run 54 ended at 50.6% and
+# 53.3%.
+if {$layout eq "compact"} {
+    array set region_density_bound {hub 0.55 east_end 0.55}
+}
 
 # MACROS
 # Banks stand in one row at mid-height and the table SRAMs are centred too, with y snapped to
@@ -152,6 +162,19 @@ set unit_regions [list \
 # they brought 50 um2 there and ran their wires twice along the strip; with the locator grown at
 # 800 ps the east end reached 51.1% (run 48).
 set unit_region_free {u_search.trial_ram_* u_search.host_table_read_*}
+# In the compact derivative the syndrome unit and the error locator share one region, the
+# syndrome band and the east end, so that the locator's syndrome window can sit beside the
+# syndrome unit that fills it, and the east end keeps below 55%. The search controller has no
+# region but its setting band. Its links run to the locator, the result SRAM and the setting
+# band in the east, and to the trial SRAM and the configuration engine in the west, and held in
+# the east end it would take that region to 63%. A region is a fence for other cells, so it
+# must not cover the capture writers and crossbar in the clusters' south bands and channels.
+if {$layout eq "compact"} {
+    set east_logic [list \
+        [list [lindex $region_span(east_cluster) 0] [lindex $north_band 0] [lindex $region_span(east_cluster) 1] [lindex $north_band 1]] \
+        [list [lindex $region_span(east_end) 0] $core_margin [lindex $region_span(east_end) 1] [expr {$core_margin + $core_height}]]]
+    set unit_regions [lreplace $unit_regions end-5 end east_logic {u_syndrome.* u_locator.*} $east_logic]
+}
 set max_wire_length 80                          ;# um, long unit-to-unit wires get repeaters
 
 # Inverters of the port reset branches

@@ -248,8 +248,9 @@ def check_layout(layout, settings, report, final=False):
                      f"(limit {100 * CELL_GROWTH_LIMIT:+.0f}%)")
     else:
         report.check(utilization <= limit + 0.02, f"utilization {100 * utilization:.1f}% (sized for {100 * limit:.0f}%)")
-    density_limit = number(settings, "region_density_limit")
+    bounds = settings.get("region_density_bound", {})
     for region, (west, east) in spans.items():
+        density_limit = float(bounds[region][0]) if region in bounds else number(settings, "region_density_limit")
         free = (east - west) * (core[3] - core[1])
         for macro in macros.values():
             box = bounding_box(macro, sizes)
@@ -372,7 +373,7 @@ def self_test():
     failed = []
     with tempfile.TemporaryDirectory() as folder:
         cases = {}
-        for fault in ("none", "flipped_macro", "moved_pin", "unbalanced_chain"):
+        for fault in ("none", "flipped_macro", "moved_pin", "unbalanced_chain", "crowded_hub"):
             path = os.path.join(folder, f"{fault}.def")
             subprocess.run([sys.executable, CASE_GENERATOR, "--fault", fault, "-o", path], check=True)
             cases[fault] = path
@@ -383,7 +384,7 @@ def self_test():
             expected_pass = fault == "none"
             if (not report.failures) != expected_pass:
                 failed.append(fault)
-    print(f"self-test: {4 - len(failed)} passed, {len(failed)} failed {failed if failed else ''}")
+    print(f"self-test: {len(cases) - len(failed)} passed, {len(failed)} failed {failed if failed else ''}")
     return 1 if failed else 0
 
 

@@ -63,7 +63,8 @@ signoff-own:
 signoff-own-selftest:
 	$(PYTHON) scripts/check_vt_share.py --self-test
 	$(PYTHON) scripts/check_read_latency.py --self-test
-	$(PYTHON) scripts/check_floorplan.py --self-test
+	FLOW_LAYOUT=base $(PYTHON) scripts/check_floorplan.py --self-test
+	FLOW_LAYOUT=compact $(PYTHON) scripts/check_floorplan.py --self-test
 	$(PYTHON) scripts/check_abstract.py --self-test
 	$(PYTHON) scripts/rename_view.py --self-test
 	$(GDS_RUN) -rd self_test=1 -r scripts/rename_gds.py

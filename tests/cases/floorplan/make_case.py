@@ -4,7 +4,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "scripts"))
-from check_floorplan import number, read_settings  # noqa: E402
+from check_floorplan import number, read_settings, read_sizes  # noqa: E402
 
 FLOPS_PER_CHAIN = 3
 
@@ -15,7 +15,7 @@ def um(value):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--fault", choices=["none", "flipped_macro", "moved_pin", "unbalanced_chain"], default="none")
+    parser.add_argument("--fault", choices=["none", "flipped_macro", "moved_pin", "unbalanced_chain", "crowded_hub"], default="none")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
     settings = read_settings()
@@ -63,6 +63,17 @@ def main():
                 nets[f"scan_lockup_net_{chain}"] = [previous, (latch, "D")]
                 previous = (latch, "Q")
         nets[f"scan_out_net_{chain}"] = [previous, ("PIN", f"scan_out[{chain}]")]
+
+    # CROWDED HUB
+    # Flops stacked in the middle of the hub until it passes its density bound by a tenth.
+    if arguments.fault == "crowded_hub":
+        master = "SDFHx1_ASAP7_75t_R"
+        width, height = read_sizes(settings["lef_files"].split())[master]
+        bounds = settings.get("region_density_bound", {})
+        bound = float(bounds["hub"][0]) if "hub" in bounds else number(settings, "region_density_limit")
+        free = (spans["hub"][1] - spans["hub"][0]) * number(settings, "core_height")
+        for index in range(int(1.1 * bound * free / (width * height)) + 1):
+            components.append((f"u_case.crowd{index}", master, sum(spans["hub"]) / 2, margin + 20, "N"))
 
     # PINS
     pins = []
