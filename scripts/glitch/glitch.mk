@@ -20,7 +20,7 @@ GLITCH_LEF = $(GLITCH_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(GLITCH_KIT)/lef
   $(GLITCH_KIT)/lef/fakeram_256x64.lef
 GLITCH_DESIGN_FILES = $(PYTHON) -c 'import json; d = json.load(open("design.json")); \
   print("\n".join(d["files"] + ["sim/fakeregfile_128x64.sv", "sim/fakeram_256x64.sv", "sim/asap7_cells.sv"] \
-  + d["bench"]["files"] + ["scripts/glitch/port_recorder.sv"]))'
+  + d["bench"]["files"] + ["scripts/glitch/sram_state.sv", "scripts/glitch/port_recorder.sv"]))'
 GLITCH_CORE_PERIOD = $(PYTHON) -c 'import json; \
   print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "core_clk"))'
 GLITCH_WINDOW = $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))[sys.argv[2]])' \
@@ -42,21 +42,23 @@ glitch-power:
 	@$(GLITCH_DESIGN_FILES) > $(GLITCH_RECORD)/files.f
 	@period=$$($(GLITCH_CORE_PERIOD)) && \
 	$(call GLITCH_SIM_RTL,$(GLITCH_RECORD)/files.f,$$period,+glitch_inputs=$(GLITCH_RECORD)/inputs.txt \
-	  +glitch_outputs=$(GLITCH_RECORD)/outputs.txt) > $(GLITCH_RECORD)/sim.log 2>&1 \
+	  +glitch_outputs=$(GLITCH_RECORD)/outputs.txt +glitch_sram=$(GLITCH_RECORD)/sram.txt \
+	  +glitch_skip=$(GLITCH_SKIP)) > $(GLITCH_RECORD)/sim.log 2>&1 \
 	  || $(call GLITCH_FAIL,the workload failed on the RTL,$(GLITCH_RECORD)/sim.log)
 	@grep -q "^BENCH PASS" $(GLITCH_RECORD)/sim.log \
 	  || $(call GLITCH_FAIL,the workload did not pass,$(GLITCH_RECORD)/sim.log)
 
 	@# Window and replay stimulus
 	$(PYTHON) scripts/glitch/stimulus.py --inputs $(GLITCH_RECORD)/inputs.txt --outputs $(GLITCH_RECORD)/outputs.txt \
-	  --skip $(GLITCH_SKIP) --cycles $(GLITCH_CYCLES) --input-delay-ps $(GLITCH_INPUT_DELAY_PS) \
-	  --stimulus $(GLITCH_OUT)/stimulus.txt --window $(GLITCH_OUT)/window.json
+	  --sram $(GLITCH_RECORD)/sram.txt --skip $(GLITCH_SKIP) --cycles $(GLITCH_CYCLES) \
+	  --input-delay-ps $(GLITCH_INPUT_DELAY_PS) --stimulus $(GLITCH_OUT)/stimulus.txt --window $(GLITCH_OUT)/window.json \
+	  --sram-load $(GLITCH_OUT)/sram_load.txt --sram-rtl $(GLITCH_OUT)/sram_rtl.txt
 
 	@# Netlist, cell models and SDF at TT
 	$(PYTHON) scripts/glitch/netlist.py --netlist $(GLITCH_LAYOUT)/final.v --kit $(GLITCH_KIT)/verilog/stdcell \
 	  --work $(GLITCH_OUT)
 	@printf '%s\n' $(GLITCH_OUT)/netlist.v sim/fakeregfile_128x64.sv sim/fakeram_256x64.sv \
-	  scripts/glitch/replay_tb.sv > $(GLITCH_OUT)/files.f
+	  scripts/glitch/sram_state.sv scripts/glitch/replay_tb.sv > $(GLITCH_OUT)/files.f
 	@cat $(GLITCH_OUT)/cells.f >> $(GLITCH_OUT)/files.f
 	FLOW_DIR=$(GLITCH_LAYOUT) GLITCH_THREADS=$(GLITCH_THREADS) GLITCH_SDF=$(GLITCH_OUT)/layout.sdf \
 	  $(OPENROAD_RUN) scripts/glitch/write_sdf.tcl > $(GLITCH_OUT)/logs/sdf.log 2>&1 \
@@ -67,7 +69,8 @@ glitch-power:
 	to=$$($(GLITCH_WINDOW) to_ps) || exit 1; \
 	record=$$($(GLITCH_WINDOW) record_start_ps) || exit 1; \
 	window="+glitch_stimulus=$(GLITCH_OUT)/stimulus.txt +glitch_record_ps=$$record +glitch_from_ps=$$from"; \
-	window="$$window +glitch_to_ps=$$to"; \
+	window="$$window +glitch_to_ps=$$to +glitch_sram_load=$(GLITCH_OUT)/sram_load.txt"; \
+	window="$$window +glitch_sram_rtl=$(GLITCH_OUT)/sram_rtl.txt"; \
 	$(call GLITCH_SIM_NETLIST,$(GLITCH_OUT)/files.f,$(GLITCH_OUT)/zero.saif,$$from,,$$window \
 	  +glitch_samples=$(GLITCH_OUT)/zero_samples.txt) > $(GLITCH_OUT)/logs/zero_sim.log 2>&1 & zero=$$!; \
 	$(call GLITCH_SIM_NETLIST,$(GLITCH_OUT)/files.f,$(GLITCH_OUT)/annotated.saif,$$from,$(GLITCH_OUT)/layout.sdf, \
@@ -105,8 +108,9 @@ glitch-power:
 	@echo "glitch power: $(GLITCH_OUT)/glitch.md, $$(( $$(date +%s) - $$(cat $(GLITCH_OUT)/logs/start) )) s"
 
 # The table of the last glitch-power run of GLITCH_LAYOUT must pass as made and fail on each
-# faulty copy of its inputs. One of them is a real zero-delay replay whose stimulus stops half-way
-# through the window.
+# faulty copy of its inputs. Two of them are real zero-delay replays: one whose stimulus stops
+# half-way through the window, and one whose SRAMs are loaded with unknown words and read data
+# after the scan shift, as the delayed preamble can leave them.
 GLITCH_SELFTEST = $(GLITCH_OUT)/selftest
 
 glitch-power-selftest:
@@ -114,17 +118,28 @@ glitch-power-selftest:
 	@rm -rf $(GLITCH_SELFTEST)
 	@mkdir -p $(GLITCH_SELFTEST)
 	@date +%s > $(GLITCH_SELFTEST)/start
-	@from=$$($(GLITCH_WINDOW) from_ps) && \
-	to=$$($(GLITCH_WINDOW) to_ps) && \
-	record=$$($(GLITCH_WINDOW) record_start_ps) && \
+	@awk '{ bits = $$3; gsub(/[01]/, "x", bits); print $$1, $$2, bits }' $(GLITCH_OUT)/sram_load.txt \
+	  > $(GLITCH_SELFTEST)/unknown_sram.txt
+	@from=$$($(GLITCH_WINDOW) from_ps) || exit 1; \
+	to=$$($(GLITCH_WINDOW) to_ps) || exit 1; \
+	record=$$($(GLITCH_WINDOW) record_start_ps) || exit 1; \
 	awk -v half=$$(( (from + to) / 2 )) '$$1 < half' $(GLITCH_OUT)/stimulus.txt \
-	  > $(GLITCH_SELFTEST)/short_stimulus.txt && \
-	$(call GLITCH_SIM_NETLIST,$(GLITCH_OUT)/files.f,$(GLITCH_SELFTEST)/short.saif,$$from,, \
-	  +glitch_stimulus=$(GLITCH_SELFTEST)/short_stimulus.txt +glitch_record_ps=$$record +glitch_from_ps=$$from \
-	  +glitch_to_ps=$$to \
-	  +glitch_samples=$(GLITCH_SELFTEST)/short_samples.txt) > $(GLITCH_SELFTEST)/short_sim.log 2>&1 \
-	  || $(call GLITCH_FAIL,the short replay failed,$(GLITCH_SELFTEST)/short_sim.log)
+	  > $(GLITCH_SELFTEST)/short_stimulus.txt || exit 1; \
+	window="+glitch_record_ps=$$record +glitch_from_ps=$$from +glitch_to_ps=$$to"; \
+	window="$$window +glitch_sram_rtl=$(GLITCH_OUT)/sram_rtl.txt"; \
+	$(call GLITCH_SIM_NETLIST,$(GLITCH_OUT)/files.f,$(GLITCH_SELFTEST)/short.saif,$$from,,$$window \
+	  +glitch_stimulus=$(GLITCH_SELFTEST)/short_stimulus.txt +glitch_sram_load=$(GLITCH_OUT)/sram_load.txt \
+	  +glitch_samples=$(GLITCH_SELFTEST)/short_samples.txt) > $(GLITCH_SELFTEST)/short_sim.log 2>&1 & short=$$!; \
+	$(call GLITCH_SIM_NETLIST,$(GLITCH_OUT)/files.f,$(GLITCH_SELFTEST)/unknown.saif,$$from,,$$window \
+	  +glitch_stimulus=$(GLITCH_OUT)/stimulus.txt +glitch_sram_load=$(GLITCH_SELFTEST)/unknown_sram.txt \
+	  +glitch_samples=$(GLITCH_SELFTEST)/unknown_samples.txt) > $(GLITCH_SELFTEST)/unknown_sim.log 2>&1 & unknown=$$!; \
+	wait $$short; short=$$?; wait $$unknown; unknown=$$?; \
+	test $$short = 0 || $(call GLITCH_FAIL,the short replay failed,$(GLITCH_SELFTEST)/short_sim.log); \
+	test $$unknown = 0 || $(call GLITCH_FAIL,the replay with unknown SRAMs failed,$(GLITCH_SELFTEST)/unknown_sim.log)
+	$(PYTHON) scripts/glitch/pin_saif.py --saif $(GLITCH_SELFTEST)/unknown.saif --def $(GLITCH_LAYOUT)/final.def \
+	  --scope glitch_replay/dut --out $(GLITCH_SELFTEST)/unknown_pins.saif
 	$(PYTHON) scripts/glitch/selftest.py --run $(GLITCH_OUT) --short-log $(GLITCH_SELFTEST)/short_sim.log \
-	  --short-samples $(GLITCH_SELFTEST)/short_samples.txt --def $(GLITCH_LAYOUT)/final.def --lef $(GLITCH_LEF) \
-	  --rtl rtl/porphyry_fac.sv --work $(GLITCH_SELFTEST)
+	  --short-samples $(GLITCH_SELFTEST)/short_samples.txt --unknown-log $(GLITCH_SELFTEST)/unknown_sim.log \
+	  --unknown-samples $(GLITCH_SELFTEST)/unknown_samples.txt --unknown-saif $(GLITCH_SELFTEST)/unknown_pins.saif \
+	  --def $(GLITCH_LAYOUT)/final.def --lef $(GLITCH_LEF) --rtl rtl/porphyry_fac.sv --work $(GLITCH_SELFTEST)
 	@echo "glitch power selftest: $$(( $$(date +%s) - $$(cat $(GLITCH_SELFTEST)/start) )) s"

@@ -33,16 +33,21 @@ module glitch_port_recorder (
   int     input_file;
   int     output_file;
   longint cycle = 0;
+  longint search_cycle = -1;
+  longint skip;
 
   initial begin
     string input_path;
     string output_path;
-    if (!$value$plusargs("glitch_inputs=%s", input_path) || !$value$plusargs("glitch_outputs=%s", output_path))
-      $fatal(1, "glitch recorder: +glitch_inputs= and +glitch_outputs= are required");
+    string sram_path;
+    if (!$value$plusargs("glitch_inputs=%s", input_path) || !$value$plusargs("glitch_outputs=%s", output_path)
+        || !$value$plusargs("glitch_sram=%s", sram_path) || !$value$plusargs("glitch_skip=%d", skip))
+      $fatal(1, "glitch recorder: +glitch_inputs=, +glitch_outputs=, +glitch_sram= and +glitch_skip= are required");
     input_file = $fopen(input_path, "w");
     output_file = $fopen(output_path, "w");
-    if (input_file == 0 || output_file == 0)
-      $fatal(1, "glitch recorder: cannot open %s or %s", input_path, output_path);
+    glitch_sram::file = $fopen(sram_path, "w");
+    if (input_file == 0 || output_file == 0 || glitch_sram::file == 0)
+      $fatal(1, "glitch recorder: cannot open %s, %s or %s", input_path, output_path, sram_path);
   end
 
   // INPUT CHANGES
@@ -62,9 +67,22 @@ module glitch_port_recorder (
               {set_valid, set_data, set_lane, cfg_in_ready, cfg_out_valid, cfg_out_data});
   end
 
+  // SRAM STATE AT THE WINDOW START
+  // The window starts the given number of core cycles after search_busy is first seen high, which is
+  // how the window is chosen from this record. Every SRAM model saves its words before the edge's
+  // own updates, like the outputs above.
+  always @(posedge core_clk) begin
+    if (search_busy === 1'b1 && search_cycle < 0) search_cycle = cycle;
+    if (search_cycle >= 0 && cycle == search_cycle + skip) begin
+      $fdisplay(glitch_sram::file, "cycle %0d time %0d", cycle, $time);
+      -> glitch_sram::save;
+    end
+  end
+
   final begin
     $fclose(input_file);
     $fclose(output_file);
+    $fclose(glitch_sram::file);
   end
 
 endmodule

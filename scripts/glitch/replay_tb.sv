@@ -31,7 +31,9 @@ module glitch_replay;
   // Each line of the stimulus holds a time in ps and the settled inputs from then on. Core
   // cycles count from the start of the recorded run, after the preamble. Outputs are sampled
   // 1 ps ahead of every rising edge of core_clk, so that neither a zero-delay nor a delayed
-  // netlist has moved on that edge yet.
+  // netlist has moved on that edge yet. The scan preamble leaves the SRAMs as they happen to
+  // be, which with delays can be unknown, so their words and read data are loaded 1 ps ahead
+  // of the recorded run and compared with the RTL at the first sample of the window.
   localparam int INPUT_BITS = 570;
 
   string                  stimulus_path;
@@ -45,6 +47,8 @@ module glitch_replay;
   logic [INPUT_BITS-1:0]  applied = 'x;
   longint                 cycle = 0;
   longint                 window_cycles = 0;
+  bit                     loaded = 0;
+  bit                     checked = 0;
   int                     stimulus;
   int                     samples;
 
@@ -58,18 +62,29 @@ module glitch_replay;
   initial begin
     if (!$value$plusargs("glitch_stimulus=%s", stimulus_path) || !$value$plusargs("glitch_samples=%s", sample_path)
         || !$value$plusargs("glitch_record_ps=%d", record_ps) || !$value$plusargs("glitch_from_ps=%d", from_ps)
-        || !$value$plusargs("glitch_to_ps=%d", to_ps))
-      $fatal(1, "glitch replay: the stimulus, sample file, record start or window is not given");
+        || !$value$plusargs("glitch_to_ps=%d", to_ps)
+        || !$value$plusargs("glitch_sram_load=%s", glitch_sram::load_path)
+        || !$value$plusargs("glitch_sram_rtl=%s", glitch_sram::check_path))
+      $fatal(1, "glitch replay: the stimulus, sample file, record start, window or SRAM state is not given");
     stimulus = $fopen(stimulus_path, "r");
     samples = $fopen(sample_path, "w");
     if (stimulus == 0 || samples == 0) $fatal(1, "glitch replay: cannot open %s or %s", stimulus_path, sample_path);
 
     while ($fscanf(stimulus, "%d %b\n", event_ps, inputs) == 2 && event_ps < to_ps) begin
+      if (!loaded && event_ps >= record_ps) begin
+        advance_to(record_ps - 1);
+        -> glitch_sram::load;
+        loaded = 1;
+      end
       if (inputs[INPUT_BITS-1] === 1'b1 && applied[INPUT_BITS-1] !== 1'b1 && event_ps >= record_ps) begin
         advance_to(event_ps - 1);
         $fdisplay(samples, "%0d %0d %b", cycle, now_ps,
                   {set_valid, set_data, set_lane, cfg_in_ready, cfg_out_valid, cfg_out_data});
         if (event_ps >= from_ps) window_cycles++;
+        if (event_ps >= from_ps && !checked) begin
+          -> glitch_sram::check;
+          checked = 1;
+        end
         cycle++;
       end
       advance_to(event_ps);
@@ -82,6 +97,9 @@ module glitch_replay;
     $fclose(samples);
     $display("GLITCH WINDOW from_ps %0d to_ps %0d core_cycles %0d replayed_cycles %0d", from_ps, now_ps,
              window_cycles, cycle);
+    $display("GLITCH SRAM unknown %0d loaded %0d compared %0d different %0d first %s", glitch_sram::words_unknown,
+             glitch_sram::words_loaded, glitch_sram::words_compared, glitch_sram::words_different,
+             glitch_sram::words_different ? glitch_sram::first_difference : "none");
     $finish;
   end
 

@@ -70,6 +70,14 @@ def flipped_output(window_first):
     return write
 
 
+def sram_different(source, target):
+    with open(source) as stream, open(target, "w") as output:
+        for line in stream:
+            if line.startswith("GLITCH SRAM "):
+                line = re.sub(r"different \d+ first .*", "different 3 first g_bank[2].u_bank.u_sram 17", line)
+            output.write(line)
+
+
 def empty(source, target):
     open(target, "w").close()
 
@@ -79,6 +87,9 @@ def main():
     parser.add_argument("--run", required=True, help="folder of a finished glitch-power run")
     parser.add_argument("--short-log", required=True, help="log of a replay cut off inside the window")
     parser.add_argument("--short-samples", required=True)
+    parser.add_argument("--unknown-log", required=True, help="log of a replay whose SRAMs were loaded unknown")
+    parser.add_argument("--unknown-samples", required=True)
+    parser.add_argument("--unknown-saif", required=True, help="pin activity of that replay")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--rtl", required=True)
@@ -100,20 +111,27 @@ def main():
         ("u_syndrome missing from the zero-delay power", "zero_power", without_unit("u_syndrome"), "u_syndrome"),
         ("output bit flipped in the annotated replay", "annotated_samples", flipped_output(first), "differs"),
         ("annotated replay without SDF", "annotated_annotation", empty, "no delay annotation"),
-        ("zero-delay replay cut off inside the window", None, None, "core cycles"),
+        ("SRAM words of the annotated replay differ from the RTL", "annotated_log", sram_different,
+         "differ from the RTL"),
+        ("zero-delay replay cut off inside the window", "short", None, "core cycles"),
+        ("zero-delay replay with its SRAMs loaded unknown", "unknown", None, "pin(s) unknown"),
     ]
+    replays = {
+        "short": {"zero_log": arguments.short_log, "zero_samples": arguments.short_samples},
+        "unknown": {"zero_log": arguments.unknown_log, "zero_samples": arguments.unknown_samples,
+                    "zero_saif": arguments.unknown_saif},
+    }
     passed = failed = 0
     for name, item, fault, expected in cases:
         folder = os.path.join(arguments.work, re.sub(r"\W+", "_", name))
         shutil.rmtree(folder, ignore_errors=True)
         os.makedirs(folder)
         case_files = dict(files)
-        if item is not None:
+        if item in replays:
+            case_files.update(replays[item])
+        elif item is not None:
             case_files[item] = os.path.join(folder, os.path.basename(files[item]))
             fault(files[item], case_files[item])
-        elif expected is not None:
-            case_files["zero_log"] = arguments.short_log
-            case_files["zero_samples"] = arguments.short_samples
         result = subprocess.run(table_arguments(arguments.run, case_files, arguments, folder),
                                 capture_output=True, text=True)
         message = next((line for line in result.stdout.splitlines() if "FAIL" in line), "")

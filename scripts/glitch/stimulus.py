@@ -7,6 +7,8 @@ INPUT_BITS = 570
 OUTPUT_BITS = 102
 CLOCK_BITS = (0, 2)                             # core_clk and lane_clk, from the left
 SCAN_ENABLE_BIT = 553
+SRAM_BITS = 64
+SRAM_COUNT = 18
 
 
 class StimulusError(Exception):
@@ -87,6 +89,47 @@ def known(bits):
     return bits.replace("x", "0").replace("z", "0")
 
 
+# SRAM STATE
+# The RTL run saves the words and read data of every SRAM at the first edge of the window. The
+# replay loads them after its preamble and compares them again at the window start. Bits that
+# the RTL leaves unknown, in words the workload never writes, are loaded as zero, the value at
+# which the replays start their registers.
+def read_sram(path, window, cycles):
+    words = []
+    with open(path) as stream:
+        header = stream.readline().split()
+        if len(header) != 4 or header[0] != "cycle" or header[2] != "time":
+            raise StimulusError(f"{path}:1: expected the cycle and time of the save")
+        cycle, time_ps = int(header[1]), int(header[3])
+        if cycle != window["first_cycle"] or time_ps != cycles[cycle][1]:
+            raise StimulusError(f"{path}: the SRAMs were saved in core cycle {cycle} at {time_ps} ps, the window "
+                                f"starts in cycle {window['first_cycle']} at {cycles[window['first_cycle']][1]} ps")
+        seen = set()
+        for number, line in enumerate(stream, 2):
+            fields = line.split()
+            if (len(fields) != 3 or not (fields[1] == "read" or fields[1].isdigit()) or len(fields[2]) != SRAM_BITS
+                    or set(fields[2]) - set("01xz")):
+                raise StimulusError(f"{path}:{number}: expected an SRAM, a word or read, and {SRAM_BITS} bits")
+            if (fields[0], fields[1]) in seen:
+                raise StimulusError(f"{path}:{number}: {fields[0]} word {fields[1]} saved twice")
+            seen.add((fields[0], fields[1]))
+            words.append(fields)
+    memories = {name for name, _, _ in words}
+    if len(memories) != SRAM_COUNT:
+        raise StimulusError(f"{path}: {len(memories)} SRAMs saved, the block has {SRAM_COUNT}")
+    return words
+
+
+def write_sram(words, load_path, rtl_path):
+    with open(load_path, "w") as stream:
+        stream.write("".join(f"{name} {word} {known(bits)}\n" for name, word, bits in words))
+    with open(rtl_path, "w") as stream:
+        stream.write("".join(f"{name} {word} {bits}\n" for name, word, bits in words))
+    unknown = sum(bool(set(bits) - set("01")) for _, _, bits in words)
+    compared = sum(bool(set(bits) & set("01")) for _, _, bits in words)
+    return {"sram_words": len(words), "sram_words_unknown": unknown, "sram_words_compared": compared}
+
+
 def merge(clocks, data):
     bits = list(data)
     for index, bit in zip(CLOCK_BITS, clocks):
@@ -121,6 +164,7 @@ def main():
     parser = argparse.ArgumentParser(description="Replay stimulus and window from a recorded RTL run.")
     parser.add_argument("--inputs", required=True)
     parser.add_argument("--outputs", required=True)
+    parser.add_argument("--sram", required=True, help="SRAM state saved by the RTL run at the window start")
     parser.add_argument("--skip", type=int, required=True, help="core cycles from the search start to the window")
     parser.add_argument("--cycles", type=int, required=True, help="core cycles in the window")
     parser.add_argument("--input-delay-ps", type=int, default=300)
@@ -129,17 +173,22 @@ def main():
     parser.add_argument("--settle-ps", type=int, default=20000)
     parser.add_argument("--stimulus", required=True)
     parser.add_argument("--window", required=True)
+    parser.add_argument("--sram-load", required=True, help="SRAM state for the replay to load")
+    parser.add_argument("--sram-rtl", required=True, help="SRAM state of the RTL, for the replay to compare")
     arguments = parser.parse_args()
     try:
         if arguments.cycles <= 0 or arguments.skip < 0:
             raise StimulusError("the window needs a positive length and a skip of zero or more")
-        window = choose_window(read_cycles(arguments.outputs), arguments.skip, arguments.cycles)
+        cycles = read_cycles(arguments.outputs)
+        window = choose_window(cycles, arguments.skip, arguments.cycles)
+        sram = read_sram(arguments.sram, window, cycles)
         changes = read_inputs(arguments.inputs, window["to_ps"])
         shift = preamble(arguments.preamble_cycles, arguments.preamble_period_ps)
         preamble_end = arguments.preamble_cycles * arguments.preamble_period_ps
         start = preamble_end + arguments.settle_ps
         record = shift_inputs(changes, arguments.input_delay_ps, start)
         lines = shift + [(preamble_end, known(changes[0][1]))] + record
+        window.update(write_sram(sram, arguments.sram_load, arguments.sram_rtl))
     except (StimulusError, OSError, ValueError) as error:
         print(f"glitch stimulus: FAIL: {error}")
         return 1
@@ -154,7 +203,8 @@ def main():
         json.dump(window, stream, indent=1)
     print(f"glitch stimulus: core cycles {window['first_cycle']} to {window['first_cycle'] + window['cycles']} "
           f"({window['from_ps']} to {window['to_ps']} ps), search from cycle {window['search_start_cycle']}, "
-          f"replica output valid in {100 * window['replica_output_share']:.1f}% of the window")
+          f"replica output valid in {100 * window['replica_output_share']:.1f}% of the window, "
+          f"{window['sram_words_unknown']} of {window['sram_words']} SRAM words unknown in the RTL")
     return 0
 
 

@@ -20,6 +20,8 @@ WINDOW_LINE = re.compile(r"^GLITCH WINDOW from_ps (\d+) to_ps (\d+) core_cycles 
 ANNOTATION_LINE = re.compile(r"^annotation cells (\d+) of (\d+), missing (\d+), wrong type (\d+), "
                              r"paths (\d+) of (\d+), errors (\d+)$")
 VIOLATION_LINE = re.compile(r"^timing violations (\d+)$")
+SRAM_LINE = re.compile(r"^GLITCH SRAM unknown (\d+) loaded (\d+) compared (\d+) different (\d+) first (\S+(?: \S+)?)$")
+NAMED_PINS = 5
 SAIF_ENTRY = re.compile(r"\(TX (\d+)\) \(TC (\d+)\)\)$")
 LEAST_ANNOTATED = 0.99
 GROUP_DEPTH = 12
@@ -35,7 +37,8 @@ def read_window(path):
     try:
         with open(path) as stream:
             window = json.load(stream)
-        values = {key: int(window[key]) for key in ("first_cycle", "cycles", "from_ps", "to_ps")}
+        values = {key: int(window[key]) for key in ("first_cycle", "cycles", "from_ps", "to_ps", "sram_words",
+                                                    "sram_words_unknown", "sram_words_compared")}
     except (OSError, ValueError, KeyError, TypeError) as error:
         raise TableError(f"{path}: cannot read the window ({error})") from None
     if values["cycles"] <= 0 or values["to_ps"] <= values["from_ps"]:
@@ -78,6 +81,28 @@ def check_annotation(path, run):
     if len(violations) != 1:
         raise TableError(f"{path}: no count of timing violations")
     return {"cells": cells, "paths": paths, "violations": violations[0]}
+
+
+# SRAM STATE
+# Each replay loads the SRAMs after its preamble and compares them with the RTL at the window start.
+def check_sram(path, window, run):
+    with open(path) as stream:
+        found = [SRAM_LINE.match(line.strip()) for line in stream]
+    found = [match for match in found if match]
+    if len(found) != 1:
+        raise TableError(f"{path}: {len(found)} SRAM lines, expected one (the {LABELS[run]} replay did not load "
+                         f"or check its SRAMs)")
+    unknown, loaded, compared, different = (int(value) for value in found[0].groups()[:4])
+    if loaded != window["sram_words"]:
+        raise TableError(f"{path}: the {LABELS[run]} replay loaded {loaded} SRAM words, the RTL saved "
+                         f"{window['sram_words']}")
+    if compared != window["sram_words_compared"]:
+        raise TableError(f"{path}: the {LABELS[run]} replay compared {compared} SRAM words with the RTL, "
+                         f"{window['sram_words_compared']} are known there")
+    if different:
+        raise TableError(f"{path}: {different} SRAM word(s) of the {LABELS[run]} replay differ from the RTL at the "
+                         f"window start, first {found[0].group(5)}")
+    return {"unknown_before_load": unknown, "loaded": loaded, "compared": compared}
 
 
 # OUTPUTS AGAINST THE RTL
@@ -138,8 +163,9 @@ def check_activity(path, window, run):
         raise TableError(f"{path}: the {LABELS[run]} activity has no toggles")
     # Toggles through an unknown value are not counted, so any unknown time spoils the figure.
     if unknown:
-        raise TableError(f"{path}: {len(unknown)} pin(s) unknown for part of the {LABELS[run]} window, "
-                         f"first {unknown[0]}")
+        more = f" and {len(unknown) - NAMED_PINS} more" if len(unknown) > NAMED_PINS else ""
+        raise TableError(f"{path}: {len(unknown)} pin(s) unknown for part of the {LABELS[run]} window: "
+                         f"{', '.join(unknown[:NAMED_PINS])}{more}")
     return toggles
 
 
@@ -277,9 +303,10 @@ def build_table(arguments):
         annotation = check_annotation(getattr(arguments, f"{run}_annotation"), run)
         compared = compare_outputs(arguments.record, getattr(arguments, f"{run}_samples"), window, run)
         toggles = check_activity(getattr(arguments, f"{run}_saif"), window, run)
+        sram = check_sram(getattr(arguments, f"{run}_log"), window, run)
         share = check_power_log(getattr(arguments, f"{run}_power_log"), run)
         facts["runs"][run] = {"annotation": annotation, "output_bits_compared": compared, "toggles": toggles,
-                              "pins_annotated": share}
+                              "sram": sram, "pins_annotated": share}
 
     layout = read_def(arguments.def_path)
     masters = read_lef(arguments.lef)
@@ -341,6 +368,11 @@ def write_table(lines, total, macros, facts, out):
         f"({window['cycles']} cycles, {window['from_ps'] - start} to {window['to_ps'] - start} ps of the workload), "
         f"{window['first_cycle'] - window.get('search_start_cycle', 0)} cycles into the search, after a scan "
         f"shift of {window.get('preamble_cycles', 0)} cycles that leaves every register known.",
+        f"After the scan shift both replays load every SRAM word and read data register with the RTL's value at "
+        f"the window start ({window['sram_words']} in all, "
+        f"{facts['runs']['annotated']['sram']['unknown_before_load']} of them unknown in the annotated replay until "
+        f"then). The {window['sram_words_unknown']} that the RTL leaves unknown are loaded as zero. At the window "
+        f"start both replays equal the RTL in the {window['sram_words_compared']} words it knows.",
         f"Standard cells at TT in func, leakage included. SRAM macros from their Liberty views, not in the "
         f"total: {macros[0]:.3f} mW zero-delay, {macros[1]:.3f} mW annotated.",
         f"Delays on {annotated['cells']} cells and {annotated['paths']} paths; "
