@@ -18,7 +18,7 @@ report_worst_slack -min
 keep_spare_flops 1
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 keep_spare_flops 0
 
 # LEGALIZATION

@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 keep_spare_flops 1
-repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
+repair_hold -match_cell_footprint
 keep_spare_flops 0
 
 set kept {}
