@@ -14,6 +14,21 @@ porphyry_fac,setup_slack_ns,0.020736
 porphyry_fac,synth_cells,26477
 porphyry_fac,timed_endpoints,30693
 porphyry_fac,wire_length_um,356617
+porphyry_fac_compact,bench_trial_cycles,2062
+porphyry_fac_compact,cell_area_um2,4961.11
+porphyry_fac_compact,cell_power_mw,13.2972
+porphyry_fac_compact,core_area_um2,17507.2
+porphyry_fac_compact,die_area_um2,19094.4
+porphyry_fac_compact,excepted_endpoints,40
+porphyry_fac_compact,exceptions,11
+porphyry_fac_compact,hold_slack_ns,0.01171
+porphyry_fac_compact,max_delays_ns,0.8
+porphyry_fac_compact,period_ns,0.8
+porphyry_fac_compact,power_mw,72.0439
+porphyry_fac_compact,setup_slack_ns,0.022581
+porphyry_fac_compact,synth_cells,26477
+porphyry_fac_compact,timed_endpoints,30693
+porphyry_fac_compact,wire_length_um,303629
 porphyry_fac_eco2,bench_trial_cycles,2062
 porphyry_fac_eco2,cell_area_um2,5280.61
 porphyry_fac_eco2,core_area_um2,20252
