@@ -57,6 +57,12 @@ uncertainty (520 and 470 ps at the 1.0 GHz grade). The block meets them in
 every corner, and its Liberty models give the port timing from the clock
 ports; the figures of each release are in *Porphyry-FAC integration notes*.
 
+Release 5.0 has two products, the block in its 4.0 outline and a compact
+derivative for a shorter cluster strip, whose cell is named
+``porphyry_fac_compact``. Nothing in this note differs between them or from
+release 4.0: the ports, their order, directions, clocks and budgets, the
+packets, the registers and the ID register's version are the same.
+
 Clocks and resets
 -----------------
 
@@ -323,9 +329,10 @@ Bits     Field               Meaning
 =======  ==================  ================================================================
 
 Release 1.0 reads version 1 in the ID register, releases 1.1 and 2.0 read
-version 2, and releases 2.1 and 3.0 read version 3. Release 2.0 has the
-function of release 1.1, release 2.1 adds STATUS bit 9, ``results_current``,
-and nothing else, and release 3.0 has the function of 2.1. ``search_done`` and ``no_clean_trial`` change at the edge that writes the
+version 2, and releases 2.1, 3.0, 4.0 and both products of 5.0 read
+version 3. Release 2.0 has the function of release 1.1, release 2.1 adds
+STATUS bit 9, ``results_current``, and nothing else, and releases 3.0, 4.0
+and 5.0 have the function of 2.1. ``search_done`` and ``no_clean_trial`` change at the edge that writes the
 last result, and ``setting_pending`` rises at that edge only after a search
 with a clean trial, so a STATUS read whose header is sent in the first cycle
 after a search ends sees all three together.
