@@ -12,8 +12,8 @@ constraints, flow, views and run records of the first full pass added F1 to
 F4, and the cases that ECO 1 touches (no setting after a search without a
 clean trial, version 2 in the ID register) added E1 to E6. A reading of the
 plan for release 2.0 (spare field, revision cells, same outline and pins)
-added S1 to S4, and the layouts of release 2.0 and their checks added W1 to
-W6. A reading of the plan for release 2.1 (ECO 2, STATUS bit 9 and ID
+added S1 to S4, and the layouts of release 2.0 and their checks added L1 to
+L6. A reading of the plan for release 2.1 (ECO 2, STATUS bit 9 and ID
 version 3 made in metal on the layout of 2.0) added T1 to T5, and the ECO's
 runs added M1 to M6. A reading of the plan for release 3.0 (power recovery
 with the bench of 2.1 locked) added U1 to U5, and its runs added P1 to P5. A
@@ -283,7 +283,7 @@ Runs of the top-level testbench are named by their plusargs (``test=NAME``).
        keeps both through repair.
      - ``revision-ties`` on the final netlist forces each used tie to the
        other value and reads the ID, which must change in exactly that bit.
-       It fails on a copy whose readers take the constants. See W3.
+       It fails on a copy whose readers take the constants. See L3.
    * - S3
      - The floorplan check holds the placed layout to 54% and each region to
        50%, and the east end stood at 47.8% placed and 49.3% final. Spares of
@@ -304,7 +304,7 @@ Runs of the top-level testbench are named by their plusargs (``test=NAME``).
        ``views/release_1.1``, header line aside.
      - ``check-abstract-release``. The abstract check's self-test fails on a
        LEF with one pin moved.
-   * - W1
+   * - L1
      - The first layouts with spares put the east end at 50.2 to 51.1%
        against its 50% limit. Its hold buffers had doubled against release
        1.1: up to four at each data pin of the result SRAM, whose clock the
@@ -318,14 +318,14 @@ Runs of the top-level testbench are named by their plusargs (``test=NAME``).
        buffers fell from 657 to 124 (307 in release 1.1), the block's from
        4,771 to 3,602 (4,179).
      - ``check-floorplan-final`` in the own sign-off; runs/ record 014.
-   * - W2
+   * - L2
      - Each spare cluster's tie cell and its output net had one name, which
        the sign-off's netlist reader refused, so the logic, crossing, power
        and gate-level checks could not run.
      - medium
      - The tie net is named ``spare_<cluster>_low``.
      - Sign-off ``structure``, ``rtl``, ``gatesim`` on the final netlist.
-   * - W3
+   * - L3
      - S2's fault does not appear with our synthesis: a run that keeps only
        the tie cells gives ties that still drive the ID logic, and passes the
        revision run. The net keep itself matched nothing until it searched the
@@ -335,7 +335,7 @@ Runs of the top-level testbench are named by their plusargs (``test=NAME``).
        case is a netlist copy with the constants at the readers, the form
        that S2 describes.
      - ``revision-ties-selftest``; runs/ record 014.
-   * - W4
+   * - L4
      - The first cluster plan left pair channel 4 and the scan ports without
        a cluster. Cells beside that channel, and the scan port buffers on the
        hub's north edge, which feed lane flops, stood 45 to 76 um from a lane
@@ -344,7 +344,7 @@ Runs of the top-level testbench are named by their plusargs (``test=NAME``).
      - Clusters in channel 4 (both domains) and at the scan ports (lane). A
        scan output counts in the core domain, where every chain ends.
      - ``check-spares`` in the own sign-off and on the placed layout in CI.
-   * - W5
+   * - L5
      - The own Liberty check failed on one arc of release 2.0: the model asks
        0.11 ps more hold of ``cfg_out_ready`` at SS than the block's own
        timing. On that path an AO32 has two inputs of one product term on one
@@ -357,7 +357,7 @@ Runs of the top-level testbench are named by their plusargs (``test=NAME``).
        mismatch.
      - ``liberty-check``; its self-test has a case for each side of the rule.
        Runs/ record 015.
-   * - W6
+   * - L6
      - The control unit bench still built without ``revision_id``, expected ID
        version 1 and a setting after every search, and the model's ID
        register read version 1, since ECO 1 patched only the top-level and

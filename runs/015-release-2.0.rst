@@ -19,7 +19,7 @@ Sign-off
 Run 26 gave ``SIGNOFF PASS porphyry_fac: 30 passed; not applicable: frozen,
 antenna, levels, record`` (record N/A since it wrote the figures). Its own
 checks passed but for the Liberty check, which failed on one arc by 0.11 ps
-(review row W5, and below); with the check's known cause for it the Liberty
+(review row L5, and below); with the check's known cause for it the Liberty
 check passed on the same models. Run 27 rebuilt the same layout (final DEF
 byte for byte that of run 26, base-layer digest equal) in 22.6 minutes, and
 every own check passed, the Liberty check with its known cause. CI

@@ -385,7 +385,7 @@ commit 897f9ea (core 353.808 x 57.24 um at 52% utilization, die 358.128 x
 61.56 um). Release 2.0 changed the RTL twice, each for a reason on record:
 ECO 1 (no setting after a search without a clean trial, ID version 2; review
 rows E1 to E6) and the revision wrapper of the ID version bits (review rows S2
-and W3). Release 3.0 folds in ECO 2 (STATUS bit 9, ID version 3) and
+and L3). Release 3.0 folds in ECO 2 (STATUS bit 9, ID version 3) and
 changes the replica equalizer's pipeline for power: the 896 product
 registers drew 1.581 mW, the largest group in sign-off's power table of
 2.1, and go with the 136 output-sum registers, while two stages of 16 demap
@@ -403,7 +403,7 @@ Closed:
 
 - Specification ([interface](doc/interface.rst), [units](doc/units.rst),
   [plan](doc/plan.rst)), [design review](doc/design_review.rst) with rows R1
-  to R9, C1 to C5, F1 to F4, E1 to E6, S1 to S4, W1 to W6, T1 to T5, M1 to
+  to R9, C1 to C5, F1 to F4, E1 to E6, S1 to S4, L1 to L6, T1 to T5, M1 to
   M6, U1 to U5, P1 to P5, V1 to V4 and Q1 to Q11, and [integration
   notes](doc/integration.rst).
 - Reference model and generated test cases ([reference model](doc/model.rst)).
