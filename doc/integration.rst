@@ -3,7 +3,8 @@ Porphyry-FAC integration notes
 
 One ``porphyry_fac`` serves one eight-lane cluster. It is a flat strip of
 358.128 x 61.56 um between the lane DSP row to the south and the PCS to the
-north. The lane mux drives the capture port on ``lane_clk`` from the south, the
+north; from release 5.0 on, a cluster with a shorter lane pitch takes the
+compact derivative ``porphyry_fac_compact``, 310.176 x 61.56 um, instead. The lane mux drives the capture port on ``lane_clk`` from the south, the
 setting output goes back to the lanes from the south edge at the east end, and
 the cluster's host reaches the configuration port on ``core_clk`` from the
 north. What the ports, packets and resets do is specified in *Porphyry-FAC
@@ -16,6 +17,114 @@ with the same sign-off figures. ``make integration-figures``
 prints them into ``build/integration/`` from the LEF abstract and the final
 layout (pin map and supplies, scan chains, and clock insertion delays at SS,
 TT and FF).
+
+Release 5.0
+-----------
+
+Release 5.0 has two products with the function, netlist, constraints,
+modes, clocks, grade, pins and pin order of release 4.0:
+
+* ``porphyry_fac``, the base, in its 358.128 x 61.56 um outline. Its
+  layout, views and base-layer digest (bee8c307efd53150) are 4.0's
+  unchanged, and everything in the section Release 4.0 holds for it. It
+  answers requirement 7 (about 6:1 from 52% utilization).
+* ``porphyry_fac_compact``, the compact derivative, in a 310.176 x 61.56 um
+  outline (19,094.4 um2) for the second cluster floorplan, whose strip is
+  48 um shorter. Its core is at 60.0% of the frozen cell and macro area and
+  about 5.3:1, so it does not meet requirement 7's figures, by design
+  (review row W1). Its views in ``views/compact/`` carry the cell name
+  ``porphyry_fac_compact`` in the LEF MACRO, the Liberty cell of both modes
+  at SS, TT and FF, the GDS top structure, the netlist module and the SPEF
+  design, so a chip or library can hold both products. They are the
+  signed-off build's views, renamed only.
+
+For the derivative, against 4.0:
+
+* Pins keep their edges, layer (M5, 0.024 x 0.24 um) and order. The
+  ``cap_data`` slices stay under their pairs at the same pitch, and pairs
+  0 to 3 stand 3.024 um and pairs 4 to 7 29.808 um further west. The hub's pins
+  are 16.4 um further west, and the setting pins lie at 272.400 to
+  307.752 um with a least pitch of 0.480 um (0.768 um in 4.0). The full
+  map is in ``make integration-figures LAYOUT=compact``.
+* The supply pins are the same six M8 straps at the same y (VDD 9.36,
+  29.36 and 49.36 um, VSS 6.16, 26.16 and 46.16 um), 305.856 um long.
+* The lane flop mean is within 1.7 ps of 3.0's, as the base's is. The core
+  flop mean is about 14 ps earlier than 4.0's at every corner, since the
+  core tree is shorter; it has no bound, and a cluster that balances
+  ``core_clk`` takes the figure of the views it uses.
+* The shift port skew bounds at FF are 53.0 ps (``core_clk`` after
+  ``lane_clk``) and 44.2 ps (``lane_clk`` after ``core_clk``), against 47.5
+  and 41.4 ps in 4.0 and 2.1's 34.4 and 32.5 ps.
+* Power is 72.04 mW on the bench workload at TT with the stated macro
+  powers, of which the cells draw 13.297 mW (4.0: 13.231 mW). The static
+  drop is 1.25% (8.8 mV) a rail. Glitch power adds about 12% of the cells'
+  power in a delay-annotated replay.
+
+==========  ======  ===========  ===========  ==============================
+Clock       Corner  4.0 (ps)     Compact      Compact SRAM clock pins (ps)
+                                 (ps)
+==========  ======  ===========  ===========  ==============================
+core_clk    SS      217.7        204.1        212.8 (167.1 to 225.2)
+core_clk    TT      163.5        149.6        155.4 (124.0 to 162.0)
+core_clk    FF      133.2        119.1        123.1 (100.1 to 128.8)
+lane_clk    SS      175.8        173.4        175.5 (173.4 to 178.7)
+lane_clk    TT      130.2        130.5        130.9 (129.4 to 133.9)
+lane_clk    FF      105.5        106.4        105.8 (104.0 to 108.9)
+==========  ======  ===========  ===========  ==============================
+
+==========  ======  =========  ==========  ======================
+Clock       Corner  Registers  Skew (ps)   Farthest from mean (ps)
+==========  ======  =========  ==========  ======================
+core_clk    SS      160        19.5        13.8
+core_clk    TT      160        14.6        8.4
+core_clk    FF      160        13.3        7.0
+lane_clk    SS      525        10.5        6.7
+lane_clk    TT      525        8.1         5.8
+lane_clk    FF      525        7.8         5.9
+==========  ======  =========  ==========  ======================
+
+Port timing of the derivative's ``func`` models, as the cluster's timer reads
+it from the clock port (worst over the port group; ``make liberty-check
+LAYOUT=compact``, ``arcs.tsv``):
+
+=====================================  =============  =============  =============
+Input group, setup / hold (ps)         SS             TT             FF
+=====================================  =============  =============  =============
+``cap_*`` to ``lane_clk``              30.5 / 90.4    0.4 / 79.1     -8.8 / 72.8
+``set_ready``                          -38.8 / 111.1  -40.5 / 92.8   -38.3 / 78.1
+``cfg_in_valid``, ``cfg_in_data``      -8.9 / 113.4   -20.4 / 92.7   -22.9 / 80.4
+``cfg_out_ready``                      26.3 / 119.0   16.6 / 94.9    10.3 / 81.3
+=====================================  =============  =============  =============
+
+=====================================  =============  =============  =============
+Output group, delay max / min (ps)     SS             TT             FF
+=====================================  =============  =============  =============
+``set_valid``, ``set_data``,           411.8 / 333.6  296.8 / 238.5  235.2 / 185.0
+``set_lane``
+``cfg_in_ready``                       353.4 / 311.9  260.5 / 228.2  209.8 / 179.6
+``cfg_out_valid``,                     355.3 / 298.7  256.2 / 216.2  206.4 / 169.3
+``cfg_out_data``
+``scan_out``                           356.5 / 289.8  264.7 / 211.9  212.2 / 167.7
+=====================================  =============  =============  =============
+
+The derivative's own delays from the reset ports to their synchronizers
+(``make reset-inputs LAYOUT=compact``) give its bounds at the level above:
+
+==============  ========  ========  ========
+Inside (ps)     SS        TT        FF
+==============  ========  ========  ========
+``core_rst_n``  139.1     88.7      66.4
+``lane_rst_n``  164.6     106.2     78.2
+==============  ========  ========  ========
+
+.. code-block:: tcl
+
+    # Release 5.0, porphyry_fac_compact: asynchronous reset inputs, bounded to its synchronizer input
+    set_max_delay 660 -ignore_clock_latency -to [get_pins u_fac/core_rst_n]
+    set_max_delay 635 -ignore_clock_latency -to [get_pins u_fac/lane_rst_n]
+
+The figures of the derivative are from its release layout (run 57, signed
+off in run 58 and rebuilt in the release run 59).
 
 Release 4.0
 -----------
@@ -74,23 +183,27 @@ registers, so they arrive within 3 ps of the lane flop mean on average
 (19.6 ps after it in 3.0).
 
 The port registers' spread around the flop mean is inside the budgets, as
-before. On ``core_clk`` the configuration registers sit 15.7 ps before the
-mean at SS (197.2 to 206.7 ps), and the scan outputs' last flops spread
-from 203.9 to 236.8 ps:
+before. On ``core_clk`` the configuration registers sit 15.5 ps before the
+mean at SS (197.2 to 216.3 ps, the reset synchronizer's second stage
+included), and the scan outputs' last flops spread from 203.9 to
+236.8 ps:
 
 ==========  ======  =========  ==========  ======================
 Clock       Corner  Registers  Skew (ps)   Farthest from mean (ps)
 ==========  ======  =========  ==========  ======================
 core_clk    SS      160        39.6        20.6
-core_clk    TT      161        34.0        18.3
-core_clk    FF      161        31.2        16.9
-lane_clk    SS      526        9.3         5.0
-lane_clk    TT      526        8.5         4.6
-lane_clk    FF      526        10.2        5.2
+core_clk    TT      160        34.0        18.3
+core_clk    FF      160        31.2        16.9
+lane_clk    SS      525        9.3         5.0
+lane_clk    TT      525        8.5         4.6
+lane_clk    FF      525        10.2        5.2
 ==========  ======  =========  ==========  ======================
 
-The report finds 160 port registers on ``core_clk`` at SS and 161 at TT
-and FF; the one it misses at SS was not looked into.
+Until release 5.0 the report took one launching register an output and
+counted the reset synchronizers' first stages, and found 161 ``core_clk``
+port registers at TT and FF and 526 ``lane_clk`` ones. It now counts the
+set that sign-off lists at every corner; no skew or distance from the mean
+moved (review row Y3).
 
 Port timing of the ``func`` models, as the cluster's timer reads it from
 the clock port (insertion delay included; worst over the port group):

@@ -1007,6 +1007,258 @@ the goal of 15.341 mW; that sum mixes two methods and is not a sign-off
 figure. The replay of run 44's layout stopped on unknown SRAM read data
 (review row Q10).
 
+Release 5.0: a compact derivative
+---------------------------------
+
+A second cluster floorplan has a shorter lane pitch and gives the controller
+a strip of the same height, 48 um shorter. Release 5.0 adds a derivative for
+it, ``porphyry_fac_compact``, beside the 4.0 outline, which stays a product.
+Both layouts take the same RTL, synthesized netlist, constraints, modes,
+clocks, grade, pins and pin order. They build from one checkout with
+``make LAYOUT=base`` or ``make LAYOUT=compact``, and ``make signoff`` signs
+off both, one after the other. The derivative is built and signed off under
+the top's own name in ``build/compact``, and its hand-off views take the
+cell name ``porphyry_fac_compact`` by renaming only, so a chip or a library
+can hold both (review row W3).
+
+The derivative's die is 310.176 x 61.56 um (19,094.4 um2, 13.4% less than
+4.0's 22,046.4 um2). The core keeps 212 rows (57.24 um) and is 708 sites of
+0.432 um wide (305.856 um). On the outline's frozen figures (4,484.5 um2 of
+cells after the scan swap, 121.4 um2 of taps, 5,898.8 um2 of macros) the
+core is at 60.0% utilization and about 5.3:1. Requirement 7 asks for about
+6:1 from 52%, and at this height 52% needs a core at least 352.944 um wide,
+so no shorter strip of this netlist meets it. The base answers requirement
+7; the derivative answers the second cluster floorplan and does not meet
+requirement 7's figures, by design (review row W1).
+
+Rebuilt from the scripts that both layouts share, the base's final DEF and
+netlist equal release 4.0's byte for byte, and its base-layer digest is
+bee8c307efd53150, as in 4.0 (run 51).
+
+Trial
+~~~~~
+
+Run 52 placed the derivative with 4.0's regions scaled into the 105.4 um
+that the clusters leave. The west end cannot scale, since it holds the
+trial SRAM (16.72 um and its halo), so it kept the least that holds them
+(40 sites, 17.28 um). The hub and the east end shared the rest 98:67, as in
+4.0 (52.272 and 35.856 um), with 4.0's unit regions. The placed layout had
+60.7% utilization, and region densities as below:
+
+===============  ============  ==========  ===========================
+Region           4.0 (run 51)  Trial       Contents in 4.0
+                               (run 52)
+===============  ============  ==========  ===========================
+West end         2.6%          1.3%        trial SRAM
+West cluster     26.8%         29.1%       pairs 0 to 3, capture,
+                                           crossbar, configuration
+Hub              36.4%         48.7%       FFE, crossbar output stage,
+                                           read sequencing
+East cluster     30.1%         32.2%       pairs 4 to 7, capture,
+                                           crossbar, syndrome unit
+East end         47.4%         83.5%       locator, search controller,
+                                           setting band, result SRAM
+===============  ============  ==========  ===========================
+
+The east end held the locator and the search controller in 1,308 um2 of
+free area and failed the 50% bound. At global route the trial had 70
+gcells over capacity against 46 in 4.0, in the east cluster's channels (19)
+and syndrome band (13), the hub (26) and the west cluster's channels (11).
+Horizontal use was 44.6% on M4 and 52.7% on M6 (4.0: 40.8% and 48.8%), and
+0.2% of the die lay above what detailed routing can fill, the tightest spot
+in the hub's south band. Placed endpoints at SS with ideal clocks
+(``make placed-paths``, after the placement repair), against 4.0's layout
+rebuilt in run 51:
+
+====================  ==============  ==============
+Kind, worst (ps)      4.0 (run 51)    Trial (run 52)
+====================  ==============  ==============
+Port paths            -25.4           -32.5
+Replica arithmetic    +14.2           +11.4
+Locator               +34.7           +26.7
+Search                +77.0           +86.9
+Configuration         +89.4           +90.5
+SRAM read return      +103.1          +111.5
+Syndrome              +126.8          +56.9
+====================  ==============  ==============
+
+The scan outputs miss with ideal clocks in both and close once the tree is
+built. The trial's setup after the repair at global route was +12.1 ps,
+hold +10.2 ps. Timing does not bound the derivative; the east end's density
+does.
+
+Floorplan
+~~~~~~~~~
+
+The pairs and their pitch (25.056 um) stay, so the ``cap_data`` slices stay
+under their pairs and each cluster keeps 100.224 um. The west end keeps its
+40 sites and the hub and east end keep the trial's widths:
+
+=============  ===========  =====================================  ==========  ==============
+Region         Width (um)   Contents                               Bound       Final (run 54)
+=============  ===========  =====================================  ==========  ==============
+West end       17.280       trial SRAM                             50%         2.7%
+West cluster   100.224      pairs 0 to 3, capture, crossbar,       50%         39.5%
+                            configuration engine, part of the
+                            search controller
+Hub            52.272       FFE, crossbar output stage, read       55%         50.6%
+                            sequencing
+East cluster   100.224      pairs 4 to 7, capture, crossbar,       50%         40.8%
+                            syndrome unit, locator's syndrome
+                            side, part of the search controller
+East end       35.856       locator, setting band, result SRAM     55%         53.3%
+=============  ===========  =====================================  ==========  ==============
+
+Run 53 placed six assignments. A region fences out other cells as well as
+holding its own: with one over the east cluster's south band and channels
+for the search controller, the capture writers and the crossbar of pairs 4
+to 7 went west of the hub, and with one over the hub for the FFE, the
+crossbar's output stage did. So no region may cover the clusters' south
+bands, channels or the hub. With the locator alone in the east end and the
+search controller free, the east end was at 59.3%; 91 sites for the east
+end moved the excess into the hub (51.9%) and cost the replica 8.9 ps. The
+assignment kept puts the syndrome unit and the locator in one region, the
+east cluster's north band and the east end. The locator's syndrome window,
+which the syndrome unit fills a word an iteration, then places beside the
+syndrome unit (89 um2 of the locator), and the rest of the locator stays
+with the setting band and the result SRAM. The search controller keeps
+only its setting band registers in a region. Its links run east to the
+locator and the result SRAM and west to the trial SRAM and the
+configuration engine, and the placer put it in the clusters' channels and
+the east cluster's south band. That placement had 38 congested gcells at
+global route, +8.4 ps before repair and +11.8 ps after it.
+
+The hub and east end are held to 55%, the global placement's target
+density: a region above it is packed tighter than the placer spreads the
+rest of the core, which leaves no room for the repair and hold buffers and
+the spares. The other regions keep 4.0's 50%. ``scripts/check_floorplan.py``
+reads the bounds of the layout that it checks, with the pin sides,
+keep-outs, macro orientations and chains, and its self-test runs for both
+layouts with a crowded hub that must fail.
+
+Pins keep their edges and order. Their positions follow the regions, on
+M5, whose track pitch is 0.048 um. The table is from the derivative's
+abstract (``make integration-figures``, run 57) beside 4.0's:
+
+======================  ======  =====  ===================  ===========  ===========
+Interface               Pins    Edge   x (um)               Least        4.0 least
+                                                            pitch (um)   pitch (um)
+======================  ======  =====  ===================  ===========  ===========
+Capture data            512     south  19.632 to 271.560    0.384        0.384
+Capture control         2       south  142.800 to 144.792   1.968        1.968
+Lane clock and reset    2       south  146.784 to 148.824   2.016        2.016
+Setting output          69      south  272.400 to 307.752   0.480        0.768
+Configuration           68      north  30.000 to 109.080    1.152        1.152
+Scan enable and inputs  17      north  130.032 to 141.432   0.672        1.488
+Core clock and reset    2       north  143.808 to 147.816   3.984        3.984
+Scan outputs            16      north  150.144 to 161.592   0.720        1.584
+======================  ======  =====  ===================  ===========  ===========
+
+The capture data keep eight tracks a pin, as in 4.0, the setting pins
+have ten (16 in 4.0), and the scan pins 14 and 15 (31 and 33).
+
+The grid keeps 4.0's straps: M5 and M6 at 5.4 um, M7 at 21.6 um (15 straps
+a rail in place of 17), and three 1.6 um M8 straps a rail, the supply pins,
+at 4.0's centres (VDD 9.36, 29.36 and 49.36 um, VSS 6.16, 26.16 and
+46.16 um in the die). Each M8 strap runs the core's length,
+305.856 um, 47.952 um less than in 4.0. The abstract check holds the pins
+and straps against 4.0's (review row W5).
+
+Shift port skew
+~~~~~~~~~~~~~~~
+
+The first full layout (run 54) met setup and hold but not the shift port
+skew at FF: the least hold slack from ``core_clk`` to ``lane_clk``
+registers was 20.7 ps against 2.1's 32.5 ps. It ran from ``scan_en``
+through its input buffer straight to the scan enables of two lane spare
+flops in pair 3's channel and south band, 34 ps in all, where 4.0 had
+56.7 and 58.4 ps on the same flops. The layout constraints leave those
+paths without hold, since ``scan_en`` is 0 in ``func``, and the repairs
+keep the spare flops from change. In the derivative the hold repairs now
+give ``scan_en``'s paths to ``lane_clk`` registers a minimum delay of 36 ps
+and free the spare flops while they run; the base runs its repairs as
+before (review row Y2). Run 57 has 44.2 ps from ``core_clk`` to
+``lane_clk`` and 53.0 ps from ``lane_clk`` to ``core_clk`` at FF.
+
+Outcome
+~~~~~~~
+
+The release layout of the derivative is that of run 57 (commit bbd927d),
+signed off with ``--record`` in run 58. Its worst setup paths by group at
+SS, from OpenROAD's timer on the final extraction (``make routed-paths
+LAYOUT=compact``, ``make port-paths LAYOUT=compact``), against 4.0's
+(run 49):
+
+====================  ==========  ===============  ===============
+Kind                  Endpoints   Worst slack      4.0
+                                  (ps, SS)         (ps, SS)
+====================  ==========  ===============  ===============
+Replica arithmetic    696         +22.6            +20.7
+Port paths            725         +30.2            +30.7
+Locator               552         +41.5            +27.2
+SRAM read return      790         +71.5            +81.8
+Configuration         675         +99.1            +115.4
+Syndrome              665         +130.3           +75.1
+Replica control       143         +135.9           +198.7
+Search                648         +147.3           +141.5
+Reset fanout          141         +149.4           +171.1
+SRAM inputs           1,460       +186.8           +116.7
+Scan inputs           5,445       +361.4           +468.7
+Crossings             8           +439.7           +398.8
+Capture (lane)        612         +515.6           +494.9
+====================  ==========  ===============  ===============
+
+===================================  ==============  ==============  ==============
+Port path, worst slack at SS (ps)    4.0 (run 49)    Run 57          Budget inside
+===================================  ==============  ==============  ==============
+``set_valid``                        +112.7          +90.7           320
+``set_ready`` to its register        +65.6           +143.6          320
+``cfg_in_ready``                     +88.8           +102.3          270
+``cfg_out_valid``                    +97.5           +100.4          270
+``cfg_in_*`` and ``cfg_out_ready``   +30.7           +30.2           270
+``scan_out``                         +78.2           +98.8           270
+===================================  ==============  ==============  ==============
+
+The locator has 14 ps more than in 4.0 and the syndrome unit 55 ps more;
+the two share a region in the derivative. ``set_valid`` has 22 ps less and
+keeps 91 ps of its budget; that change was not looked into further.
+
+Power, area and cells of the two products, from sign-off's power check on
+the bench workload at TT in ``func`` (runs 49 and 58):
+
+==============================  ============  ============  ==========
+Figure                          4.0           Compact       Change
+==============================  ============  ============  ==========
+Cell power (mW)                 13.231        13.297        +0.5%
+Goal (mW)                       15.341        13.50
+Clock trees (mW)                1.879         1.879
+Cell leakage at SS, 100 C (mW)  0.404         0.405
+Glitch power, not in the goal   +1.884 mW,    +1.685 mW,
+                                +13.2%        +11.7%
+Placed cells                    34,831        34,052        -779
+Cell area (um2)                 5,001.8       4,961.1       -40.7
+Wire length (um)                356,617       303,629       -14.9%
+Synthesized cells               26,477        26,477        0
+Registers                       5,438         5,438         0
+Static IR drop                  1.26%         1.25%
+==============================  ============  ============  ==========
+
+The outline gives back no power. The wires are 14.9% shorter and there
+are 779 fewer cells, but the cells draw 0.066 mW more: the replica
++0.049 mW, the crossbar +0.031 mW and the syndrome unit -0.043 mW (``make
+power-split LAYOUT=compact``). The goal is met with 0.20 mW to spare.
+Glitch power is from ``make glitch-power LAYOUT=compact`` on run 57's
+layout, whose replay now starts every SRAM at the RTL's state (review row
+Y4).
+
+The core flop mean has no bound in either product. The derivative's core
+tree is shorter, so its mean is 204.1 / 149.6 / 119.1 ps at SS / TT / FF,
+13.6 / 13.9 / 14.1 ps earlier than 4.0's. What holds the core port timing
+is the port budgets, which count from each layout's own mean, and the
+Liberty models, which carry it; the cluster balances ``core_clk`` to the
+views of the product that it uses (integration notes, section Release
+5.0).
+
 Risks
 -----
 
