@@ -18,7 +18,10 @@ version 3 made in metal on the layout of 2.0) added T1 to T5, and the ECO's
 runs added M1 to M6. A reading of the plan for release 3.0 (power recovery
 with the bench of 2.1 locked) added U1 to U5, and its runs added P1 to P5. A
 reading of the plan for release 4.0 (a 1.25 GHz grade of 3.0 at the same
-outline and pins) added V1 to V4, and its runs added Q1 onward.
+outline and pins) added V1 to V4, and its runs added Q1 onward. A reading of
+the plan for release 5.0 (a compact derivative beside the 4.0 outline)
+added W1 to W5, and its runs added Y1 onward. Rows Q10 and Q11 stand as
+written for 4.0; Y4 closes Q10.
 
 Runs of the top-level testbench are named by their plusargs (``test=NAME``).
 
@@ -753,3 +756,129 @@ Runs of the top-level testbench are named by their plusargs (``test=NAME``).
        report without that bound, still fails.
      - ``make liberty-check`` and its self-test (four new cases, three of
        them failing).
+   * - W1
+     - The derivative's core is at 60.0% utilization and 5.3:1
+       (10,504.7 um2 over 305.856 x 57.24 um), where requirement 7 asks
+       about 6:1 from 52%. At this height 52% needs a core at least
+       352.944 um wide, so no shorter strip of this netlist meets it.
+     - high
+     - The derivative's outline is the second cluster floorplan's. The base
+       alone answers requirement 7 and keeps its layout, and the README and
+       the integration notes say for each product which outline it
+       answers, and that the derivative does not meet requirement 7's
+       figures by design.
+     - README and integration notes of release 5.0; the base's sign-off
+       with its own die goal (22,046 to 22,047 um2).
+   * - W2
+     - CI took 1,078 s at 4.0 against a 20-minute aim. A second layout leg
+       (floorplan to placement, ``--early``, floorplan and scan check,
+       equivalence) does not fit in the 122 s left, and without it a
+       landing can break the derivative's regions, pins or chains unseen.
+     - medium
+     - CI runs the derivative's layout leg (``ci-compact``) from the shared
+       synthesis, beside the base's, in parallel where the cores allow, and
+       reports its time against the aim.
+     - CI of the release commit; its time in the README.
+   * - W3
+     - Both products' views carrying the cell name ``porphyry_fac`` would
+       put two MACROs and two GDS structures of one name into a chip or
+       library that holds both, and one kind of cluster would get the
+       other's outline.
+     - medium
+     - The derivative's hand-off views are named ``porphyry_fac_compact``
+       (LEF, Liberty, GDS top, netlist, SPEF), written from its build by
+       renaming only (``scripts/rename_view.py``,
+       ``scripts/rename_gds.py``).
+     - ``views/compact`` compared by sign-off's ``rebuilt``; the rename
+       scripts' self-tests (24 and 6 cases); integration notes.
+   * - W4
+     - Bounding the derivative's lane mean against 4.0's (175.8 / 130.2 /
+       105.5 ps) would let 180.8 / 135.2 / 110.5 ps pass, 5.7 / 5.3 /
+       5.8 ps from the 3.0 means that the lane mux is balanced to.
+     - low
+     - The derivative's lane mean is held within 5 ps of 3.0's, as the
+       base's is: both layouts use one reference and one clock trim.
+     - ``make check-clock-bounds LAYOUT=compact`` and its self-test.
+   * - W5
+     - The M8 supply straps run along the strip, so each is 47.952 um
+       shorter in the derivative and the obstructions shrink. An abstract
+       check written as "only outline and pin x differ" fails a correct
+       layout, and one that skips supplies misses a lost strap.
+     - low
+     - The derivative's abstract check compares with 4.0's the signal
+       pins' names, order, edges, layers and shapes, and the straps'
+       count, layer, width, y positions and end margins. Strap lengths and
+       obstructions follow the outline.
+     - ``make check-abstract-release LAYOUT=compact``; the abstract
+       check's self-test (23 cases, with a moved, missing, relayered or
+       reshaped pin and a missing or moved strap that fail).
+   * - Y1
+     - The flow's unit regions were taken to let other cells share their
+       room. They fence them out: a region over the east cluster's south
+       band and channels sent every capture writer and crossbar cell of
+       pairs 4 to 7 west of the hub, and one over the hub sent the
+       crossbar's output stage there too (run 53).
+     - medium
+     - The derivative's regions cover only the syndrome band and the east
+       end (syndrome unit and locator together) and the setting and
+       configuration bands. The search controller has no region but its
+       setting band. The placement script's comment says what a region
+       does.
+     - Region densities in the floorplan check of both layouts; runs/
+       record 022.
+   * - Y2
+     - In the derivative the least hold slack from ``core_clk`` to
+       ``lane_clk`` in shift at FF was 20.7 ps against 2.1's 32.5 ps, on
+       ``scan_en`` to two lane spare flops 34 ps from its input buffer. The
+       layout constraints false-path that hold (``scan_en`` is 0 in
+       ``func``) and the repairs keep the spare flops, so an inter-clock
+       hold uncertainty did not reach it, with or without the spare flops
+       freed (runs 55, 56).
+     - medium
+     - In the derivative the hold repairs give ``scan_en``'s paths to
+       ``lane_clk`` registers a 36 ps minimum delay and free the spare
+       flops while they run. The base runs its commands unchanged.
+     - ``make check-clock-bounds LAYOUT=compact`` (44.2 ps in run 57).
+   * - Y3
+     - The own clock insertion report took one launching register an
+       output, so the core reset synchronizer's second stage, 0.5 ps from
+       the worst on ``cfg_in_ready`` at SS, counted at TT and FF only (161
+       and 160 port registers), and it counted the synchronizers' first
+       stages, which no port budget times.
+     - low
+     - The report takes every register in an output's fanin and leaves out
+       paths under a delay exception. It counts 160 ``core_clk`` and 525
+       ``lane_clk`` port registers at every corner on 4.0's layout, the set
+       that sign-off lists, and no skew or mean moves.
+     - ``make integration-selftest`` (a small case whose port registers
+       must come out exactly).
+   * - Y4
+     - Review row Q10 left the glitch replay stopping on a layout whose scan
+       preamble leaves SRAM read data unknown.
+     - low
+     - The RTL run saves every SRAM word and read-data register at the
+       window's first edge, and both replays load them before recording
+       and compare them with the RTL at the first sample. Words that the
+       RTL leaves unknown are loaded as 0.
+     - ``make glitch-power-selftest`` (9 cases, with a planted unknown
+       state and a planted SRAM difference); run 44's layout, rebuilt from
+       its commit at four threads, stopped before and gave a figure after.
+   * - Y5
+     - The core flop mean has no bound and moves with the layout: 217.7
+       to 248.9 ps at SS over six 4.0 layouts, and 204.1 ps in the
+       derivative, whose core tree is shorter.
+     - low
+     - Not bounded. The port budgets count from each layout's own mean,
+       sign-off's ``clocks`` check holds the port registers near it, and
+       the Liberty models carry it, so each product's views give its own
+       figure to the cluster. The integration notes give both products'
+       means at SS, TT and FF.
+     - ``make check-clock-bounds`` prints the core means of each layout;
+       integration notes, section Release 5.0.
+   * - Y6
+     - The release run of 4.0 ran ``make signoff`` in a checkout where
+       sign-off found no lock, so ``lock`` was not applicable there.
+     - low
+     - The release of 5.0 runs ``make signoff`` and both ``--release`` runs
+       from one clean checkout beside the lock.
+     - runs/ record 023 (run 59).
