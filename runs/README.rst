@@ -2,8 +2,9 @@ Porphyry-FAC runs
 =================
 
 One row a run that decided something. ``signoff.csv`` is written by
-``signoff run signoff/porphyry_fac.toml --record`` and holds the main figures
-that later sign-off runs are compared with. Slacks are at SS (0.63 V, 100 C) with
+``signoff run signoff/porphyry_fac.toml --record`` (and
+``signoff/porphyry_fac_compact.toml`` for the compact derivative) and holds
+the main figures that later sign-off runs are compared with. Slacks are at SS (0.63 V, 100 C) with
 5% OCV and the clock uncertainties, in the ``func`` mode, with ideal clocks
 until the clock tree is built. SRAM figures rest on typical-only views and are
 estimates.
@@ -462,6 +463,86 @@ estimates.
      - 0
      - 5,001.8, cell power 13.231 mW
      - `Release 4.0 <021-release-4.0.rst>`_
+   * - 51
+     - 6a2546f
+     - base rebuilt from the scripts of both layouts: final DEF equal to 4.0's, digest bee8c307efd53150
+     - +20.74 (SS, extracted)
+     - 0
+     - +9.68 (FF)
+     - 0
+     - 0
+     - 5,001.8
+     - `Release 5.0: compact derivative <022-compact-derivative.rst>`_
+   * - 52
+     - 6a2546f
+     - compact trial: 4.0's regions scaled, placement and global route
+     - +12.1 (SS, global route)
+     - 0
+     - +10.2
+     - 70 gcells
+     - n/a
+     - east end 83.5% placed
+     - `Release 5.0: compact derivative <022-compact-derivative.rst>`_
+   * - 53
+     - 72d6dde and a settings switch, not kept
+     - compact placement studies, six region assignments
+     - +8.0 to -8.9 (placed, worst logic kind)
+     - n/a
+     - n/a
+     - 38 to 53 gcells (two cases)
+     - n/a
+     - hub 50.1 to 56.5%, east end 32.3 to 59.3%
+     - `Release 5.0: compact derivative <022-compact-derivative.rst>`_
+   * - 54
+     - 05d64af
+     - compact: syndrome and locator share a region, search controller unfenced, to the final layout
+     - +21.77 (SS, extracted)
+     - 0
+     - +11.79 (FF)
+     - 0
+     - 0
+     - hub 50.6%, east end 53.3%
+     - `Release 5.0: compact derivative <022-compact-derivative.rst>`_
+   * - 55
+     - 05d64af
+     - sign-off of run 54 with ``--record``; own clock bounds fail on the shift skew (20.66 ps at FF)
+     - +21.77
+     - 0
+     - +11.79
+     - 0
+     - 0
+     - 4,945.6, cell power 13.203 mW
+     - `Release 5.0: compact derivative <022-compact-derivative.rst>`_
+   * - 56
+     - 05d64af and working tree
+     - inter-clock hold uncertainty in the repairs, spare flops kept and freed: no change
+     - +24.07
+     - 0
+     - +11.76
+     - 0
+     - 0
+     - n/a
+     - `Release 5.0: compact derivative <022-compact-derivative.rst>`_
+   * - 57
+     - bbd927d
+     - compact: 36 ps minimum delay from scan_en to lane registers in the hold repairs
+     - +22.58 (SS, extracted)
+     - 0
+     - +11.71 (FF)
+     - 0
+     - 0
+     - shift skew 44.17 and 52.95 ps at FF
+     - `Release 5.0: compact derivative <022-compact-derivative.rst>`_
+   * - 58
+     - bbd927d, views and record 8168c2b
+     - sign-off of run 57 with ``--record``, own checks, glitch power
+     - +22.58
+     - 0
+     - +11.71
+     - 0
+     - 0
+     - 4,961.1, 34,052 placed cells, cell power 13.297 mW
+     - `Release 5.0: compact derivative <022-compact-derivative.rst>`_
 
 Verification runs
 -----------------
