@@ -1095,18 +1095,18 @@ under their pairs and each cluster keeps 100.224 um. The west end keeps its
 40 sites and the hub and east end keep the trial's widths:
 
 =============  ===========  =====================================  ==========  ==============
-Region         Width (um)   Contents                               Bound       Final (run 54)
+Region         Width (um)   Contents                               Bound       Final (run 57)
 =============  ===========  =====================================  ==========  ==============
 West end       17.280       trial SRAM                             50%         2.7%
-West cluster   100.224      pairs 0 to 3, capture, crossbar,       50%         39.5%
+West cluster   100.224      pairs 0 to 3, capture, crossbar,       50%         39.6%
                             configuration engine, part of the
                             search controller
-Hub            52.272       FFE, crossbar output stage, read       55%         50.6%
+Hub            52.272       FFE, crossbar output stage, read       55%         50.9%
                             sequencing
 East cluster   100.224      pairs 4 to 7, capture, crossbar,       50%         40.8%
                             syndrome unit, locator's syndrome
                             side, part of the search controller
-East end       35.856       locator, setting band, result SRAM     55%         53.3%
+East end       35.856       locator, setting band, result SRAM     55%         53.4%
 =============  ===========  =====================================  ==========  ==============
 
 Run 53 placed six assignments. A region fences out other cells as well as

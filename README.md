@@ -7,39 +7,127 @@ and PAM4 slicer for each trial setting, counts the RS(544,514) symbol errors of
 six codewords per trial, and sends the setting with the most margin to the
 15-error limit back to the lane. It is one flat block, `porphyry_fac`, in
 ASAP7, with a 1.25 GHz core clock (1.0 GHz up to release 3.0) and an 830 MHz
-lane clock.
+lane clock, and from release 5.0 on it comes in two outlines, the base and
+the compact derivative `porphyry_fac_compact`.
 
-The current release is 4.0, commit 5e20efd: the function of release 3.0 at
-a 1.25 GHz grade (`core_clk` 800 ps), at the same outline, pins, pin order
-and abstract, with the bench of 2.1 locked. No cycle was added: a trial
-takes 2,062 cycles, 1,649.6 ns against 2,062 ns at 1.0 GHz. The port paths
-are laid out by design (the handshake outputs' reset gates at their pins,
-reset branches of their own, the response queue's next values formed from
-registers), the lane clock tree is held to 3.0's flop mean, and no register
-came back (plan, section Release 4.0; [release
-record](runs/021-release-4.0.rst), [paths and fixes](runs/020-grade-800ps.rst)).
+The current release is 5.0, commit RELEASE_COMMIT, with two products of the
+function and netlist of release 4.0 (`core_clk` 800 ps):
 
-Releases before 4.0 rebuild from their commits to their layouts, views and
-digests, but their sign-off now fails `lock` against the limits of 4.0, by
-design: their constraints are at 1,000 ps. 3.0 rebuilds from 9acb299, 2.1
-from 307e4ba, 2.0 from 32801c5, 1.1 from 672cc19 and 1.0 from 1f9d7ac. 2.1,
-3.0 and 4.0 all read ID version 3, and the integration notes tell the
-releases apart by their base-layer digests.
+- `porphyry_fac`, the base, in the 358.128 x 61.56 um outline of 4.0. Its
+  layout is 4.0's, rebuilt byte for byte from the scripts that both products
+  share (base-layer digest bee8c307efd53150), and it answers requirement 7
+  (about 6:1 from 52% utilization).
+- `porphyry_fac_compact`, the compact derivative, in a 310.176 x 61.56 um
+  outline for a second cluster floorplan with a shorter lane pitch. The core
+  is at 60.0% utilization and about 5.3:1, so it does not meet requirement
+  7's figures, by design: at this height 52% needs a core at least
+  352.944 um wide. Its floorplan is derived again from the data flow: the
+  syndrome unit and the locator share the syndrome band and the east end,
+  and the search controller leaves the east end (plan, section Release 5.0;
+  [runs record](runs/022-compact-derivative.rst), [release
+  record](runs/023-release-5.0.rst)).
 
-![Routed layout of release 4.0](doc/routed_release40.png)
+`make signoff` builds both from one checkout and one synthesis and signs
+them off one after the other; `make LAYOUT=compact <target>` works on the
+derivative alone, in `build/compact/`.
 
-Final layout of release 4.0 (run 49, `make picture-routed`): the sixteen
-bank SRAMs in pairs along the strip, the two table SRAMs at the ends, and
-the replica equalizer in the hub at the middle of the strip. The pictures of
-3.0 ([routed](doc/routed_release30.png)), ECO 2
-([cluster](doc/eco2_cluster.png), [band](doc/eco2_band.png)), the spare
-field and revision ties of release 2.0 ([spares](doc/spares.png),
-[revision](doc/revision.png)) and the routed and placed layouts of 2.0
-([routed](doc/routed.png), [placed](doc/placed.png)) are kept.
+Releases before 5.0 rebuild from their commits to their layouts, views and
+digests. 4.0 rebuilds from 5e20efd; the releases before it fail sign-off's
+`lock` against the limits of 4.0, by design, since their constraints are at
+1,000 ps: 3.0 rebuilds from 9acb299, 2.1 from 307e4ba, 2.0 from 32801c5, 1.1
+from 672cc19 and 1.0 from 1f9d7ac. 2.1, 3.0, 4.0 and both products of 5.0
+read ID version 3, and the integration notes tell them apart by their
+base-layer digests.
+
+![Routed layout of the compact derivative](doc/routed_release50_compact.png)
+
+Final layout of the compact derivative (run 57, `make picture-routed
+LAYOUT=compact`): the sixteen bank SRAMs in 4.0's pairs and pitch, the two
+table SRAMs at the ends, the FFE in the hub, and the locator between the
+east end and the syndrome band. The base's layout is that of
+[release 4.0](doc/routed_release40.png). The pictures of 3.0
+([routed](doc/routed_release30.png)), ECO 2 ([cluster](doc/eco2_cluster.png),
+[band](doc/eco2_band.png)), the spare field and revision ties of release 2.0
+([spares](doc/spares.png), [revision](doc/revision.png)) and the routed and
+placed layouts of 2.0 ([routed](doc/routed.png), [placed](doc/placed.png))
+are kept.
+
+## Release 5.0
+
+Release 5.0 is commit RELEASE_COMMIT. From a clean checkout of it beside the
+lock, `make signoff` rebuilt both products from the RTL to GDS and the views
+in RELEASE_MINUTES minutes, and ended
+
+    BASE_LINE
+    COMPACT_LINE
+
+each followed by every own check passing. Then `signoff run --release` on
+each, from the same checkout and build, ended
+
+    BASE_RELEASE_LINE
+    COMPACT_RELEASE_LINE
+
+(run 59, [release record](runs/023-release-5.0.rst)). The base's final DEF
+is byte for byte that of 4.0 (run 49) and its digest bee8c307efd53150; the
+derivative's is that of run 57. CI_SENTENCE Later commits change documents
+only.
+
+The derivative's figures are from run 57 (signed off with `--record` in
+run 58), which run 59 rebuilt byte for byte, beside 4.0's from run 49. The
+base's figures are 4.0's, in the section below. SRAM power and timing rest
+on the kit's typical-only models and are estimates.
+
+| Target | Limit or goal | Compact (run 57) | 4.0 and the base (run 49) |
+|---|---|---|---|
+| Outline | die 19,094 to 19,095 um2 (compact), 22,046 to 22,047 um2 (base) | 310.176 x 61.56 um, 19,094.4 um2, core 60.0% and 5.3:1 | 358.128 x 61.56 um, 22,046.4 um2, 52% and 6.2:1 |
+| Core clock | 800 ps | 800 ps | 800 ps |
+| Cell power, `power_mw - macro_power_mw` | <= 13.50 mW (compact), <= 15.341 mW (base) | 13.297 mW | 13.231 mW |
+| Glitch power, not in the goal | reported | +1.685 mW, +11.7% of the cells | +1.884 mW, +13.2% |
+| Power on the workload (TT, `func`) | reported | 72.044 mW, SRAMs 58.747 mW | 71.977 mW, 58.747 mW |
+| Cell leakage at SS, 100 C | reported | 0.405 mW (SRAMs 2.320 mW) | 0.404 mW |
+| Mean cycles a trial | <= 2,062 | 2,062 | 2,062 |
+| Flop mean insertion, `lane_clk` | within 5 ps of 3.0's (175.1 / 129.9 / 104.7 ps) | 173.4 / 130.5 / 106.4 ps at SS / TT / FF | 175.8 / 130.2 / 105.5 ps |
+| Flop mean insertion, `core_clk` | reported | 204.1 / 149.6 / 119.1 ps | 217.7 / 163.5 / 133.2 ps |
+| Shift port skew bounds at FF | no tighter than 2.1's (34.4 and 32.5 ps) | 53.0 and 44.2 ps | 47.5 and 41.4 ps |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 | +22.6 ps `func`, +4.79 ns `shift` | +20.7 ps, +4.75 ns |
+| Hold at SS, TT and FF | >= 0 | +28.7, +19.7, +11.7 ps | +30.2, +19.4, +9.7 ps |
+| Port budgets | 320 and 270 ps inside at 800 ps | met (sign-off `sdc`, `slack`, `clocks`); worst port path +30.2 ps | met; +30.7 ps |
+| SLVT share | <= 25% of cells | 16.7% of logic cells (own check) | 16.7% |
+| Static IR drop | <= 3% a rail | 1.25% (8.8 mV) at 72.0 mW | 1.26% |
+| Scan chains | 16, balanced | 16 chains of 342 or 343 flops, shifted through on the final netlist | same |
+| Replica read latency | equal, <= 7 | 5 cycles from every bank (own check) | 5 |
+| Cells | <= 52,000; goal <= 35,500 placed | 26,477 synthesized, 34,052 placed | 26,477, 34,831 |
+| Cell area | goal <= 5,110 um2 | 4,961.1 um2 | 5,001.8 um2 |
+| Region density | 50%; hub and east end 55% in the compact | hub 50.9%, east end 53.4%, east cluster 40.8%, west cluster 39.6%, west end 2.7% | east end 48.3%, hub 36.7% |
+| Spare field | rules of 2.0; each kind within 45 um | 603 cells, each on its master; largest 27.6 um (combinational), 40.7 um (core flops), 36.1 um (lane flops) | 603 cells; 30.8, 34.3, 40.2 um |
+| Revision ties | ID version 3 | ID 50460308; 8 of 8 forced bits change only their bit (final netlist) | same |
+| Four-state reset runs | pass | RTL, synthesized and final netlists | same |
+| Liberty check | every arc equal or a known cause | passed (both modes, SS, TT, FF) | passed |
+| Abstract | compact: 4.0's pins and straps; base: 3.0's below its header | 688 pins and 6 straps as in 4.0 (own check) | 0 of 5,566 lines differ |
+| Base layers | digest of each product | 81,382 instances, SHA-256 919e96efe515aba4... | 93,488, bee8c307efd53150... |
+| Coverage and mutants | reported | 99.26% of lines, 98.80% of branches; 28 of 30 and 20 of 20 | same |
+| Planted faults | each fails the bench | 5 of 5 | 5 of 5 |
+| Views | equal to the rebuilt ones | 9 of 9 (sign-off `rebuilt`), cell name `porphyry_fac_compact` | 9 of 9 |
+
+The cluster of 4.0 takes the base's views from `views/` as before; a cluster
+of the second floorplan takes the derivative's from `views/compact/` (the
+LEF abstract, the Liberty models of both modes at SS, TT and FF, the
+resolved SDC of both modes and the base-layer digest), all named
+`porphyry_fac_compact`; its GDS, netlist and SPEF are built into
+`build/compact/views/`, renamed in the same way. What each product gives
+the cluster (pins, clock means, port timing of the models, reset bounds,
+power) is in the [integration notes](doc/integration.rst), section Release
+5.0.
 
 ## Release 4.0
 
-Release 4.0 is commit 5e20efd. From a clean checkout of it, `make signoff`
+Release 4.0 is commit 5e20efd: the function of release 3.0 at a 1.25 GHz
+grade (`core_clk` 800 ps), at the same outline, pins, pin order and
+abstract, with the bench of 2.1 locked. No cycle was added: a trial takes
+2,062 cycles, 1,649.6 ns against 2,062 ns at 1.0 GHz (plan, section Release
+4.0; [release record](runs/021-release-4.0.rst), [paths and
+fixes](runs/020-grade-800ps.rst)). Its layout is the base product of 5.0.
+From a clean checkout of it, `make signoff`
 rebuilt the block from the RTL to GDS and the views in 44 minutes and
 ended
 
@@ -404,8 +492,8 @@ Closed:
 - Specification ([interface](doc/interface.rst), [units](doc/units.rst),
   [plan](doc/plan.rst)), [design review](doc/design_review.rst) with rows R1
   to R9, C1 to C5, F1 to F4, E1 to E6, S1 to S4, L1 to L6, T1 to T5, M1 to
-  M6, U1 to U5, P1 to P5, V1 to V4 and Q1 to Q11, and [integration
-  notes](doc/integration.rst).
+  M6, U1 to U5, P1 to P5, V1 to V4, Q1 to Q11, W1 to W5 and Y1 to Y6, and
+  [integration notes](doc/integration.rst) for both products of 5.0.
 - Reference model and generated test cases ([reference model](doc/model.rst)).
 - Full-size RTL at P = 8 with ECO 1, ECO 2, the revision wrapper and the
   port gates of 4.0, unit benches, and the locked top-level testbench of
@@ -415,6 +503,12 @@ Closed:
 - The side-by-side comparison of 2.1's and 3.0's replica, committed as
   `tests/unit/replica_compare` (16 of 16 runs in `make unit-tests`, 8 of
   them with the threshold loaded a stage early, which it reports).
+- Two products from one checkout and one synthesis (`LAYOUT=base` and
+  `LAYOUT=compact`), each with its own build folder, sign-off configuration,
+  locked limits, goals, views and own checks. The base rebuilds byte for
+  byte to 4.0's layout from the shared scripts; the derivative's views are
+  renamed `porphyry_fac_compact` and its abstract is checked against 4.0's
+  pins and straps.
 - Flow from synthesis to GDS and the hand-off views at 800 ps, with the
   port gates at their pins and their reset branches, the bank write gates
   off the lane tree, the core trunk without single-load buffers, the spare
@@ -429,8 +523,13 @@ Closed:
   a delay-annotated replay (`make glitch-power`, with a self-test that
   shows it failing).
 - Clock timing at the ports: 3.0's lane flop means and 2.1's shift bounds
-  checked on every final layout (`make check-clock-bounds`, with a
-  self-test that fails on a lane mean moved 6 ps).
+  checked on every final layout of both products (`make check-clock-bounds`,
+  with a self-test that fails on a lane mean moved 6 ps). The clock
+  insertion report counts one set of port registers at every corner
+  (review row Y3).
+- The glitch replay loads every SRAM with the RTL's state at its window, so
+  a layout whose scan preamble leaves SRAM read data unknown gets a figure
+  (review rows Q10 and Y4).
 - Spare field (568 spares, 35 ties, 35 clusters), revision ties, base-layer
   digest and the abstract check against release 3.0, each with its own check
   and a self-test that shows it failing.
@@ -438,19 +537,34 @@ Closed:
   ([routed timing against sign-off](runs/009-routed-timing-correlation.rst)).
 - Scan shift writes the SRAMs. This is kept, for the reasons in the plan, and
   the integration notes say what the cluster does after scan test.
-- Releases 1.0, 1.1, 2.0, 2.1, 3.0 and 4.0, each rebuilt by `make signoff`
-  from its commit.
+- Releases 1.0, 1.1, 2.0, 2.1, 3.0, 4.0 and 5.0, each rebuilt by `make
+  signoff` from its commit.
 
 Open:
 
-- The core flop mean has no bound in 4.0 and moves with the tree builder's
-  levels: 217.7 to 248.9 ps at SS over six layouts at 800 ps (runs 42 to
-  49), 225.4 and 248.9 ps in two that differed only in two spare flops'
-  size. The release layout is within 3 ps of 3.0's; a later layout of the
-  block may not be, and the integration notes say so.
+- The compact derivative does not meet requirement 7's outline figures
+  (about 6:1 from 52%), by design: it answers the second cluster
+  floorplan, and the base answers requirement 7 (review row W1).
+- The core flop mean has no bound and moves with the layout: 217.7 to
+  248.9 ps at SS over six 4.0 layouts (runs 42 to 49), and 204.1 ps in the
+  compact derivative, 13.6 ps earlier than the base's. The port budgets
+  count from each layout's own mean and the models carry it, so a cluster
+  takes the figure of the product's views (review row Y5).
 - Glitch power is estimated beside sign-off, not in it: +13.2% of the cells
-  on 4.0's layout at TT. The replay stops on a layout whose scan preamble
-  leaves an SRAM's read data unknown, as run 44's did (review row Q10).
+  on the base at TT and +11.7% on the derivative. The replay's SRAM fix was
+  shown on run 44's layout rebuilt from its commit at four threads, not
+  compared with the original run 44, whose kept build folder turned out to
+  hold run 49's layout.
+- In the derivative the hold repairs give `scan_en`'s paths to `lane_clk`
+  registers a 36 ps minimum delay, a repair target of the flow only, which
+  holds the shift port skew at FF at 44.2 ps (review row Y2). The base
+  does not need it.
+- The derivative's `set_valid` has 22 ps less slack than the base's
+  (+90.7 against +112.7 ps of its 320 ps budget); the cause was not looked
+  into.
+- Run 55, the first sign-off of the derivative, overlapped a flow rebuild,
+  so its later checks may have read the next run's files; it served only
+  to find the shift skew miss. Runs 58 and 59 ran alone.
 - The energy a core cycle rose 5.2% over 3.0's (10.585 against 10.057 pJ),
   almost all in the replica's combinational cells, and cell leakage at SS,
   100 C from 0.240 to 0.404 mW with the SLVT share (16.7% against 7.7%).
@@ -469,15 +583,13 @@ Open:
   product term on one net (0.06 to 0.11 ps), and a least period of
   `core_clk` above the block's own but below its figure without
   reconvergence pessimism removal (1.82 ps at TT, review row Q11).
-- The clock insertion report finds 160 port registers on `core_clk` at SS
-  and 161 at TT and FF on the release layout; the one missing at SS was not
-  looked into.
 - Review row S2's fault does not show with our synthesis: a netlist
   synthesized without the kept nets still passes the revision run. The run's
   failing case is a netlist copy with the constants at the readers.
 - The east end's density follows the locator's size and the hold buffers
   that each run places: 48.3% in release 4.0, 51.1% in run 48 before the
-  search registers that serve the west left its region.
+  search registers that serve the west left its region, and 53.4% of a 55%
+  bound in the derivative, where the hub is at 50.9%.
 - The bench takes twelve runs, so ECO 2's run follows ECO 1's in one
   simulation (review row M2).
 - The core reset's clear of `search_since_arm` cannot be seen at the ports,
@@ -508,15 +620,25 @@ checks, the sign-off checks `lock`, `design`, `bench`, `coverage` and
 placement repair, the equivalence proofs, `signoff run --early` on the placed
 DEF, the floorplan check, the four-state reset check, the scan shift
 simulation of the placed netlist, and the spare check and the revision tie
-run on the placed layout, each with its self-test.
+run on the placed layout, each with its self-test. Beside the base's layout
+leg it runs the compact derivative's from the same synthesis (`make
+ci-compact`: placement, `signoff run --early`, the floorplan and chain
+check and the proof of its stitched netlist). `.ci/run` gives make three
+jobs on twelve cores or more, two below.
 
-`make signoff` rebuilds the block from the RTL to GDS and the views, and
-runs `signoff run signoff/porphyry_fac.toml` (every check, both modes, SS, TT
-and FF) and the own checks (`make signoff-own`), which end with the spare
-check, the abstract against release 3.0, the base-layer digest and the clock
-bounds (3.0's lane means, 2.1's shift bounds) with their self-test. `make
-views` builds the hand-off views and `make views-keep` copies the kept ones
-into `views/`; `make base-layers` writes the digest of a release. Other
+`make signoff` rebuilds both products from the RTL to GDS and the views,
+the base and then the compact derivative, and for each runs `signoff run`
+with its configuration (`signoff/porphyry_fac.toml`,
+`signoff/porphyry_fac_compact.toml`; every check, both modes, SS, TT and
+FF) and the own checks (`make signoff-own`), which end with the spare
+check, the abstract against release 3.0 (base) or 4.0's pins and straps
+(derivative), the base-layer digest and the clock bounds (3.0's lane means,
+2.1's shift bounds) with their self-test. `make signoff-base` and `make
+signoff-compact` sign off one product. Every other target takes
+`LAYOUT=compact` to work on the derivative in `build/compact/`, from the
+base's synthesized netlist. `make views` builds the hand-off views and
+`make views-keep` copies the kept ones into `views/` (`views/compact/`);
+`make base-layers` writes the digest of a release. Other
 targets: `make cases`, `make sim TEST=name`, `make place`, `make picture`,
 `make picture-spares`, `make picture-routed`, `make routed-timing`, `make
 endpoint-slacks`, `make placed-paths`, `make routed-paths`, `make
@@ -528,9 +650,10 @@ folder with `final.v`, `final.def` and `final.spef`; about 5 minutes) with
 `make glitch-power-selftest`. Releases 3.0, 2.1, 2.0, 1.1 and 1.0 rebuild
 with `make signoff` on a clean checkout of commits 9acb299, 307e4ba,
 32801c5, 672cc19 and 1f9d7ac; each of them now fails sign-off's `lock`
-against the limits of 4.0, as said above.
+against the limits of 4.0, as said above. Release 4.0 rebuilds from
+5e20efd.
 
-Build output goes to `build/`. The team's tools, their versions and which one
+Build output goes to `build/`, the derivative's to `build/compact/`. The team's tools, their versions and which one
 runs each step are listed in [the team tools note](tools/README.rst) in tools/.
 
 Needed tools: `signoff` (the project's sign-off command), Verilator, OpenROAD,
@@ -540,6 +663,7 @@ python3-tk, which the floorplan check uses and `.ci/run` installs), and the team
 tools named in tools/. Without tkinter the floorplan check of `make signoff`
 stops with `No module named 'tkinter'`, though sign-off itself passes. Only
 `SIGNOFF PASS` from `signoff run` counts as signed off: with
-`signoff/porphyry_fac.toml` for main and releases 4.0, 3.0, 2.0 and 1.0, and with
+`signoff/porphyry_fac.toml` for the base and releases 4.0, 3.0, 2.0 and 1.0,
+with `signoff/porphyry_fac_compact.toml` for the compact derivative, and with
 `signoff/porphyry_fac_eco2.toml` of commit 307e4ba for release 2.1 and
 `signoff/porphyry_fac_eco1.toml` of commit 672cc19 for release 1.1.
