@@ -289,20 +289,24 @@ in 2.1, and the SRAM timing is in the Liberty models. In scan shift ``core_clk``
 ``lane_clk`` at FF (34 ps in 2.1), and ``lane_clk`` at most 71 ps after
 ``core_clk`` (32 ps in 2.1).
 
-Releases 2.1, 3.0 and 4.0 all read ID version 3. They are told apart by the
-digest of their base layers (``views/porphyry_fac.base_layers``, first 16
-digits of its SHA-256):
+Releases 2.1, 3.0, 4.0 and both products of 5.0 read ID version 3. They
+are told apart by the digest of their base layers
+(``views/porphyry_fac.base_layers`` and, for the compact derivative,
+``views/compact/porphyry_fac_compact.base_layers``, first 16 digits of its
+SHA-256); the base of 5.0 is 4.0's layout:
 
-=======  ==========  =========  ==================
-Release  ID version  Instances  Base-layer digest
-=======  ==========  =========  ==================
-1.0      1           none kept  none kept
-1.1      2           none kept  none kept
-2.0      2           95,251     8a1dc8d3a37d8e0f
-2.1      3           95,251     8a1dc8d3a37d8e0f
-3.0      3           91,547     c990c2661232c1fc
-4.0      3           93,488     bee8c307efd53150
-=======  ==========  =========  ==================
+=============  ==========  =========  ==================
+Release        ID version  Instances  Base-layer digest
+=============  ==========  =========  ==================
+1.0            1           none kept  none kept
+1.1            2           none kept  none kept
+2.0            2           95,251     8a1dc8d3a37d8e0f
+2.1            3           95,251     8a1dc8d3a37d8e0f
+3.0            3           91,547     c990c2661232c1fc
+4.0            3           93,488     bee8c307efd53150
+5.0, base      3           93,488     bee8c307efd53150
+5.0, compact   3           81,382     919e96efe515aba4
+=============  ==========  =========  ==================
 
 2.0 and 2.1 share their base layers, since ECO 2 changed the wiring alone,
 and differ in the ID version.
