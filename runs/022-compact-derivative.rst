@@ -24,16 +24,10 @@ Run 52 (commit 6a2546f) placed the derivative with 4.0's regions scaled: the
 west end at 40 sites (the trial SRAM and its halo), the hub and east end
 98:67 of the rest (52.272 and 35.856 um), and 4.0's unit regions. The
 placed east end was at 83.5% and failed its 50% bound; the hub was at 48.7%.
-At global route 70 gcells were over capacity (4.0: 46), and 0.2% of the die
-lay above what detailed routing can fill:
-
-::
-
-    M4              340799        151963           44.59%             1 /  0 / 23
-    M6              299400        157799           52.71%             1 /  0 / 33
-    Total          2176533        577756           26.54%             3 /  0 / 70
-
-Setup after the repair at global route was +12.1 ps and hold +10.2 ps. The
+At global route 70 gcells were over capacity (4.0: 46), 23 of them on M4
+and 33 on M6, whose use rose to 44.6% and 52.7% (4.0: 40.8% and 48.8%),
+and 0.2% of the die lay above what detailed routing can fill (the router's
+lines are in the tools' excerpts, section Release 5.0). Setup after the repair at global route was +12.1 ps and hold +10.2 ps. The
 placed endpoints by kind are in the plan, section Release 5.0.
 
 Placement studies

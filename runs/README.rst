@@ -543,10 +543,25 @@ estimates.
      - 0
      - 4,961.1, 34,052 placed cells, cell power 13.297 mW
      - `Release 5.0: compact derivative <022-compact-derivative.rst>`_
+   * - 59
+     - 0d07443
+     - clean rebuild of both products, whole sign-off of each with own checks, ``--release`` on each
+     - +20.74 base, +22.58 compact (SS, extracted)
+     - 0
+     - +9.68 base, +11.71 compact (FF)
+     - 0
+     - 0
+     - 5,001.8 and 4,961.1; cell power 13.231 and 13.297 mW
+     - `Release 5.0 <023-release-5.0.rst>`_
 
 Verification runs
 -----------------
 
+* Bench and mutants of release 5.0, runs 58 and 59, on both products: 12
+  runs pass in the sign-off bench check, 2,062 cycles a trial, and the
+  bench passes on the synthesized and both final netlists (``gatesim``).
+  Coverage 99.26% of lines and 98.80% of branches, mutants 28 of 30 and 20
+  of 20 (first draw), five planted faults caught in each configuration.
 * Bench and mutants of release 4.0, run 49: 12 runs pass in the sign-off
   bench check, 2,062 cycles a trial. Coverage 99.26% of lines (802 of 808)
   and 98.80% of branches (330 of 334), mutants 28 of 30 and 20 of 20 (first
