@@ -10,7 +10,7 @@ ASAP7, with a 1.25 GHz core clock (1.0 GHz up to release 3.0) and an 830 MHz
 lane clock, and from release 5.0 on it comes in two outlines, the base and
 the compact derivative `porphyry_fac_compact`.
 
-The current release is 5.0, commit RELEASE_COMMIT, with two products of the
+The current release is 5.0, commit 0d07443, with two products of the
 function and netlist of release 4.0 (`core_clk` 800 ps):
 
 - `porphyry_fac`, the base, in the 358.128 x 61.56 um outline of 4.0. Its
@@ -54,22 +54,26 @@ are kept.
 
 ## Release 5.0
 
-Release 5.0 is commit RELEASE_COMMIT. From a clean checkout of it beside the
+Release 5.0 is commit 0d07443. From a clean checkout of it beside the
 lock, `make signoff` rebuilt both products from the RTL to GDS and the views
-in RELEASE_MINUTES minutes, and ended
+in 78 minutes, and ended
 
-    BASE_LINE
-    COMPACT_LINE
+    SIGNOFF PASS porphyry_fac: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS porphyry_fac_compact: 31 passed; not applicable: frozen, antenna, levels
 
 each followed by every own check passing. Then `signoff run --release` on
 each, from the same checkout and build, ended
 
-    BASE_RELEASE_LINE
-    COMPACT_RELEASE_LINE
+    SIGNOFF PASS porphyry_fac: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS porphyry_fac_compact: 31 passed; not applicable: frozen, antenna, levels
 
 (run 59, [release record](runs/023-release-5.0.rst)). The base's final DEF
 is byte for byte that of 4.0 (run 49) and its digest bee8c307efd53150; the
-derivative's is that of run 57. CI_SENTENCE Later commits change documents
+derivative's is that of run 57. CI, with the derivative's layout leg beside
+the base's, passed on a clean clone of 720a195 with an empty HOME in 779 s
+(13.0 minutes, against the 20-minute aim and 4.0's 1,078 s) with three make
+jobs on 15 cores, and in 1,043 s on a clone of d64e92c while the release
+build shared the machine. Later commits change documents
 only.
 
 The derivative's figures are from run 57 (signed off with `--record` in
@@ -503,6 +507,8 @@ Closed:
 - The side-by-side comparison of 2.1's and 3.0's replica, committed as
   `tests/unit/replica_compare` (16 of 16 runs in `make unit-tests`, 8 of
   them with the threshold loaded a stage early, which it reports).
+- CI runs both products' layout legs from one synthesis in 779 s (review
+  row W2).
 - Two products from one checkout and one synthesis (`LAYOUT=base` and
   `LAYOUT=compact`), each with its own build folder, sign-off configuration,
   locked limits, goals, views and own checks. The base rebuilds byte for
