@@ -29,7 +29,7 @@ include flow/liberty_check.mk
 include flow/integration.mk
 include scripts/signoff_own.mk
 include scripts/revision_ties/revision.mk
-include scripts/own_checks_2.mk
+include scripts/spares_digest_abstract.mk
 include scripts/power/power.mk
 include scripts/glitch/glitch.mk
 

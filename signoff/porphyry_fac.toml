@@ -89,12 +89,19 @@ max = 35500
 figure = "cell_area_um2"
 max = 5110
 
-# No more cell energy a core cycle than release 2.1: 12.273 mW at 1,000 ps (run 30) is
-# 15.341 mW at 800 ps, on the same run, corner, mode and port loads.
+# GOALS OF RELEASE 6.0
+# Cell power 5% below release 5.0's 13.231 mW (run 49, the same in release run 59), on the same
+# workload run, corner, mode, port loads and SRAM assumption. This replaces 4.0's 15.341 mW.
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 15.341
+max = 12.57
+
+# The power is a mean over the workload run, so the run may not grow longer than release 5.0's
+# (27,694.8 ns in runs 49 and 59), or idle cycles would lower the mean with no energy saved.
+[[goal]]
+figure = "workload_ns"
+max = 27694.8
 
 # The plan's fixes add no cycle to a trial.
 [[goal]]

@@ -79,8 +79,7 @@ committed = "views/compact/*.sdc"
 built = "build/compact/views/*.sdc"
 
 # GOALS OF RELEASE 5.0
-# The same netlist as release 4.0 in a smaller outline: no more cells or area than 4.0's goals,
-# and cell power at most 4.0's 13.231 mW (run 49) plus 2%, since the outline gives back none.
+# The same netlist as release 4.0 in a smaller outline: no more cells or area than 4.0's goals.
 [[goal]]
 figure = "placed_cells"
 max = 35500
@@ -89,10 +88,19 @@ max = 35500
 figure = "cell_area_um2"
 max = 5110
 
+# GOALS OF RELEASE 6.0
+# Cell power 5% below release 5.0's 13.297 mW (run 57, the same in release run 59), on the same
+# workload run, corner, mode, port loads and SRAM assumption. This replaces 5.0's 13.50 mW.
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 13.50
+max = 12.63
+
+# The power is a mean over the workload run, so the run may not grow longer than release 5.0's
+# (27,694.8 ns in runs 57 and 59), or idle cycles would lower the mean with no energy saved.
+[[goal]]
+figure = "workload_ns"
+max = 27694.8
 
 [[goal]]
 figure = "bench_trial_cycles"
