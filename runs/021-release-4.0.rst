@@ -71,9 +71,10 @@ names shortened):
 Against release 3.0
 -------------------
 
-The README's table gives each target beside 3.0's figure. In short: the
-core period went from 1,000 to 800 ps with no cycle added (a trial takes
-1,649.6 ns against 2,062 ns); setup at SS from +33.5 to +20.7 ps and hold
+The table of *Porphyry-FAC release history*, section Release 4.0, gives
+each target beside 3.0's figure. In short: the core period went from 1,000
+to 800 ps with no cycle added (a trial takes 1,649.6 ns against 2,062 ns);
+setup at SS from +33.5 to +20.7 ps and hold
 at FF from +11.6 to +9.7 ps; the cells from 10.057 to 13.231 mW, 10.585 pJ a
 core cycle against 10.057 pJ; placed cells from 33,918 to 34,831 and cell
 area from 4,856.3 to 5,001.8 um2; the SLVT share from 7.7 to 16.7%; the lane
