@@ -1259,6 +1259,184 @@ Liberty models, which carry it; the cluster balances ``core_clk`` to the
 views of the product that it uses (integration notes, section Release
 5.0).
 
+Release 6.0: power recovery at the 1.25 GHz grade
+-------------------------------------------------
+
+Release 5.0 (commit 0d07443) ships two products of 4.0's netlist at
+800 ps. The grade cost energy: sign-off's cell power on the workload is
+13.231 mW on the base (run 49) and 13.297 mW on the compact derivative
+(run 57), 10.585 pJ a core cycle on the base against 10.057 pJ in 3.0.
+Release 6.0 keeps the function, grade, outlines, pins and pin order of 5.0
+and takes 5% off the cell power of each product.
+
+Targets
+~~~~~~~
+
+* Cell power (``power_mw - macro_power_mw`` of sign-off's power check on
+  the workload run, TT, ``func``, the SRAM assumption of the limits) at most
+  12.57 mW on the base and 12.63 mW on the derivative, and the workload run
+  no longer than 5.0's 27,694.8 ns, so that idle cycles cannot lower the
+  mean (review row G1). Both stand as goals in the sign-off configurations,
+  committed before the first change run.
+* Cell leakage at SS, 100 C at or below 5.0's 0.404 mW (base) and
+  0.405 mW (derivative), checked on every final layout, with the SLVT share
+  reported beside 5.0's 16.7% (review row G2).
+* Glitch power at or below 5.0's, both measured with today's replay (review
+  row G3).
+* Every other target of 5.0, the lane flop mean within 5 ps of 3.0's, the
+  core flop mean within 5 ps of the product's own 5.0 figure, the shift port
+  skew bounds of 2.1, the reset inputs' own delays at or below 5.0's (review
+  row G5), and each abstract equal to its 5.0 abstract below the header.
+
+Baseline
+~~~~~~~~
+
+The tables come from sign-off's instance power of runs 49 and 57 (the
+sign-off run folders of those layouts), split by ``make power-split``,
+with the slack of each cell from ``make cell-slack`` (OpenROAD, ``func``
+at SS, the final extraction; its worst slack equals sign-off's on both)
+and the hot leakage from ``make leakage-hot`` (run 61). All figures in mW.
+
+=========================  ===========  ===========
+Class                      Base         Compact
+=========================  ===========  ===========
+Clock trees                1.879        1.879
+Registers                  4.808        4.831
+Combinational cells        6.544        6.588
+Cells, total               13.231       13.297
+Leakage at TT (in total)   0.076        0.075
+Leakage at SS, 100 C       0.404        0.405
+=========================  ===========  ===========
+
+The combinational class holds the repair and hold buffers:
+
+=====================================  ==============  ==============
+Buffers by reason                      Base            Compact
+=====================================  ==============  ==============
+Setup (``rebuffer``)                   2,635: 1.094    1,921: 1.119
+Slew and capacitance (``load_slew``)   79: 0.000       21: 0.008
+Wire length (``max_length``)           570: 0.026      467: 0.018
+Ports (``input``, ``output``)          686: 0.033      686: 0.044
+Hold (``hold``)                        2,949: 0.100    2,954: 0.101
+=====================================  ==============  ==============
+
+Setup buffers carry nearly all of it, 87% as switching power of the nets
+that they drive. They form 3,038 trees in the base and 2,594 in the
+derivative, the largest 0.017 mW; most root on SLVT flops of the replica
+(0.617 and 0.724 mW) and on inverters of the syndrome unit. No long net
+stands out that placement could shorten.
+
+==============  ===========  ===========
+Unit            Base         Compact
+==============  ===========  ===========
+u_replica       5.141        5.190
+u_syndrome      1.671        1.628
+u_locator       1.305        1.307
+u_crossbar      0.912        0.943
+u_config        0.649        0.644
+u_search        0.272        0.269
+u_capture       0.083        0.083
+Clock trees     1.879        1.879
+Repair buffers  1.153        1.189
+Hold buffers    0.100        0.101
+Spares, others  0.065        0.065
+==============  ===========  ===========
+
+The core tree has six levels in the base and five in the derivative. Its
+last two levels carry 0.991 mW (base) and 1.236 mW (derivative) of its
+1.653 and 1.658 mW, and the registers on them 4.219 and 4.734 mW. The lane
+tree costs 0.226 and 0.220 mW, since most lane registers sit behind gates.
+
+Registers on the ungated ``core_clk`` that hold their value (output
+toggling in fewer than 1% of cycles): 155 groups of 524 registers,
+0.782 mW (base) and 0.777 mW (derivative), almost all clock pin power. The
+61 groups of two or more holding registers take 0.635 and 0.633 mW. The
+largest, with the share of cycles in which the group can load a value (the
+activity bounds it from the bits' toggle rates):
+
+==================================  ========  =======  ===========
+Group                               Holding   mW       Loads, at
+                                                       most (%)
+==================================  ========  =======  ===========
+``u_config.table_data``             64/64     0.096    1.33
+``u_config.u_input.input_data``     32/32     0.048    3.92
+``u_search.counts``                 30/30     0.043    0.43
+``u_search.cycles``                 17/24     0.025    1.48
+``u_search.best_key``               15/15     0.022    0.09
+``u_replica.threshold``             13/13     0.020    0.12
+``u_config.host_read_slice``        10/11     0.015    1.11
+``u_config.pointer``                10/11     0.015    1.40
+``u_search.fetch_index``            8/8       0.014    0.08
+``u_config.search_trial_count``     9/9       0.014    0.08
+``u_locator.gamma``                 9/10      0.013    8.41
+==================================  ========  =======  ===========
+
+``u_config.u_input.input_data`` loads ``cfg_in_data`` in every cycle, so it
+has no load condition of its own and cannot be gated (review row G4).
+
+Registers by master: 4,865 of the base's 5,497 are SDFHx1 in RVT
+(3.637 mW). The others are low-Vt SDFHx1 (286, 0.613 mW) and SDFHx2 to x4
+(330, 0.556 mW); the derivative has 209 (0.471 mW) and 508 (0.924 mW).
+
+SLVT and LVT cells off the clock trees by their worst setup slack at SS
+(cells: mW; cells on no timed path left out):
+
+==========  ===============  ===============  ===============  ===============
+Slack       SLVT base        SLVT compact     LVT base         LVT compact
+==========  ===============  ===============  ===============  ===============
+< 25 ps     43: 0.015        6: 0.004         21: 0.009        11: 0.006
+25-50 ps    1,162: 0.592     1,489: 0.602     610: 0.273       806: 0.338
+50-100 ps   3,457: 1.767     3,241: 1.894     2,222: 1.049     2,174: 0.895
+>= 100 ps   927: 0.360       654: 0.360       1,357: 0.446     995: 0.434
+==========  ===============  ===============  ===============  ===============
+
+The replica holds 4,252 of the base's SLVT cells (1.791 mW) and 2,897 of
+its LVT cells (1.251 mW), and most of them have 50 to 100 ps to spare at
+SS.
+
+Glitch power, which sign-off's activity does not count, with today's
+replay (``make glitch-power``, which loads the SRAM state; run 60), twice
+on each 5.0 layout:
+
+==============  ==============  ==============
+Glitch power    Base (run 49)   Compact
+                                (run 57)
+==============  ==============  ==============
+First run       +1.884 mW,      +1.685 mW,
+                +13.2%          +11.7%
+Second run      +1.884 mW,      +1.685 mW,
+                +13.2%          +11.7%
+==============  ==============  ==============
+
+The two runs of each layout gave the same tables to the last digit, so the
+replay's spread is nil and the comparison with 6.0 is one of layouts only.
+The base's figure equals the one of run 49 that the older replay made; the
+SRAM state mattered only on run 44's layout (review row Q10). The replica
+(+1.118 and +0.949 mW), the syndrome unit (+0.460 and +0.472 mW) and the
+locator (+0.224 and +0.214 mW) glitch; the other units do not.
+
+Fixes
+~~~~~
+
+The causes, largest first, by the power of the cells concerned on the
+base: the core tree (1.653 mW), setup buffers (1.094 mW), low-Vt cells with
+100 ps or more of slack (0.806 mW) and a further 2.816 mW of them with 50
+to 100 ps, holding registers on the ungated clock (0.782 mW), low-Vt SDFHx1
+flops (0.613 mW) and upsized flops (0.556 mW). Hold, wire length, port and
+slew buffers (0.159 mW in all) are too small to pursue.
+
+* Recovery by size and threshold voltage after the last setup repair, on
+  the routed wires of global routing, with hold repaired after it. It
+  takes the low-Vt cells, the upsized flops and the setup buffers that the
+  routed slack does not need. It can only raise thresholds, so hot leakage
+  falls with it.
+* Clock gates in the RTL for the groups of two or more holding registers,
+  each enabled by the group's own load condition, where the clock pin
+  power pays for the gate (review row G4). A gate also takes load off the
+  core tree's last levels.
+* The core tree stays within its mean bounds, so it changes only through
+  its load.
+
 Risks
 -----
 

@@ -553,6 +553,26 @@ estimates.
      - 0
      - 5,001.8 and 4,961.1; cell power 13.231 and 13.297 mW
      - `Release 5.0 <023-release-5.0.rst>`_
+   * - 60
+     - 0d07443
+     - glitch power of both 5.0 layouts with the replay that loads the SRAM state, twice each
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - glitch +1.884 mW (+13.2%) base, +1.685 mW (+11.7%) compact, both runs equal
+     - plan, section Release 6.0, Baseline
+   * - 61
+     - 0d07443
+     - power split of both 5.0 layouts (runs 49 and 57): class, unit, buffers by reason, clock levels, holding groups, low-Vt cells by slack, hot leakage
+     - +20.7 base, +22.6 compact (cell slack, SS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - hot leakage 0.404 and 0.405 mW
+     - plan, section Release 6.0, Baseline
 
 Verification runs
 -----------------

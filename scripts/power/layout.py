@@ -165,7 +165,9 @@ def read_def(path):
 class ClockTrace:
     def __init__(self):
         self.tree = {}                          # buffer or gate -> root
+        self.level = {}                         # buffer or gate -> cells from the root, itself included
         self.sinks = {}                         # register -> (root, gated)
+        self.sink_level = {}                    # register -> level of the cell driving its clock
         self.macro_clocks = defaultdict(dict)   # macro -> {pin: (root, gated)}
         self.other_loads = []                   # (component, pin, root)
         self.crossed = []                       # components reached from two roots
@@ -190,10 +192,10 @@ def trace_clocks(layout, masters, roots):
         net = layout.port_net.get(root)
         if net is None or net not in layout.nets:
             raise LayoutError(f"clock root {root} has no net")
-        queue.append((net, root, False))
+        queue.append((net, root, False, 0))
     seen_nets = set()
     while queue:
-        net, root, gated = queue.popleft()
+        net, root, gated, depth = queue.popleft()
         if net in seen_nets:
             continue
         seen_nets.add(net)
@@ -210,10 +212,11 @@ def trace_clocks(layout, masters, roots):
                     trace.crossed.append(component)
                     continue
                 trace.tree[component] = root
+                trace.level[component] = depth + 1
                 for output in master.outputs():
                     following = layout.pin_net.get((component, output))
                     if following is not None:
-                        queue.append((following, root, gated or kind == "gate"))
+                        queue.append((following, root, gated or kind == "gate", depth + 1))
             elif kind == "macro":
                 trace.macro_clocks[component][pin] = (root, gated)
             elif kind == "register" and pin == "CLK":
@@ -222,6 +225,7 @@ def trace_clocks(layout, masters, roots):
                     trace.crossed.append(component)
                     continue
                 trace.sinks[component] = (root, gated)
+                trace.sink_level[component] = depth
             else:
                 trace.other_loads.append((component, pin, root))
     return trace
@@ -306,3 +310,36 @@ def reaches_macro_input(layout, masters, start, inverters=False):
                     visited.add(load)
                     queue.append(load)
     return reached
+
+
+def buffer_roots(layout, masters, buffers):
+    """The net at the root of each buffer's tree, where a cell other than these buffers or a port drives."""
+    driver = drivers(layout, masters)
+    roots = {}
+    for start in buffers:
+        chain = []
+        component = start
+        while True:
+            if component in roots:
+                found = roots[component]
+                break
+            if component in chain:
+                raise LayoutError(f"buffers {component} and {chain[0]} drive each other in a loop")
+            chain.append(component)
+            master = master_of(layout, masters, component)
+            inputs = master.inputs()
+            if len(inputs) != 1:
+                raise LayoutError(f"{component} ({master.name}) is not a buffer with one input")
+            net = layout.pin_net.get((component, inputs[0]))
+            if net is None:
+                raise LayoutError(f"the input of {component} is on no net")
+            if net not in driver:
+                raise LayoutError(f"net {net} at the input of {component} has no driver")
+            source = driver[net]
+            if source is None or source not in buffers:
+                found = (net, source)
+                break
+            component = source
+        for component in chain:
+            roots[component] = found
+    return roots

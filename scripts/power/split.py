@@ -9,7 +9,8 @@ import tomllib
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout import LayoutError, fan_in_domains, read_def, read_lef, reaches_macro_input, trace_clocks  # noqa: E402
+from layout import (LayoutError, buffer_roots, fan_in_domains, read_def, read_lef,  # noqa: E402
+                    reaches_macro_input, trace_clocks)
 
 COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
 SUM_TOLERANCE = 0.005
@@ -19,6 +20,16 @@ ACTIVITY_START = 'set "::so::activity('
 ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 REPAIR_BUFFER = re.compile(r"^(rebuffer|input|output|max_length|load_slew)\d+$")
 HOLD_BUFFER = re.compile(r"^hold\d+$")
+REPAIR_REASONS = (("setup", re.compile(r"^rebuffer\d+$")), ("slew and capacitance", re.compile(r"^load_slew\d+$")),
+                  ("wire length", re.compile(r"^max_length\d+$")), ("input ports", re.compile(r"^input\d+$")),
+                  ("output ports", re.compile(r"^output\d+$")), ("hold", HOLD_BUFFER))
+TOP_TREES = 15
+GROUP_SIZES = (1, 2, 4)                         # holding registers in a group, at least
+SLACK_BINS = ((None, 25.0, "< 25 ps"), (25.0, 50.0, "25-50 ps"), (50.0, 100.0, "50-100 ps"),
+              (100.0, 200.0, "100-200 ps"), (200.0, None, ">= 200 ps"))
+UNCONSTRAINED = "unconstrained"
+LOW_THRESHOLD = {"SL": "SLVT", "L": "LVT"}
+THRESHOLD_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 REGISTER_SUFFIX = re.compile(r"\$_.*$")
 BIT_INDEX = re.compile(r"(\[\d+\])+$")
 GENERATE_INDEX = re.compile(r"\[\d+\]$")
@@ -128,6 +139,39 @@ def read_leakage(path):
     return values
 
 
+def read_slack(path):
+    slack = {}
+    with open(path) as stream:
+        header = stream.readline().rstrip("\n").split("\t")
+        if header != ["instance", "cell", "slack_ps"]:
+            raise SplitError(f"{path}: header is not instance, cell, slack_ps")
+        for number, line in enumerate(stream, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3:
+                raise SplitError(f"{path}:{number}: {len(fields)} fields, not 3")
+            instance, cell, value = fields
+            if value == UNCONSTRAINED:
+                slack[instance] = (cell, None)
+                continue
+            try:
+                slack[instance] = (cell, float(value))
+            except ValueError:
+                raise SplitError(f"{path}:{number}: slack is not a number") from None
+            if not math.isfinite(slack[instance][1]):
+                raise SplitError(f"{path}:{number}: slack is not finite")
+    if not slack:
+        raise SplitError(f"{path}: no cells")
+    return slack
+
+
+def read_setup_slack(path):
+    try:
+        with open(path) as stream:
+            return 1e3 * float(json.load(stream)["figures"]["setup_slack_func_SS_ns"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise SplitError(f"{path}: cannot read figure setup_slack_func_SS_ns ({error})") from None
+
+
 # SUMS
 class Sum:
     def __init__(self):
@@ -149,6 +193,33 @@ class Sum:
     @property
     def total(self):
         return self.internal + self.switching + self.leakage
+
+
+def check_sum(label, parts, whole):
+    """Rows of a table against the same cells counted another way."""
+    if parts.count != whole.count or abs(parts.total - whole.total) > 1e-9 + 1e-6 * whole.total:
+        raise SplitError(f"{label}: the rows give {parts.count} cells and {parts.total:.6f} mW, "
+                         f"the cells themselves {whole.count} and {whole.total:.6f} mW")
+
+
+def repair_reason(name):
+    for reason, pattern in REPAIR_REASONS:
+        if pattern.match(name):
+            return reason
+    return None
+
+
+def short_master(cell):
+    return cell.replace("_ASAP7_75t", "")
+
+
+def slack_bin(value):
+    if value is None:
+        return UNCONSTRAINED
+    for low, high, label in SLACK_BINS:
+        if (low is None or value >= low) and (high is None or value < high):
+            return label
+    raise SplitError(f"slack {value} fits no bin")
 
 
 def unit_of(name, cell_class):
@@ -248,6 +319,8 @@ def analyse(arguments):
     hold = defaultdict(Sum)
     groups = {}
     no_activity = 0
+    unrated = []
+    holding = defaultdict(Sum)
     domain_of = {}
     for name, row in rows.items():
         kind = cell_class[name]
@@ -283,6 +356,8 @@ def analyse(arguments):
             if toggles is None or root not in frequency:
                 no_activity += 1
                 per_cycle = None
+                if root in frequency and not gated:
+                    unrated.append(name)
             else:
                 per_cycle = toggles / frequency[root]
             key = register_group(name)
@@ -296,6 +371,8 @@ def analyse(arguments):
                 if per_cycle < HOLDING_LIMIT:
                     group["held"][gated].add(row)
                     group["held_toggles"][gated].append(per_cycle)
+                    if not gated:
+                        holding[root].add(row)
         else:
             reached = fan_in.get(name, set())
             if len(reached) == 1:
@@ -319,9 +396,154 @@ def analyse(arguments):
             for cell in reached_macros:
                 hold[f"to {cell} inputs through buffers and inverters"].add(row)
 
+    # The load rate of a group on an ungated clock needs every bit's toggle rate.
+    if unrated:
+        raise SplitError(f"{len(unrated)} registers on an ungated clock have no toggle rate, first {unrated[0]}")
+
     result.update(classes=classes, units=units, trees=trees, domains=domains, hold=hold, groups=groups,
-                  no_activity=no_activity, cell_class=cell_class, domain_of=domain_of, rows=rows)
+                  no_activity=no_activity, cell_class=cell_class, domain_of=domain_of, rows=rows, holding=holding)
+    result.update(repair_split(rows, masters, layout, cell_class, units))
+    result.update(clock_levels(rows, trace, cell_class, classes, domains, roots))
+    result.update(register_masters(rows, cell_class, classes))
+    if arguments.slack:
+        result.update(threshold_split(rows, masters, cell_class, read_slack(arguments.slack)))
+        result["setup_slack_ps"] = read_setup_slack(os.path.join(arguments.run, "report.json"))
     return result
+
+
+def repair_split(rows, masters, layout, cell_class, units):
+    repair = {name for name in rows if repair_reason(name)}
+    for name in repair:
+        if masters[rows[name]["cell"]].kind != "buffer":
+            raise SplitError(f"repair cell {name} is {rows[name]['cell']}, not a buffer or inverter")
+        if cell_class[name] != "combinational":
+            raise SplitError(f"repair cell {name} is counted as {cell_class[name]}")
+    roots = buffer_roots(layout, masters, repair)
+
+    reasons = defaultdict(Sum)
+    buffer_trees = {}
+    for name in sorted(repair):
+        row = rows[name]
+        reason = repair_reason(name)
+        reasons[reason].add(row)
+        net, driver = roots[name]
+        tree = buffer_trees.get(net)
+        if tree is None:
+            if driver is None:
+                unit = "ports"
+            else:
+                unit = unit_of(driver, cell_class[driver])
+            tree = buffer_trees[net] = {"sum": Sum(), "driver": driver, "unit": unit, "reasons": defaultdict(int)}
+        tree["sum"].add(row)
+        tree["reasons"][reason] += 1
+
+    # Sums
+    by_unit = Sum()
+    by_unit.merge(units.get("repair buffers", Sum()))
+    by_unit.merge(units.get("hold buffers", Sum()))
+    by_reason = Sum()
+    for value in reasons.values():
+        by_reason.merge(value)
+    check_sum("repair buffers by reason", by_reason, by_unit)
+    by_tree = Sum()
+    for tree in buffer_trees.values():
+        by_tree.merge(tree["sum"])
+    check_sum("repair buffer trees", by_tree, by_reason)
+    return {"reasons": reasons, "buffer_trees": buffer_trees}
+
+
+def clock_levels(rows, trace, cell_class, classes, domains, roots):
+    unlevelled = [name for name, kind in cell_class.items() if kind == "clock tree" and name not in trace.level]
+    if unlevelled:
+        raise SplitError(f"{len(unlevelled)} clock tree cells are reached from no clock root, first {unlevelled[0]}")
+    levels = {}
+    for name, level in trace.level.items():
+        entry = levels.setdefault((trace.tree[name], level), {"cells": Sum(), "masters": defaultdict(int),
+                                                             "registers": Sum(), "gated": 0})
+        entry["cells"].add(rows[name])
+        entry["masters"][short_master(rows[name]["cell"])] += 1
+    for name, level in trace.sink_level.items():
+        root, gated = trace.sinks[name]
+        entry = levels.setdefault((root, level), {"cells": Sum(), "masters": defaultdict(int),
+                                                  "registers": Sum(), "gated": 0})
+        entry["registers"].add(rows[name])
+        entry["gated"] += gated
+
+    # Sums
+    all_cells = Sum()
+    for root in roots:
+        cells = Sum()
+        registers = Sum()
+        for (level_root, _), entry in levels.items():
+            if level_root == root:
+                cells.merge(entry["cells"])
+                registers.merge(entry["registers"])
+        all_cells.merge(cells)
+        clocked = Sum()
+        for part in ("registers, ungated clock", "registers, gated clock"):
+            clocked.merge(domains.get((root, part), Sum()))
+        check_sum(f"registers at the leaves of {root}", registers, clocked)
+    check_sum("clock tree levels", all_cells, classes.get("clock tree", Sum()))
+    return {"levels": levels}
+
+
+def register_masters(rows, cell_class, classes):
+    by_master = defaultdict(Sum)
+    for name, row in rows.items():
+        if cell_class[name] == "sequential":
+            by_master[row["cell"]].add(row)
+    parts = Sum()
+    for value in by_master.values():
+        parts.merge(value)
+    check_sum("registers by master", parts, classes.get("sequential", Sum()))
+    return {"register_masters": by_master}
+
+
+def threshold_split(rows, masters, cell_class, slack):
+    low = {}
+    whole = {suffix: Sum() for suffix in LOW_THRESHOLD}
+    for name, row in rows.items():
+        if cell_class[name] in ("macro", "physical"):
+            continue
+        match = THRESHOLD_SUFFIX.search(row["cell"])
+        if not match:
+            raise SplitError(f"{name}: no threshold voltage in master {row['cell']}")
+        if match.group(1) in LOW_THRESHOLD:
+            low[name] = match.group(1)
+            whole[match.group(1)].add(row)
+    missing = [name for name in low if name not in slack]
+    if missing:
+        raise SplitError(f"{len(missing)} low-Vt cells have no slack in the slack file, first {missing[0]}")
+    for name in low:
+        if slack[name][0] != rows[name]["cell"]:
+            raise SplitError(f"{name} is {rows[name]['cell']} in the table and {slack[name][0]} in the slack file")
+
+    by_unit = defaultdict(lambda: {"sum": Sum(), "bins": defaultdict(int)})
+    by_bin = defaultdict(Sum)
+    for name, suffix in low.items():
+        row = rows[name]
+        label = slack_bin(slack[name][1])
+        entry = by_unit[(unit_of(name, cell_class[name]), suffix)]
+        entry["sum"].add(row)
+        entry["bins"][label] += 1
+        by_bin[(label, suffix)].add(row)
+
+    # Sums
+    for suffix in LOW_THRESHOLD:
+        units = Sum()
+        bins = Sum()
+        for (_, unit_suffix), entry in by_unit.items():
+            if unit_suffix == suffix:
+                units.merge(entry["sum"])
+        for (_, bin_suffix), value in by_bin.items():
+            if bin_suffix == suffix:
+                bins.merge(value)
+        check_sum(f"{LOW_THRESHOLD[suffix]} cells by unit", units, whole[suffix])
+        check_sum(f"{LOW_THRESHOLD[suffix]} cells by slack", bins, whole[suffix])
+    timed = [value for _, value in slack.values() if value is not None]
+    if not timed:
+        raise SplitError("no cell in the slack file is on a timed path")
+    return {"low_threshold": by_unit, "low_bins": by_bin, "low_whole": whole, "least_slack_ps": min(timed)}
 
 
 # TABLES
@@ -458,7 +680,107 @@ def tables(result):
             lines.append([name, clock, gating] + line_values(group["sum"], whole) + [f"{100 * mean:.3f}"])
     sections.append(("Register groups by power", ["register group", "clock", "clock gating"] + POWER_HEADER
                      + ["mean toggles per cycle %"], lines, tsv))
+
+    # Ungated holding groups by size
+    lines, tsv = [], []
+    for root in result["roots"]:
+        for size in GROUP_SIZES:
+            chosen = [group for group in groups.values()
+                      if group["roots"] == {root} and group["held"][False].count >= size]
+            value = Sum()
+            for group in chosen:
+                value.merge(group["held"][False])
+            if size == 1:
+                check_sum(f"ungated holding registers of {root}", value, result["holding"].get(root, Sum()))
+            label = f"groups of {size} or more holding registers"
+            lines.append([root, label, str(len(chosen))] + line_values(value, whole))
+            tsv.append(("holding groups by size", label, root, value, str(len(chosen))))
+    sections.append(("Ungated holding registers by group size", ["clock", "groups", "count", "registers"]
+                     + POWER_HEADER[1:], lines, tsv))
+
+    # Repair buffers by reason
+    lines, tsv = [], []
+    patterns = {reason: pattern.pattern.strip("^$").replace("\\d+", "*") for reason, pattern in REPAIR_REASONS}
+    repair_sum = Sum()
+    for reason, _ in REPAIR_REASONS:
+        value = result["reasons"].get(reason, Sum())
+        repair_sum.merge(value)
+        lines.append([reason, patterns[reason]] + line_values(value, whole))
+        tsv.append(("repair buffers", reason, "", value, ""))
+    lines.append(["all", ""] + line_values(repair_sum, whole))
+    tsv.append(("repair buffers", "all", "", repair_sum, ""))
+    sections.append(("Repair buffers by reason", ["reason", "instance names"] + POWER_HEADER, lines, tsv))
+
+    # Repair buffer trees
+    ranked = sorted(result["buffer_trees"].items(), key=lambda item: -item[1]["sum"].total)
+    tree_sum = Sum()
+    for _, tree in ranked:
+        tree_sum.merge(tree["sum"])
+    lines = [[f"all {len(ranked)} trees", "", "", ""] + line_values(tree_sum, whole)]
+    tsv = [("repair trees", "all trees", "", tree_sum, "")]
+    for net, tree in ranked[:TOP_TREES]:
+        driver = short_master(result["rows"][tree["driver"]]["cell"]) if tree["driver"] else "port"
+        lines.append([net, tree["unit"], driver, reason_mix(tree["reasons"])] + line_values(tree["sum"], whole))
+        tsv.append(("repair trees", net, tree["unit"], tree["sum"], ""))
+    sections.append((f"Repair buffer trees, top {TOP_TREES}", ["root net", "unit", "driver", "buffers by reason"]
+                     + POWER_HEADER, lines, tsv))
+
+    # Clock tree levels
+    lines, tsv = [], []
+    for root in result["roots"]:
+        depth = max((level for level_root, level in result["levels"] if level_root == root), default=0)
+        for level in range(1, depth + 1):
+            entry = result["levels"].get((root, level))
+            if entry is None:
+                continue
+            cells, registers = entry["cells"], entry["registers"]
+            mix = ", ".join(f"{master} {count}" for master, count in
+                            sorted(entry["masters"].items(), key=lambda item: (-item[1], item[0])))
+            lines.append([root, str(level)] + line_values(cells, whole) + [mix or "-", str(registers.count),
+                                                                        str(entry["gated"]), f"{registers.total:.3f}"])
+            tsv.append(("clock levels", f"level {level}", root, cells, ""))
+            tsv.append(("clock level registers", f"level {level}", root, registers, ""))
+    sections.append(("Clock tree levels", ["clock", "level"] + POWER_HEADER
+                     + ["masters", "registers clocked", "of which gated", "registers total mW"], lines, tsv))
+
+    # Registers by master
+    lines, tsv = [], []
+    for master, value in sorted(result["register_masters"].items(), key=lambda item: -item[1].total):
+        lines.append([short_master(master)] + line_values(value, whole))
+        tsv.append(("registers by master", master, "", value, ""))
+    sections.append(("Registers by master", ["master"] + POWER_HEADER, lines, tsv))
+
+    # Low threshold voltage cells
+    if "low_threshold" in result:
+        labels = [label for _, _, label in SLACK_BINS] + [UNCONSTRAINED]
+        lines, tsv = [], []
+        for suffix in LOW_THRESHOLD:
+            chosen = sorted(((unit, entry) for (unit, unit_suffix), entry in result["low_threshold"].items()
+                             if unit_suffix == suffix), key=lambda item: -item[1]["sum"].total)
+            for unit, entry in chosen:
+                lines.append([LOW_THRESHOLD[suffix], unit] + line_values(entry["sum"], whole)
+                             + [str(entry["bins"].get(label, 0)) for label in labels])
+                tsv.append(("low threshold", unit, LOW_THRESHOLD[suffix], entry["sum"], ""))
+            value = result["low_whole"][suffix]
+            bins = [sum(entry["bins"].get(label, 0) for (_, unit_suffix), entry in result["low_threshold"].items()
+                        if unit_suffix == suffix) for label in labels]
+            lines.append([LOW_THRESHOLD[suffix], "all"] + line_values(value, whole) + [str(count) for count in bins])
+            tsv.append(("low threshold", "all", LOW_THRESHOLD[suffix], value, ""))
+        sections.append(("Low threshold voltage cells by unit, cells by worst setup slack at SS",
+                         ["Vt", "unit"] + POWER_HEADER + labels, lines, tsv))
+        lines, tsv = [], []
+        for suffix in LOW_THRESHOLD:
+            for label in labels:
+                value = result["low_bins"].get((label, suffix), Sum())
+                lines.append([LOW_THRESHOLD[suffix], label] + line_values(value, whole))
+                tsv.append(("low threshold by slack", label, LOW_THRESHOLD[suffix], value, ""))
+        sections.append(("Low threshold voltage cells by worst setup slack at SS", ["Vt", "slack"] + POWER_HEADER,
+                         lines, tsv))
     return sections
+
+
+def reason_mix(reasons):
+    return ", ".join(f"{reason} {count}" for reason, count in sorted(reasons.items(), key=lambda item: -item[1]))
 
 
 def write_outputs(result, sections, out, leakage):
@@ -484,6 +806,11 @@ def write_outputs(result, sections, out, leakage):
     if result["other_loads"]:
         text.append(f"{len(result['other_loads'])} other pins are loads of clock nets (for example "
                     f"{result['other_loads'][0][0]} pin {result['other_loads'][0][1]}).\n")
+    if "least_slack_ps" in result:
+        text.append(f"Setup slack is the worst at the output pins of each cell, func mode at SS on the extracted "
+                    f"layout. The least over all cells is {result['least_slack_ps']:.1f} ps, and report.json gives "
+                    f"{result['setup_slack_ps']:.1f} ps (setup_slack_func_SS_ns), an offset of "
+                    f"{result['least_slack_ps'] - result['setup_slack_ps']:+.1f} ps.\n")
     if leakage:
         tt_cells = result["classes"]["clock tree"].leakage + result["classes"]["sequential"].leakage \
             + result["classes"]["combinational"].leakage
@@ -510,6 +837,32 @@ def write_outputs(result, sections, out, leakage):
                                         f"{value.switching:.6f}", f"{value.leakage:.6f}", f"{value.total:.6f}",
                                         share, toggles]) + "\n")
 
+    with open(os.path.join(out, "holding_ungated.tsv"), "w") as stream:
+        stream.write("clock\tgroup\tholding_registers\tgroup_registers\tinternal_mw\tswitching_mw\tleakage_mw\t"
+                     "total_mw\tmean_toggles_per_cycle_percent\tmost_toggles_per_cycle_percent\t"
+                     "load_cycles_at_most_percent\n")
+        chosen = [(name, group) for name, group in result["groups"].items() if group["held"][False].count]
+        chosen.sort(key=lambda item: ("+".join(sorted(item[1]["roots"])), -item[1]["held"][False].total))
+        for name, group in chosen:
+            held = group["held"][False]
+            toggles = group["held_toggles"][False]
+            stream.write("\t".join([
+                "+".join(sorted(group["roots"])), name, str(held.count), str(group["sum"].count),
+                f"{held.internal:.6f}", f"{held.switching:.6f}", f"{held.leakage:.6f}", f"{held.total:.6f}",
+                f"{100 * sum(toggles) / len(toggles):.4f}", f"{100 * max(toggles):.4f}",
+                f"{min(100.0, 100 * sum(toggles)):.4f}"]) + "\n")
+
+    with open(os.path.join(out, "repair_trees.tsv"), "w") as stream:
+        stream.write("root_net\tunit\tdriver\tdriver_cell\tbuffers\treasons\tinternal_mw\tswitching_mw\t"
+                     "leakage_mw\ttotal_mw\n")
+        for net, tree in sorted(result["buffer_trees"].items(), key=lambda item: -item[1]["sum"].total):
+            driver = tree["driver"] or "port"
+            cell = result["rows"][tree["driver"]]["cell"] if tree["driver"] else "-"
+            value = tree["sum"]
+            stream.write("\t".join([net, tree["unit"], driver, cell, str(value.count), reason_mix(tree["reasons"]),
+                                    f"{value.internal:.6f}", f"{value.switching:.6f}", f"{value.leakage:.6f}",
+                                    f"{value.total:.6f}"]) + "\n")
+
     with open(os.path.join(out, "instances.tsv"), "w") as stream:
         stream.write("instance\tcell\tclass\tunit\tdomain\ttotal_mw\n")
         for name, row in result["rows"].items():
@@ -525,6 +878,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--config", default="signoff/porphyry_fac.toml")
     parser.add_argument("--leakage", help="output of flow/report_leakage.tcl")
+    parser.add_argument("--slack", help="output of flow/report_cell_slack.tcl")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     try:
