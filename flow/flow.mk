@@ -113,7 +113,10 @@ route: $(FLOW_DIR)/5_2_route.odb
 # ECO stage's wires serves the final layout.
 FINAL_DEF := $(FLOW_DIR)/final.def
 FINAL_GDS := $(FLOW_DIR)/final.gds
-CLOCK_TRIM_REFERENCE ?= scripts/clock_bounds_release40.txt
+# The clock trim aims at the flop means of the product's clock bounds, lane and core alike, which
+# check-clock-bounds then holds the final layout to.
+CLOCK_BOUNDS_REFERENCE := scripts/clock_bounds_release60_$(LAYOUT).txt
+CLOCK_TRIM_REFERENCE ?= $(CLOCK_BOUNDS_REFERENCE)
 export CLOCK_TRIM_REFERENCE
 
 $(FLOW_DIR)/5_2_route.spef: $(FLOW_DIR)/5_2_route.odb flow/extract.tcl

@@ -7,7 +7,8 @@ INTEGRATION_LEF = $(VIEWS_DIR)/$(VIEW_CELL).lef
 INTEGRATION_CORNERS := ss tt ff
 INTEGRATION_FIGURES := $(addprefix $(INTEGRATION_DIR)/,pin_map.txt scan_chains.txt clock_insertion.txt)
 
-.PHONY: integration-figures integration-selftest check-clock-bounds check-clock-bounds-selftest reset-inputs
+.PHONY: integration-figures integration-selftest check-clock-bounds check-clock-bounds-selftest reset-inputs \
+  check-reset-inputs check-reset-inputs-selftest
 
 $(INTEGRATION_DIR)/pin_map.txt: $(INTEGRATION_LEF) $(FINAL_DEF) scripts/pin_map.py flow/pdn.tcl flow/settings.tcl
 	@mkdir -p $(INTEGRATION_DIR)
@@ -59,10 +60,11 @@ integration-selftest:
 	@grep "^port registers self-test: passed" $(INTEGRATION_DIR)/selftest/port_registers.log
 
 # CLOCK BOUNDS
-# The flop means of both clocks at every corner must stay within 5 ps of the reference release,
+# The flop means of both clocks at every corner must stay within 5 ps of the reference releases,
 # and the shift port skew bounds at FF must be no tighter, so the cluster takes the layout
 # without re-balancing. SS and TT skew bounds are printed against the reference but do not fail.
-CLOCK_BOUNDS_REFERENCE := scripts/clock_bounds_release40.txt
+# Each product has its own bounds file (CLOCK_BOUNDS_REFERENCE, set with the clock trim's in
+# flow/flow.mk), since the core means are the product's own of release 5.0.
 CLOCK_BOUNDS_INSERTION ?= $(INTEGRATION_DIR)/clock_insertion.txt
 CLOCK_BOUNDS_SHIFT_LOG ?= $(FLOW_LOGS)/routed_shift.log
 CLOCK_BOUNDS_INPUTS := $(CLOCK_BOUNDS_INSERTION) $(CLOCK_BOUNDS_SHIFT_LOG) scripts/check_clock_bounds.py \
@@ -86,3 +88,14 @@ reset-inputs: $(FINAL_DEF) $(FINAL_SPEF) flow/report_reset_inputs.tcl flow/final
 	  test $$(grep -c "^reset input" $(INTEGRATION_DIR)/reset_inputs_$$corner.log) -eq 2 || { echo "reset inputs missing at $$corner"; exit 1; }; \
 	  grep "^reset input" $(INTEGRATION_DIR)/reset_inputs_$$corner.log; \
 	done
+
+# Each product's delays may be no higher than its own of release 5.0 at any corner.
+RESET_INPUTS_REFERENCE := scripts/reset_inputs_release50_$(LAYOUT).txt
+
+check-reset-inputs: reset-inputs
+	$(PYTHON) scripts/check_reset_inputs.py --reference $(RESET_INPUTS_REFERENCE) \
+	  $(foreach corner,ss tt ff,$(INTEGRATION_DIR)/reset_inputs_$(corner).log)
+
+check-reset-inputs-selftest:
+	$(PYTHON) scripts/check_reset_inputs.py --reference $(RESET_INPUTS_REFERENCE) \
+	  --self-test $(INTEGRATION_DIR)/reset_inputs_selftest

@@ -424,7 +424,23 @@ def self_test():
             failed.append("missing base")
         except (OSError, Fault) as error:
             print(f"self-test missing base: fails: {error}")
-    total = len(cases) + 2 + len(pairs) + 1
+
+        # DERIVATIVE AGAINST ITS RELEASE
+        moved = PAIR_PINS[:2] + [("dout", "OUTPUT", "M4", "north", 0.024, 0.1)]
+        released = pair_lef("selftest_compact", 16)
+        releases = [("derivative equal to its release", released, released, True),
+                    ("derivative pin moved from its release", pair_lef("selftest_compact", 16, pins=moved), released, False),
+                    ("derivative held to the base's release", released, pair_lef("selftest", 20), False)]
+        open(def_path, "w").write(pair_def(16))
+        for name, text, reference_text, good in releases:
+            open(lef, "w").write(text)
+            reference = os.path.join(folder, "released.lef")
+            open(reference, "w").write(reference_text)
+            faults = check(lef, def_path, reference)
+            if (not faults) != good:
+                failed.append(name)
+            print(f"self-test {name}: {'passes' if not faults else 'fails: ' + '; '.join(faults)}")
+    total = len(cases) + 2 + len(pairs) + 1 + len(releases)
     print(f"self-test: {total - len(failed)} passed, {len(failed)} failed {failed if failed else ''}")
     return 1 if failed else 0
 

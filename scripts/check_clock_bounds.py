@@ -189,11 +189,16 @@ def self_test(arguments):
     insertion = "\n".join(read_lines(arguments.insertion)) + "\n"
     shift_log = "\n".join(read_lines(arguments.shift_log)) + "\n"
     moved = reference[("mean", "tt", "lane_clk")] + 6
+    if ("mean", "ff", "core_clk") not in reference:
+        raise InputError(f"self-test: {arguments.reference} holds no core_clk mean at ff")
+    earlier = reference[("mean", "ff", "core_clk")] - 6
     tighter = reference[("skew", "ff", "lane_clk", "core_clk")] - Decimal("0.1")
     cases = {
         "good": (insertion, shift_log, 0),
-        "mean_moved_6ps": (edit(insertion, r"^(sinks tt lane_clk flops: \d+ pins, mean )\S+", rf"\g<1>{moved}"),
-                           shift_log, 1),
+        "lane_mean_moved_6ps": (edit(insertion, r"^(sinks tt lane_clk flops: \d+ pins, mean )\S+", rf"\g<1>{moved}"),
+                                shift_log, 1),
+        "core_mean_moved_6ps": (edit(insertion, r"^(sinks ff core_clk flops: \d+ pins, mean )\S+", rf"\g<1>{earlier}"),
+                                shift_log, 1),
         "tighter_ff_bound": (insertion, edit(shift_log, r"^(clock to clock core_clk to lane_clk min ff: )\S+",
                                              rf"\g<1>{tighter}"), 1),
         "missing_corner_line": (edit(insertion, r"^sinks ss lane_clk flops: .*\n", ""), shift_log, 1),
@@ -238,7 +243,7 @@ def main():
                                                  "of a layout against a reference release.")
     parser.add_argument("insertion", help="clock insertion figures (sinks lines)")
     parser.add_argument("shift_log", help="routed timing log of mode shift")
-    parser.add_argument("--reference", default="scripts/clock_bounds_release40.txt")
+    parser.add_argument("--reference", required=True, help="bounds file of the product")
     parser.add_argument("--enforce-skew", type=corner_list, default=["ff"],
                         help="corners whose skew bounds fail the check, comma separated (default: ff)")
     parser.add_argument("--self-test", metavar="FOLDER",

@@ -6,7 +6,8 @@ FINAL_NETLIST = $(FLOW_DIR)/final.v
 READ_LATENCY_DIR := $(BUILD)/read_latency
 READ_LATENCY_LOG := $(READ_LATENCY_DIR)/read_latency.log
 SIGNOFF_OWN_CHECKS := check-floorplan-final vt-share read-latency check-abstract liberty-check scan-shift-final four-state-final \
-  revision-ties-final check-spares check-abstract-release check-base-layers check-clock-bounds check-clock-bounds-selftest
+  revision-ties-final check-spares check-abstract-release check-base-layers check-clock-bounds check-clock-bounds-selftest \
+  check-leakage-hot check-leakage-hot-selftest check-reset-inputs check-reset-inputs-selftest
 # Files named in KEEP_BUILT are taken as built and never remade, in these calls too, since make
 # does not hand its -o options down.
 KEEP_BUILT ?=
@@ -75,3 +76,5 @@ signoff-own-selftest:
 	$(PYTHON) scripts/base_layers.py --self-test
 	$(PYTHON) scripts/compare_worst_paths.py --self-test
 	$(MAKE) --no-print-directory power-split-selftest
+	$(MAKE) --no-print-directory check-leakage-hot-selftest check-reset-inputs-selftest LAYOUT=base
+	$(MAKE) --no-print-directory check-leakage-hot-selftest check-reset-inputs-selftest LAYOUT=compact

@@ -1,10 +1,10 @@
 # SPARES, BASE LAYERS AND THE RELEASED ABSTRACT
-# Checks of the final layout added with release 2.0. The base-layer digest and the abstract of
-# release 3.0, which equals that of 1.1 below its header, are kept in views/.
+# Checks of the final layout added with release 2.0. The base-layer digests and the abstracts of
+# release 5.0 of both products are kept in views/.
 BASE_LAYERS = $(VIEWS_KEPT)/$(VIEW_CELL).base_layers
 BASE_LAYERS_DIR := $(BUILD)/base_layers
 BASE_LAYERS_VERSIONS = $(BASE_LAYERS_DIR)/versions.txt
-RELEASED_LEF = views/release_3.0/$(VIEW_CELL).lef
+RELEASED_LEF = views/release_5.0/$(VIEW_CELL).lef
 SPARES_DEF ?= $(FINAL_DEF)
 SPARES_USED ?=
 
@@ -29,18 +29,12 @@ check-base-layers: $(FINAL_DEF)
 	$(PYTHON) scripts/base_layers.py check --def $(FINAL_DEF) --digest $(BASE_LAYERS) --versions $(BASE_LAYERS_VERSIONS)
 
 # RELEASED ABSTRACT
-# The compact derivative has no release of its own. Its abstract is held to the base's of
-# release 4.0 instead: the same signal pins in the same order, edge, layer and shape, and the
-# same supply straps with the same margins, while pin x and strap length follow its width.
-ifeq ($(LAYOUT),compact)
-BASE_LEF = views/$(VIEW_TOP).lef
-
-check-abstract-release: $(VIEWS_DIR)/$(VIEW_CELL).lef $(FINAL_DEF) $(BASE_LEF)
-	$(PYTHON) scripts/check_abstract.py --lef $(VIEWS_DIR)/$(VIEW_CELL).lef --def $(FINAL_DEF) --base $(BASE_LEF) --cell $(VIEW_CELL)
-else
-check-abstract-release: $(VIEWS_DIR)/$(VIEW_CELL).lef $(FINAL_DEF)
+# Each product's abstract must equal its own of release 5.0 below the header. The base's equals
+# that of 3.0 and 1.1 there, and the derivative's was held to the base's in 5.0: the same signal
+# pins in the same order, edge, layer and shape, and the same supply straps with the same
+# margins, while pin x and strap length follow its width.
+check-abstract-release: $(VIEWS_DIR)/$(VIEW_CELL).lef $(FINAL_DEF) $(RELEASED_LEF)
 	$(PYTHON) scripts/check_abstract.py --lef $(VIEWS_DIR)/$(VIEW_CELL).lef --def $(FINAL_DEF) --reference $(RELEASED_LEF)
-endif
 
 # SELF-TEST
 # The spare check's self-test cuts a cluster out of a layout with spares, so it needs one. It

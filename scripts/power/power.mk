@@ -13,15 +13,12 @@ POWER_LEF = $(foreach vt,R L SL,$(POWER_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_22
   $(POWER_PLATFORM)/lef/fakeregfile_128x64.lef $(POWER_PLATFORM)/lef/fakeram_256x64.lef
 # Output of leakage-hot, quoted in the split when given
 POWER_LEAKAGE ?=
-# Output of cell-slack, which adds the low-Vt cells by slack when given
-POWER_SLACK ?=
 
-.PHONY: power-split power-split-selftest leakage-hot cell-slack
+.PHONY: power-split power-split-selftest leakage-hot check-leakage-hot check-leakage-hot-selftest
 
 power-split:
 	$(PYTHON) scripts/power/split.py --run $(POWER_RUN) --def $(POWER_DEF) --lef $(POWER_LEF) \
-	  --config $(POWER_CONFIG) $(if $(POWER_LEAKAGE),--leakage $(POWER_LEAKAGE)) \
-	  $(if $(POWER_SLACK),--slack $(POWER_SLACK)) --out $(POWER_OUT)
+	  --config $(POWER_CONFIG) $(if $(POWER_LEAKAGE),--leakage $(POWER_LEAKAGE)) --out $(POWER_OUT)
 
 # A small hand-written layout passes, and copies of it with one fault each must fail.
 power-split-selftest:
@@ -43,20 +40,25 @@ leakage-hot:
 	@grep -q "^leakage cells_mw" $(LEAKAGE_DIR)/leakage.txt || { echo "no leakage figures in $(LEAKAGE_DIR)/leakage.log"; exit 1; }
 	@cat $(LEAKAGE_DIR)/leakage.txt
 
-# SETUP SLACK PER CELL
-# The func mode at the slow corner, on sign-off's database of the layout (a DEF also serves) and
-# the flow's extracted wires.
-SLACK_LAYOUT ?= build/signoff/$(SIGNOFF_NAME)/layout/final.odb
-SLACK_SPEF ?= $(FLOW_DIR)/final.spef
-SLACK_THREADS ?= 4
-SLACK_DIR := $(POWER_WORK)/cell_slack
+# HOT LEAKAGE BOUND
+# Cell leakage at SS, 100 C may not rise above the product's own of release 5.0: 0.404 mW for
+# the base (run 49) and 0.405 mW for the compact derivative (run 57). The SLVT share of vt-share
+# is printed beside 5.0's 16.7% of logic cells, held to no bound here.
+ifeq ($(LAYOUT),compact)
+LEAKAGE_BOUND_MW := 0.405
+else
+LEAKAGE_BOUND_MW := 0.404
+endif
+LEAKAGE_SLVT_RELEASE := 16.7
+LEAKAGE_VT_SHARE := $(LEAKAGE_DIR)/vt_share.txt
 
-cell-slack:
-	@mkdir -p $(SLACK_DIR)
-	@for file in $(SLACK_LAYOUT) $(SLACK_SPEF); do test -f $$file || { echo "no file $$file"; exit 1; }; done
-	FLOW_DIR=$(SLACK_DIR) SLACK_LAYOUT=$(SLACK_LAYOUT) SLACK_SPEF=$(SLACK_SPEF) SLACK_THREADS=$(SLACK_THREADS) \
-	  SLACK_FILE=$(SLACK_DIR)/cells.tsv.tmp $(OPENROAD_RUN) flow/report_cell_slack.tcl > $(SLACK_DIR)/slack.log 2>&1 \
-	  || { tail -20 $(SLACK_DIR)/slack.log; exit 1; }
-	@grep -q "^slack least_ps" $(SLACK_DIR)/slack.log || { echo "no slack figures in $(SLACK_DIR)/slack.log"; exit 1; }
-	@mv $(SLACK_DIR)/cells.tsv.tmp $(SLACK_DIR)/cells.tsv
-	@grep "^slack" $(SLACK_DIR)/slack.log
+# The share's own limit fails in vt-share, so its exit status is not taken here. Output without
+# the share line fails the check.
+check-leakage-hot: leakage-hot $(FINAL_DEF)
+	$(PYTHON) scripts/check_vt_share.py $(FINAL_DEF) > $(LEAKAGE_VT_SHARE) || true
+	$(PYTHON) scripts/power/check_leakage_hot.py --bound $(LEAKAGE_BOUND_MW) --slvt-release $(LEAKAGE_SLVT_RELEASE) \
+	  --vt-share $(LEAKAGE_VT_SHARE) $(LEAKAGE_DIR)/leakage.txt
+
+check-leakage-hot-selftest:
+	$(PYTHON) scripts/power/check_leakage_hot.py --bound $(LEAKAGE_BOUND_MW) --slvt-release $(LEAKAGE_SLVT_RELEASE) \
+	  --self-test $(LEAKAGE_DIR)/selftest
