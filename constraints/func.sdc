@@ -75,7 +75,12 @@ if {$scan_free} {
     # scan_en also reaches lane_clk registers and clock gates. In shift one tester clock drives
     # both clock ports, so the lane side is bounded by the shift cycle less the input budget.
     set_max_delay 7000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks lane_clk]
-    set_false_path -hold -from [get_ports scan_en] -to [get_clocks lane_clk] ;# bounded above
+
+    # In shift the least hold slack from core_clk to lane_clk registers is the port skew that the
+    # level above may leave, and it must stay at 2.1's 32.5 ps at FF. The worst such paths run
+    # from scan_en to the scan enables of lane flops. A 36 ps minimum delay on top of the clock
+    # arrivals and the 8 ps uncertainty, with the 10 ps hold margin, leaves about 46 ps there.
+    set_min_delay 36 -from [get_ports scan_en] -to [get_clocks lane_clk] ;# port skew in shift
 }
 
 # CLOCK CROSSINGS

@@ -7,11 +7,13 @@ source flow/settings.tcl
 #
 # A session for each corner measures every state, and a last session takes for each clock the
 # state whose largest distance from the reference over the three corners is least, with the
-# fewest levels changed among equals. A clock that the reference leaves out
-# (core_clk from release 4.0, whose grade changed) is measured and left as built.
+# fewest levels changed among equals. A tree that is built within half the bound (2.5 ps) of the
+# reference at every corner stays as built, since SLVT levels cost power and hot leakage. A
+# clock that the reference leaves out is measured and left as built.
 set step $::env(CLOCK_TRIM_STEP)
 set reference_file $::env(CLOCK_TRIM_REFERENCE)
 set depth_limit 4
+set as_built_bound 2.5                           ;# ps
 set memories {fakeregfile_128x64 fakeram_256x64}
 set ::clock_tree_built 1
 
@@ -102,7 +104,7 @@ if {$step eq "measure"} {
     close $stream
     set corner $::env(FLOW_CORNER)
     load_libraries [list $corner]
-    read_db $flow_dir/5_3_eco.odb
+    read_db $flow_dir/5_4_recover.odb
     read_spef $flow_dir/final.spef
     load_constraints constraints/func.sdc 0
     foreach clock {core_clk lane_clk} {
@@ -144,16 +146,14 @@ foreach corner {ss tt ff} {
 }
 
 load_libraries ss
-read_db $flow_dir/5_3_eco.odb
+read_db $flow_dir/5_4_recover.odb
 foreach clock {core_clk lane_clk} {
     # A clock without reference means holds no bound on its mean and keeps its tree as built.
     if {![dict exists $reference ss $clock]} {
         puts "clock trim $clock: no reference means, tree left as built"
         continue
     }
-    set best ""
-    set best_error 1e9
-    set best_changes 99
+    set errors {}
     dict for {state by_corner} [dict get $means $clock] {
         set error 0.0
         foreach corner {ss tt ff} {
@@ -162,11 +162,21 @@ foreach clock {core_clk lane_clk} {
             }
             set error [expr {max($error, abs([dict get $by_corner $corner] - [dict get $reference $corner $clock]))}]
         }
-        set changes [llength [lsearch -all -not [split $state .] L]]
-        if {$error < $best_error - 0.05 || (abs($error - $best_error) <= 0.05 && $changes < $best_changes)} {
-            set best $state
-            set best_error $error
-            set best_changes $changes
+        dict set errors $state $error
+    }
+    set built [join [lrepeat [llength [tree_levels $clock]] L] .]
+    if {![dict exists $errors $built]} { error "no figures of $clock as built" }
+    set best $built
+    set best_error [dict get $errors $built]
+    set best_changes 0
+    if {$best_error > $as_built_bound} {
+        dict for {state error} $errors {
+            set changes [llength [lsearch -all -not [split $state .] L]]
+            if {$error < $best_error - 0.05 || (abs($error - $best_error) <= 0.05 && $changes < $best_changes)} {
+                set best $state
+                set best_error $error
+                set best_changes $changes
+            }
         }
     }
     set figures [lmap corner {ss tt ff} { format %.1f [dict get $means $clock $best $corner] }]

@@ -137,7 +137,12 @@ $(FINAL_SPEF): $(FLOW_DIR)/5_3_eco.def flow/extract_final.tcl
 	FLOW_DIR=$(FLOW_DIR) $(OPENROAD_RUN) flow/extract_final.tcl > $(FLOW_LOGS)/extract_final.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/extract_final.log; exit 1; }
 
-$(FLOW_DIR)/final.odb $(FINAL_DEF) $(FLOW_DIR)/final.v: $(FLOW_DIR)/5_3_eco.odb $(FINAL_SPEF) flow/clock_trim.tcl \
+# Power recovery takes logic cells with slack to spare to higher threshold voltages of the same
+# footprint, so the wires and their extraction stay those of the ECO stage.
+$(FLOW_DIR)/5_4_recover.odb: $(FLOW_DIR)/5_3_eco.odb $(FINAL_SPEF) flow/power_recovery.tcl $(FLOW_SETTINGS)
+	$(call flow_stage,power_recovery)
+
+$(FLOW_DIR)/final.odb $(FINAL_DEF) $(FLOW_DIR)/final.v: $(FLOW_DIR)/5_4_recover.odb $(FINAL_SPEF) flow/clock_trim.tcl \
   $(CLOCK_TRIM_REFERENCE) $(FLOW_SETTINGS)
 	@mkdir -p $(FLOW_LOGS)
 	@for corner in ss tt ff; do \

@@ -243,22 +243,10 @@ set min_clock_layer M4
 set routing_adjustment 0.25                      ;# share of each layer's tracks held back
 set hold_margin 10                              ;# ps
 
-# In shift one tester clock drives both ports, and the least hold slack from core_clk to lane_clk
-# registers is the port skew that the level above may leave. At FF it must stay at 2.1's
-# 32.5 ps. The worst such paths run from scan_en to the scan enables of lane flops, which the
-# constraints leave without hold in the layout (scan_en is held at 0 in func). In the compact
-# derivative scan_en's input buffer reaches two lane spare flops in 34 ps and left 20.7 ps of
-# skew (run 55). Hold repair there gives scan_en's paths to lane_clk registers a minimum delay
-# of 36 ps on top of the clock arrivals and the 8 ps uncertainty, which with the 10 ps margin
-# leaves about 46 ps of skew. The spare flops are freed for that repair, which inserts buffers
-# and sizes no flop.
-set scan_en_lane_min_delay [expr {$layout eq "compact" ? 36 : 0}]
+# Hold repair may buffer the scan enables of the spare flops, which the constraints give a
+# minimum delay from scan_en (port skew in shift). It inserts buffers and sizes no flop.
 proc repair_hold {args} {
-    if {$::scan_en_lane_min_delay > 0} {
-        unset_path_exceptions -hold -from [get_ports scan_en] -to [get_clocks lane_clk]
-        set_min_delay $::scan_en_lane_min_delay -from [get_ports scan_en] -to [get_clocks lane_clk]
-        keep_spare_flops 0
-    }
+    keep_spare_flops 0
     repair_timing -hold -hold_margin $::hold_margin {*}$args
 }
 

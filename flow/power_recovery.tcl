@@ -1,0 +1,165 @@
+source flow/settings.tcl
+set ::clock_tree_built 1
+
+# Synthesis and repair choose thresholds for the estimates before routing, and the router's own
+# recovery leaves them (run 62). On the routed and extracted layout, each logic cell with
+# setup slack to spare takes a higher threshold voltage of the same footprint, which lowers its
+# internal power and its hot leakage. The wires stay as they are, and hold only gains.
+load_libraries {ss ff}
+read_db $flow_dir/5_3_eco.odb
+foreach corner {ss ff} { read_spef -corner $corner $flow_dir/final.spef }
+load_constraints constraints/func.sdc 0
+set block [ord::get_db_block]
+with_output_to_variable report { report_worst_slack -max }
+puts -nonewline $report
+if {![regexp {worst slack max (-?[0-9.]+)} $report -> worst_before]} { error "no worst slack before power recovery" }
+report_worst_slack -min
+
+# CANDIDATES
+# Clock tree cells and clock gates keep the flop means, the spares keep their mix, and the
+# cells from the reset ports to their synchronizers keep the reset input delays that the
+# cluster's bounds rest on. Cells on no timed path of func (scan only) are left too.
+proc reset_cone {} {
+    set cone {}
+    foreach port {core_rst_n lane_rst_n} {
+        set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[dict exists $cone [$inst getName]] || [[$inst getMaster] isSequential]} continue
+                dict set cone [$inst getName] 1
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            }
+        }
+    }
+    return $cone
+}
+
+proc on_clock_net {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
+}
+
+proc setup_slack {name} {
+    set worst 1e30
+    foreach pin [get_pins -quiet $name/*] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+proc hold_slack {name} {
+    set worst 1e30
+    foreach pin [get_pins -quiet $name/*] {
+        if {[get_property $pin direction] ne "input"} continue
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+set kept [reset_cone]
+set candidates {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {_ASAP7_75t_(SL|L)$} $master]} continue
+    if {[regexp {^(ICG|DECAP|FILLER|TAP)} $master] || [string match spare_* [$inst getName]]} continue
+    if {[dict exists $kept [$inst getName]] || [on_clock_net $inst]} continue
+    set slack [setup_slack [$inst getName]]
+    if {$slack > 1e20} continue
+    lappend candidates [list $inst $slack]
+}
+puts "power recovery: [llength $candidates] candidates, [dict size $kept] cells kept for the reset inputs"
+
+# SWAPS
+# Cells go one at a time, those with most slack first. A cell takes RVT, or else LVT, and keeps
+# the swap only if every path through it keeps the setup margin and a guard at SS, and a
+# register's inputs keep their hold margin at FF (or what they had, if less). The guard covers
+# the load that later swaps put on the paths beside it.
+proc set_threshold {inst vt} {
+    set name [[$inst getMaster] getName]
+    regsub {_ASAP7_75t_(L|R|SL)$} $name "_ASAP7_75t_$vt" name
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} { return 0 }
+    $inst swapMaster $master
+    return 1
+}
+
+set recover_margin 10.0                         ;# ps of setup slack that every path keeps at SS
+set guard 3.0
+set swapped {}
+set counts [dict create SL_R 0 SL_L 0 L_R 0 kept 0]
+foreach entry [lsort -real -decreasing -index 1 $candidates] {
+    lassign $entry inst slack
+    if {$slack < $recover_margin + $guard} { dict incr counts kept; continue }
+    set name [$inst getName]
+    set from [lindex [regexp -inline {_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName]] 1]
+    set sequential [[$inst getMaster] isSequential]
+    set hold_before [expr {$sequential ? [hold_slack $name] : 0}]
+    set taken ""
+    foreach vt [expr {$from eq "SL" ? {R L} : {R}}] {
+        if {![set_threshold $inst $vt]} continue
+        set ok [expr {[setup_slack $name] >= $recover_margin + $guard}]
+        if {$ok && $sequential} {
+            set ok [expr {[hold_slack $name] >= min($hold_before, $hold_margin)}]
+        }
+        if {$ok} { set taken $vt; break }
+    }
+    if {$taken eq ""} {
+        set_threshold $inst $from
+        dict incr counts kept
+    } else {
+        dict set swapped $name $from
+        dict incr counts ${from}_$taken
+    }
+}
+puts "power recovery: [dict get $counts SL_R] SLVT to RVT, [dict get $counts SL_L] SLVT to LVT,\
+    [dict get $counts L_R] LVT to RVT, [dict get $counts kept] kept"
+
+# PATHS BELOW THE MARGIN
+# Where the swaps took a path below the margin, or below the worst slack before them where that
+# was less, the swapped cells on the worst path and on its nets go back until it holds. A
+# swapped load on a path's net changes that path's delay too. Half a picosecond is left to
+# the loads.
+set floor [expr {min($recover_margin, $worst_before) - 0.5}]
+set restored 0
+while {1} {
+    set end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    set slack [sta::time_sta_ui [$end slack]]
+    if {$slack >= $floor} break
+    set names {}
+    foreach pin [[$end path] pins] {
+        set cells [get_cells -quiet -of_objects $pin]
+        foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+            lappend cells {*}[get_cells -quiet -of_objects $load]
+        }
+        foreach cell $cells { dict set names [get_full_name $cell] 1 }
+    }
+    set back 0
+    foreach name [dict keys $names] {
+        if {![dict exists $swapped $name]} continue
+        set_threshold [$block findInst $name] [dict get $swapped $name]
+        dict unset swapped $name
+        incr back
+    }
+    if {$back == 0} { error "setup slack $slack ps after power recovery, with no swapped cell on the path or its nets" }
+    incr restored $back
+}
+puts "power recovery: $restored cells restored on paths below the margin, [dict size $swapped] swaps kept"
+
+# CHECKS
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $flow_dir/5_4_recover.odb
+write_def $flow_dir/5_4_recover.def
