@@ -7,13 +7,15 @@ source flow/settings.tcl
 #
 # A session for each corner measures every state, and a last session takes for each clock the
 # state whose largest distance from the reference over the three corners is least, with the
-# fewest levels changed among equals. A tree that is built within half the bound (2.5 ps) of the
-# reference at every corner stays as built, since SLVT levels cost power and hot leakage. A
-# clock that the reference leaves out is measured and left as built.
+# fewest levels changed among equals. A tree that is built within 3.5 ps of the reference at
+# every corner stays as built, inside the 5 ps bound with room for the cells that power recovery
+# changes later. The tree as built is the one that timing was repaired on: a trim of the core
+# tree took 3.8 ps of setup slack from the replica (run 65), and SLVT levels cost power and
+# hot leakage. A clock that the reference leaves out is measured and left as built.
 set step $::env(CLOCK_TRIM_STEP)
 set reference_file $::env(CLOCK_TRIM_REFERENCE)
 set depth_limit 4
-set as_built_bound 2.5                           ;# ps
+set as_built_bound 3.5                           ;# ps
 set memories {fakeregfile_128x64 fakeram_256x64}
 set ::clock_tree_built 1
 
@@ -104,7 +106,7 @@ if {$step eq "measure"} {
     close $stream
     set corner $::env(FLOW_CORNER)
     load_libraries [list $corner]
-    read_db $flow_dir/5_4_recover.odb
+    read_db $flow_dir/5_3_eco.odb
     read_spef $flow_dir/final.spef
     load_constraints constraints/func.sdc 0
     foreach clock {core_clk lane_clk} {
@@ -146,7 +148,7 @@ foreach corner {ss tt ff} {
 }
 
 load_libraries ss
-read_db $flow_dir/5_4_recover.odb
+read_db $flow_dir/5_3_eco.odb
 foreach clock {core_clk lane_clk} {
     # A clock without reference means holds no bound on its mean and keeps its tree as built.
     if {![dict exists $reference ss $clock]} {
@@ -189,7 +191,5 @@ foreach clock {core_clk lane_clk} {
     }
 }
 
-write_db $flow_dir/final.odb
-write_def $flow_dir/final.def
-write_verilog $flow_dir/final.v
+write_db $flow_dir/5_4_clock_trim.odb
 puts "clock trim done"

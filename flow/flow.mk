@@ -107,8 +107,9 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_global_route.odb flow/detailed_route.
 route: $(FLOW_DIR)/5_2_route.odb
 
 # FINAL DATABASE
-# The ECO stage works on the routed database. Its wires are extracted, and the clock trim stage
-# changes the threshold voltage of whole clock tree levels on them to hand on the final
+# The ECO stage works on the routed database. Its wires are extracted, the clock trim stage
+# changes the threshold voltage of whole clock tree levels on them, and power recovery then
+# changes the threshold voltage of logic cells with slack to spare, to hand on the final
 # database, DEF and netlist. Cells keep their size, pins and place, so the extraction of the
 # ECO stage's wires serves the final layout.
 FINAL_DEF := $(FLOW_DIR)/final.def
@@ -137,13 +138,8 @@ $(FINAL_SPEF): $(FLOW_DIR)/5_3_eco.def flow/extract_final.tcl
 	FLOW_DIR=$(FLOW_DIR) $(OPENROAD_RUN) flow/extract_final.tcl > $(FLOW_LOGS)/extract_final.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/extract_final.log; exit 1; }
 
-# Power recovery takes logic cells with slack to spare to higher threshold voltages of the same
-# footprint, so the wires and their extraction stay those of the ECO stage.
-$(FLOW_DIR)/5_4_recover.odb: $(FLOW_DIR)/5_3_eco.odb $(FINAL_SPEF) flow/power_recovery.tcl $(FLOW_SETTINGS)
-	$(call flow_stage,power_recovery)
-
-$(FLOW_DIR)/final.odb $(FINAL_DEF) $(FLOW_DIR)/final.v: $(FLOW_DIR)/5_4_recover.odb $(FINAL_SPEF) flow/clock_trim.tcl \
-  $(CLOCK_TRIM_REFERENCE) $(FLOW_SETTINGS)
+$(FLOW_DIR)/5_4_clock_trim.odb: $(FLOW_DIR)/5_3_eco.odb $(FINAL_SPEF) flow/clock_trim.tcl $(CLOCK_TRIM_REFERENCE) \
+  $(FLOW_SETTINGS)
 	@mkdir -p $(FLOW_LOGS)
 	@for corner in ss tt ff; do \
 	  echo "stage clock_trim measure $$corner"; \
@@ -155,6 +151,12 @@ $(FLOW_DIR)/final.odb $(FINAL_DEF) $(FLOW_DIR)/final.v: $(FLOW_DIR)/5_4_recover.
 	@FLOW_DIR=$(FLOW_DIR) CLOCK_TRIM_STEP=apply $(ROUTER_RUN) flow/clock_trim.tcl > $(FLOW_LOGS)/clock_trim.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/clock_trim.log; exit 1; }
 	@grep "^clock trim" $(FLOW_LOGS)/clock_trim.log
+
+# Power recovery comes after the clock trim, since a tree level's threshold moves the clock
+# arrivals that every path's slack counts from (run 64).
+$(FLOW_DIR)/final.odb $(FINAL_DEF) $(FLOW_DIR)/final.v: $(FLOW_DIR)/5_4_clock_trim.odb $(FINAL_SPEF) \
+  flow/power_recovery.tcl $(FLOW_SETTINGS)
+	$(call flow_stage,power_recovery)
 
 final: $(FLOW_DIR)/final.odb
 

@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 # setup slack to spare takes a higher threshold voltage of the same footprint, which lowers its
 # internal power and its hot leakage. The wires stay as they are, and hold only gains.
 load_libraries {ss ff}
-read_db $flow_dir/5_3_eco.odb
+read_db $flow_dir/5_4_clock_trim.odb
 foreach corner {ss ff} { read_spef -corner $corner $flow_dir/final.spef }
 load_constraints constraints/func.sdc 0
 set block [ord::get_db_block]
@@ -67,6 +67,19 @@ proc hold_slack {name} {
     return $worst
 }
 
+# The slowest transition on the nets that a cell drives, at its outputs and their loads
+proc load_slew {name} {
+    set worst 0.0
+    foreach pin [get_pins -quiet $name/*] {
+        if {[get_property $pin direction] ne "output"} continue
+        foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+            set slew [get_property $load slew_max]
+            if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+        }
+    }
+    return $worst
+}
+
 set kept [reset_cone]
 set candidates {}
 foreach inst [$block getInsts] {
@@ -82,7 +95,8 @@ puts "power recovery: [llength $candidates] candidates, [dict size $kept] cells 
 
 # SWAPS
 # Cells go one at a time, those with most slack first. A cell takes RVT, or else LVT, and keeps
-# the swap only if every path through it keeps the setup margin and a guard at SS, and a
+# the swap only if every path through it keeps the setup margin and a guard at SS, the nets
+# that it drives keep their transitions under 90% of the libraries' 320 ps limit, and a
 # register's inputs keep their hold margin at FF (or what they had, if less). The guard covers
 # the load that later swaps put on the paths beside it.
 proc set_threshold {inst vt} {
@@ -96,6 +110,7 @@ proc set_threshold {inst vt} {
 
 set recover_margin 10.0                         ;# ps of setup slack that every path keeps at SS
 set guard 3.0
+set slew_bound [expr {0.9 * 320.0}]
 set swapped {}
 set counts [dict create SL_R 0 SL_L 0 L_R 0 kept 0]
 foreach entry [lsort -real -decreasing -index 1 $candidates] {
@@ -108,7 +123,7 @@ foreach entry [lsort -real -decreasing -index 1 $candidates] {
     set taken ""
     foreach vt [expr {$from eq "SL" ? {R L} : {R}}] {
         if {![set_threshold $inst $vt]} continue
-        set ok [expr {[setup_slack $name] >= $recover_margin + $guard}]
+        set ok [expr {[setup_slack $name] >= $recover_margin + $guard && [load_slew $name] <= $slew_bound}]
         if {$ok && $sequential} {
             set ok [expr {[hold_slack $name] >= min($hold_before, $hold_margin)}]
         }
@@ -156,10 +171,37 @@ while {1} {
 }
 puts "power recovery: $restored cells restored on paths below the margin, [dict size $swapped] swaps kept"
 
+# ELECTRICAL LIMITS
+# A weaker driver can still take a net beside it over a limit. The drivers of the pins that
+# the check names go back if they were swapped, and any limit missed after that stops the flow.
+for {set round 0} {$round < 20} {incr round} {
+    with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
+    set back 0
+    foreach line [split $report \n] {
+        if {![regexp {^\s*(\S+)\s+.*VIOLATED} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} continue
+        set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"]
+        foreach driver $drivers {
+            set cell [get_full_name [get_cells -of_objects $driver]]
+            if {![dict exists $swapped $cell]} continue
+            set_threshold [$block findInst $cell] [dict get $swapped $cell]
+            dict unset swapped $cell
+            incr back
+        }
+    }
+    if {$back == 0} break
+    puts "power recovery: $back drivers restored for slew or capacitance"
+}
+with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
+puts -nonewline $report
+if {[regexp {VIOLATED} $report]} { error "slew or capacitance limits missed after power recovery" }
+
 # CHECKS
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-write_db $flow_dir/5_4_recover.odb
-write_def $flow_dir/5_4_recover.def
+write_db $flow_dir/final.odb
+write_def $flow_dir/final.def
+write_verilog $flow_dir/final.v

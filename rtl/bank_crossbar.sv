@@ -86,6 +86,7 @@ module bank_crossbar
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
     logic                         hit;
     logic [1:0]                   read_enable;   // low bank, high bank
+    logic                         address_clock;
     logic [BANK_ADDRESS_BITS-1:0] read_address;
     logic                         load;
     logic                         high_bank;
@@ -104,10 +105,15 @@ module bank_crossbar
       end
     end
 
-    always_ff @(posedge core_clk) begin
-      if (hit) begin
-        read_address <= request_slice[SLICE_INDEX_BITS-1:ADDRESS_LOW];
-      end
+    clock_gate u_address_gate (
+      .clock       (core_clk),
+      .enable      (hit),
+      .test_enable (scan_en),
+      .gated_clock (address_clock)
+    );
+
+    always_ff @(posedge address_clock) begin
+      read_address <= request_slice[SLICE_INDEX_BITS-1:ADDRESS_LOW];
     end
 
     // bank read at edge n+2

@@ -2,6 +2,8 @@
 module config_capture (
   input  logic       core_clk,
   input  logic       core_reset_n,
+  input  logic       gate_reset,                // core reset one cycle late, for gate enables
+  input  logic       scan_en,
   input  logic       arm,
   input  logic [2:0] arm_lane,
   output logic       arm_request,
@@ -27,10 +29,18 @@ module config_capture (
   // request may rise at the edge that ends its eighth low cycle.
   logic [3:0] low_count;
   logic       low_enough;
+  logic       low_clock;
 
   assign low_enough = low_count >= 4'(LOW_CYCLES - 1);
 
-  always_ff @(posedge core_clk) begin
+  clock_gate u_low_gate (
+    .clock       (core_clk),
+    .enable      (gate_reset | arm_request | ~low_enough),
+    .test_enable (scan_en),
+    .gated_clock (low_clock)
+  );
+
+  always_ff @(posedge low_clock) begin
     if (!core_reset_n) begin
       low_count <= 4'd0;
     end
@@ -43,18 +53,34 @@ module config_capture (
   end
 
   // REQUEST AND CAPTURE STATE
+  logic lane_clock;
+
+  clock_gate u_lane_gate (
+    .clock       (core_clk),
+    .enable      (gate_reset | arm),
+    .test_enable (scan_en),
+    .gated_clock (lane_clock)
+  );
+
+  always_ff @(posedge lane_clock) begin
+    if (!core_reset_n) begin
+      capture_lane <= 3'd0;
+    end
+    else if (arm) begin
+      capture_lane <= arm_lane;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       arm_request <= 1'b0;
       capture_armed <= 1'b0;
       capture_complete <= 1'b0;
-      capture_lane <= 3'd0;
     end
     else if (arm) begin
       arm_request <= 1'b0;
       capture_armed <= 1'b1;
       capture_complete <= 1'b0;
-      capture_lane <= arm_lane;
     end
     else if (arm_request && done_seen) begin
       arm_request <= 1'b0;

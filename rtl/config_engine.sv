@@ -79,6 +79,17 @@ module config_engine
 
   parse_state_t state;
 
+  // GATE RESET
+  // Gates take the reset from this register, because the synchronizer output
+  // reaches every flop of the block and comes too late for a gate enable. The
+  // groups behind them reset at the second edge of a reset, which lasts at
+  // least four cycles.
+  logic gate_reset;
+
+  always_ff @(posedge core_clk) begin
+    gate_reset <= ~core_reset_n;
+  end
+
   // INPUT
   logic        word_valid;
   logic [31:0] word_data;
@@ -128,6 +139,7 @@ module config_engine
   ) u_response (
     .core_clk      (core_clk),
     .core_reset_n  (core_reset_n),
+    .gate_reset    (gate_reset),
     .scan_en       (scan_en),
     .push_words    (push_words),
     .push_first    (push_first),
@@ -150,6 +162,8 @@ module config_engine
   config_capture u_capture (
     .core_clk         (core_clk),
     .core_reset_n     (core_reset_n),
+    .gate_reset       (gate_reset),
+    .scan_en          (scan_en),
     .arm              (arm),
     .arm_lane         (command[2:0]),
     .arm_request      (arm_request),
@@ -259,10 +273,6 @@ module config_engine
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       state <= PARSE_HEADER;
-      status <= STATUS_OK;
-      respond_two <= 1'b0;
-      entries_left <= 8'd0;
-      pointer <= 11'd0;
       payload_high <= 1'b0;
     end
     else begin
@@ -274,10 +284,6 @@ module config_engine
         end
 
         PARSE_DECODE: begin
-          status <= decoded_status;
-          respond_two <= decoded_ok & (opcode == OP_REG_READ);
-          entries_left <= count;
-          pointer <= address[10:0];
           payload_high <= 1'b0;
           if ((opcode == OP_TRIAL_WRITE) && !bad_header) begin
             state <= PARSE_PAYLOAD;
@@ -293,8 +299,6 @@ module config_engine
           end
           if (payload_high_take) begin
             payload_high <= 1'b0;
-            pointer <= pointer + 11'd1;
-            entries_left <= entries_left - 8'd1;
             if (entries_left == 8'd0) begin
               state <= PARSE_RESPOND;
             end
@@ -318,8 +322,6 @@ module config_engine
         PARSE_TABLE,
         PARSE_CAPTURE: begin
           if (issue) begin
-            pointer <= pointer + 11'd1;
-            entries_left <= entries_left - 8'd1;
             if (entries_left == 8'd0) begin
               state <= PARSE_DRAIN;
             end
@@ -339,6 +341,52 @@ module config_engine
     end
   end
 
+  // DECODED STATUS
+  logic status_clock;
+
+  clock_gate u_status_gate (
+    .clock       (core_clk),
+    .enable      (gate_reset | (state == PARSE_DECODE)),
+    .test_enable (scan_en),
+    .gated_clock (status_clock)
+  );
+
+  always_ff @(posedge status_clock) begin
+    if (!core_reset_n) begin
+      status <= STATUS_OK;
+      respond_two <= 1'b0;
+    end
+    else if (state == PARSE_DECODE) begin
+      status <= decoded_status;
+      respond_two <= decoded_ok & (opcode == OP_REG_READ);
+    end
+  end
+
+  // ENTRY POINTER
+  logic progress_clock;
+
+  clock_gate u_progress_gate (
+    .clock       (core_clk),
+    .enable      (gate_reset | (state == PARSE_DECODE) | payload_high_take | issue),
+    .test_enable (scan_en),
+    .gated_clock (progress_clock)
+  );
+
+  always_ff @(posedge progress_clock) begin
+    if (!core_reset_n) begin
+      entries_left <= 8'd0;
+      pointer <= 11'd0;
+    end
+    else if (state == PARSE_DECODE) begin
+      entries_left <= count;
+      pointer <= address[10:0];
+    end
+    else if (payload_high_take || issue) begin
+      pointer <= pointer + 11'd1;
+      entries_left <= entries_left - 8'd1;
+    end
+  end
+
   // SEARCH START
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -349,10 +397,17 @@ module config_engine
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (state == PARSE_DECODE) begin
-      search_trial_count <= 9'(count) + 9'd1;
-    end
+  logic trial_count_clock;
+
+  clock_gate u_trial_count_gate (
+    .clock       (core_clk),
+    .enable      (state == PARSE_DECODE),
+    .test_enable (scan_en),
+    .gated_clock (trial_count_clock)
+  );
+
+  always_ff @(posedge trial_count_clock) begin
+    search_trial_count <= 9'(count) + 9'd1;
   end
 
   // RESULTS OF THE CAPTURE HELD
@@ -394,12 +449,19 @@ module config_engine
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if ((payload_high_take && ok) || table_issue) begin
-      host_table_result <= opcode == OP_RESULT_READ;
-      host_table_write <= opcode == OP_TRIAL_WRITE;
-      host_table_address <= pointer[7:0];
-    end
+  logic table_request_clock;
+
+  clock_gate u_table_request_gate (
+    .clock       (core_clk),
+    .enable      ((payload_high_take & ok) | table_issue),
+    .test_enable (scan_en),
+    .gated_clock (table_request_clock)
+  );
+
+  always_ff @(posedge table_request_clock) begin
+    host_table_result <= opcode == OP_RESULT_READ;
+    host_table_write <= opcode == OP_TRIAL_WRITE;
+    host_table_address <= pointer[7:0];
   end
 
   clock_gate u_table_low_gate (
@@ -439,10 +501,17 @@ module config_engine
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (slice_issue) begin
-      host_read_slice <= pointer;
-    end
+  logic slice_request_clock;
+
+  clock_gate u_slice_request_gate (
+    .clock       (core_clk),
+    .enable      (slice_issue),
+    .test_enable (scan_en),
+    .gated_clock (slice_request_clock)
+  );
+
+  always_ff @(posedge slice_request_clock) begin
+    host_read_slice <= pointer;
   end
 
   // REGISTERS
@@ -487,7 +556,19 @@ module config_engine
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // The search's read data register changes only at an edge that raises
+  // host_table_read_valid, or at a reset edge that cuts a read, so this copy
+  // loads in the cycle after either.
+  logic table_data_clock;
+
+  clock_gate u_table_data_gate (
+    .clock       (core_clk),
+    .enable      (host_table_read_valid | gate_reset),
+    .test_enable (scan_en),
+    .gated_clock (table_data_clock)
+  );
+
+  always_ff @(posedge table_data_clock) begin
     table_data <= host_table_read_data;
   end
 

@@ -5,6 +5,7 @@ module config_response #(
 ) (
   input  logic                  core_clk,
   input  logic                  core_reset_n,
+  input  logic                  gate_reset,       // core reset one cycle late, for gate enables
   input  logic                  scan_en,
   input  logic [1:0]            push_words,
   input  logic [31:0]           push_first,
@@ -86,20 +87,60 @@ module config_response #(
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      write_pointer <= '0;
       read_pointer <= '0;
       pushed <= '0;
-      promised <= '0;
       popped <= '0;
     end
     else begin
-      write_pointer <= write_pointer_next;
       read_pointer <= read_pointer_next;
       pushed <= pushed + SPACE_BITS'(push_words);
+      popped <= popped_next;
+    end
+  end
+
+  // The write pointer changes only in a cycle that pushes, and the promised
+  // total only in one that reserves or pushes unreserved words. The pushed
+  // total stays on the clock, because its gate would take the reset one edge
+  // late and let the output register load in the first reset cycle.
+  logic push;
+  logic promise;
+  logic push_clock;
+  logic promise_clock;
+
+  assign push = push_words != 2'd0;
+  assign promise = reserve | (push & ~push_reserved);
+
+  clock_gate u_push_gate (
+    .clock       (core_clk),
+    .enable      (gate_reset | push),
+    .test_enable (scan_en),
+    .gated_clock (push_clock)
+  );
+
+  always_ff @(posedge push_clock) begin
+    if (!core_reset_n) begin
+      write_pointer <= '0;
+    end
+    else begin
+      write_pointer <= write_pointer_next;
+    end
+  end
+
+  clock_gate u_promise_gate (
+    .clock       (core_clk),
+    .enable      (gate_reset | promise),
+    .test_enable (scan_en),
+    .gated_clock (promise_clock)
+  );
+
+  always_ff @(posedge promise_clock) begin
+    if (!core_reset_n) begin
+      promised <= '0;
+    end
+    else begin
       promised <= promised
                 + (reserve ? SPACE_BITS'(2) : '0)
                 + (push_reserved ? '0 : SPACE_BITS'(push_words));
-      popped <= popped_next;
     end
   end
 

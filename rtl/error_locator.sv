@@ -192,11 +192,20 @@ module error_locator #(
     carry <= head_auxiliary[CHUNK-1];
   end
 
-  always_ff @(posedge core_clk) begin
+  logic length_clock;
+
+  clock_gate u_length_gate (
+    .clock       (core_clk),
+    .enable      (state == SETUP || (state == ITERATE && phase == 3'd3 && change)),
+    .test_enable (scan_en),
+    .gated_clock (length_clock)
+  );
+
+  always_ff @(posedge length_clock) begin
     if (state == SETUP) begin
       gamma <= 10'h001;
       length <= '0;
-    end else if (state == ITERATE && phase == 3'd3 && change) begin
+    end else begin
       gamma <= delta;
       length <= iteration + 5'd1 - length;
     end
@@ -314,7 +323,17 @@ module error_locator #(
 
   assign root_total = root_count + 4'(roots[0]) + 4'(roots[1]) + 4'(roots[2]) + 4'(roots[3]);
 
-  always_ff @(posedge core_clk) begin
+  // The count changes only in setup or when a root was found.
+  logic count_clock;
+
+  clock_gate u_count_gate (
+    .clock       (core_clk),
+    .enable      (state == SETUP || roots != 4'd0),
+    .test_enable (scan_en),
+    .gated_clock (count_clock)
+  );
+
+  always_ff @(posedge count_clock) begin
     if (state == SETUP) begin
       root_count <= '0;
     end else begin
@@ -376,12 +395,19 @@ module error_locator #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (state == TALLY) begin
-      locator_errors <= uncorrectable ? 4'd0 : root_total;
-      locator_uncorrectable <= uncorrectable;
-      locator_trial_last <= trial_last_held;
-    end
+  logic result_clock;
+
+  clock_gate u_result_gate (
+    .clock       (core_clk),
+    .enable      (state == TALLY),
+    .test_enable (scan_en),
+    .gated_clock (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
+    locator_errors <= uncorrectable ? 4'd0 : root_total;
+    locator_uncorrectable <= uncorrectable;
+    locator_trial_last <= trial_last_held;
   end
 
   // CHECKS

@@ -101,15 +101,22 @@ module replica_equalizer
   // block enters the stage that uses it, because the later stages still hold
   // the previous trial.
   logic [2:0]  cursor;
+  logic        cursor_clock;
   logic        taps_clock;
   logic [47:0] taps;
+  logic        threshold_clock;
   logic [12:0] threshold;
   logic [STAGES-1:0] first_stage;
 
-  always_ff @(posedge core_clk) begin
-    if (window_first) begin
-      cursor <= current_word[50:48];
-    end
+  clock_gate u_cursor_gate (
+    .clock       (core_clk),
+    .enable      (window_first),
+    .test_enable (scan_en),
+    .gated_clock (cursor_clock)
+  );
+
+  always_ff @(posedge cursor_clock) begin
+    cursor <= current_word[50:48];
   end
 
   clock_gate u_taps_gate (
@@ -123,10 +130,15 @@ module replica_equalizer
     taps <= current_word[47:0];
   end
 
-  always_ff @(posedge core_clk) begin
-    if (first_stage[0]) begin
-      threshold <= current_word[63:51];
-    end
+  clock_gate u_threshold_gate (
+    .clock       (core_clk),
+    .enable      (first_stage[0]),
+    .test_enable (scan_en),
+    .gated_clock (threshold_clock)
+  );
+
+  always_ff @(posedge threshold_clock) begin
+    threshold <= current_word[63:51];
   end
 
   // OUTPUT PHASE

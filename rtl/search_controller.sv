@@ -128,36 +128,110 @@ module search_controller
   logic        set_valid_reg;
   logic        clean_found;                    // best trial so far has no uncorrectable codeword
 
+  // GATE RESET
+  // Gates take the reset from this register, because the synchronizer output
+  // reaches every flop of the block and comes too late for a gate enable. The
+  // groups behind them reset at the second edge of a reset, which lasts at
+  // least four cycles.
+  logic gate_reset;
+
+  always_ff @(posedge core_clk) begin
+    gate_reset <= ~core_reset_n;
+  end
+
   // SEARCH SEQUENCE
   assign start = search_start & ~busy;
   assign clean_found = best_key[14:12] == 3'd0;
 
-  always_ff @(posedge core_clk) begin
+  logic state_clock;
+
+  clock_gate u_state_gate (
+    .clock       (core_clk),
+    .enable      (gate_reset | start | (busy & final_write)),
+    .test_enable (scan_en),
+    .gated_clock (state_clock)
+  );
+
+  always_ff @(posedge state_clock) begin
     if (!core_reset_n) begin
       busy <= 1'b0;
       done <= 1'b0;
       no_clean <= 1'b0;
-      last_index <= 8'd0;
-      lane <= 3'd0;
-      cycles <= 24'd0;
     end
     else if (start) begin
       busy <= 1'b1;
       done <= 1'b0;
       no_clean <= 1'b0;
-      last_index <= 8'(search_trial_count - 9'd1);
-      lane <= search_lane;
-      cycles <= 24'd1;
     end
-    else if (busy) begin
-      cycles <= cycles + 24'd1;
-      if (final_write) begin
-        busy <= 1'b0;
-        done <= 1'b1;
-        no_clean <= ~clean_found;
-      end
+    else if (busy && final_write) begin
+      busy <= 1'b0;
+      done <= 1'b1;
+      no_clean <= ~clean_found;
     end
   end
+
+  logic setup_clock;
+
+  clock_gate u_setup_gate (
+    .clock       (core_clk),
+    .enable      (gate_reset | start),
+    .test_enable (scan_en),
+    .gated_clock (setup_clock)
+  );
+
+  always_ff @(posedge setup_clock) begin
+    if (!core_reset_n) begin
+      last_index <= 8'd0;
+      lane <= 3'd0;
+    end
+    else if (start) begin
+      last_index <= 8'(search_trial_count - 9'd1);
+      lane <= search_lane;
+    end
+  end
+
+  // CYCLE COUNT
+  // The upper 20 bits change only on a carry out of the lower four, so they
+  // have a gate of their own and the lower bits stay on the clock.
+  logic [3:0]  cycles_low;
+  logic [19:0] cycles_high;
+  logic        cycles_carry;
+  logic        cycles_high_clock;
+
+  assign cycles_carry = cycles_low == 4'hf;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      cycles_low <= 4'd0;
+    end
+    else if (start) begin
+      cycles_low <= 4'd1;
+    end
+    else if (busy) begin
+      cycles_low <= cycles_low + 4'd1;
+    end
+  end
+
+  clock_gate u_cycles_gate (
+    .clock       (core_clk),
+    .enable      (gate_reset | start | (busy & cycles_carry)),
+    .test_enable (scan_en),
+    .gated_clock (cycles_high_clock)
+  );
+
+  always_ff @(posedge cycles_high_clock) begin
+    if (!core_reset_n) begin
+      cycles_high <= 20'd0;
+    end
+    else if (start) begin
+      cycles_high <= 20'd0;
+    end
+    else if (busy && cycles_carry) begin
+      cycles_high <= cycles_high + 20'd1;
+    end
+  end
+
+  assign cycles = {cycles_high, cycles_low};
 
   // ACCESS PLAN
   // The search claims the tables one cycle ahead and never in two cycles in a
@@ -195,25 +269,39 @@ module search_controller
   // TRIAL FETCH
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      fetch_next <= 8'd0;
-      fetch_index <= 8'd0;
-      fetch_all <= 1'b0;
       fetch_read <= 1'b0;
       fetch_data <= 1'b0;
     end
     else begin
       fetch_read <= fetch_plan;
       fetch_data <= fetch_read;
-      if (start) begin
-        fetch_next <= 8'd0;
-        fetch_index <= 8'd0;
-        fetch_all <= 1'b0;
-      end
-      else if (fetch_plan_next) begin
-        fetch_next <= fetch_next + 8'd1;
-        fetch_index <= fetch_next;
-        fetch_all <= fetch_next == last_index;
-      end
+    end
+  end
+
+  logic fetch_clock;
+
+  clock_gate u_fetch_gate (
+    .clock       (core_clk),
+    .enable      (gate_reset | start | fetch_plan_next),
+    .test_enable (scan_en),
+    .gated_clock (fetch_clock)
+  );
+
+  always_ff @(posedge fetch_clock) begin
+    if (!core_reset_n) begin
+      fetch_next <= 8'd0;
+      fetch_index <= 8'd0;
+      fetch_all <= 1'b0;
+    end
+    else if (start) begin
+      fetch_next <= 8'd0;
+      fetch_index <= 8'd0;
+      fetch_all <= 1'b0;
+    end
+    else if (fetch_plan_next) begin
+      fetch_next <= fetch_next + 8'd1;
+      fetch_index <= fetch_next;
+      fetch_all <= fetch_next == last_index;
     end
   end
 
@@ -310,42 +398,83 @@ module search_controller
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      codeword <= 3'd0;
-      result_index <= 8'd0;
       result_pending <= 1'b0;
       rank_pending <= 1'b0;
     end
     else if (start) begin
-      codeword <= 3'd0;
-      result_index <= 8'd0;
       result_pending <= 1'b0;
       rank_pending <= 1'b0;
     end
     else begin
       rank_pending <= result_complete;
       if (result_complete) begin
-        codeword <= 3'd0;
-        result_index <= result_index + 8'd1;
         result_pending <= 1'b1;
       end
-      else begin
-        if (result_accept) begin
-          codeword <= codeword + 3'd1;
-        end
-        if (write_plan_next) begin
-          result_pending <= 1'b0;
-        end
+      else if (write_plan_next) begin
+        result_pending <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (result_accept) begin
-      worst <= worst_next;
-      total <= total_next;
-      uncorrectable <= uncorrectable_next;
-      counts <= counts_next;
+  logic codeword_clock;
+
+  clock_gate u_codeword_gate (
+    .clock       (core_clk),
+    .enable      (gate_reset | start | result_accept),
+    .test_enable (scan_en),
+    .gated_clock (codeword_clock)
+  );
+
+  always_ff @(posedge codeword_clock) begin
+    if (!core_reset_n) begin
+      codeword <= 3'd0;
     end
+    else if (start) begin
+      codeword <= 3'd0;
+    end
+    else if (result_complete) begin
+      codeword <= 3'd0;
+    end
+    else if (result_accept) begin
+      codeword <= codeword + 3'd1;
+    end
+  end
+
+  logic result_index_clock;
+
+  clock_gate u_result_index_gate (
+    .clock       (core_clk),
+    .enable      (gate_reset | start | result_complete),
+    .test_enable (scan_en),
+    .gated_clock (result_index_clock)
+  );
+
+  always_ff @(posedge result_index_clock) begin
+    if (!core_reset_n) begin
+      result_index <= 8'd0;
+    end
+    else if (start) begin
+      result_index <= 8'd0;
+    end
+    else if (result_complete) begin
+      result_index <= result_index + 8'd1;
+    end
+  end
+
+  logic tally_clock;
+
+  clock_gate u_tally_gate (
+    .clock       (core_clk),
+    .enable      (result_accept),
+    .test_enable (scan_en),
+    .gated_clock (tally_clock)
+  );
+
+  always_ff @(posedge tally_clock) begin
+    worst <= worst_next;
+    total <= total_next;
+    uncorrectable <= uncorrectable_next;
+    counts <= counts_next;
   end
 
   logic result_clock;
@@ -373,7 +502,16 @@ module search_controller
   assign candidate_key = {result_word[18:16], result_word[4:0], result_word[14:8]};
   assign better = candidate_key < best_key;
 
-  always_ff @(posedge core_clk) begin
+  logic best_key_clock;
+
+  clock_gate u_best_key_gate (
+    .clock       (core_clk),
+    .enable      (gate_reset | start | (rank_pending & better)),
+    .test_enable (scan_en),
+    .gated_clock (best_key_clock)
+  );
+
+  always_ff @(posedge best_key_clock) begin
     if (!core_reset_n) begin
       best_key <= '1;
       best_index <= 8'd0;
@@ -422,11 +560,20 @@ module search_controller
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  logic trial_address_clock;
+
+  clock_gate u_trial_address_gate (
+    .clock       (core_clk),
+    .enable      (fetch_plan | host_trial_take),
+    .test_enable (scan_en),
+    .gated_clock (trial_address_clock)
+  );
+
+  always_ff @(posedge trial_address_clock) begin
     if (fetch_plan) begin
       trial_ram_address <= fetch_index;
     end
-    else if (host_trial_take) begin
+    else begin
       trial_ram_address <= host_table_address;
     end
   end
@@ -458,11 +605,20 @@ module search_controller
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  logic result_address_clock;
+
+  clock_gate u_result_address_gate (
+    .clock       (core_clk),
+    .enable      (write_plan | host_result_take),
+    .test_enable (scan_en),
+    .gated_clock (result_address_clock)
+  );
+
+  always_ff @(posedge result_address_clock) begin
     if (write_plan) begin
       result_ram_address <= result_word[31:24];
     end
-    else if (host_result_take) begin
+    else begin
       result_ram_address <= host_table_address;
     end
   end

@@ -156,6 +156,26 @@ module capture_tb;
     .read_data          (read_data)
   );
 
+  // GATED READ ADDRESSES
+  // Each pair's read address has a copy here on the free-running clock,
+  // loaded by the rule of its ungated form, and the gated register must equal
+  // it in every cycle after its first load.
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_address_check
+    logic [BANK_ADDRESS_BITS-1:0] address_copy;
+    logic                         address_known = 1'b0;
+
+    always @(posedge core_clk) begin
+      if (address_known && bank_read_address[pair*BANK_ADDRESS_BITS +: BANK_ADDRESS_BITS] !== address_copy) begin
+        fail($sformatf("gated read address of pair %0d %h, ungated rule gives %h", pair,
+                       bank_read_address[pair*BANK_ADDRESS_BITS +: BANK_ADDRESS_BITS], address_copy));
+      end
+      if (u_crossbar.request_valid && u_crossbar.request_slice[2:0] == pair) begin
+        address_copy <= u_crossbar.request_slice[SLICE_INDEX_BITS-1:4];
+        address_known <= 1'b1;
+      end
+    end
+  end
+
   // CORE SIDE OF THE HANDSHAKE
   logic done_seen;
 

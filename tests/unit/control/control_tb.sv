@@ -788,6 +788,219 @@ module control_tb;
     end
   endtask
 
+  // GATED GROUPS
+  // Each gated group has a copy here on the free-running clock, loaded by the
+  // rule of its ungated form. Outside reset the gated registers must equal
+  // their copies in every cycle, from the first reset on for the groups with a
+  // reset and from their first load for the others. The check skips reset
+  // cycles because the gated groups take the reset one edge later.
+  localparam logic [2:0] PARSE_DECODE = 3'd1;
+  localparam logic [2:0] PARSE_PAYLOAD = 3'd2;
+  localparam logic [2:0] PARSE_TABLE = 3'd4;
+  localparam logic [2:0] PARSE_CAPTURE = 3'd5;
+
+  logic        gate_reset_seen = 1'b0;
+
+  // search controller
+  logic [2:0]  state_copy;                      // busy, done, no_clean
+  logic [10:0] setup_copy;                      // last_index, lane
+  logic [23:0] cycles_copy;
+  logic [16:0] fetch_copy;                      // fetch_next, fetch_index, fetch_all
+  logic [7:0]  result_index_copy;
+  logic [2:0]  codeword_copy;
+  logic [44:0] tally_copy;                      // worst, total, uncorrectable, counts
+  logic        tally_known = 1'b0;
+  logic [22:0] best_key_copy;                   // best_key, best_index
+  logic [7:0]  trial_address_copy;
+  logic        trial_address_known = 1'b0;
+  logic [7:0]  result_address_copy;
+  logic        result_address_known = 1'b0;
+
+  // configuration engine
+  logic [4:0]  status_copy;                     // status, respond_two
+  logic [18:0] progress_copy;                   // entries_left, pointer
+  logic [8:0]  trial_count_copy;
+  logic        trial_count_known = 1'b0;
+  logic [9:0]  table_request_copy;              // host_table_result, host_table_write, host_table_address
+  logic        table_request_known = 1'b0;
+  logic [10:0] slice_request_copy;
+  logic        slice_request_known = 1'b0;
+  logic [63:0] table_data_copy;
+  logic        table_data_known = 1'b0;
+  logic [3:0]  push_copy;                       // write_pointer
+  logic [3:0]  promise_copy;
+  logic [3:0]  low_count_copy;
+  logic [2:0]  capture_lane_copy;
+
+  function automatic void check_group(input logic known, input logic [63:0] gated, input logic [63:0] copy,
+                                      input string name);
+    if (core_reset_n && gate_reset_seen && known && gated !== copy) begin
+      fail($sformatf("gated %s %h, ungated rule gives %h", name, gated, copy));
+    end
+  endfunction
+
+  // comparison
+  always @(posedge core_clk) begin
+    check_group(1'b1, 64'({u_search.busy, u_search.done, u_search.no_clean}), 64'(state_copy),
+                "busy, done and no_clean");
+    check_group(1'b1, 64'({u_search.last_index, u_search.lane}), 64'(setup_copy), "last_index and lane");
+    check_group(1'b1, 64'(u_search.cycles), 64'(cycles_copy), "cycles");
+    check_group(1'b1, 64'({u_search.fetch_next, u_search.fetch_index, u_search.fetch_all}), 64'(fetch_copy),
+                "fetch_next, fetch_index and fetch_all");
+    check_group(1'b1, 64'(u_search.result_index), 64'(result_index_copy), "result_index");
+    check_group(1'b1, 64'(u_search.codeword), 64'(codeword_copy), "codeword");
+    check_group(tally_known, 64'({u_search.worst, u_search.total, u_search.uncorrectable, u_search.counts}),
+                64'(tally_copy), "worst, total, uncorrectable and counts");
+    check_group(1'b1, 64'({u_search.best_key, u_search.best_index}), 64'(best_key_copy), "best_key and best_index");
+    check_group(trial_address_known, 64'(trial_ram_address), 64'(trial_address_copy), "trial_ram_address");
+    check_group(result_address_known, 64'(result_ram_address), 64'(result_address_copy), "result_ram_address");
+    check_group(1'b1, 64'({u_config.status, u_config.respond_two}), 64'(status_copy), "status and respond_two");
+    check_group(1'b1, 64'({u_config.entries_left, u_config.pointer}), 64'(progress_copy), "entries_left and pointer");
+    check_group(trial_count_known, 64'(search_trial_count), 64'(trial_count_copy), "search_trial_count");
+    check_group(table_request_known, 64'({host_table_result, host_table_write, host_table_address}),
+                64'(table_request_copy), "table request");
+    check_group(slice_request_known, 64'(host_read_slice), 64'(slice_request_copy), "host_read_slice");
+    check_group(table_data_known, u_config.table_data, table_data_copy, "table_data");
+    check_group(1'b1, 64'(u_config.u_response.write_pointer), 64'(push_copy), "write_pointer");
+    check_group(1'b1, 64'(u_config.u_response.promised), 64'(promise_copy), "promised");
+    check_group(1'b1, 64'(u_config.u_capture.low_count), 64'(low_count_copy), "low_count");
+    check_group(1'b1, 64'(u_config.u_capture.capture_lane), 64'(capture_lane_copy), "capture_lane");
+  end
+
+  // search controller copies
+  always @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      gate_reset_seen <= 1'b1;
+    end
+
+    if (!core_reset_n) begin
+      state_copy <= '0;
+      setup_copy <= '0;
+      cycles_copy <= 24'd0;
+    end
+    else if (u_search.start) begin
+      state_copy <= 3'b100;
+      setup_copy <= {8'(search_trial_count - 9'd1), search_lane};
+      cycles_copy <= 24'd1;
+    end
+    else if (u_search.busy) begin
+      cycles_copy <= cycles_copy + 24'd1;
+      if (u_search.final_write) begin
+        state_copy <= {1'b0, 1'b1, ~u_search.clean_found};
+      end
+    end
+
+    if (!core_reset_n || u_search.start) begin
+      fetch_copy <= '0;
+      result_index_copy <= 8'd0;
+      codeword_copy <= 3'd0;
+    end
+    else begin
+      if (u_search.fetch_plan_next) begin
+        fetch_copy <= {fetch_copy[16:9] + 8'd1, fetch_copy[16:9], fetch_copy[16:9] == u_search.last_index};
+      end
+      if (u_search.result_complete) begin
+        result_index_copy <= result_index_copy + 8'd1;
+        codeword_copy <= 3'd0;
+      end
+      else if (u_search.result_accept) begin
+        codeword_copy <= codeword_copy + 3'd1;
+      end
+    end
+
+    if (u_search.result_accept) begin
+      tally_copy <= {u_search.worst_next, u_search.total_next, u_search.uncorrectable_next, u_search.counts_next};
+      tally_known <= 1'b1;
+    end
+
+    if (!core_reset_n || u_search.start) begin
+      best_key_copy <= {15'h7fff, 8'd0};
+    end
+    else if (u_search.rank_pending & u_search.better) begin
+      best_key_copy <= {u_search.candidate_key, u_search.result_word[31:24]};
+    end
+
+    if (u_search.fetch_plan) begin
+      trial_address_copy <= u_search.fetch_index;
+      trial_address_known <= 1'b1;
+    end
+    else if (u_search.host_trial_take) begin
+      trial_address_copy <= host_table_address;
+      trial_address_known <= 1'b1;
+    end
+
+    if (u_search.write_plan) begin
+      result_address_copy <= u_search.result_word[31:24];
+      result_address_known <= 1'b1;
+    end
+    else if (u_search.host_result_take) begin
+      result_address_copy <= host_table_address;
+      result_address_known <= 1'b1;
+    end
+  end
+
+  // configuration engine copies
+  always @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      status_copy <= {STATUS_OK, 1'b0};
+      progress_copy <= '0;
+    end
+    else if (u_config.state == PARSE_DECODE) begin
+      status_copy <= {u_config.decoded_status, u_config.decoded_ok & (u_config.opcode == OP_REG_READ)};
+      progress_copy <= {u_config.count, u_config.address[10:0]};
+    end
+    else if ((u_config.state == PARSE_PAYLOAD && u_config.payload_high_take)
+             || ((u_config.state == PARSE_TABLE || u_config.state == PARSE_CAPTURE) && u_config.issue)) begin
+      progress_copy <= {progress_copy[18:11] - 8'd1, progress_copy[10:0] + 11'd1};
+    end
+
+    if (u_config.state == PARSE_DECODE) begin
+      trial_count_copy <= 9'(u_config.count) + 9'd1;
+      trial_count_known <= 1'b1;
+    end
+
+    if ((u_config.payload_high_take && u_config.ok) || u_config.table_issue) begin
+      table_request_copy <= {u_config.opcode == OP_RESULT_READ, u_config.opcode == OP_TRIAL_WRITE,
+                             u_config.pointer[7:0]};
+      table_request_known <= 1'b1;
+    end
+
+    if (u_config.slice_issue) begin
+      slice_request_copy <= u_config.pointer;
+      slice_request_known <= 1'b1;
+    end
+
+    table_data_copy <= host_table_read_data;
+    if (host_table_read_valid) begin
+      table_data_known <= 1'b1;
+    end
+
+    if (!core_reset_n) begin
+      push_copy <= '0;
+      promise_copy <= '0;
+    end
+    else begin
+      push_copy <= u_config.u_response.write_pointer_next;
+      promise_copy <= promise_copy
+                    + (u_config.reserve ? 4'd2 : 4'd0)
+                    + (u_config.push_reserved ? 4'd0 : 4'(u_config.push_words));
+    end
+
+    if (!core_reset_n || arm_request) begin
+      low_count_copy <= 4'd0;
+    end
+    else if (!u_config.u_capture.low_enough) begin
+      low_count_copy <= low_count_copy + 4'd1;
+    end
+
+    if (!core_reset_n) begin
+      capture_lane_copy <= 3'd0;
+    end
+    else if (u_config.arm) begin
+      capture_lane_copy <= u_config.command[2:0];
+    end
+  end
+
   `include "control_tests.svh"
 
 endmodule

@@ -225,6 +225,58 @@ module locator_tb;
     end
   end
 
+  // GATED REGISTERS
+  // Copies of the locator's gated groups on the free-running clock, loaded by
+  // the rule of their ungated form, must equal the gated registers in every
+  // cycle after their first load.
+  localparam logic [2:0] LOCATOR_SETUP = 3'd1;
+  localparam logic [2:0] LOCATOR_ITERATE = 3'd2;
+  localparam logic [2:0] LOCATOR_TALLY = 3'd4;
+
+  logic [9:0] gamma_copy;
+  logic [4:0] length_copy;
+  logic       length_known = 1'b0;
+  logic [5:0] result_copy;
+  logic       result_known = 1'b0;
+  logic [3:0] count_copy;
+  logic       count_known = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (length_known && {u_locator.gamma, u_locator.length} !== {gamma_copy, length_copy}) begin
+      $error("gated gamma %h length %0d, ungated rule gives %h %0d", u_locator.gamma,
+             u_locator.length, gamma_copy, length_copy);
+      failures++;
+    end
+    if (result_known && {locator_errors, locator_uncorrectable, locator_trial_last} !== result_copy) begin
+      $error("gated locator result %b, ungated rule gives %b",
+             {locator_errors, locator_uncorrectable, locator_trial_last}, result_copy);
+      failures++;
+    end
+    if (count_known && u_locator.root_count !== count_copy) begin
+      $error("gated root_count %0d, ungated rule gives %0d", u_locator.root_count, count_copy);
+      failures++;
+    end
+    if (u_locator.state == LOCATOR_SETUP) begin
+      count_copy <= '0;
+      count_known <= 1'b1;
+    end else begin
+      count_copy <= u_locator.root_total;
+    end
+    if (u_locator.state == LOCATOR_SETUP) begin
+      gamma_copy <= 10'h001;
+      length_copy <= '0;
+      length_known <= 1'b1;
+    end else if (u_locator.state == LOCATOR_ITERATE && u_locator.phase == 3'd3 && u_locator.change) begin
+      gamma_copy <= u_locator.delta;
+      length_copy <= u_locator.iteration + 5'd1 - u_locator.length;
+    end
+    if (u_locator.state == LOCATOR_TALLY) begin
+      result_copy <= {u_locator.uncorrectable ? 4'd0 : u_locator.root_total, u_locator.uncorrectable,
+                      u_locator.trial_last_held};
+      result_known <= 1'b1;
+    end
+  end
+
   // SEQUENCE
   initial begin
     string path;

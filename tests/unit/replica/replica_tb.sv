@@ -287,6 +287,32 @@ module replica_tb;
     end
   end
 
+  // GATED SETTINGS
+  // Copies of the cursor and threshold registers on the free-running clock,
+  // loaded by the rule of their ungated form, must equal the gated registers
+  // in every cycle after their first load.
+  logic [2:0]  cursor_copy;
+  logic [12:0] threshold_copy;
+  logic        cursor_known = 1'b0;
+  logic        threshold_known = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (cursor_known && u_dut.cursor !== cursor_copy) begin
+      report_error($sformatf("gated cursor %h, ungated rule gives %h", u_dut.cursor, cursor_copy));
+    end
+    if (threshold_known && u_dut.threshold !== threshold_copy) begin
+      report_error($sformatf("gated threshold %h, ungated rule gives %h", u_dut.threshold, threshold_copy));
+    end
+    if (u_dut.window_first) begin
+      cursor_copy <= u_dut.current_word[50:48];
+      cursor_known <= 1'b1;
+    end
+    if (u_dut.first_stage[0]) begin
+      threshold_copy <= u_dut.current_word[63:51];
+      threshold_known <= 1'b1;
+    end
+  end
+
   function automatic void report_error(string text);
     if (errors < REPORT_LIMIT) begin
       $display("ERROR at %0t: %s", $time, text);
