@@ -18,7 +18,11 @@ report_worst_slack -min
 # CANDIDATES
 # Clock tree cells and clock gates keep the flop means, the spares keep their mix, and the
 # cells from the reset ports to their synchronizers keep the reset input delays that the
-# cluster's bounds rest on. Cells on no timed path of func (scan only) are left too.
+# cluster's bounds rest on. Cells on no timed path of func (scan only) are left too. The
+# syndrome unit and the locator keep theirs: on the derivative's run 66 their swaps saved
+# 0.013 and 0.016 mW and added 0.040 and 0.044 mW of glitch power, since a slower cell beside
+# a fast one in their XOR trees lets more glitches through.
+set kept_units {u_syndrome u_locator}
 proc reset_cone {} {
     set cone {}
     foreach port {core_rst_n lane_rst_n} {
@@ -87,6 +91,7 @@ foreach inst [$block getInsts] {
     if {![regexp {_ASAP7_75t_(SL|L)$} $master]} continue
     if {[regexp {^(ICG|DECAP|FILLER|TAP)} $master] || [string match spare_* [$inst getName]]} continue
     if {[dict exists $kept [$inst getName]] || [on_clock_net $inst]} continue
+    if {[lindex [split [$inst getName] .] 0] in $kept_units} continue
     set slack [setup_slack [$inst getName]]
     if {$slack > 1e20} continue
     lappend candidates [list $inst $slack]
