@@ -16,27 +16,35 @@ if {![regexp {worst slack max (-?[0-9.]+)} $report -> worst_before]} { error "no
 report_worst_slack -min
 
 # CANDIDATES
-# Clock tree cells and clock gates keep the flop means, the spares keep their mix, and the
-# cells from the reset ports to their synchronizers keep the reset input delays that the
-# cluster's bounds rest on. Cells on no timed path of func (scan only) are left too. The
-# syndrome unit and the locator keep theirs: on the derivative's run 66 their swaps saved
-# 0.013 and 0.016 mW and added 0.040 and 0.044 mW of glitch power, since a slower cell beside
-# a fast one in their XOR trees lets more glitches through.
+# Clock tree cells and clock gates keep the flop means, and the spares keep their mix. The
+# cells between the ports and the first or last registers keep the port timing that the
+# layout had before recovery, and with it the reset input delays that the cluster's bounds
+# rest on: a recovered setting path took 51 ps of set_valid's slack in the derivative's run 67. Cells on no timed
+# path of func (scan only) are left too. The syndrome unit and the locator keep theirs: on the
+# derivative's run 66 their swaps saved 0.013 and 0.016 mW and added 0.040 and 0.044 mW of
+# glitch power, since a slower cell beside a fast one in their XOR trees lets more glitches
+# through.
 set kept_units {u_syndrome u_locator}
-proc reset_cone {} {
+
+proc port_cones {} {
     set cone {}
-    foreach port {core_rst_n lane_rst_n} {
-        set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    set block [ord::get_db_block]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getNet] eq "NULL"} continue
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set nets [list [$bterm getNet]]
         while {[llength $nets]} {
             set net [lindex $nets 0]
             set nets [lrange $nets 1 end]
             foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
+                if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
                 set inst [$iterm getInst]
                 if {[dict exists $cone [$inst getName]] || [[$inst getMaster] isSequential]} continue
+                if {[[$inst getMaster] getType] ne "CORE"} continue
                 dict set cone [$inst getName] 1
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                foreach other [$inst getITerms] {
+                    if {[$other getNet] eq "NULL"} continue
+                    if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} { lappend nets [$other getNet] }
                 }
             }
         }
@@ -84,7 +92,7 @@ proc load_slew {name} {
     return $worst
 }
 
-set kept [reset_cone]
+set kept [port_cones]
 set candidates {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -96,7 +104,7 @@ foreach inst [$block getInsts] {
     if {$slack > 1e20} continue
     lappend candidates [list $inst $slack]
 }
-puts "power recovery: [llength $candidates] candidates, [dict size $kept] cells kept for the reset inputs"
+puts "power recovery: [llength $candidates] candidates, [dict size $kept] cells kept between the ports and registers"
 
 # SWAPS
 # Cells go one at a time, those with most slack first. A cell takes RVT, or else LVT, and keeps
