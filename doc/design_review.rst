@@ -21,7 +21,9 @@ reading of the plan for release 4.0 (a 1.25 GHz grade of 3.0 at the same
 outline and pins) added V1 to V4, and its runs added Q1 onward. A reading of
 the plan for release 5.0 (a compact derivative beside the 4.0 outline)
 added W1 to W5, and its runs added Y1 onward. Rows Q10 and Q11 stand as
-written for 4.0; Y4 closes Q10.
+written for 4.0; Y4 closes Q10. A reading of the plan for release 6.0
+(power recovery of both products at 800 ps) added G1 to G5, and its runs
+added K1 onward.
 
 Runs of the top-level testbench are named by their plusargs (``test=NAME``).
 
@@ -882,3 +884,129 @@ Runs of the top-level testbench are named by their plusargs (``test=NAME``).
      - The release of 5.0 runs ``make signoff`` and both ``--release`` runs
        from one clean checkout beside the lock.
      - runs/ record 023 (run 59).
+   * - G1
+     - ``cell_power_mw`` is a mean over the workload run, whose length
+       follows the handshakes, readback and idle time; only trial cycles
+       are bounded. A change that stretches the capture handshake or
+       readback by 10% while the replica idles lowers the mean by about
+       4.5% with no energy saved.
+     - medium
+     - Each product has a goal ``workload_ns`` at most its 5.0 figure
+       (27,694.8 ns), beside ``cell_power_mw``.
+     - Sign-off's ``goals`` on both 6.0 products.
+   * - G2
+     - The goal is at TT, where cell leakage is about 0.04 mW. SLVT cells
+       lower TT power and raise hot leakage; in 4.0 nine more points of
+       SLVT cost +0.164 mW at SS, 100 C (+68%).
+     - medium
+     - Cell leakage at SS, 100 C stays at or below each product's 5.0
+       figure (0.404 and 0.405 mW) on every final layout, and the SLVT
+       share is reported beside 5.0's 16.7%.
+     - ``make check-leakage-hot`` in the own checks of both products, with
+       its self-test (a figure above the bound, a missing or doubled
+       figure, a figure at TT, no SLVT share).
+   * - G3
+     - The base's glitch figure of run 49 was made before the replay loaded
+       the SRAM state; a bound on it would compare two methods.
+     - medium
+     - Both 5.0 layouts were estimated again with today's replay before the
+       first change, twice each, and 6.0 is held to those figures.
+     - ``make glitch-power`` on both 5.0 layouts (run 60: +1.884 and
+       +1.685 mW, both repeats equal) and on both 6.0 layouts (run 70:
+       +1.946 and +1.980 mW, above 5.0's; open, runs/ record 024).
+   * - G4
+     - Gating by the condition that makes the data used differs from
+       gating by the register's own load condition:
+       ``u_config.u_input.input_data`` loads ``cfg_in_data`` in every
+       cycle, and an enable from a port into a clock gate takes the gate's
+       early clock out of the 270 ps budget.
+     - medium
+     - Each group is gated by its own load condition, or where 5.0 loads a
+       register in every cycle, by the cycles in which the loaded value
+       can differ from the held one. No enable comes straight from a port,
+       a synchronizer or the reset synchronizer; ``input_data`` and the
+       groups loaded from ports stay ungated.
+     - Each gate's assertion in its unit bench, which compares the gated
+       group with a copy kept by 5.0's rule on the ungated clock, and
+       which was seen to fail on a wrong enable for every gate; sign-off's
+       ``slack`` and ``clocks`` on the port budgets.
+   * - G5
+     - The integration notes give the cluster reset bounds with 0 to 0.9 ps
+       of margin on the block's own delays. A re-placed 6.0 moves those
+       paths, which have about 630 ps of slack at sign-off's 0.8 ns bound,
+       and the cluster's bound fails unseen.
+     - medium
+     - Each reset input's own delay stays at or below its product's 5.0
+       figure at SS, TT and FF. Power recovery leaves the cells from the
+       reset ports to their synchronizers.
+     - ``make check-reset-inputs`` in the own checks of both products, with
+       its self-test (a delay 0.1 ps over, a missing port or corner, an
+       unreadable figure). It failed on runs 66 and 69 and passed on run 70
+       (rows K5 and K6).
+   * - K1
+     - The router's own power recovery after the last setup repair changed
+       no cell at a setup margin of 10 or 0 ps (run 62).
+     - medium
+     - A stage of the flow takes logic cells with setup slack to spare to
+       higher threshold voltages of the same footprint on the extracted
+       layout, one at a time, with the setup margin, hold, slew and
+       capacitance checked for each.
+     - runs/ record 024 (runs 63 to 66).
+   * - K2
+     - A clock gate for a group with a synchronous reset needs the reset in
+       its enable, and the reset synchronizer's output may not drive one
+       (G4). With a registered reset, the response queue's ``pushed``
+       counts took their reset one edge late and let ``cfg_out_data``
+       load in the first reset cycle while ``cfg_out_valid`` was 0.
+     - medium
+     - The gated groups take their reset from ``gate_reset``, a register of
+       the synchronized reset in the search controller and in the
+       configuration engine, and reach their reset values at the second
+       edge of a reset, which lasts at least four cycles. ``pushed`` stays
+       on the ungated clock.
+     - The unit benches' gate assertions, which skip reset cycles; the
+       locked bench, the four-state reset runs and both equivalence proofs
+       on the gated RTL.
+   * - K3
+     - The clock trim held the core tree to 5.0's mean once the bounds file
+       gave it one, and took the base's core tree to SLVT and RVT at its
+       third and fourth levels for a 3.4 ps gain, inside the 5 ps bound.
+       That cost 3.8 ps of setup slack in the replica, and with the trim
+       after the recovery the base missed setup at SS by 5.9 ps (runs 64,
+       65).
+     - medium
+     - The trim runs before the recovery, and keeps a tree built within
+       3.5 ps of its reference at every corner.
+     - ``make check-clock-bounds`` on both products; runs/ record 024.
+   * - K4
+     - A recovered driver's weaker output took a net beside the ones it
+       checked over the 320 ps slew limit (three pins at SS in the
+       derivative's run 65, 334.8 ps).
+     - medium
+     - A swap stands only if the nets that the cell drives stay under
+       288 ps, and drivers named by a slew or capacitance check afterwards
+       go back; any limit missed then stops the flow.
+     - Sign-off's ``electrical`` on both products.
+   * - K5
+     - Recovery took the cells of port paths to higher thresholds, within
+       the setup margin: ``set_valid`` lost 51 ps of slack in the
+       derivative (run 67), and the port timing of the views moved.
+     - medium
+     - Recovery leaves every cell between a port and the first or last
+       register.
+     - ``make port-paths`` on both products (run 70: ``set_valid`` +114.7
+       and +87.9 ps against +129.1 and +90.7 ps in 5.0, flow's timer).
+   * - K6
+     - Hold repair at the clock tree stage padded the reset inputs against
+       estimated clocks, so ``core_rst_n`` took 181.1 ps inside at SS on
+       the base against 168.0 ps in 5.0 (run 66), with 39.1 ps of hold
+       slack left at FF on the final layout. The ECO stage timed the ports
+       from a mean taken before the extraction was read.
+     - medium
+     - The ECO stage reads the constraints after the extraction, takes back
+       hold buffers next to each synchronizer while the input keeps the
+       hold margin and 5 ps, and gives the last one a lower threshold where
+       hold allows.
+     - ``make check-reset-inputs`` on both products (run 70: every delay
+       at or below 5.0's).
+

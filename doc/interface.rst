@@ -63,6 +63,13 @@ derivative for a shorter cluster strip, whose cell is named
 release 4.0: the ports, their order, directions, clocks and budgets, the
 packets, the registers and the ID register's version are the same.
 
+Release 6.0 lowers the power of both products and changes nothing in this
+note: the ports, their order, directions, clocks and budgets, the packets,
+the registers, the responses and the ID register's version are those of
+5.0. Inside, more register groups are clock gated, and a gated group with
+a reset reaches its reset value at the second edge of a reset, which the
+reset rules below already require to last at least four cycles.
+
 Clocks and resets
 -----------------
 

@@ -1339,7 +1339,7 @@ u_capture       0.083        0.083
 Clock trees     1.879        1.879
 Repair buffers  1.153        1.189
 Hold buffers    0.100        0.101
-Spares, others  0.065        0.065
+Spares, resets  0.065        0.065
 ==============  ===========  ===========
 
 The core tree has six levels in the base and five in the derivative. Its
@@ -1436,6 +1436,61 @@ slew buffers (0.159 mW in all) are too small to pursue.
   core tree's last levels.
 * The core tree stays within its mean bounds, so it changes only through
   its load.
+
+Results
+~~~~~~~
+
+Both products were laid out again from the gated RTL with the recovery
+stage (run 70) and recorded by sign-off (run 71); the release run 72
+rebuilt them from a clean checkout. The record of the runs is runs/
+record 024.
+
+=============================  ============  ============  ============  ============
+Figure                         Base 5.0      Base 6.0      Compact 5.0   Compact 6.0
+                               (run 49)      (run 71)      (run 57)      (run 71)
+=============================  ============  ============  ============  ============
+Cell power (mW)                13.231        12.510        13.297        12.516
+Clock trees (mW)               1.879         1.872         1.879         1.892
+Registers (mW)                 4.808         4.171         4.831         4.213
+Combinational (mW)             6.544         6.466         6.588         6.411
+Holding registers on an        0.817         0.311         0.812         0.309
+ungated clock (mW)
+Cell leakage at SS, 100 C      0.404         0.245         0.405         0.262
+(mW)
+Glitch power (mW)              +1.884        +1.946        +1.685        +1.980
+Workload run (ns)              27,694.8      27,694.8      27,694.8      27,694.8
+Setup at SS (ps)               +20.7         +6.0          +22.6         +12.8
+Hold at FF (ps)                +9.7          +9.0          +11.7         +8.5
+Placed cells                   34,831        34,937        34,052        34,497
+Cell area (um2)                5,001.8       5,038.9       4,961.1       5,016.3
+=============================  ============  ============  ============  ============
+
+Cell power fell 5.4% on the base (10.008 pJ a core cycle) and 5.9% on the
+derivative, under both goals. The clock gates took the registers' share
+(4.808 to 4.171 mW on the base), the recovery the combinational cells'
+and the hot leakage: 5,983 cells of the base and 5,396 of the derivative
+took a higher threshold, and the SLVT share, as the Vt check gives it, is
+8.8% and 9.6% against 16.7%.
+
+Glitch power is above 5.0's on both products, by 0.062 mW on the base and
+0.295 mW on the derivative (review row G3). The derivative's layout of run 66
+before recovery already had +1.890 mW, the replica's share moving from 0.949 to
+1.128 mW with the new placement, and the recovery added about 0.09 mW.
+The two 5.0 layouts of one netlist differ by 0.17 mW in the replica alone,
+so the figure follows the placement. With glitches counted, the cells draw
+15.515 mW on the base and 15.538 mW on the derivative in the replay,
+against 16.115 and 16.077 mW in 5.0.
+
+The base's setup slack fell from +20.7 to +6.0 ps: the worst path is now
+``cfg_out_ready`` to the response queue's read pointer (+6.1 ps in the
+flow's timer before recovery, which leaves it). The worst port path of
+5.0 had +30.7 ps; this one came with the placement of the gated RTL (runs
+64 to 70) and is not changed by the recovery. The port
+budgets hold on both products. ``set_valid`` has +114.7 ps on the base and
++87.9 ps on the derivative (flow's timer, SS), against +129.1 and +90.7 ps
+in 5.0. The derivative's path is 25.4 ps longer inside: its port AND gate
+drives 21.2 fF against 4.7 fF, and the launching and reference flops differ
+by 1.3 ps more.
 
 Risks
 -----

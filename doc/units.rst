@@ -33,6 +33,19 @@ Every flop in a unit is reset synchronously by ``core_reset_n`` or
 registers need no reset. Wide register groups are clock gated through
 ``clock_gate`` by their load enable.
 
+From release 6.0 on, the groups on ``core_clk`` that hold their value in
+most cycles are gated too, each by its own load condition, or where a
+register loads in every cycle, by the cycles in which the loaded value can
+change (``u_config.table_data`` on a table read, the upper 20 bits of the
+search cycle count on a carry out of the lower four). No enable comes from
+a port, a synchronizer or the reset synchronizer. Gated groups with a
+reset take it from ``gate_reset``, a register of ``~core_reset_n`` in
+``search_controller`` and ``config_engine`` (passed on to
+``config_response`` and ``config_capture``), so they reach their reset
+values at the second edge of a reset, which lasts at least four cycles.
+The response queue's ``pushed`` count stays on the ungated clock, since a
+late reset there would let ``cfg_out_data`` load in the first reset cycle.
+
 Capture writer
 --------------
 

@@ -573,6 +573,106 @@ estimates.
      - n/a
      - hot leakage 0.404 and 0.405 mW
      - plan, section Release 6.0, Baseline
+   * - 62
+     - 5ed65e0 and a trial line
+     - both products to GDS with the shift skew rule in the layout constraints and the router's own power recovery after the last setup repair
+     - +11.0 base at global route (flow's estimate)
+     - 0
+     - n/a
+     - 16 gcell edges over
+     - 0
+     - router's recovery changed no cell at a margin of 10 or 0 ps
+     - `Power recovery at 800 ps <024-power-recovery-800ps.rst>`_
+   * - 63
+     - eef2356
+     - both products to GDS with the threshold recovery stage on the extracted layout; sign-off's power check only
+     - +12.4 base, +12.8 compact (flow's extraction, SS)
+     - 0
+     - +10.3 base, +12.4 compact (flow, FF)
+     - n/a
+     - 0
+     - cell power 12.957 base, 12.896 compact (sign-off)
+     - `Power recovery at 800 ps <024-power-recovery-800ps.rst>`_
+   * - 64
+     - 8cca6ef (trial tree)
+     - both products with the clock gates of the RTL and the recovery before the clock trim; whole sign-off of the base, sign-off's slack and power of the compact
+     - -5.9 base (sign-off, SS), met compact
+     - -109 base (sign-off)
+     - n/a
+     - n/a
+     - 0
+     - cell power 12.499 base, 12.489 compact (sign-off)
+     - `Power recovery at 800 ps <024-power-recovery-800ps.rst>`_
+   * - 65
+     - 8cca6ef (trial tree)
+     - clock trim before recovery; the base's core tree trimmed to SLVT and RVT levels; compact whole sign-off stopped on three slew misses
+     - +2.3 base before recovery (flow)
+     - 0
+     - n/a
+     - n/a
+     - 0
+     - slew 334.8 ps against 320 ps on three compact pins
+     - `Power recovery at 800 ps <024-power-recovery-800ps.rst>`_
+   * - 66
+     - 8cca6ef
+     - trees built within 3.5 ps kept, slew held in recovery; whole sign-off and own checks of the base, sign-off's slack, electrical and power of the compact, glitch power of both
+     - +6.1 base (sign-off), met compact
+     - 0
+     - +8.8 base (sign-off, FF)
+     - n/a
+     - 0
+     - cell power 12.479 base, 12.484 compact; glitch +1.921 and +2.023 mW; base reset input 181.1 ps at SS against 168.0
+     - `Power recovery at 800 ps <024-power-recovery-800ps.rst>`_
+   * - 67
+     - 6dad5c1
+     - syndrome unit and locator left as built by recovery; glitch power of both
+     - +6.0 base, +12.2 compact (flow)
+     - 0
+     - n/a
+     - n/a
+     - 0
+     - glitch +1.929 and +1.981 mW; compact set_valid +39.6 ps (flow) against +90.7 in 5.0
+     - `Power recovery at 800 ps <024-power-recovery-800ps.rst>`_
+   * - 68
+     - 6dad5c1 (trial tree)
+     - recovery leaves the cells between ports and registers; compact reset inputs 171.5 and 175.3 ps at SS against 139.1 and 164.6
+     - +5.8 base, +12.2 compact (flow)
+     - 0
+     - n/a
+     - n/a
+     - 0
+     - cell power 12.487 base, 12.494 compact (own estimate)
+     - `Power recovery at 800 ps <024-power-recovery-800ps.rst>`_
+   * - 69
+     - 844083a (trial tree)
+     - ECO stage timed from the routed mean, surplus hold buffers on the reset inputs taken back
+     - +5.8 base, +12.2 compact (flow)
+     - 0
+     - n/a
+     - n/a
+     - 0
+     - reset inputs at or below 5.0's but the compact's core_rst_n at TT and FF (+1.6, +1.2 ps)
+     - `Power recovery at 800 ps <024-power-recovery-800ps.rst>`_
+   * - 70
+     - 67434c0
+     - the last hold buffer of a reset input to a lower threshold where hold allows; both products to GDS, views kept, glitch power, reset inputs, port paths
+     - +5.8 base, +12.1 compact (flow)
+     - 0
+     - +9.0 base, +8.5 compact (flow, FF)
+     - n/a
+     - 0
+     - glitch +1.946 and +1.980 mW; every reset input at or below 5.0's
+     - `Power recovery at 800 ps <024-power-recovery-800ps.rst>`_
+   * - 71
+     - b3bf885
+     - sign-off's record of both run 70 layouts (``--record``, ten groups)
+     - +6.0 base, +12.8 compact (sign-off, SS)
+     - 0
+     - +9.0 base, +8.5 compact (sign-off, FF)
+     - n/a
+     - 0
+     - 5,038.9 and 5,016.3; cell power 12.510 and 12.516 mW
+     - `Power recovery at 800 ps <024-power-recovery-800ps.rst>`_
 
 Verification runs
 -----------------
