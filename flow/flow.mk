@@ -115,9 +115,10 @@ route: $(FLOW_DIR)/5_2_route.odb
 FINAL_DEF := $(FLOW_DIR)/final.def
 FINAL_GDS := $(FLOW_DIR)/final.gds
 # The clock trim aims at the flop means of the product's clock bounds, lane and core alike, which
-# check-clock-bounds then holds the final layout to.
+# check-clock-bounds then holds the final layout to. It is set, not defaulted, since make signoff
+# calls make again for the derivative with this variable in its environment (run 72).
 CLOCK_BOUNDS_REFERENCE := scripts/clock_bounds_release60_$(LAYOUT).txt
-CLOCK_TRIM_REFERENCE ?= $(CLOCK_BOUNDS_REFERENCE)
+CLOCK_TRIM_REFERENCE := $(CLOCK_BOUNDS_REFERENCE)
 export CLOCK_TRIM_REFERENCE
 
 $(FLOW_DIR)/5_2_route.spef: $(FLOW_DIR)/5_2_route.odb flow/extract.tcl
