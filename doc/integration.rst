@@ -18,6 +18,71 @@ prints them into ``build/integration/`` from the LEF abstract and the final
 layout (pin map and supplies, scan chains, and clock insertion delays at SS,
 TT and FF).
 
+Release 6.0
+-----------
+
+Release 6.0 lowers the power of both products of release 5.0 and keeps
+everything that a cluster sees: the function, ports, pins, pin order,
+supplies and straps, and each product's LEF abstract, which equals 5.0's
+below its header line (5.0's are kept in ``views/release_5.0/``). The
+Liberty models, SDC, netlist, SPEF and GDS in ``views/`` and
+``views/compact/`` are those of the 6.0 layouts. The figures of this section
+are from the release layouts (run 70, recorded in run 71 and rebuilt in the
+release runs 72 and 73). The ID register keeps version 3; the releases are told
+apart by their base-layer digests:
+
+==========================  ==================  ==================
+Product                     Release 5.0         Release 6.0
+==========================  ==================  ==================
+``porphyry_fac``            bee8c307efd53150    b8cb645ca223cc12
+``porphyry_fac_compact``    919e96efe515aba4    12f2d5c79b7b8b16
+==========================  ==================  ==================
+
+* Power is 71.26 mW on the bench workload at TT with the stated macro
+  powers in both products, of which the cells draw 12.510 mW (base) and
+  12.516 mW (compact), against 13.231 and 13.297 mW in 5.0. Cell leakage at
+  SS, 100 C is 0.245 and 0.262 mW (0.404 and 0.405 mW), and the SRAMs'
+  2.320 mW is unchanged. The static drop is 1.28% (base) and 1.34% (compact) a rail. Glitch power,
+  which sign-off does not count, adds 1.946 and 1.980 mW in a
+  delay-annotated replay, more than 5.0's 1.884 and 1.685 mW, while the
+  cells with glitches draw 0.60 and 0.54 mW less than in 5.0.
+* The flop means stay where the cluster balanced 5.0's, each within 5 ps
+  of 3.0's lane mean and of the product's own 5.0 core mean:
+
+==========  ======  ==============  ==============  ==============  ==============
+Clock       Corner  Base 5.0 (ps)   Base 6.0 (ps)   Compact 5.0     Compact 6.0
+                                                    (ps)            (ps)
+==========  ======  ==============  ==============  ==============  ==============
+core_clk    SS      217.7           214.3           204.1           204.4
+core_clk    TT      163.5           161.4           149.6           149.2
+core_clk    FF      133.2           131.6           119.1           119.1
+lane_clk    SS      175.8           173.1           173.4           174.4
+lane_clk    TT      130.2           130.7           130.5           130.0
+lane_clk    FF      105.5           107.1           106.4           105.7
+==========  ======  ==============  ==============  ==============  ==============
+
+* The shift port skew bounds at FF are 45.7 ps (``core_clk`` after ``lane_clk``) and 56.9 ps (``lane_clk`` after ``core_clk``) on the base, 39.3 and 58.6 ps on the derivative, no tighter than 2.1's
+  34.4 and 32.5 ps.
+* Each reset input's own delay to its synchronizer is at or below 5.0's at
+  every corner, so the bounds of 5.0 below stand for both products with
+  more margin:
+
+==============  ======================  ======================
+Inside (ps)     Base SS / TT / FF       Compact SS / TT / FF
+==============  ======================  ======================
+``core_rst_n``  128.3 / 83.3 / 62.0     118.0 / 78.8 / 61.1
+``lane_rst_n``  134.7 / 89.6 / 70.5     136.2 / 90.1 / 66.2
+==============  ======================  ======================
+
+* The port budgets hold in both products. ``set_valid`` has +114.7 ps in
+  the base and +87.9 ps in the derivative at SS (OpenROAD's timer, ``make
+  port-paths``), against +129.1 and +90.7 ps in 5.0. The base's worst
+  setup path at SS is the configuration input ``cfg_out_ready`` into the
+  response queue, at +6.0 ps in sign-off.
+* Inside, 33 more clock gates hold register groups on ``core_clk``; a
+  gated group with a reset reaches its reset value at the second edge of a
+  reset, within the four cycles that a reset must last.
+
 Release 5.0
 -----------
 

@@ -1390,9 +1390,23 @@ Slack       SLVT base        SLVT compact     LVT base         LVT compact
 >= 100 ps   927: 0.360       654: 0.360       1,357: 0.446     995: 0.434
 ==========  ===============  ===============  ===============  ===============
 
-The replica holds 4,252 of the base's SLVT cells (1.791 mW) and 2,897 of
-its LVT cells (1.251 mW), and most of them have 50 to 100 ps to spare at
-SS.
+By unit on the base (cells: mW, and the cells with 50 ps or more of slack;
+the derivative's split is alike):
+
+==============  ====================  ====================
+Unit            SLVT                  LVT
+==============  ====================  ====================
+u_replica       4,252: 1.791, 3,222   2,897: 1.251, 2,322
+Repair buffers  802: 0.666, 672       347: 0.088, 344
+u_locator       247: 0.125, 221       508: 0.257, 450
+u_config        131: 0.045, 111       268: 0.095, 268
+u_search        106: 0.022, 106       146: 0.012, 135
+u_syndrome      28: 0.070, 28         47: 0.068, 47
+u_crossbar      18: 0.012, 18         12: 0.007, 12
+==============  ====================  ====================
+
+The replica holds most of them, and most of those have 50 to 100 ps to
+spare at SS.
 
 Glitch power, which sign-off's activity does not count, with today's
 replay (``make glitch-power``, which loads the SRAM state; run 60), twice
@@ -1441,8 +1455,8 @@ Results
 ~~~~~~~
 
 Both products were laid out again from the gated RTL with the recovery
-stage (run 70) and recorded by sign-off (run 71); the release run 72
-rebuilt them from a clean checkout. The record of the runs is runs/
+stage (run 70) and recorded by sign-off (run 71); the release runs 72
+(base) and 73 (compact) rebuilt them from clean checkouts. The record of the runs is runs/
 record 024.
 
 =============================  ============  ============  ============  ============

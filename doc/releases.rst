@@ -1,8 +1,35 @@
 Porphyry-FAC release history
 ============================
 
-The current release is 5.0, commit 0d07443, with two products of the
-function and netlist of release 4.0 (``core_clk`` 800 ps):
+Release 6.0
+-----------
+
+Release 6.0 is commit 83811b1: both products of 5.0 with 5% less cell
+power, the same function, ports, pins, pin order, straps and abstracts, and
+the clock means, shift skew bounds and reset input delays of 5.0. 33 clock
+gates in the RTL hold register groups on ``core_clk`` that keep their value,
+each enabled by its own load condition, and a stage after routing takes
+logic cells with setup slack to spare to higher threshold voltages (plan,
+section Release 6.0; `runs record <../runs/024-power-recovery-800ps.rst>`__,
+`release record <../runs/025-release-6.0.rst>`__). Base-layer digests:
+b8cb645ca223cc12 (base) and 12f2d5c79b7b8b16 (compact).
+
+From a clean clone of 67434c0 beside the lock (run 72), ``make signoff``
+signed off the base with every own check passing; ``signoff run
+--release`` on it gave ``SIGNOFF PASS porphyry_fac: 31 passed; not applicable: frozen, antenna, levels`` (release bars applied, ``record`` 17 of 17). The derivative's call of that
+run trimmed its clock tree to the base's means, since the clock trim's
+reference leaked from the first call; 83811b1 sets it per product, and a
+clean clone of 83811b1 (run 73) gave for the derivative ``make signoff-compact`` with every own check passing and ``signoff run --release``: ``SIGNOFF PASS porphyry_fac_compact: 31 passed; not applicable: frozen, antenna, levels`` (``record`` 17 of 17).
+83811b1 changes no input of the base's layout. 5.0 rebuilt from 0d07443
+to its layouts, views and digests in its release run 59; release 6.0 did
+not run that again.
+
+Products of release 5.0
+-----------------------
+
+Release 5.0 is commit 0d07443, with two products of the function and
+netlist of release 4.0 (``core_clk`` 800 ps). It rebuilds from its commit
+to its layouts, views and digests:
 
 * ``porphyry_fac``, the base, in the 358.128 x 61.56 um outline of 4.0. Its
   layout is 4.0's, rebuilt byte for byte from the scripts that both products

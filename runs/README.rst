@@ -673,6 +673,26 @@ estimates.
      - 0
      - 5,038.9 and 5,016.3; cell power 12.510 and 12.516 mW
      - `Power recovery at 800 ps <024-power-recovery-800ps.rst>`_
+   * - 72
+     - 67434c0
+     - release run: clean clone beside the lock, ``make signoff`` of both products, ``--release`` on the base
+     - +6.0 base (sign-off, SS)
+     - 0
+     - +9.0 base (sign-off, FF)
+     - 0
+     - 0
+     - base SIGNOFF PASS and own checks passed; compact failed ``rebuilt`` (clock trim aimed at the base's means)
+     - `Release 6.0 <025-release-6.0.rst>`_
+   * - 73
+     - 83811b1
+     - release run of the derivative: clean clone beside the lock, ``make signoff-compact``, ``--release``
+     - +12.8 compact (sign-off, SS)
+     - 0
+     - +8.5 compact (sign-off, FF)
+     - 0
+     - 0
+     - compact SIGNOFF PASS and own checks passed; ``--release`` SIGNOFF PASS, 31 passed
+     - `Release 6.0 <025-release-6.0.rst>`_
 
 Verification runs
 -----------------
