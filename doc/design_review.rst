@@ -995,7 +995,7 @@ Runs of the top-level testbench are named by their plusargs (``test=NAME``).
      - Recovery leaves every cell between a port and the first or last
        register.
      - ``make port-paths`` on both products (run 70: ``set_valid`` +114.7
-       and +87.9 ps against +129.1 and +90.7 ps in 5.0, flow's timer).
+       and +87.9 ps against +112.7 and +90.7 ps in 5.0 (runs 49 and 57), flow's timer).
    * - K6
      - Hold repair at the clock tree stage padded the reset inputs against
        estimated clocks, so ``core_rst_n`` took 181.1 ps inside at SS on

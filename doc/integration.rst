@@ -76,7 +76,7 @@ Inside (ps)     Base SS / TT / FF       Compact SS / TT / FF
 
 * The port budgets hold in both products. ``set_valid`` has +114.7 ps in
   the base and +87.9 ps in the derivative at SS (OpenROAD's timer, ``make
-  port-paths``), against +129.1 and +90.7 ps in 5.0. The base's worst
+  port-paths``), against +112.7 and +90.7 ps in 5.0 (runs 49 and 57). The base's worst
   setup path at SS is the configuration input ``cfg_out_ready`` into the
   response queue, at +6.0 ps in sign-off.
 * Inside, 33 more clock gates hold register groups on ``core_clk``; a

@@ -1501,10 +1501,86 @@ flow's timer before recovery, which leaves it). The worst port path of
 5.0 had +30.7 ps; this one came with the placement of the gated RTL (runs
 64 to 70) and is not changed by the recovery. The port
 budgets hold on both products. ``set_valid`` has +114.7 ps on the base and
-+87.9 ps on the derivative (flow's timer, SS), against +129.1 and +90.7 ps
-in 5.0. The derivative's path is 25.4 ps longer inside: its port AND gate
++87.9 ps on the derivative (flow's timer, SS), against +112.7 and +90.7 ps
+in 5.0 (runs 49 and 57). The derivative's path is 25.4 ps longer inside: its port AND gate
 drives 21.2 fF against 4.7 fF, and the launching and reference flops differ
 by 1.3 ps more.
+
+Release 6.1: the open items of 6.0
+----------------------------------
+
+Release 6.0 left two goals of the power work open on the base: the
+configuration port path had lost 24.7 ps of setup slack against 5.0, and
+glitch power was above 5.0's re-estimated figure on both products (review
+row G3). This release keeps 6.0's function, outlines, pins, abstracts and
+every target, and works in a fixed order: any RTL change first, then the
+setup fix, then the glitch attempts, each measured on the layout that the
+step before it left (review rows H2, H3).
+
+Targets
+~~~~~~~
+
+* The configuration port group (``cfg_in_*`` and ``cfg_out_ready``) at or
+  above 5.0's figure less 5 ps by ``make port-paths``: +25.7 ps on the
+  base, +25.2 ps on the derivative. Every other port group is reported
+  beside its 5.0 figure.
+* Worst setup slack at SS at least +9 ps in sign-off on both products,
+  which is what the recovery's 10 ps margin keeps (review row H1).
+* Glitch power at or below 5.0's re-estimated figure, +1.884 mW (base) and
+  +1.685 mW (derivative), after at most three different attempts.
+* Every target of 6.0 on both products.
+
+A miss of one of these goals stands in the project's pending list
+(``tb/pending``) under a key of its own without a colon, one row a product
+and item, with its figure and cause (review row H4).
+
+The configuration port path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two worst paths from ``cfg_out_ready`` were read side by side on 5.0's
+base layout (run 49) and 6.0's (run 72), in OpenROAD's timer at SS on the
+final extraction (``make port-paths``), with the cells' places, masters and
+net lengths from each final database and from each stage of 6.0's flow.
+
+==================================  =========================  =========================
+Item                                5.0 (run 49)               6.0 (run 72)
+==================================  =========================  =========================
+Endpoint                            ``read_pointer[3]``        ``popped[3]``
+Port buffer                         BUFx3 SLVT, 17.7 ps        BUFx2 RVT, 28.2 ps
+Cells after the buffer              8, 140.4 ps                7, 149.8 ps
+Widest net                          26.2 um, 8 loads           27.1 um, 8 loads
+Endpoint register                   SDFHx1 RVT, setup 27.5 ps  SDFHx2 RVT, setup 32.4 ps
+Clock at launch / capture           233.2 / 182.3 ps           231.9 / 180.9 ps
+Register place from the pin         13 um west                 26 um east
+Slack                               +30.7 ps                   +6.0 ps
+==================================  =========================  =========================
+
+The port buffer takes 10.5 ps, the logic 9.4 ps and the endpoint's setup
+4.9 ps of the 24.7 ps; the clocks move both edges alike. Both port buffers
+stand 2 um from the pin, and the widest net is as long in both, so the
+placement of the cells is not the cause.
+
+* The port buffer. In 6.0 the placement repair gave a BUFx2 at SLVT; the
+  router's sizing of all cells before detailed routing took it to RVT, as
+  it does on paths that meet, to keep only its own margin in hand (14.5 ps
+  on the router's estimate at that stage). The same sizing took the pop
+  count register from an SDFHx1 to an SDFHx2, both RVT.
+* The logic. ``cfg_out_ready`` selects between two next values of the pop
+  count, as the response queue was written for 4.0. In 5.0 synthesis kept
+  the select near the register (AO331 and AO221); in 6.0 it shares the
+  increment of both values and puts the port at the start of its carry, so
+  the port passes an AND gate with 8 loads and three more AND stages. The
+  RTL of the pop count did not change in 6.0; the new clock gates of the
+  response queue changed what synthesis shares.
+
+The fix stays in the layout, since the RTL stays 6.0's unless the glitch
+comparison gives a reason. The placement repair takes the port buffers of
+the 34 configuration inputs, the logic behind them and the registers that
+they reach to SLVT, and keeps them from later sizing, so the router cannot
+take the slack back. The recovery leaves the first and last registers of
+every port path as well as the logic between them (review row H5). This
+takes back the 15.4 ps of the buffer and the endpoint; the 9.4 ps of the
+logic's structure is not taken back.
 
 Risks
 -----
