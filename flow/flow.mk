@@ -66,7 +66,7 @@ $(FLOW_DIR)/3_2_spares.odb: $(FLOW_DIR)/3_1_place.odb flow/spares.tcl $(FLOW_SET
 $(FLOW_DIR)/3_3_scan_stitch.odb: $(FLOW_DIR)/3_2_spares.odb flow/scan_stitch.tcl $(FLOW_SETTINGS)
 	$(call flow_stage,scan_stitch)
 
-$(FLOW_DIR)/3_4_repair.odb $(PLACED_DEF) $(FLOW_DIR)/3_4_repair.v: $(FLOW_DIR)/3_3_scan_stitch.odb flow/repair.tcl $(FLOW_SETTINGS)
+$(FLOW_DIR)/3_4_repair.odb $(PLACED_DEF) $(FLOW_DIR)/3_4_repair.v: $(FLOW_DIR)/3_3_scan_stitch.odb flow/repair.tcl flow/port_cone.tcl $(FLOW_SETTINGS)
 	$(call flow_stage,repair)
 
 $(PLACED_PICTURE): $(PLACED_DEF) flow/picture.tcl
@@ -156,7 +156,7 @@ $(FLOW_DIR)/5_4_clock_trim.odb: $(FLOW_DIR)/5_3_eco.odb $(FINAL_SPEF) flow/clock
 # Power recovery comes after the clock trim, since a tree level's threshold moves the clock
 # arrivals that every path's slack counts from (run 64).
 $(FLOW_DIR)/final.odb $(FINAL_DEF) $(FLOW_DIR)/final.v: $(FLOW_DIR)/5_4_clock_trim.odb $(FINAL_SPEF) \
-  flow/power_recovery.tcl $(FLOW_SETTINGS)
+  flow/power_recovery.tcl flow/port_cone.tcl $(FLOW_SETTINGS)
 	$(call flow_stage,power_recovery)
 
 final: $(FLOW_DIR)/final.odb

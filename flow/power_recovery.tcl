@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/port_cone.tcl
 set ::clock_tree_built 1
 
 # Synthesis and repair choose thresholds for the estimates before routing, and the router's own
@@ -17,40 +18,15 @@ report_worst_slack -min
 
 # CANDIDATES
 # Clock tree cells and clock gates keep the flop means, and the spares keep their mix. The
-# cells between the ports and the first or last registers keep the port timing that the
-# layout had before recovery, and with it the reset input delays that the cluster's bounds
-# rest on: a recovered setting path took 51 ps of set_valid's slack in the derivative's run 67. Cells on no timed
+# cells between the ports and the first or last registers, and those registers, keep the port
+# timing that the layout had before recovery, and with it the reset input delays that the
+# cluster's bounds rest on: a recovered setting path took 51 ps of set_valid's slack in the
+# derivative's run 67, and an SDFHx1 at RVT needs 15 ps more setup at SS than at SLVT. Cells on no timed
 # path of func (scan only) are left too. The syndrome unit and the locator keep theirs: on the
 # derivative's run 66 their swaps saved 0.013 and 0.016 mW and added 0.040 and 0.044 mW of
 # glitch power, since a slower cell beside a fast one in their XOR trees lets more glitches
 # through.
 set kept_units {u_syndrome u_locator}
-
-proc port_cones {} {
-    set cone {}
-    set block [ord::get_db_block]
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getNet] eq "NULL"} continue
-        set forward [expr {[$bterm getIoType] eq "INPUT"}]
-        set nets [list [$bterm getNet]]
-        while {[llength $nets]} {
-            set net [lindex $nets 0]
-            set nets [lrange $nets 1 end]
-            foreach iterm [$net getITerms] {
-                if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-                set inst [$iterm getInst]
-                if {[dict exists $cone [$inst getName]] || [[$inst getMaster] isSequential]} continue
-                if {[[$inst getMaster] getType] ne "CORE"} continue
-                dict set cone [$inst getName] 1
-                foreach other [$inst getITerms] {
-                    if {[$other getNet] eq "NULL"} continue
-                    if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} { lappend nets [$other getNet] }
-                }
-            }
-        }
-    }
-    return $cone
-}
 
 proc on_clock_net {inst} {
     foreach iterm [$inst getITerms] {
@@ -92,7 +68,7 @@ proc load_slew {name} {
     return $worst
 }
 
-set kept [port_cones]
+set kept [port_cone [$block getBTerms]]
 set candidates {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
