@@ -98,7 +98,7 @@ $(FLOW_DIR)/4_2_cts_repair.odb: $(FLOW_DIR)/4_1_cts.odb flow/cts_repair.tcl $(FL
 cts: $(FLOW_DIR)/4_2_cts_repair.odb
 
 # ROUTING
-$(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/4_2_cts_repair.odb flow/global_route.tcl $(FLOW_SETTINGS)
+$(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/4_2_cts_repair.odb flow/global_route.tcl flow/port_cone.tcl $(FLOW_SETTINGS)
 	$(call flow_stage,global_route)
 
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_global_route.odb flow/detailed_route.tcl $(FLOW_SETTINGS)

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/port_cone.tcl
 set ::clock_tree_built 1
 load_stage_corners 4_2_cts_repair
 
@@ -18,6 +19,7 @@ global_route -start_incremental
 keep_spare_flops 1
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -skip_pin_swap
+config_inputs_at_slvt
 repair_hold
 keep_spare_flops 0
 detailed_placement

@@ -31,3 +31,31 @@ proc port_cone {bterms} {
     }
     return $cone
 }
+
+# The configuration inputs have the tightest port budget, 270 ps inside the block, and
+# cfg_out_ready reaches the response queue's pop count through its increment. Their port
+# buffers, the logic behind them and the registers that they reach take SLVT of the size that
+# repair chose. The router's sizing takes cells on paths that meet to higher thresholds, down
+# to its own margin: in 6.0 it took the port buffer and the pop count register to RVT, 15 ps of
+# the 24.7 ps that the path lost from 5.0. Kept from all later sizing, the logic stayed at the
+# placement's sizes and lost 30 ps in the derivative (run 74), so the stages swap and size.
+proc config_inputs_at_slvt {} {
+    set block [ord::get_db_block]
+    set ports {}
+    foreach bterm [$block getBTerms] {
+        if {[regexp {^(cfg_in_valid|cfg_out_ready|cfg_in_data\[[0-9]+\])$} [$bterm getName]]} { lappend ports $bterm }
+    }
+    if {[llength $ports] != 34} { error "[llength $ports] configuration inputs found" }
+    set counts {logic 0 register 0 swapped 0}
+    dict for {name kind} [port_cone $ports] {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {[regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL master]} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            dict incr counts swapped
+        }
+        dict incr counts $kind
+    }
+    puts "configuration inputs: [dict get $counts logic] logic cells and [dict get $counts register] registers,\
+        [dict get $counts swapped] taken to SLVT"
+}

@@ -31,26 +31,7 @@ repair_design -max_wire_length $max_wire_length
 keep_spare_flops 0
 
 # CONFIGURATION INPUTS
-# The configuration inputs have the tightest port budget, 270 ps inside the block, and
-# cfg_out_ready reaches the response queue's pop count through its increment. Their port
-# buffers, the logic behind them and the registers that they reach take SLVT here and are kept
-# from later sizing. On routed wires the repair had taken the port buffer to RVT and the pop
-# count register to a larger RVT flop, 15 ps of the 24.7 ps that the path lost from 5.0.
-set config_ports {}
-foreach bterm [$block getBTerms] {
-    if {[regexp {^(cfg_in_valid|cfg_out_ready|cfg_in_data\[[0-9]+\])$} [$bterm getName]]} { lappend config_ports $bterm }
-}
-if {[llength $config_ports] != 34} { error "[llength $config_ports] configuration inputs found" }
-set config_cone [port_cone $config_ports]
-set counts {}
-dict for {name kind} $config_cone {
-    set inst [$block findInst $name]
-    set master [[$inst getMaster] getName]
-    if {[regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL master]} { $inst swapMaster [[ord::get_db] findMaster $master] }
-    $inst setDoNotTouch 1
-    dict incr counts $kind
-}
-puts "configuration inputs: [dict get $counts logic] logic cells and [dict get $counts register] registers at SLVT, kept"
+config_inputs_at_slvt
 
 # LEGALIZATION
 detailed_placement
