@@ -19,7 +19,7 @@ global_route -start_incremental
 keep_spare_flops 1
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -skip_pin_swap
-config_inputs_at_slvt
+config_inputs_at_slvt 0
 repair_hold
 keep_spare_flops 0
 detailed_placement

@@ -38,15 +38,17 @@ proc port_cone {bterms} {
 # repair chose. The router's sizing takes cells on paths that meet to higher thresholds, down
 # to its own margin: in 6.0 it took the port buffer and the pop count register to RVT, 15 ps of
 # the 24.7 ps that the path lost from 5.0. Kept from all later sizing, the logic stayed at the
-# placement's sizes and lost 30 ps in the derivative (run 74), so the stages swap and size.
-proc config_inputs_at_slvt {} {
+# placement's sizes and lost 30 ps in the derivative (run 74), so the stages swap and size. The
+# router's hold repair then took the derivative's port buffer back to RVT (run 75), so the port
+# buffers alone are kept from the first call on, and hold is repaired behind them.
+proc config_inputs_at_slvt {keep_port_buffers} {
     set block [ord::get_db_block]
     set ports {}
     foreach bterm [$block getBTerms] {
         if {[regexp {^(cfg_in_valid|cfg_out_ready|cfg_in_data\[[0-9]+\])$} [$bterm getName]]} { lappend ports $bterm }
     }
     if {[llength $ports] != 34} { error "[llength $ports] configuration inputs found" }
-    set counts {logic 0 register 0 swapped 0}
+    set counts {logic 0 register 0 swapped 0 kept 0}
     dict for {name kind} [port_cone $ports] {
         set inst [$block findInst $name]
         set master [[$inst getMaster] getName]
@@ -56,6 +58,14 @@ proc config_inputs_at_slvt {} {
         }
         dict incr counts $kind
     }
+    if {$keep_port_buffers} {
+        foreach bterm $ports {
+            foreach iterm [[$bterm getNet] getITerms] {
+                [$iterm getInst] setDoNotTouch 1
+                dict incr counts kept
+            }
+        }
+    }
     puts "configuration inputs: [dict get $counts logic] logic cells and [dict get $counts register] registers,\
-        [dict get $counts swapped] taken to SLVT"
+        [dict get $counts swapped] taken to SLVT, [dict get $counts kept] port buffers kept"
 }

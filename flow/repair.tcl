@@ -31,7 +31,7 @@ repair_design -max_wire_length $max_wire_length
 keep_spare_flops 0
 
 # CONFIGURATION INPUTS
-config_inputs_at_slvt
+config_inputs_at_slvt 1
 
 # LEGALIZATION
 detailed_placement
