@@ -7,7 +7,8 @@ READ_LATENCY_DIR := $(BUILD)/read_latency
 READ_LATENCY_LOG := $(READ_LATENCY_DIR)/read_latency.log
 SIGNOFF_OWN_CHECKS := check-floorplan-final vt-share read-latency check-abstract liberty-check scan-shift-final four-state-final \
   revision-ties-final check-spares check-abstract-release check-base-layers check-clock-bounds check-clock-bounds-selftest \
-  check-leakage-hot check-leakage-hot-selftest check-reset-inputs check-reset-inputs-selftest
+  check-leakage-hot check-leakage-hot-selftest check-reset-inputs check-reset-inputs-selftest check-glitch-power \
+  check-glitch-power-selftest
 # Files named in KEEP_BUILT are taken as built and never remade, in these calls too, since make
 # does not hand its -o options down.
 KEEP_BUILT ?=
@@ -52,14 +53,25 @@ revision-ties-final: $(FINAL_NETLIST)
 	$(SIGNOFF_OWN_MAKE) revision-ties REVISION_NETLIST=$(FINAL_NETLIST)
 
 # ALL
+# A check held open by a row of the pending list passes its make but adds its key to the file
+# named by SIGNOFF_OWN_OPEN, so it is listed as open and not as passed.
+SIGNOFF_OWN_OPEN_LIST := $(BUILD)/signoff_own/open.txt
+
 signoff-own:
-	@failed=""; \
+	@failed=""; open=""; \
+	mkdir -p $(dir $(SIGNOFF_OWN_OPEN_LIST)); \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  echo "== $$check"; \
-	  $(SIGNOFF_OWN_MAKE) $$check || failed="$$failed $$check"; \
+	  rm -f $(SIGNOFF_OWN_OPEN_LIST); \
+	  if SIGNOFF_OWN_OPEN=$(SIGNOFF_OWN_OPEN_LIST) $(SIGNOFF_OWN_MAKE) $$check; then \
+	    test -s $(SIGNOFF_OWN_OPEN_LIST) && open="$${open:+$$open, }$$check ($$(paste -sd ' ' $(SIGNOFF_OWN_OPEN_LIST)))"; \
+	  else \
+	    failed="$$failed $$check"; \
+	  fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "own sign-off failed:$$failed"; exit 1; fi; \
-	echo "own sign-off passed"
+	rm -f $(SIGNOFF_OWN_OPEN_LIST); \
+	if [ -n "$$failed" ]; then echo "own sign-off failed:$$failed$${open:+; open: $$open}"; exit 1; fi; \
+	echo "own sign-off passed$${open:+; open: $$open}"
 
 signoff-own-selftest:
 	$(PYTHON) scripts/check_vt_share.py --self-test
@@ -76,5 +88,5 @@ signoff-own-selftest:
 	$(PYTHON) scripts/base_layers.py --self-test
 	$(PYTHON) scripts/compare_worst_paths.py --self-test
 	$(MAKE) --no-print-directory power-split-selftest
-	$(MAKE) --no-print-directory check-leakage-hot-selftest check-reset-inputs-selftest LAYOUT=base
-	$(MAKE) --no-print-directory check-leakage-hot-selftest check-reset-inputs-selftest LAYOUT=compact
+	$(MAKE) --no-print-directory check-leakage-hot-selftest check-reset-inputs-selftest check-glitch-power-selftest LAYOUT=base
+	$(MAKE) --no-print-directory check-leakage-hot-selftest check-reset-inputs-selftest check-glitch-power-selftest LAYOUT=compact

@@ -27,7 +27,7 @@ GLITCH_WINDOW = $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]
   $(GLITCH_OUT)/window.json
 GLITCH_FAIL = { echo "glitch power: FAIL: $(1), see $(2)"; tail -5 $(2); exit 1; }
 
-.PHONY: glitch-power glitch-power-selftest
+.PHONY: glitch-power glitch-power-selftest check-glitch-power glitch-power-bound check-glitch-power-selftest
 
 glitch-power:
 	@test -n "$(GLITCH_SIM_RTL)" || { echo "glitch power: FAIL: no simulator commands (tools/glitch_sim.mk)"; exit 1; }
@@ -143,3 +143,27 @@ glitch-power-selftest:
 	  --unknown-samples $(GLITCH_SELFTEST)/unknown_samples.txt --unknown-saif $(GLITCH_SELFTEST)/unknown_pins.saif \
 	  --def $(GLITCH_LAYOUT)/final.def --lef $(GLITCH_LEF) --rtl rtl/porphyry_fac.sv --work $(GLITCH_SELFTEST)
 	@echo "glitch power selftest: $$(( $$(date +%s) - $$(cat $(GLITCH_SELFTEST)/start) )) s"
+
+# GLITCH POWER BOUND
+# The final layout's glitch power (the total row's difference) may not rise above the product's
+# own of release 5.0 on the same replay. Over the bound, a row of the pending list under the
+# product's key holds the check open rather than failing it, and a row left while the figure is
+# within the bound fails. An open check adds its key to the file that signoff-own names in
+# SIGNOFF_OWN_OPEN.
+GLITCH_BOUND := scripts/glitch/glitch_power_release50_$(LAYOUT).txt
+GLITCH_PENDING_KEY := glitch_power_$(LAYOUT)
+GLITCH_PENDING_LISTS := tb/pending signoff/pending
+GLITCH_FINAL_TABLE = $(GLITCH_WORK)/$(notdir $(patsubst %/,%,$(FLOW_DIR)))/glitch.tsv
+GLITCH_CHECK = $(PYTHON) scripts/glitch/check_glitch_power.py --bound $(GLITCH_BOUND) --key $(GLITCH_PENDING_KEY) \
+  $(addprefix --pending ,$(GLITCH_PENDING_LISTS))
+
+check-glitch-power: $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_SPEF)
+	$(SIGNOFF_OWN_MAKE) glitch-power GLITCH_LAYOUT=$(FLOW_DIR)
+	$(GLITCH_CHECK) $(if $(SIGNOFF_OWN_OPEN),--open-list $(SIGNOFF_OWN_OPEN)) $(GLITCH_FINAL_TABLE)
+
+# The comparison alone, on the last estimate of GLITCH_LAYOUT
+glitch-power-bound:
+	$(GLITCH_CHECK) $(GLITCH_OUT)/glitch.tsv
+
+check-glitch-power-selftest:
+	$(GLITCH_CHECK) --self-test $(GLITCH_WORK)/bound_selftest
