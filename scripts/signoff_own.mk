@@ -87,6 +87,7 @@ signoff-own-selftest:
 	$(PYTHON) scripts/scan_chains.py --self-test
 	$(PYTHON) scripts/base_layers.py --self-test
 	$(PYTHON) scripts/compare_worst_paths.py --self-test
+	$(PYTHON) scripts/glitch/compare_nets.py --self-test
 	$(MAKE) --no-print-directory power-split-selftest
 	$(MAKE) --no-print-directory check-leakage-hot-selftest check-reset-inputs-selftest check-glitch-power-selftest LAYOUT=base
 	$(MAKE) --no-print-directory check-leakage-hot-selftest check-reset-inputs-selftest check-glitch-power-selftest LAYOUT=compact

@@ -27,7 +27,8 @@ GLITCH_WINDOW = $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]
   $(GLITCH_OUT)/window.json
 GLITCH_FAIL = { echo "glitch power: FAIL: $(1), see $(2)"; tail -5 $(2); exit 1; }
 
-.PHONY: glitch-power glitch-power-selftest check-glitch-power glitch-power-bound check-glitch-power-selftest
+.PHONY: glitch-power glitch-power-selftest check-glitch-power glitch-power-bound check-glitch-power-selftest \
+  glitch-compare glitch-compare-selftest
 
 glitch-power:
 	@test -n "$(GLITCH_SIM_RTL)" || { echo "glitch power: FAIL: no simulator commands (tools/glitch_sim.mk)"; exit 1; }
@@ -167,3 +168,46 @@ glitch-power-bound:
 
 check-glitch-power-selftest:
 	$(GLITCH_CHECK) --self-test $(GLITCH_WORK)/bound_selftest
+
+# GLITCH BY NET
+# Two glitch-power runs, each named with the layout it was made on, compared net by net: glitch
+# transitions and power, routed length, extracted capacitance, driver cell and threshold, and
+# the spread of input arrivals at the driver from the timer at TT in func.
+GLITCH_REFERENCE ?=
+GLITCH_CURRENT ?=
+GLITCH_REFERENCE_LAYOUT ?=
+GLITCH_CURRENT_LAYOUT ?=
+GLITCH_COMPARE_THREADS ?= 4
+GLITCH_COMPARE = $(GLITCH_WORK)/compare/$(notdir $(patsubst %/,%,$(GLITCH_REFERENCE)))_to_$(notdir \
+  $(patsubst %/,%,$(GLITCH_CURRENT)))
+
+glitch-compare:
+	@$(foreach name,GLITCH_REFERENCE GLITCH_CURRENT GLITCH_REFERENCE_LAYOUT GLITCH_CURRENT_LAYOUT,\
+	  test -n "$($(name))" || { echo "glitch compare: FAIL: $(name) is not set"; exit 1; };)
+	@for file in $(GLITCH_REFERENCE_LAYOUT)/final.def $(GLITCH_REFERENCE_LAYOUT)/final.spef \
+	  $(GLITCH_CURRENT_LAYOUT)/final.def $(GLITCH_CURRENT_LAYOUT)/final.spef; do \
+	  test -f $$file || { echo "glitch compare: FAIL: no $$file"; exit 1; }; \
+	done
+	@rm -rf $(GLITCH_COMPARE)
+	@mkdir -p $(GLITCH_COMPARE)
+
+	@# Input arrivals of both layouts
+	@for side in reference current; do \
+	  if [ $$side = reference ]; then layout=$(GLITCH_REFERENCE_LAYOUT); else layout=$(GLITCH_CURRENT_LAYOUT); fi; \
+	  FLOW_DIR=$$layout GLITCH_THREADS=$(GLITCH_COMPARE_THREADS) GLITCH_ARRIVALS=$(GLITCH_COMPARE)/$${side}_arrivals.tsv \
+	    $(OPENROAD_RUN) -threads $(GLITCH_COMPARE_THREADS) scripts/glitch/arrivals.tcl \
+	    > $(GLITCH_COMPARE)/$${side}_arrivals.log 2>&1 & \
+	  eval "pid_$$side=$$!"; \
+	done; \
+	wait $$pid_reference; reference=$$?; wait $$pid_current; current=$$?; \
+	test $$reference = 0 || $(call GLITCH_FAIL,no arrivals of the reference,$(GLITCH_COMPARE)/reference_arrivals.log); \
+	test $$current = 0 || $(call GLITCH_FAIL,no arrivals of the current layout,$(GLITCH_COMPARE)/current_arrivals.log)
+
+	$(PYTHON) scripts/glitch/compare_nets.py --reference $(GLITCH_REFERENCE) --current $(GLITCH_CURRENT) \
+	  --reference-layout $(GLITCH_REFERENCE_LAYOUT) --current-layout $(GLITCH_CURRENT_LAYOUT) \
+	  --reference-arrivals $(GLITCH_COMPARE)/reference_arrivals.tsv \
+	  --current-arrivals $(GLITCH_COMPARE)/current_arrivals.tsv \
+	  --lef $(GLITCH_LEF) --out $(GLITCH_COMPARE)
+
+glitch-compare-selftest:
+	$(PYTHON) scripts/glitch/compare_nets.py --self-test
