@@ -28,6 +28,57 @@ report_worst_slack -min
 # through.
 set kept_units {u_syndrome u_locator}
 
+# Repair and hold cells stand at the top of the hierarchy. Each belongs to the unit whose cells
+# it drives, or failing that the unit that drives it, as the glitch estimate counts them. The
+# repair inverters in the syndrome unit's and locator's paths were swapped in 6.0 and gave
+# them 0.083 mW of glitch power in the base, on the XOR and adder cells behind them.
+proc unit_of {name} {
+    set first [lindex [split $name .] 0]
+    expr {$first ne $name && [string match u_* $first] ? $first : ""}
+}
+
+proc owner_unit {inst forward} {
+    set seen [dict create [$inst getName] 1]
+    set level [list $inst]
+    for {set depth 0} {$depth < 8 && [llength $level]} {incr depth} {
+        set found {}
+        set next {}
+        foreach cell $level {
+            foreach iterm [$cell getITerms] {
+                if {$forward ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                foreach other [$net getITerms] {
+                    if {$forward ? ![$other isInputSignal] : ![$other isOutputSignal]} continue
+                    set load [$other getInst]
+                    if {[dict exists $seen [$load getName]]} continue
+                    dict set seen [$load getName] 1
+                    set unit [unit_of [$load getName]]
+                    if {$unit ne ""} {
+                        dict incr found $unit
+                    } elseif {[[$load getMaster] getType] eq "CORE"} {
+                        lappend next $load
+                    }
+                }
+            }
+        }
+        if {[dict size $found]} {
+            return [lindex [lsort -stride 2 -index 1 -integer -decreasing $found] 0]
+        }
+        set level $next
+    }
+    return ""
+}
+
+proc kept_by_unit {inst} {
+    set unit [unit_of [$inst getName]]
+    if {$unit eq ""} {
+        set unit [owner_unit $inst 1]
+        if {$unit eq ""} { set unit [owner_unit $inst 0] }
+    }
+    expr {$unit in $::kept_units}
+}
+
 proc on_clock_net {inst} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -70,17 +121,22 @@ proc load_slew {name} {
 
 set kept [port_cone [$block getBTerms]]
 set candidates {}
+set unit_repair_kept 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {_ASAP7_75t_(SL|L)$} $master]} continue
     if {[regexp {^(ICG|DECAP|FILLER|TAP)} $master] || [string match spare_* [$inst getName]]} continue
     if {[dict exists $kept [$inst getName]] || [on_clock_net $inst]} continue
-    if {[lindex [split [$inst getName] .] 0] in $kept_units} continue
+    if {[kept_by_unit $inst]} {
+        if {[unit_of [$inst getName]] eq ""} { incr unit_repair_kept }
+        continue
+    }
     set slack [setup_slack [$inst getName]]
     if {$slack > 1e20} continue
     lappend candidates [list $inst $slack]
 }
-puts "power recovery: [llength $candidates] candidates, [dict size $kept] cells kept between the ports and registers"
+puts "power recovery: [llength $candidates] candidates, [dict size $kept] cells kept between the ports and registers,\
+    $unit_repair_kept repair cells kept with [join $kept_units " and "]"
 
 # SWAPS
 # Cells go one at a time, those with most slack first. A cell takes RVT, or else LVT, and keeps
