@@ -153,47 +153,11 @@ proc set_threshold {inst vt} {
     return 1
 }
 
-# Arrival spread at each combinational cell that a cell drives: latest data input less
-# earliest, at SS. A swap that delays the latest input of an XOR or adder cell widens the window
-# in which it glitches.
-proc load_spreads {name} {
-    set spreads {}
-    foreach pin [get_pins -quiet $name/*] {
-        if {[get_property $pin direction] ne "output"} continue
-        foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
-            if {[get_property $load direction] ne "input"} continue
-            set cell [get_cells -of_objects $load]
-            set cell_name [get_full_name $cell]
-            if {[dict exists $spreads $cell_name]} continue
-            set inst [[ord::get_db_block] findInst $cell_name]
-            if {$inst eq "NULL" || [[$inst getMaster] isSequential]} continue
-            set arrivals {}
-            foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
-                foreach edge {rise fall} {
-                    set arrival [get_property $input arrival_max_$edge]
-                    if {[string is double -strict $arrival] && abs($arrival) < 1e6} { lappend arrivals $arrival }
-                }
-            }
-            if {[llength $arrivals] < 3} continue
-            dict set spreads $cell_name [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-        }
-    }
-    return $spreads
-}
-
-proc spread_grown {before after} {
-    dict for {cell spread} $after {
-        if {[dict exists $before $cell] && $spread > [dict get $before $cell] + $::spread_guard} { return 1 }
-    }
-    return 0
-}
-
-set spread_guard 2.0                            ;# ps
 set recover_margin 10.0                         ;# ps of setup slack that every path keeps at SS
 set guard 3.0
 set slew_bound [expr {0.9 * 320.0}]
 set swapped {}
-set counts [dict create SL_R 0 SL_L 0 L_R 0 kept 0 spread 0]
+set counts [dict create SL_R 0 SL_L 0 L_R 0 kept 0]
 foreach entry [lsort -real -decreasing -index 1 $candidates] {
     lassign $entry inst slack
     if {$slack < $recover_margin + $guard} { dict incr counts kept; continue }
@@ -201,17 +165,12 @@ foreach entry [lsort -real -decreasing -index 1 $candidates] {
     set from [lindex [regexp -inline {_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName]] 1]
     set sequential [[$inst getMaster] isSequential]
     set hold_before [expr {$sequential ? [hold_slack $name] : 0}]
-    set spreads_before [load_spreads $name]
     set taken ""
     foreach vt [expr {$from eq "SL" ? {R L} : {R}}] {
         if {![set_threshold $inst $vt]} continue
         set ok [expr {[setup_slack $name] >= $recover_margin + $guard && [load_slew $name] <= $slew_bound}]
         if {$ok && $sequential} {
             set ok [expr {[hold_slack $name] >= min($hold_before, $hold_margin)}]
-        }
-        if {$ok && [spread_grown $spreads_before [load_spreads $name]]} {
-            set ok 0
-            dict incr counts spread
         }
         if {$ok} { set taken $vt; break }
     }
@@ -224,8 +183,7 @@ foreach entry [lsort -real -decreasing -index 1 $candidates] {
     }
 }
 puts "power recovery: [dict get $counts SL_R] SLVT to RVT, [dict get $counts SL_L] SLVT to LVT,\
-    [dict get $counts L_R] LVT to RVT, [dict get $counts kept] kept, [dict get $counts spread] trials refused for\
-    a wider arrival spread at a load"
+    [dict get $counts L_R] LVT to RVT, [dict get $counts kept] kept"
 
 # PATHS BELOW THE MARGIN
 # Where the swaps took a path below the margin, or below the worst slack before them where that
