@@ -23,7 +23,8 @@ the plan for release 5.0 (a compact derivative beside the 4.0 outline)
 added W1 to W5, and its runs added Y1 onward. Rows Q10 and Q11 stand as
 written for 4.0; Y4 closes Q10. A reading of the plan for release 6.0
 (power recovery of both products at 800 ps) added G1 to G5, and its runs
-added K1 onward.
+added K1 onward. A reading of the plan for release 6.1 (the open items of
+6.0) added H1 to H5, and its runs added J1 onward.
 
 Runs of the top-level testbench are named by their plusargs (``test=NAME``).
 
@@ -1010,3 +1011,180 @@ Runs of the top-level testbench are named by their plusargs (``test=NAME``).
      - ``make check-reset-inputs`` on both products (run 70: every delay
        at or below 5.0's).
 
+   * - H1
+     - A goal of +13 ps worst setup slack at SS is more than the recovery
+       keeps. The recovery swaps a cell only where its paths keep 13 ps in
+       the router's timer, but gives cells back only on paths below the
+       lesser of 10 ps and the slack before recovery, less 0.5 ps (about
+       9.5 ps), and that timer reads up to 0.6 ps above sign-off. The
+       derivative stands at +12.8 ps in sign-off (run 71), so it would
+       miss such a goal with no cause to remove and no method to close it.
+     - high
+     - Worst setup slack at SS at least +9 ps in sign-off on both
+       products, which the recovery's margin keeps. The stricter bound is
+       held on the configuration port group alone, at 5.0's figure less
+       5 ps (+25.7 ps base, +25.2 ps compact).
+     - Sign-off's ``slack`` on both products (run 76: +12.8 and +12.6 ps)
+       and ``make port-paths`` (+35.0 and +32.1 ps from run 76 on); the
+       release run 80.
+   * - H2
+     - The setup fix places the base again, and a change of placement
+       alone moves glitch power by more than the base's 0.062 mW over
+       5.0. The two 5.0 layouts of one netlist differ by 0.17 mW in the
+       replica alone, and run 67 moved the two products in opposite
+       directions. A glitch attempt measured on 6.0's layout would be
+       voided by the re-placement that follows it.
+     - medium
+     - The steps go in order: an RTL change if any, then the setup fix,
+       then the glitch attempts, each measured on the layout that the
+       step before it left. The setup fix may not raise cell power plus
+       glitch power.
+     - The glitch figure of each step's layout in runs/ record 026. The
+       setup fix (run 76) lowered both cell and glitch power on both
+       products.
+   * - H3
+     - Undoing the recovery cannot close the derivative's 0.295 mW of
+       glitch power over 5.0. Its layout before recovery already had
+       +1.890 mW, and giving back the swaps of run 63 costs about 0.40 mW
+       of cell power, which is more than the 12.63 mW goal leaves. The
+       plan also kept 6.0's RTL while allowing an RTL change, though one
+       synthesis serves both products.
+     - medium
+     - The plan states that undoing the recovery is not a way to close
+       the gap. The RTL stays 6.0's unless the glitch comparison gives a
+       reason, and an RTL change comes before both layout fixes.
+     - ``make glitch-compare`` net by net in runs/ record 026, which gave
+       no reason for an RTL change. None was made, so the unit benches,
+       equivalence proofs and the locked bench that it would need were
+       not rerun for it.
+   * - H4
+     - Sign-off leaves rows with keys other than its own checks to the
+       project and prints nothing for them, so a row ``glitch_power``
+       would be skipped and ``--release`` would pass while the item is
+       open. Two rows of one key would fold into one, and a key with a
+       colon (``porphyry_fac_compact:glitch_power``) stops every sign-off
+       run of that product with an error, CI's included. The own checks
+       of ``make signoff`` did not measure glitch power at all.
+     - medium
+     - One row a product and item, keyed without a colon and giving its
+       figure and cause (``glitch_power_compact``). ``make signoff``
+       estimates glitch power on each final layout, reports a miss with
+       its row as open, and fails a miss without a row. The README says
+       that the specification's targets are signed off and which goal of
+       the power work is open.
+     - ``make check-glitch-power`` in the own checks of both products,
+       and its self-test ``check-glitch-power-selftest`` (15 cases, among
+       them a figure over its bound with and without a row, a missing
+       table, no total row, a doubled total, an unparsable figure and
+       another header). Sign-off stopped with an error on a row
+       ``porphyry_fac:lock`` and printed nothing for the project's own
+       rows. ``make signoff`` in the release run 80.
+   * - H5
+     - The recovery left the logic of port paths but not their first and
+       last registers. Once the fix takes the configuration port group
+       above 13 ps, the read pointer register, an SLVT SDFHx1 there,
+       becomes a candidate. Its setup at SS is 21.4 ps at SLVT and
+       36.5 ps at RVT, so one swap can take the group back below 5.0's
+       figure less 5 ps on every build, and the models' port arcs move
+       with it.
+     - medium
+     - The recovery also leaves the first and last registers of every
+       port path.
+     - ``make port-paths`` on both 6.1 products after recovery (+35.0 and
+       +32.1 ps from run 76 on); the release run 80.
+   * - J1
+     - Read beside 5.0's, 6.0's configuration port path had lost 24.7 ps
+       (run 72). The router's sizing of all cells before detailed routing
+       took the port buffer from the SLVT that the placement repair had
+       given it to RVT (10.5 ps), and the pop count register from an
+       SDFHx1 to an SDFHx2 RVT, whose setup is 4.9 ps more than 5.0's
+       endpoint. That sizing takes paths that meet to higher thresholds
+       and keeps only its own margin (14.5 ps on its estimate there). The
+       other 9.4 ps come from synthesis, which put the port into the
+       carry chain of the pop count's increment.
+     - medium
+     - The 34 configuration port buffers, the logic behind them and the
+       registers that they reach take SLVT at the placement repair and
+       again after the router's setup sizing, and the port buffers are
+       kept from later sizing (J2, J3). The 9.4 ps of the logic's
+       structure is not taken back. Other port paths keep the router's
+       sizing, which costs about 29 ps on the base's ``scan_out[8]``
+       within its budget.
+     - ``make port-paths`` (+35.0 ps base and +32.1 ps compact from run 76
+       on, against +25.7 and +25.2 ps); runs/ record 026.
+   * - J2
+     - Keeping the whole cone from sizing from the placement repair on
+       froze its logic at the placement's sizes. The derivative's path
+       lost 30 ps in an AND2x2 with 9 loads (37.2 ps) where 6.0 had an
+       AND2x4, and its configuration port group fell to +17.7 ps (run 74).
+     - medium
+     - Only the port buffers are kept from sizing. The rest of the cone
+       is given SLVT again after the router's setup sizing.
+     - ``make port-paths`` on the derivative (+32.1 ps in run 76).
+   * - J3
+     - With the cone swapped after the router's setup sizing and no cell
+       kept, the router's hold repair that follows took the derivative's
+       ``cfg_out_ready`` port buffer back to a BUFx2 at RVT (28.6 ps), and
+       its configuration port group stood at +22.2 ps (run 75).
+     - medium
+     - The 34 port buffers are kept from sizing from the placement repair
+       on.
+     - ``make port-paths`` on the derivative (+32.1 ps in run 76).
+   * - J4
+     - The recovery left the syndrome unit and the locator by instance
+       name (run 67), but not the repair and hold cells at the top level
+       in their paths. A slower repair inverter delays one input of an XOR
+       or adder and not the others, and the comparison with the recovery
+       undone put 0.083 mW (base) and 0.044 mW (compact) of those units'
+       glitch power on the recovery.
+     - medium
+     - The recovery also leaves the 124 cells of the base and 170 of the
+       derivative that the glitch estimate counts with those units, by the
+       unit that a cell drives or else the one that drives it. Glitch
+       power fell 0.044 and 0.052 mW for 0.004 and 0.007 mW of cell power
+       (run 77).
+     - ``make glitch-power`` and ``make glitch-compare``; runs/ record 026.
+   * - J5
+     - A recovery rule that refused a swap widening the spread of input
+       arrivals at a combinational load by more than 2 ps at SS (run 78)
+       lowered glitch power by 0.052 and 0.025 mW. It refused 5,217 and
+       4,604 trials, and the replay's zero-delay power rose 0.086 and
+       0.088 mW, so cell power plus glitch power rose.
+     - low
+     - Not kept. The recovery is run 77's, and the derivative's glitch
+       power stays open under ``glitch_power_compact`` (H4).
+     - runs/ record 026. Run 79 repeated run 77's recovery on the same
+       databases and gave the same final layouts.
+   * - J6
+     - The derivative's ``set_ready`` path carries two hold buffers
+       (``hold7425`` and ``hold8586``), which take 70.1 ps of setup at SS,
+       and keeps 43.5 ps of hold slack at FF against the 10 ps margin.
+       Without ``hold8586`` about 31 ps would be left. The ECO stage takes back padding only on the reset inputs
+       (K6), so padding placed against estimated clocks stays here.
+     - low
+     - Left as is, since the budget holds (+76.3 ps at SS against
+       +143.6 ps in 5.0).
+     - ``make port-paths``; the port groups in the integration notes,
+       section Release 6.1.
+   * - J7
+     - The configuration reset inverter stands beside the reset
+       synchronizer's second stage, as row Q7 places it, and in the base's
+       6.1 layout that flop lies 140 um from the configuration port gates.
+       The base drives an unbuffered 193 um net (92.5 um in 5.0), and the
+       derivative's repair split the net with a buffer, which costs about
+       52 ps on ``cfg_in_ready`` and ``cfg_out_valid``.
+     - low
+     - Left as is, since the budgets hold (+77.7 and +70.4 ps on the base,
+       +50.7 and +53.3 ps on the derivative at SS).
+     - ``make port-paths``; the port groups in the integration notes,
+       section Release 6.1.
+   * - J8
+     - Sign-off does not read the project's own rows, so a row
+       ``glitch_power_compact`` with no reason, or given twice, would hold
+       the item open unseen.
+     - low
+     - The own check reads its row itself. It fails a row without a
+       reason, a row given twice, and a row left while the figure is
+       within its bound.
+     - ``check-glitch-power-selftest`` (a row without a reason and a row
+       left within the bound fail). A row given twice has no case there.
