@@ -18,6 +18,166 @@ prints them into ``build/integration/`` from the LEF abstract and the final
 layout (pin map and supplies, scan chains, and clock insertion delays at SS,
 TT and FF).
 
+Release 6.1
+-----------
+
+Release 6.1 takes back the setup slack that 6.0 lost on the base's
+configuration inputs. It keeps the function, ports, pins, pin order,
+supplies and straps of 6.0, and each product's LEF abstract, which equals
+5.0's below its header line. The ID register keeps version 3. The Liberty
+models, SDC, netlist, SPEF and GDS in ``views/`` and ``views/compact/`` are
+those of the 6.1 layouts. The port figures of this section are from the
+layouts of run 77, whose port paths equal run 76's.
+
+On the configuration inputs (``cfg_in_valid``, ``cfg_in_data`` and
+``cfg_out_ready``) the 34 port buffers, the logic behind them and the first
+registers that they reach are SLVT cells, apart from an RVT hold buffer
+(38.6 ps) on the base's worst path. The power recovery leaves every cell of
+a port path, its first and last registers included. The configuration input
+group has +35.0 ps on the base and +32.1 ps on the derivative at SS,
+against +30.7 and +30.2 ps in 5.0 and +6.0 and +31.0 ps in 6.0.
+
+Every port group moved against 5.0. The tables give the worst slack of each
+group at SS from ``make port-paths`` (OpenROAD's timer on the final
+extraction), with 5.0's from runs 49 (base) and 57 (compact) and 6.0's from
+its release layouts. The budgets count from the core clock's mean, which in
+these reports is 5.1 ps later than 5.0's in the base (238.3 against
+233.2 ps) and 1.0 ps later in the derivative, so every core output of the
+base gains 5.1 ps and every core input loses as much before any path
+changes. A move over 5 ps has its cause beside it.
+
+.. list-table:: Base, ``porphyry_fac``
+   :header-rows: 1
+   :widths: 17 9 9 9 56
+
+   * - Port group
+     - 5.0 (ps)
+     - 6.0 (ps)
+     - 6.1 (ps)
+     - Cause
+   * - ``set_outputs``
+     - +112.7
+     - +114.7
+     - +120.1
+     - The ``set_valid`` register is SLVT (54.7 ps against 98.1 ps from
+       clock to output), which outweighs its clock, 14.7 ps later against
+       the mean, a slower inverter and a longer net after the port gate.
+   * - ``set_ready``
+     - +65.6
+     - +39.1
+     - +116.5
+     - One hold buffer (39.4 ps) where 5.0 had two (81.1 ps). The capture
+       clock is 7.1 ps later, and the SLVT register needs 12.6 ps of setup
+       against 17.4 ps.
+   * - ``cfg_outputs``
+     - +88.8
+     - +85.6
+     - +70.4
+     - The worst port is ``cfg_out_valid`` instead of ``cfg_in_ready``
+       (rows below).
+   * - ``cfg_inputs``
+     - +30.7
+     - +6.0
+     - +35.0
+     -
+   * - ``scan_outputs``
+     - +78.2
+     - +57.6
+     - +60.0
+     - Another path, from ``u_syndrome.accumulator[16][9]`` to
+       ``scan_out[8]``, whose register, load buffer and port buffer are
+       LVT, as the router's setup sizing left them.
+   * - ``capture``
+     - +466.9
+     - +470.4
+     - +470.7
+     -
+   * - ``set_valid``
+     - +112.7
+     - +114.7
+     - +120.1
+     - As ``set_outputs``.
+   * - ``cfg_in_ready``
+     - +88.8
+     - +85.6
+     - +77.7
+     - The reset synchronizer's second stage is clocked 10.0 ps later
+       against the mean. A stronger reset inverter and port buffer make up
+       for the reset net, now 193 um long against 92.5 um.
+   * - ``cfg_out_valid``
+     - +97.5
+     - +89.8
+     - +70.4
+     - The same 10.0 ps of clock, and 17.1 ps more data on the 193 um reset
+       net and an LVT port buffer.
+
+.. list-table:: Compact derivative, ``porphyry_fac_compact``
+   :header-rows: 1
+   :widths: 17 9 9 9 56
+
+   * - Port group
+     - 5.0 (ps)
+     - 6.0 (ps)
+     - 6.1 (ps)
+     - Cause
+   * - ``set_outputs``
+     - +90.7
+     - +87.9
+     - +125.5
+     - The worst port is ``set_data[62]``. On 5.0's worst path, from the
+       reset synchronizer to ``set_valid`` (now +126.3 ps), the setting
+       reset inverter is SLVT (28.1 ps against 48.0 ps) and the port gate
+       larger.
+   * - ``set_ready``
+     - +143.6
+     - +112.8
+     - +76.3
+     - Two hold buffers (70.1 ps) where 5.0 had none, and a slower port
+       buffer, a BUFx4 at RVT (34.3 ps against 27.7 ps). The SLVT register gives back
+       8.4 ps of setup.
+   * - ``cfg_outputs``
+     - +100.4
+     - +60.6
+     - +50.7
+     - The worst port is ``cfg_in_ready``, launched by the reset
+       synchronizer, instead of ``cfg_out_valid`` (rows below).
+   * - ``cfg_inputs``
+     - +30.2
+     - +31.0
+     - +32.1
+     -
+   * - ``scan_outputs``
+     - +98.8
+     - +37.8
+     - +71.0
+     - ``scan_out[14]`` is fed by ``u_locator.locator[2][3]`` instead of
+       ``window[2][8]``, and its output drives eight loads over 77 um
+       (93.9 ps against 52.9 ps).
+   * - ``capture``
+     - +471.5
+     - +468.0
+     - +469.7
+     -
+   * - ``set_valid``
+     - +90.7
+     - +87.9
+     - +125.8
+     - As ``set_outputs``. The worst path starts at the ``set_valid``
+       register.
+   * - ``cfg_in_ready``
+     - +102.3
+     - +70.5
+     - +50.7
+     - The configuration reset inverter beside the synchronizer drives
+       85 um to a repair buffer, which drives 64 um to the port gates. The
+       synchronizer to the gate's output takes 125.0 ps against 72.9 ps.
+   * - ``cfg_out_valid``
+     - +100.4
+     - +72.5
+     - +53.3
+     - The reset path through that repair buffer is now the worst. From
+       ``output_valid``, 5.0's startpoint, the port has +144.7 ps.
+
 Release 6.0
 -----------
 
