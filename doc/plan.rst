@@ -1566,21 +1566,134 @@ placement of the cells is not the cause.
   on the router's estimate at that stage). The same sizing took the pop
   count register from an SDFHx1 to an SDFHx2, both RVT.
 * The logic. ``cfg_out_ready`` selects between two next values of the pop
-  count, as the response queue was written for 4.0. In 5.0 synthesis kept
-  the select near the register (AO331 and AO221); in 6.0 it shares the
-  increment of both values and puts the port at the start of its carry, so
-  the port passes an AND gate with 8 loads and three more AND stages. The
-  RTL of the pop count did not change in 6.0; the new clock gates of the
-  response queue changed what synthesis shares.
+  count, as the response queue was written for 4.0. In 5.0 the worst path
+  ended at the read pointer through an AO331 and an AO221 near the
+  register; in 6.0 the port enters the carry chain of the pop count's
+  increment, an AND gate with 8 loads and three more AND stages. The RTL of
+  the pop count is 5.0's; the RTL around it changed (clock gates of the
+  write pointer and the promised count), and synthesis shared the
+  increment differently.
 
 The fix stays in the layout, since the RTL stays 6.0's unless the glitch
-comparison gives a reason. The placement repair takes the port buffers of
-the 34 configuration inputs, the logic behind them and the registers that
-they reach to SLVT, and keeps them from later sizing, so the router cannot
-take the slack back. The recovery leaves the first and last registers of
-every port path as well as the logic between them (review row H5). This
-takes back the 15.4 ps of the buffer and the endpoint; the 9.4 ps of the
-logic's structure is not taken back.
+comparison gives a reason. The port buffers of the 34 configuration inputs,
+the logic behind them and the registers that they reach take SLVT at the
+placement repair and again after the router's setup sizing on routed
+estimates, and the port buffers are kept from later sizing. The recovery
+leaves the first and last registers of every port path as well as the
+logic between them (review row H5). This takes back the 15.4 ps of the
+buffer and the endpoint; the 9.4 ps of the logic's structure is not taken
+back. Two forms were tried before this one:
+
+=====  ======================================================  ==============  ==============
+Run    Form                                                    Base (ps)       Compact (ps)
+=====  ======================================================  ==============  ==============
+74     whole cone at SLVT and kept from sizing at placement    +37.6           +17.7
+75     cone at SLVT after the router's sizing, none kept       +35.0           +22.2
+76     as 75, with the port buffers kept from placement on     +35.0           +32.1
+=====  ======================================================  ==============  ==============
+
+In run 74 the logic kept the placement's sizes and the derivative's path
+lost 30 ps in an AND2x2 with 9 loads where the router had put an AND2x4.
+In run 75 the router's hold repair took the derivative's port buffer back
+to RVT (28.6 ps) after the cone was swapped. Run 76 is the layout of the
+setup fix. Its worst setup slack at SS in sign-off is +12.8 ps on the base
+and +12.6 ps on the derivative (``signoff run --only slack``), and its
+cell power 12.449 and 12.454 mW against 12.510 and 12.516 mW in 6.0.
+
+Glitch power, net by net
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make glitch-compare`` sets two glitch-power runs side by side by net:
+glitch transitions (annotated less zero-delay toggles over the window),
+their power from the per-instance tables, routed length, extracted
+capacitance, driver cell and threshold, and the spread of input arrivals
+at the driver from the timer at TT. It was run on 5.0 against 6.0 for each
+product, on the two 6.0 layouts, and on 6.0's layouts with the recovery
+undone (every swapped cell given back its master, the wires kept).
+
+Names match poorly across releases, since synthesis renumbered the nets and
+mapped the replica's adder trees anew (181 fewer full adders, 233 more
+XOR2, 91 more XNOR2 and 193 more majority cells), so releases were compared
+by register input, by driver function and by unit, and per-net causes were
+taken from the two products of one release, which share the netlist.
+
+==================================  ==========  ==========  ==========
+Glitch power (mW)                   Replica     Syndrome    Locator
+==================================  ==========  ==========  ==========
+Base 5.0                            1.118       0.460       0.224
+Base 6.0, recovery undone           0.970       0.533       0.237
+Base 6.0                            1.032       0.597       0.256
+Compact 5.0                         0.949       0.472       0.214
+Compact 6.0, recovery undone        1.128       0.495       0.226
+Compact 6.0                         1.174       0.521       0.243
+==================================  ==========  ==========  ==========
+
+* The base's syndrome unit gained 0.137 mW. About 0.064 mW came with the
+  recovery through 36 repair inverters in the syndrome's paths: the
+  recovery left the unit's own cells by name but not the repair cells at
+  the top, and a slower inverter delays one input of an XOR or adder and
+  not the others (+0.048 mW on 644 nets behind them). The rest came with
+  synthesis, which remapped the logic in front of the unit's 400 full
+  adders into deeper paths (the input of ``accumulator[22][3]`` went from
+  5 to 9 levels, its arrival window from 186 to 324 ps).
+* The derivative's replica gained 0.225 mW. 0.046 mW came with the
+  recovery and 0.179 mW with the new mapping and this layout. For one
+  netlist the two products' replicas differ by about 0.16 mW either way
+  (the compact 0.169 mW below the base in 5.0, 0.158 mW above in 6.0
+  before recovery), and the largest single factor between the two 6.0
+  layouts is SLVT drivers on the glitching nets (+0.069 mW), chosen by
+  repair for timing.
+* Placement is not the cause: the units' wire lengths and capacitances
+  moved by 3% or less, and nets whose capacitance fell 20% gained as much
+  glitch as nets whose capacitance rose 20%. Recovery swaps on cells whose
+  inputs arrive far apart are ruled out as such: the swapped cells glitch
+  less, and the rise is on the unswapped cells behind them. The glitch is
+  mostly structural: for one netlist, the per-net correlation of glitch
+  transitions between the products is 0.91 in the replica, 0.88 in the
+  syndrome unit and 0.96 in the locator, and full adders, XOR2, XNOR2 and
+  majority cells carry more than half of the replica's.
+
+No RTL change follows from this. The adder trees' RTL did not change from
+5.0, and the new mapping lowered the base's replica by 0.148 mW while the
+derivative's rose, so a change of the trees has no measured gain.
+
+Glitch attempts
+~~~~~~~~~~~~~~~
+
+The first attempt was 6.0's (run 67: the syndrome unit and the locator left
+out of recovery by name). Two more followed, each on the layout that the
+step before it left; an attempt stands only if sign-off's cell power stays
+within its goal and cell power plus glitch power falls.
+
+======  =================================================  ==============  ==============  ==============  ==============
+Run     Step                                               Base glitch     Base cell       Compact glitch  Compact cell
+                                                           (mW)            (mW)            (mW)            (mW)
+======  =================================================  ==============  ==============  ==============  ==============
+70/71   6.0                                                +1.946          12.510          +1.980          12.516
+76      setup fix                                          +1.859          12.449          +1.974          12.454
+77      recovery also leaves the units' repair cells       +1.815          12.453          +1.922          12.461
+78      recovery refuses swaps that widen a load's spread  +1.763          12.534          +1.897          12.543
+======  =================================================  ==============  ==============  ==============  ==============
+
+* Run 77 keeps out of recovery the repair and hold cells that the glitch
+  estimate counts with the syndrome unit and the locator (the unit that a
+  cell drives, or else the one that drives it): 124 cells in the base and
+  170 in the derivative. Glitch power fell 0.044 and 0.052 mW for 0.004
+  and 0.007 mW of cell power. Kept.
+* Run 78 refused every swap that widened the spread of input arrivals at a
+  combinational load by more than 2 ps at SS, since the rise in the
+  replica is on the cells behind the swapped ones. It refused 5,217 and
+  4,604 trials and kept 3,214 and 3,164 swaps of about 5,000. Glitch power
+  fell 0.052 and 0.025 mW, but sign-off's cell power rose 0.081 and
+  0.082 mW, so the sum rose. Not kept.
+
+The base's glitch power has met 5.0's figure since the setup fix (run 76).
+The derivative misses after three attempts, at +1.922 mW against
++1.685 mW (run 77). What limits it is the replica's structural glitch with
+this netlist and layout; recovery's own share in the replica is
+0.046 mW, and refusing swaps costs more cell power than it saves glitch
+power (run 78). The miss stands in the pending list as
+``glitch_power_compact``.
 
 Risks
 -----

@@ -693,6 +693,66 @@ estimates.
      - 0
      - compact SIGNOFF PASS and own checks passed; ``--release`` SIGNOFF PASS, 31 passed
      - `Release 6.0 <025-release-6.0.rst>`_
+   * - 74
+     - 50f4a47
+     - configuration inputs' cone at SLVT and kept from sizing at placement; recovery leaves the ports' first and last registers; both products to the final layout
+     - +37.6 base, +17.7 compact (port group, flow)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - derivative's cone logic frozen at placement sizes, +30 ps on its path
+     - `Open items of 6.0 <026-open-items-6.0.rst>`_
+   * - 75
+     - 3e90353
+     - cone taken to SLVT after the router's setup sizing, nothing kept
+     - +35.0 base, +22.2 compact (port group, flow)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - router's hold repair took the derivative's port buffer back to RVT
+     - `Open items of 6.0 <026-open-items-6.0.rst>`_
+   * - 76
+     - 553dca8
+     - setup fix: port buffers kept from placement on; glitch power and sign-off's slack, electrical and power of both
+     - +12.8 base, +12.6 compact (sign-off); port group +35.0 and +32.1 (flow)
+     - 0
+     - +11.3 base, +7.2 compact (sign-off)
+     - n/a
+     - n/a
+     - cell power 12.449 and 12.454 mW; glitch +1.859 and +1.974 mW
+     - `Open items of 6.0 <026-open-items-6.0.rst>`_
+   * - 77
+     - c97c6a4
+     - glitch attempt: recovery leaves the syndrome unit's and locator's repair cells
+     - +12.8 base, +12.6 compact (sign-off)
+     - 0
+     - +11.3 base, +7.2 compact (sign-off)
+     - n/a
+     - n/a
+     - cell power 12.453 and 12.461 mW; glitch +1.815 and +1.922 mW (kept)
+     - `Open items of 6.0 <026-open-items-6.0.rst>`_
+   * - 78
+     - 669de07
+     - glitch attempt: recovery refuses swaps that widen a load's arrival spread
+     - +12.4 base, +12.4 compact (sign-off)
+     - 0
+     - +11.3 base, +7.2 compact (sign-off)
+     - n/a
+     - n/a
+     - cell power 12.534 and 12.543 mW; glitch +1.763 and +1.897 mW; sum rose, taken back (e461e1a)
+     - `Open items of 6.0 <026-open-items-6.0.rst>`_
+   * - 79
+     - e461e1a
+     - run 77's recovery again after the rule was taken back
+     - as run 77
+     - 0
+     - as run 77
+     - n/a
+     - n/a
+     - final DEFs equal run 77's
+     - `Open items of 6.0 <026-open-items-6.0.rst>`_
 
 Verification runs
 -----------------
