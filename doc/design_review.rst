@@ -1026,7 +1026,7 @@ Runs of the top-level testbench are named by their plusargs (``test=NAME``).
        5 ps (+25.7 ps base, +25.2 ps compact).
      - Sign-off's ``slack`` on both products (run 76: +12.8 and +12.6 ps)
        and ``make port-paths`` (+35.0 and +32.1 ps from run 76 on); the
-       release run 80.
+       release run 81.
    * - H2
      - The setup fix places the base again, and a change of placement
        alone moves glitch power by more than the base's 0.062 mW over
@@ -1078,7 +1078,7 @@ Runs of the top-level testbench are named by their plusargs (``test=NAME``).
        table, no total row, a doubled total, an unparsable figure and
        another header). Sign-off stopped with an error on a row
        ``porphyry_fac:lock`` and printed nothing for the project's own
-       rows. ``make signoff`` in the release run 80.
+       rows. ``make signoff`` in the release run 81.
    * - H5
      - The recovery left the logic of port paths but not their first and
        last registers. Once the fix takes the configuration port group
@@ -1091,7 +1091,7 @@ Runs of the top-level testbench are named by their plusargs (``test=NAME``).
      - The recovery also leaves the first and last registers of every
        port path.
      - ``make port-paths`` on both 6.1 products after recovery (+35.0 and
-       +32.1 ps from run 76 on); the release run 80.
+       +32.1 ps from run 76 on); the release run 81.
    * - J1
      - Read beside 5.0's, 6.0's configuration port path had lost 24.7 ps
        (run 72). The router's sizing of all cells before detailed routing
@@ -1108,8 +1108,7 @@ Runs of the top-level testbench are named by their plusargs (``test=NAME``).
        again after the router's setup sizing, and the port buffers are
        kept from later sizing (J2, J3). The 9.4 ps of the logic's
        structure is not taken back. Other port paths keep the router's
-       sizing, which costs about 29 ps on the base's ``scan_out[8]``
-       within its budget.
+       sizing within their budgets.
      - ``make port-paths`` (+35.0 ps base and +32.1 ps compact from run 76
        on, against +25.7 and +25.2 ps); runs/ record 026.
    * - J2
@@ -1148,8 +1147,8 @@ Runs of the top-level testbench are named by their plusargs (``test=NAME``).
      - A recovery rule that refused a swap widening the spread of input
        arrivals at a combinational load by more than 2 ps at SS (run 78)
        lowered glitch power by 0.052 and 0.025 mW. It refused 5,217 and
-       4,604 trials, and the replay's zero-delay power rose 0.086 and
-       0.088 mW, so cell power plus glitch power rose.
+       4,604 trials, and sign-off's cell power rose 0.081 and 0.082 mW,
+       so cell power plus glitch power rose.
      - low
      - Not kept. The recovery is run 77's, and the derivative's glitch
        power stays open under ``glitch_power_compact`` (H4).

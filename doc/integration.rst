@@ -26,8 +26,59 @@ configuration inputs. It keeps the function, ports, pins, pin order,
 supplies and straps of 6.0, and each product's LEF abstract, which equals
 5.0's below its header line. The ID register keeps version 3. The Liberty
 models, SDC, netlist, SPEF and GDS in ``views/`` and ``views/compact/`` are
-those of the 6.1 layouts. The port figures of this section are from the
-layouts of run 77, whose port paths equal run 76's.
+those of the 6.1 layouts. The port figures are from the layouts of run 77,
+whose port paths equal run 76's.
+
+==========================  ==================  ==================
+Product                     Release 6.0         Release 6.1
+==========================  ==================  ==================
+``porphyry_fac``            b8cb645ca223cc12    f52cd5cfd8c15daf
+``porphyry_fac_compact``    12f2d5c79b7b8b16    61e4bf90e432499c
+==========================  ==================  ==================
+
+The table gives the base-layer digests by which the releases are told
+apart. The other figures of this section are from the release run 81,
+whose final layouts equal those of run 77.
+
+* Power is 71.20 mW on the bench workload at TT with the stated macro
+  powers in both products, of which the cells draw 12.452 mW (base) and
+  12.461 mW (compact), against 12.510 and 12.516 mW in 6.0. Cell leakage
+  at SS, 100 C is 0.257 and 0.274 mW (6.0: 0.245 and 0.262 mW; 5.0: 0.404
+  and 0.405 mW). The static drop is 1.28% (base) and 1.64% (compact) a
+  rail, against 1.28% and 1.34% in 6.0. Glitch power, which sign-off does
+  not count, adds 1.815 and 1.922 mW in a delay-annotated replay, against
+  5.0's 1.884 and 1.685 mW.
+* The flop means stay within 5 ps of 3.0's lane mean and of each product's
+  own 5.0 core mean:
+
+==========  ======  ==============  ==============  ==============  ==============
+Clock       Corner  Base 6.0 (ps)   Base 6.1 (ps)   Compact 6.0     Compact 6.1
+                                                    (ps)            (ps)
+==========  ======  ==============  ==============  ==============  ==============
+core_clk    SS      214.3           221.2           204.4           205.4
+core_clk    TT      161.4           162.6           149.2           151.9
+core_clk    FF      131.6           130.3           119.1           122.1
+lane_clk    SS      173.1           173.1           174.4           174.2
+lane_clk    TT      130.7           130.9           130.0           129.9
+lane_clk    FF      107.1           107.2           105.7           105.7
+==========  ======  ==============  ==============  ==============  ==============
+
+* The shift port skew bounds at FF are 47.9 ps (``core_clk`` after
+  ``lane_clk``) and 59.3 ps (``lane_clk`` after ``core_clk``) on the base,
+  52.3 and 55.9 ps on the derivative, no tighter than 2.1's 34.4 and
+  32.5 ps.
+* Each reset input's own delay to its synchronizer is at or below 5.0's at
+  every corner, so the reset bounds of 5.0 stand for both products. The
+  base's ``core_rst_n`` takes 30.9 ps more than in 6.0: a larger port
+  buffer (39.9 against 29.1 ps) and a third hold buffer (19.1 ps) that the
+  hold repair left; what set them was not read.
+
+==============  ======================  ======================
+Inside (ps)     Base SS / TT / FF       Compact SS / TT / FF
+==============  ======================  ======================
+``core_rst_n``  159.2 / 101.8 / 78.0    120.1 / 80.8 / 62.2
+``lane_rst_n``  132.4 / 88.0 / 69.2     136.1 / 89.9 / 66.2
+==============  ======================  ======================
 
 On the configuration inputs (``cfg_in_valid``, ``cfg_in_data`` and
 ``cfg_out_ready``) the 34 port buffers, the logic behind them and the first

@@ -1,6 +1,30 @@
 Porphyry-FAC release history
 ============================
 
+Release 6.1
+-----------
+
+Release 6.1 is commit ec0ee77: both products of 6.0 with the base's
+configuration port path taken back to 5.0's margin and glitch power
+lowered on both, with 6.0's RTL, function, pins, straps and abstracts
+(plan, section Release 6.1; `runs record <../runs/026-open-items-6.0.rst>`__,
+`release record <../runs/027-release-6.1.rst>`__). The configuration
+inputs' port buffers, logic and first registers stay at SLVT through the
+router's sizing, and the power recovery leaves the registers of every port
+path and the repair cells of the syndrome unit and locator. Base-layer
+digests: f52cd5cfd8c15daf (base) and 61e4bf90e432499c (compact).
+
+From one clean clone of ec0ee77 beside the lock (run 81), ``make signoff``
+built and signed off both products, ``SIGNOFF PASS`` with 31 passed on
+each and every own check passing, but the derivative's glitch power,
+reported open under its row in ``tb/pending`` (+1.922 mW against
++1.685 mW). Then ``signoff run --release`` on each: ``SIGNOFF PASS porphyry_fac: 31
+passed; not applicable: frozen, antenna, levels`` and ``SIGNOFF PASS
+porphyry_fac_compact: 31 passed; not applicable: frozen, antenna, levels``,
+with the release bars applied and ``record`` 17 of 17 against 6.0's rows.
+Sign-off's figures were recorded afterwards (run 82). The final DEFs equal
+those of run 77.
+
 Release 6.0
 -----------
 

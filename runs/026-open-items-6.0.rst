@@ -94,7 +94,7 @@ against +25.2 ps) and setup (+12.6 ps), and misses glitch power at
 the pending list as ``glitch_power_compact``.
 
 Not run or not checked: no sign-off of the whole set of checks on runs 74 to
-79 (the release run 80 made that); glitch power from one window and one
+79 (the release run 81 made that); glitch power from one window and one
 replay per layout; no RTL change was tried for the replica's adder trees,
 since the new mapping lowered the base's replica and raised the
 derivative's.

@@ -753,10 +753,45 @@ estimates.
      - n/a
      - final DEFs equal run 77's
      - `Open items of 6.0 <026-open-items-6.0.rst>`_
+   * - 80
+     - 33f2df0
+     - release run stopped after the base's sign-off: views and base-layer digests of the new layouts not committed
+     - +12.8 base (sign-off, SS)
+     - 0
+     - +11.3 base (sign-off, FF)
+     - 0
+     - 0
+     - ``rebuilt`` 1 of 9 and the base-layer digest check failed
+     - `Release 6.1 <027-release-6.1.rst>`_
+   * - 81
+     - ec0ee77
+     - release run: one clean clone beside the lock, ``make signoff`` of both products, ``--release`` on each
+     - +12.8 base, +12.6 compact (sign-off, SS)
+     - 0
+     - +11.3 base, +7.2 compact (sign-off, FF)
+     - 0
+     - 0
+     - 5,023.9 and 5,008.8; cell power 12.452 and 12.461 mW; both SIGNOFF PASS, own checks passed, compact glitch open
+     - `Release 6.1 <027-release-6.1.rst>`_
+   * - 82
+     - ec0ee77
+     - sign-off's record of both run 81 layouts (``--record``, ten groups)
+     - +12.8 base, +12.6 compact (sign-off, SS)
+     - 0
+     - +11.3 base, +7.2 compact (sign-off, FF)
+     - n/a
+     - 0
+     - 5,023.9 and 5,008.8; cell power 12.452 and 12.461 mW; 15 figures each written to ``signoff.csv``
+     - `Release 6.1 <027-release-6.1.rst>`_
 
 Verification runs
 -----------------
 
+* Bench and mutants of release 6.1, run 81, on both products: the sign-off
+  bench check passes 16 of 16 items, 2,062 cycles a trial, and the bench
+  passes on the synthesized and both final netlists (``gatesim``, 24 of 24
+  items). Coverage 99.29% of lines and 98.55% of branches, mutants 28 of 30
+  and 20 of 20 (first draw), as in 6.0.
 * Bench and mutants of release 5.0, runs 58 and 59, on both products: 12
   runs pass in the sign-off bench check, 2,062 cycles a trial, and the
   bench passes on the synthesized and both final netlists (``gatesim``).
