@@ -80,11 +80,13 @@ synchronously. A reset must stay asserted for at least four cycles of its
 clock, with the clock running.
 
 The synchronized reset follows the port at the second rising edge of its
-clock, on assertion and on release, so transfers at the first two edges after
-a reset port falls still take place. When ``core_rst_n`` rises, the
-synchronized core reset is released at the second rising edge of ``core_clk``
-after it. ``cfg_in_ready`` is 1 from then
-on, so the third edge can take a word. ``lane_rst_n`` is released in the same
+clock, on assertion and on release, so transfers on the configuration and
+setting ports at the first two edges of ``core_clk`` after ``core_rst_n``
+falls still take place. On the capture inputs only the first edge after
+``lane_rst_n`` falls still takes a word (section Lane reset alone). When
+``core_rst_n`` rises, the synchronized core reset is released at the second
+rising edge of ``core_clk`` after it. ``cfg_in_ready`` is 1 from then on, so
+the third edge can take a word. ``lane_rst_n`` is released in the same
 way, and the capture input register takes words from the third rising edge of
 ``lane_clk`` after ``lane_rst_n`` rises. Words at the first two edges are
 dropped.
@@ -120,10 +122,11 @@ Core reset alone
   capture that the core no longer treats as valid. A search needs a new
   capture after a core reset.
 * The first access after the reset sees the reset values: the status register
-  reads 0 (no capture, no search, ``results_current`` 0), the ID register
-  reads as usual, and the tables read back what they held. A search after the
-  reset needs a new capture, so ``results_current`` next rises at the end of
-  a search on a capture armed after the reset.
+  reads 0 (no capture, no search, ``results_current`` 0), SEARCH_CYCLES
+  reads 0, the ID register reads as usual, and the tables read back what
+  they held. A search after the reset needs a new capture, so
+  ``results_current`` next rises at the end of a search on a capture armed
+  after the reset.
 
 Lane reset alone
 ~~~~~~~~~~~~~~~~
@@ -151,10 +154,12 @@ The capture begins with the first word that has ``cap_valid`` and
 ``cap_start`` both 1 after the request is seen, and takes 256 words that have
 ``cap_valid`` at 1, counting the flagged word as word 0. ``cap_start`` on later
 words is ignored, and words with ``cap_valid`` at 0 are skipped. The lane
-side then raises done, which crosses back through another two-flop
-synchronizer. When the core sees done, it marks the capture complete and
-lowers the request, and the lane side lowers done once it sees the request
-low.
+side raises done at the second ``lane_clk`` edge after the edge that takes
+the 256th word, the edge at which that word is written to the banks. Done
+crosses back through another two-flop synchronizer. The core marks the
+capture complete (``capture_complete`` rises) and lowers the request at the
+``core_clk`` edge after the one at which the synchronizer shows done. The
+lane side lowers done once it sees the request low.
 
 The core raises a new request only after done has been seen low and the
 request has been low for at least eight core cycles. At 1.25 GHz eight core
@@ -186,21 +191,20 @@ Setting output
 --------------
 
 When a search finishes with at least one clean trial (a trial without an
-uncorrectable codeword), ``set_data`` carries the trial word of the best trial
-and ``set_lane`` the lane index latched at the start of the search, and
-``set_valid`` rises at the edge that writes the last result. Both stay until
-``set_ready`` is 1 at a rising edge, and ``set_valid`` then falls.
-``set_valid`` is also bit 8 of the status register.
+uncorrectable codeword), ``set_data`` carries the trial word that the search
+used for the best trial, ``set_lane`` the lane index latched at the start of
+the search, and ``set_valid`` rises at the edge that writes the last result.
+Both stay until ``set_ready`` is 1 at a rising edge, and ``set_valid`` then
+falls. ``set_valid`` is also bit 8 of the status register.
 
 When every trial of a search has at least one uncorrectable codeword, the
 search sends no setting. ``set_valid`` stays 0, so the lane keeps the setting
 that it has, and the host may start the next search at once. ``set_data`` and
-``set_lane`` still take the best trial's word and the search's lane at the
-same edge as after any other search, and hold them until the next search
-ends, through transfers and resets. They carry no transfer while
-``set_valid`` is 0. Release 1.0 sent the
-best setting in this case too, with ``set_valid`` rising as after a clean
-search.
+``set_lane`` still take the word that the search used for the best trial and
+the search's lane at the same edge as after any other search, and hold them
+until the next search ends, through transfers and resets. They carry no
+transfer while ``set_valid`` is 0. Release 1.0 sent the best setting in this
+case too, with ``set_valid`` rising as after a clean search.
 
 Configuration packets
 ---------------------
@@ -209,8 +213,9 @@ Each command is a header word followed by its payload, on ``cfg_in``. Every
 command gets exactly one response on ``cfg_out``, in command order: a response
 header, followed by read data when the command is a read and its status is
 OK. A 64-bit entry is carried as two words, bits 31:0 first. The next command
-is parsed while the response of the last one is still being sent, but a new
-command never overtakes an earlier one.
+is parsed once every read of the last command has put its data in the
+response queue, while that response is still being sent, so a new command
+never overtakes an earlier one.
 
 Command header
 ~~~~~~~~~~~~~~
@@ -272,17 +277,20 @@ Command outcomes
   the search controller's table access goes first, and the host access waits
   at most one cycle for the next. A trial entry that the search has not yet
   fetched takes the new value in this search. One already fetched takes it in
-  the next search. The search fetches entry ``t + 1`` while trial ``t`` runs,
-  so the host must not write entries of a running search if it cares which
-  value is used.
+  the next search. The search fetches up to entry ``t + 2`` while trial
+  ``t`` runs, so the host must not write entries of a running search if it
+  cares which value is used.
 * ``RESULT_READ`` is allowed at any time. An entry of the running search reads
   its old value until the search writes it. When the host read and the search
   write meet in one cycle, the write goes first and the read returns the new
   value.
 * ``CAPTURE_ARM`` is refused with BUSY while a search runs. Otherwise it
   cancels any capture that is armed or in progress, marks the banks as holding
-  no complete capture, records the lane index and raises the request as soon
-  as the handshake allows. An accepted ``CAPTURE_ARM`` clears
+  no complete capture, records the lane index and raises ``capture_armed``
+  at the edge that ends the command's decode. The request rises at the next
+  edge, before the response header is offered, when done is seen low and
+  the request has been low for at least eight core cycles, and otherwise at
+  the first edge at which both hold. An accepted ``CAPTURE_ARM`` clears
   ``results_current`` at the edge at which ``capture_armed`` rises (in
   release 2.1). A refused one, whatever its status, changes neither.
 * ``CAPTURE_READ`` is refused with BUSY while a capture is armed or in
@@ -290,8 +298,10 @@ Command outcomes
   the host's reads are served in cycles that the replica leaves free, at the
   latest after the search. At P = 8 the replica reads in every cycle of a
   trial, so in practice the readback, and every response behind it, waits
-  for the end of the search. The data are the bank contents, whether or not
-  the capture is complete.
+  for the end of the search. Behind it the block takes the next header and
+  one more word, then holds ``cfg_in_ready`` at 0 until the readback's data
+  are all queued, so a ``TRIAL_WRITE`` sent there acts after the search.
+  The data are the bank contents, whether or not the capture is complete.
 * ``SEARCH_START`` is refused with BUSY while a search runs or while
   ``set_valid`` is 1, and with NO_CAPTURE when no complete capture is held. It
   latches the capture's lane index for ``set_lane``. An accepted
@@ -313,7 +323,8 @@ Index    Register        Contents
 =======  ==============  ===========================================================
 0x0000   ID              ``0x5046`` in bits 31:16, version 3 in bits 15:8, P (8) in bits 7:0
 0x0001   STATUS          see below
-0x0002   SEARCH_CYCLES   core cycles of the last search, bits 23:0
+0x0002   SEARCH_CYCLES   core cycles of the last search, or of the running search
+                         so far, in bits 23:0; bits 31:24 read 0
 =======  ==============  ===========================================================
 
 STATUS:
@@ -323,16 +334,19 @@ Bits     Field               Meaning
 =======  ==================  ================================================================
 0        capture_armed       request raised or pending, capture not yet complete
 1        capture_complete    the banks hold a complete capture
-4:2      capture_lane        lane index of the last ``CAPTURE_ARM``
+4:2      capture_lane        lane index of the last accepted ``CAPTURE_ARM``
 5        search_busy         a search runs
 6        search_done         the last search finished and its results are in the table
-7        no_clean_trial      every trial of the last search had an uncorrectable codeword
+7        no_clean_trial      every trial of the last search had an uncorrectable codeword,
+                             0 from the start of a search until it ends
 8        setting_pending     ``set_valid`` is 1
 9        results_current     ``search_done`` is 1 and no ``CAPTURE_ARM`` has been accepted since
                              that search was accepted (release 2.1; 0 in earlier releases)
 15:10    zero
-23:16    best_index          best trial of the last search
-31:24    trial_index         trial last fetched, ``N - 1`` after a search of ``N``, 0 after reset
+23:16    best_index          best trial of the last search; while a search runs, the best
+                             trial ranked so far, 0 until its first trial is ranked
+31:24    trial_index         trial last fetched, 0 from the start of a search, ``N - 1``
+                             after a search of ``N``, 0 after reset
 =======  ==================  ================================================================
 
 Release 1.0 reads version 1 in the ID register, releases 1.1 and 2.0 read
@@ -437,11 +451,11 @@ samples 32 to 16,351, which are the six codewords. The six codewords are
 decoded, and the trial's result is written to result entry ``t``.
 
 Trials are ranked by uncorrectable count, then by worst, then by total, then
-by the lower index. The first trial in this order is the best. Its trial word
-is sent on the setting output. When every trial has at least one
-uncorrectable codeword, ``no_clean_trial`` is set, the best by the same order
-is still written as ``best_index``, and no setting is sent (release 1.0 sent
-it).
+by the lower index. The first trial in this order is the best. The trial word
+that the search used for it is sent on the setting output. When every trial
+has at least one uncorrectable codeword, ``no_clean_trial`` is set, the best
+by the same order is still written as ``best_index``, and no setting is sent
+(release 1.0 sent it).
 
 Signal processing
 -----------------

@@ -148,13 +148,17 @@ the setting output.
   interlocks allow.
 * It fetches trial ``t`` from the trial table, hands it to the replica with
   ``trial_valid``/``trial_ready``, and keeps the index and word of every trial
-  in flight. ``search_trial_index`` is the trial being fetched.
+  in flight. ``search_trial_index`` is the trial last fetched, 0 from
+  ``search_start``. While trial ``t`` runs, it fetches up to trial ``t + 2``.
 * It takes six locator results a trial, builds the result word, writes it to
   result entry ``t`` and ranks the trial against the best so far.
 * After the last result it loads the setting output registers and drops
   ``search_busy``. ``search_done`` is 1 from then until the next
   ``search_start`` or a core reset. ``search_no_clean``, ``search_best_index``
-  and ``search_cycles`` are valid while ``search_done`` is 1.
+  and ``search_cycles`` give the last search while ``search_done`` is 1.
+  From ``search_start`` until the last result, ``search_no_clean`` is 0,
+  ``search_best_index`` is the best trial ranked so far (0 until the first
+  is ranked) and ``search_cycles`` counts the running search.
 * ``set_valid`` is its register gated by ``core_reset_n``. ``set_ready`` drives
   the load enable of the output registers directly. From release 1.1 the
   valid register loads 1 after the last result only when the best trial is
