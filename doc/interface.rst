@@ -324,7 +324,7 @@ Index    Register        Contents
 0x0000   ID              ``0x5046`` in bits 31:16, version 3 in bits 15:8, P (8) in bits 7:0
 0x0001   STATUS          see below
 0x0002   SEARCH_CYCLES   core cycles of the last search, or of the running search
-                         so far, in bits 23:0; bits 31:24 read 0
+                         so far, in bits 23:0, with 0 in bits 31:24
 =======  ==============  ===========================================================
 
 STATUS:
@@ -343,8 +343,8 @@ Bits     Field               Meaning
 9        results_current     ``search_done`` is 1 and no ``CAPTURE_ARM`` has been accepted since
                              that search was accepted (release 2.1; 0 in earlier releases)
 15:10    zero
-23:16    best_index          best trial of the last search; while a search runs, the best
-                             trial ranked so far, 0 until its first trial is ranked
+23:16    best_index          best trial of the last search, or while a search runs the best
+                             trial ranked so far (0 until its first trial is ranked)
 31:24    trial_index         trial last fetched, 0 from the start of a search, ``N - 1``
                              after a search of ``N``, 0 after reset
 =======  ==================  ================================================================
