@@ -298,9 +298,10 @@ Command outcomes
   the host's reads are served in cycles that the replica leaves free, at the
   latest after the search. At P = 8 the replica reads in every cycle of a
   trial, so in practice the readback, and every response behind it, waits
-  for the end of the search. Behind it the block takes the next header and
-  one more word, then holds ``cfg_in_ready`` at 0 until the readback's data
-  are all queued, so a ``TRIAL_WRITE`` sent there acts after the search.
+  until the replica has read the search's last trial, a little before the
+  search ends. Behind it the block takes the next header and one more word,
+  then holds ``cfg_in_ready`` at 0 until the readback's data are all queued,
+  so a ``TRIAL_WRITE`` sent there is not used in this search.
   The data are the bank contents, whether or not the capture is complete.
 * ``SEARCH_START`` is refused with BUSY while a search runs or while
   ``set_valid`` is 1, and with NO_CAPTURE when no complete capture is held. It
